@@ -1,0 +1,336 @@
+Sikasso-PUA specification
+=========================
+
+Sikasso-PUA is the write-coalescing program-unit assembler of an SSD controller.
+It takes 4 KB sector descriptors from the write-buffer manager on four 64-bit
+lanes, gathers them into program units for 32 NAND dies, and sends every full
+unit to the flash side on one of four 128-bit drain lanes. A program unit is
+four planes by three 16 KB pages, so it holds 48 sector slots. The block is
+built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V, 125 C).
+
+This document is the specification. What you see at the ports and registers
+is defined in the interface document, and the pin order and neighbour duties in
+the integration notes.
+
+Levels and names
+----------------
+
+============================  ===========================================
+Item                          Name
+============================  ===========================================
+Top level                     ``pua_top``
+Hardened partition            ``pua_slice``, instances ``u_slice0`` to ``u_slice3``
+Core clock                    ``core_clk``, 8.333 ns
+Register ring clock           ``ring_clk``, 25 ns, asynchronous to ``core_clk``
+Resets                        ``core_rst_n``, ``ring_rst_n``, active low, asserted asynchronously
+Modes                         ``func``, and ``shift`` (full-scan shift, every clock at 40 ns)
+Sizing parameter              ``OPEN_UNITS`` of ``pua_slice``, 16 to 20
+============================  ===========================================
+
+Slice ``s`` owns streams ``8s`` to ``8s+7`` and dies ``8s`` to ``8s+7``, and it
+drains on lane ``s``. Stream bits 62:61 of a descriptor select the slice.
+
+Data flow
+---------
+
+A descriptor accepted on an intake lane is written into the lane's queue for
+its slice. A round-robin arbiter per slice moves one descriptor a cycle from the
+four lanes' queues to the crossbar output register of that slice. The slice
+registers it at its boundary, gives the sector its slot in the state table,
+encodes the 57-bit entry with SEC-DED and writes it into one of its four
+slot-map banks.
+
+When a unit holds 48 sectors, when a sector carries the close flag, or when
+the unit has been idle past a limit, the unit completes. It then asks the
+die-credit scheduler for a die. Grants come back in completion order. The drain
+engine takes completed units in that order, sends each header to the top's
+header queue, and streams the 24 slot beats of the unit to the drain lane. The
+drain lane sends the header beat from the queue and then the slot beats.
+
+Top-level units
+---------------
+
+Intake lanes
+  Each lane captures a descriptor at the pin directly into one of four
+  two-entry queues, one for each destination slice. The parity of the whole
+  descriptor is computed on the pin value and stored with it. ``in{L}_ready``
+  is a register. It is high only while every queue of the lane has a free
+  entry after the current edge, so a transfer never finds a full queue. A lane
+  stalls only when the queue of the descriptor's own slice is full, and a
+  descriptor for a free slice never waits behind one for a busy slice.
+
+Scatter crossbar
+  One round-robin arbiter per slice chooses among the heads of the four lanes'
+  queues for that slice. A descriptor with a parity error is removed from the
+  queue without a grant and counted. The granted descriptor is loaded into the
+  slice's crossbar output register. A grant needs an intake credit of the
+  slice (see the partition interface). The last lane granted has the lowest
+  priority in the next arbitration.
+
+Die-credit scheduler
+  One 4-bit credit counter per die is cleared by the core reset and incremented
+  for each set bit of ``cr_dies`` while ``cr_valid`` is high. A count that
+  would pass 15 saturates and sets a sticky error. Each slice has a counter of
+  pending die requests. While it is not zero and one of the slice's eight dies
+  holds a credit, the scheduler grants the next such die in round-robin order,
+  takes its credit and decrements the pending count. A credit return and a
+  grant on one die in one cycle are both applied.
+
+Header queue
+  Two ``RM_IHPSG13_1P_512x32_c2_bm_bist`` SRAMs. SRAM 0 holds the 256-entry
+  circular queues of lanes 0 and 1, SRAM 1 those of lanes 2 and 3. Headers from
+  a slice enter a two-entry write buffer, which the slice fills against header
+  credits. A read is issued at most every other cycle and its data is captured
+  two edges later. That multicycle path is held by an assertion in the SRAM
+  wrapper. A queue holds at most ``OPEN_UNITS`` headers, and an assertion
+  checks that it never overflows.
+
+Drain lanes
+  Lane ``L`` reads the next header of its queue, sends it as the header beat,
+  then sends the 24 slot beats that slice ``L`` streams into the lane's
+  four-entry beat buffer, with ``dr{L}_last`` on the last beat.
+
+Ring node and register file
+  The ring node and the registers live in the ``ring_clk`` domain. Every flit
+  passes from ``ring_in`` to ``ring_out`` with one cycle of delay. A request
+  addressed to the block is replaced by its response in the same two flit
+  slots, so the ring never waits on the core clock.
+
+Configuration and status crossings
+  The configuration bundle crosses to the core under a four-phase request and
+  acknowledge handshake that the core starts. The ring holds the bundle stable
+  from the moment it sees the request until the request falls, and the core
+  loads it on the synchronized acknowledge. The core starts a load after each
+  core reset, and whenever the ring's synchronized ``update pending`` level is
+  high. The ring raises ``update pending`` after every configuration write and
+  once after a ring reset, so its defaults reach the core. ``in{L}_ready``
+  stays low after a core reset until the first load is complete. BIST start
+  commands ride in the bundle as request bits, which the ring clears once the
+  bundle that carried them has been acknowledged, so each write starts exactly
+  one run. Status crosses back as a snapshot under a second four-phase
+  handshake that the ring starts continuously.
+
+BIST controller (top)
+  March C- on the two header SRAMs through their BIST ports. It also sequences
+  every slice start, so that no sector in flight is caught by a BIST run (see
+  BIST below).
+
+Reset synchronizers
+  ``core_rst_n`` and ``ring_rst_n`` are each synchronized by two flops in their
+  own domain, asserted asynchronously and released on the clock.
+
+Slice units
+-----------
+
+Intake
+  The boundary register feeds slot assignment directly when the intake FIFO is
+  empty, and the eight-entry FIFO otherwise. After its reset the slice returns
+  one intake credit for each FIFO entry, and one more each time an entry
+  leaves, so the top never sends to a slice in reset and never overflows the
+  FIFO.
+
+State table
+  For each stream: valid, current unit and next slot. For each unit context:
+  stream, fill count, state (free, filling, completed) and both ages. Slot
+  assignment reads and writes the stream state in one cycle. A stream without
+  an open unit takes a context from the registered free list in the same
+  cycle, so opening a unit costs no cycle, after a reset too. A completed unit
+  keeps its context until the drain engine has read its last slot.
+
+Slot map
+  Four ``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks, one per plane. Slot ``k`` of
+  unit ``u`` is stored in bank ``k mod 4`` at address ``u x 12 + k / 4``. Each
+  word is the 57-bit entry with a 7-bit SEC-DED check (a (64,57) extended
+  Hamming code). Error injection flips one or two configured codeword bits on
+  every write while it is enabled for the slice.
+
+Drain engine
+  Takes completed units in completion order. For the unit at the head it waits
+  for a die grant, sends the header against a header credit, and then streams
+  the 24 slot beats against beat credits. Every bank that the current write
+  leaves free is read ahead, up to three a cycle, into a read-ahead buffer of
+  four entries per bank, with one SEC-DED decoder per bank. Slots at or beyond
+  the unit's fill count are sent as pads and not read. Writes always win a
+  bank.
+
+Timeout engine
+  Checks one unit context a cycle, round robin. A filling unit completes when
+  its idle age reaches the idle limit or its hard age reaches the hard limit.
+  A limit of zero disables that check. See the interface document for the age
+  rules.
+
+BIST controller (slice)
+  March C- on the four banks through their BIST ports on ``core_clk``.
+
+Reset synchronizer and clock gates
+  The slice synchronizes ``core_rst_n`` itself. The unit contexts are held in
+  clock-gated registers.
+
+Partition interface
+-------------------
+
+Every signal between the top and a slice is registered on both sides, so a
+crossing has a whole cycle for the channel. All flow control across the
+boundary uses credits, which the receiver advertises after its own reset.
+
+========================  ====  ====================================================
+Slice port                Dir   Meaning
+========================  ====  ====================================================
+``core_clk``              in    core clock
+``core_rst_n``            in    block reset pin, synchronized inside the slice
+``test_mode``             in    scan test: clock gates on, reset taken from the pin
+``scan_en``               in    scan shift enable
+``scan_in[3:0]``          in    scan chain inputs
+``scan_out[3:0]``         out   scan chain outputs
+``in_valid``              in    a descriptor from the crossbar output register
+``in_desc[60:0]``         in    close flag, local stream (3 bits), pointer (25), LBA (32)
+``in_credit``             out   pulse: one intake FIFO entry is free
+``hold_ages``             in    some intake lane is valid and not ready
+``cfg_idle_limit[9:0]``   in    idle limit in ticks of 256 cycles, 0 is off
+``cfg_hard_limit[9:0]``   in    hard limit in ticks of 256 cycles, 0 is off
+``cfg_inject_en``         in    error injection enabled for this slice
+``cfg_inject_double``     in    flip two bits instead of one
+``cfg_inject_bit[5:0]``   in    first flipped codeword bit, the second is the next one
+``die_req``               out   pulse: a unit completed and needs a die
+``die_grant``             in    pulse: a die for the oldest unit still without one
+``die_grant_id[2:0]``     in    local die of that grant
+``hdr_valid``             out   pulse: a header for the queue
+``hdr_data[31:0]``        out   the header
+``hdr_credit``            in    pulse: one header write buffer entry is free
+``beat_valid``            out   pulse: a slot beat for the drain lane
+``beat_data[127:0]``      out   two slot records
+``beat_last``             out   the unit's last beat
+``beat_credit``           in    pulse: one beat buffer entry is free
+``bist_start``            in    pulse: run BIST if empty
+``bist_answer``           out   pulse: start answered
+``bist_refused``          out   with ``bist_answer``: the slice was not empty
+``bist_done``             out   pulse: BIST finished
+``bist_fail``             out   with ``bist_done``: a bank failed
+``idle``                  out   no unit open or completed, intake and drain empty
+``ecc_corrected``         out   pulse: a drained record was corrected
+``ecc_uncorrectable``     out   pulse: a drained record was uncorrectable
+========================  ====  ====================================================
+
+Pipeline and latency
+--------------------
+
+A descriptor is written into its lane queue at the pin (edge 1), reaches the
+crossbar output register (edge 2), the slice boundary register (edge 3), the
+slot-assignment register with its encoded codeword (edge 4), and the bank write
+register beside the bank (edge 5). The bank writes it on edge 6. That meets the
+six-cycle limit from pin to slot-map write, with no cycle to spare, whenever no
+other lane targets the slice. It also holds after a reset and at a close-flag
+roll-over, because contexts come from the slice's own free list and no die grant
+lies in the write path. Assertions in the RTL hold both halves of the chain:
+pin to crossbar output in one cycle for an uncontended slice, and boundary
+register to bank write in three cycles when the intake FIFO is empty.
+
+SRAM reads set the critical paths. At the slow corner the 256x64 gives data
+5.2 to 5.4 ns after its clock and the 512x32 6.45 ns, against 8.333 ns less
+250 ps of uncertainty and a 5% derate. Every bank output is therefore captured
+by a register at the bank's pin edge, and decoding follows in the next cycle.
+
+Sizing
+------
+
+A completed unit keeps its context until drained, because its slots sit at
+context x 12. Eight streams in phase complete eight units within eight cycles,
+and each stream needs a fresh context at once, so ``OPEN_UNITS`` must be at
+least 16 (eight filling, eight completed). Values from 12 to 15 stall the
+intake under that traffic. At 20, 20 x 12 = 240 words still fit a 256-word bank,
+so the usable range is 16 to 20. The value chosen and the cell counts that led
+to it are in the sizing section of the README.
+
+A unit drains in 25 beats. With read-ahead it leaves in about 25 to 32 cycles
+under every write pattern, against the 48 cycles it takes to fill, so a slice
+accepts one sector a cycle while it drains and the block accepts four.
+
+Floorplan
+---------
+
+The outline is square. The slice outline is set from its measured cell and
+macro area at 53% utilization, and the die from four slices, two 40 um
+channels and the south strip.
+
+The four slices form a 2x2 group above a strip along the south edge. Slice 0
+is south-west, slice 1 north-west, slice 2 north-east and slice 3 south-east.
+The west slices are placed R0 and the east ones MY, so each slice's clock port
+and intake pins sit at the end of its south edge nearest the vertical channel,
+and its drain pins toward the outer side.
+
+Inside a slice the four banks stand at the outer side in two pairs. Each pair
+faces a logic channel, one bank R0 and the other MX, with the write, capture
+and read-ahead registers in that channel. Intake, state table, drain and
+timeout logic fill the inner side and the south band. Signal pins are spread
+along the whole south edge on the top's 3.28 um TopMetal1 column grid, in lane
+order, so each wire from a north slice drops straight onto its own column.
+
+The south strip holds the intake registers, the crossbar and the credit
+scheduler in the middle, near their pins, and one header SRAM under each slice
+column, pins facing the drain logic. Every block port is on the south edge in
+the order of the integration notes.
+
+Clocks, resets and test
+-----------------------
+
+The slices see only ``core_clk``. The ring domain is small and stays at the
+top. Each reset is synchronized in its own domain. ``test_mode`` turns every
+clock gate on and takes every reset from its pin.
+
+Scan is mux-D with ``sg13g2_sdfrbp`` flops, stitched by location. Chains stay
+within one clock domain, and none ends on a synchronizer's first stage. Each
+slice has four chains on its own scan ports, which reach block ports without
+joining other chains. The top has four core chains and one ring chain, so
+``scan_in`` and ``scan_out`` are 21 bits wide.
+
+The banks' ``A_DLY`` pins are tied high. ``A_BM`` and ``A_BIST_BM`` are tied
+high because every write is a whole word. The SRAM inputs need about 1 ns of
+hold at the slow corner, so about 75 hold buffers a bank are expected.
+
+Power grid
+----------
+
+Slices carry their grid on Metal5 and TopMetal1, with supply pins on TopMetal1
+straps about 150 um apart per rail pair, leaving the columns that the top's
+supply and lane wires use. The top joins them with TopMetal2 straps and owns
+TopMetal1 supply columns over every slice. The chip feeds TopMetal2 at six taps
+per rail, three across and two up.
+
+Static IR drop must stay within 2% per rail at 1.25 times peak power. Drop is
+linear in current, so at the workload's power the limit is 1.6%, shared as
+0.8% in the slice and 0.8% at the top. Every supply strap, stripe and via must
+carry under half of the technology LEF's DC limit at 1.25 times the workload's
+current.
+
+Verification
+------------
+
+The reference model in ``model/`` is a transaction-level scoreboard written
+from this specification and the interface document. The top-level testbench
+drives all four lanes, the credit port and the ring. It checks that every
+accepted sector appears exactly once, in order within its lane and stream, in a
+unit of a die of its slice that held a credit, with pads where a unit closed
+early. Its runs are:
+
+==================  ==========================================================
+Run                 What it shows
+==================  ==========================================================
+``workload``        eight streams in phase on every slice, every slice filling
+                    and draining; prints ``FIGURE intake_sectors_per_kcycle``
+``backtoback``      one stream back to back on one lane, no stall
+``latency``         pin to slot-map write within six cycles, after a reset, at a
+                    close-flag roll-over and beside contention for other slices
+``timeout``         idle and hard limits, a drain lane held past the limit
+``close``           close flags, partial units and their pads
+``credits``         one credit a die, one active stream, then several
+``ecc``             single and double injected errors on every bank
+``bist``            refused in mid-traffic, passing on an idle block
+``resets``          each reset alone in mid-traffic, an access in the first
+                    cycle after it, credits returned during and after reset
+``ring``            pass-through traffic, reads, writes and unmapped addresses
+``random``          random traffic with one stream on several lanes
+==================  ==========================================================
+
+Project scripts add a scan shift simulation through every chain, a four-state
+Icarus run with no unknown control output after reset, flat timing across both
+levels, utilization and channel widths, current density and trunk widths.
