@@ -215,8 +215,11 @@ and stops grants to every slice. While a run lasts, descriptors for the slices
 it covers wait in the lane queues, and lanes whose queue for such a slice fills
 lower ``in{L}_ready``. A refused start leaves traffic as it was. After a run,
 the state is as after a core reset for the SRAMs under test, and traffic
-resumes. A run takes about 10 x 256 cycles for a slice and 10 x 512 for the
-header queue.
+resumes. A run takes about 10 x 256 cycles for a slice and 15 x 512 for the
+header queue, whose reads are each followed by an idle cycle. ``BIST_STATUS``
+shows 1 from the moment a start is taken, including the wait for transfers in
+flight, so a refused start goes from 1 to 4. ``BIST_START`` reads 0, and its
+write acknowledge carries 0.
 
 Resets
 ------
@@ -238,8 +241,11 @@ Reset              Effect
 both               As a core reset, with the configuration at reset values.
 =================  ==================================================================
 
-The first transfer after a reset ends is legal on any port whose ready is high.
-No port accepts a transfer while the logic behind it is in reset.
+A domain leaves reset on the second rising edge of its clock after its reset
+pin rises. Ring flits and credit words sampled on those two edges are dropped,
+and the first one taken is on the third edge. The first transfer after a reset
+is legal on any port whose ready is high. No port accepts a transfer while the
+logic behind it is in reset.
 
 Where requests meet
 -------------------

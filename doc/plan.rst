@@ -170,8 +170,10 @@ Partition interface
 -------------------
 
 Every signal between the top and a slice is registered on both sides, so a
-crossing has a whole cycle for the channel. All flow control across the
-boundary uses credits, which the receiver advertises after its own reset.
+crossing has a whole cycle for the channel. The four slices are identical and
+do not know their index, so the top fills header bits 4:3 and 9:8 with it.
+All flow control across the boundary uses credits, which the receiver
+advertises after its own reset.
 
 ========================  ====  ====================================================
 Slice port                Dir   Meaning
@@ -195,7 +197,7 @@ Slice port                Dir   Meaning
 ``die_grant``             in    pulse: a die for the oldest unit still without one
 ``die_grant_id[2:0]``     in    local die of that grant
 ``hdr_valid``             out   pulse: a header for the queue
-``hdr_data[31:0]``        out   the header
+``hdr_data[31:0]``        out   the header, with the slice bits of die and stream at 0
 ``hdr_credit``            in    pulse: one header write buffer entry is free
 ``beat_valid``            out   pulse: a slot beat for the drain lane
 ``beat_data[127:0]``      out   two slot records
@@ -300,7 +302,10 @@ Static IR drop must stay within 2% per rail at 1.25 times peak power. Drop is
 linear in current, so at the workload's power the limit is 1.6%, shared as
 0.8% in the slice and 0.8% at the top. Every supply strap, stripe and via must
 carry under half of the technology LEF's DC limit at 1.25 times the workload's
-current.
+current. The slices' TopMetal1 straps carry current between the top's TopMetal2
+straps in parallel with the top's own columns, so current density is computed
+on one merged grid of the top and all four slices, fed at the six taps per rail
+and loaded with the cell and SRAM currents of both levels.
 
 Verification
 ------------

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time against the
+requirements alone, by reading concrete cases through it. Every finding below
+showed a failing case, and the plan was changed to remove it. The last column
+names the testbench run or flow run that covers the finding. Runs are the
+testbench runs of the specification's verification section.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 38 30 19
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Eight streams in phase write one bank for eight cycles at a time. A
+       drain that reads slot pairs in order gets one beat every 16 cycles, so
+       a unit takes about 384 cycles and the block falls to about 2,700
+       sectors a kcycle.
+     - The drain reads ahead from every bank that the write leaves free, up to
+       three a cycle, four entries a bank, one decoder a bank.
+     - ``workload`` run, ``intake_sectors_per_kcycle`` at least 3,990
+   * - R2
+     - high
+     - With 12 unit contexts, eight streams in phase complete eight units and
+       four streams find no context, which costs about 30% of throughput.
+     - ``OPEN_UNITS`` is 16 to 20, derived in the specification's sizing
+       section.
+     - ``workload`` run at the chosen value
+   * - R3
+     - high
+     - After a reset, or at a roll-over behind a close flag, a sector waits for
+       a die grant across the registered boundary and misses the six-cycle
+       limit.
+     - Contexts come from a registered free list inside the slice. No die
+       grant lies in the write path.
+     - ``latency`` run with the RTL's latency assertions
+   * - R4
+     - medium
+     - With one credit a die, pre-opened units of idle streams hold seven of a
+       slice's eight credits, and the active stream stalls at its first
+       roll-over.
+     - No unit holds a credit before it completes (see S4).
+     - ``credits`` run
+   * - R5
+     - high
+     - A core reset alone reloads preset credits while the sequencer still
+       holds programs, so credits double. Credits returned during the reset
+       are lost, and a unit on a drain lane is cut without ``last``.
+     - Counters clear on reset, and the sequencer and drain receivers share
+       ``core_rst_n``. Credits offered in reset are ignored.
+     - ``resets`` run
+   * - R6
+     - medium
+     - A drain lane held low, or a slice out of credits, blocks every lane, and
+       every partly filled unit in the block times out and is padded.
+     - Idle ages stop while an intake lane is valid and not ready.
+     - ``timeout`` run with a drain lane held past the limit
+   * - R7
+     - high
+     - BIST started during traffic disables the banks under writes and drains,
+       and March C- leaves all-zero words that decode as clean entries.
+     - A start is accepted only when the slice or the header queue is empty,
+       and refused otherwise. Intake is held during BIST and state is cleared
+       after it.
+     - ``bist`` run
+   * - R8
+     - medium
+     - After a reset of one domain, the configuration the core uses depends on
+       how many writes came before.
+     - The core loads the bundle after each core reset, and the ring pushes its
+       defaults after each ring reset. ``in{L}_ready`` stays low until the
+       core holds its configuration.
+     - ``resets`` run, reading back ``ACTIVE_IDLE``
+   * - R9
+     - medium
+     - One stream on two lanes: the crossbar can place a later sector of one
+       lane ahead of an earlier one of another, so a scoreboard ordered by pin
+       acceptance fails.
+     - Order is kept within a lane and is free between lanes, as the interface
+       document states.
+     - ``random`` run
+   * - R10
+     - medium
+     - A north slice has about 250 boundary wires, and TopMetal1 at the
+       platform's track pitch leaves only every other track legal.
+     - The top uses TopMetal1 tracks at 3.28 um, and slice pins are spread on
+       that grid along the whole south edge.
+     - Global route of the top at the trial floorplan
+   * - R11
+     - medium
+     - The top's drop analysis does not conduct through a slice, so the strip
+       and far straps are fed only through the channel.
+     - The top owns TopMetal1 supply columns over every slice.
+     - IR drop of both levels at the first full pass
+   * - R12
+     - low
+     - The SRAM inputs need about 1 ns of hold at the slow corner, so every
+       bank input needs delay cells that crowd the bank channels.
+     - ``A_BM`` and ``A_BIST_BM`` are tied high, and hold buffers are counted
+       in the cell and area budgets.
+     - Hold at both corners after the first clock tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 38 30 19
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - All four lanes send to slice 0 and lane 0's next descriptor is for
+       slice 1. Behind a single lane register it waits for lane 0's earlier
+       descriptor, misses the six-cycle limit, and waits without bound if
+       slice 0 is stalled.
+     - Each lane has a two-entry queue per destination slice, and
+       ``in{L}_ready`` falls before any of them can overflow.
+     - ``latency`` run, head-of-line case, with the RTL's latency assertions
+   * - S2
+     - high
+     - A descriptor in the crossbar output register is invisible to an empty
+       slice, which accepts a BIST start and then loses the sector when it
+       clears its queues.
+     - The top stops grants to the slice, waits for transfers in flight, and
+       only then lets the slice check that it is empty.
+     - ``bist`` run, starts at many offsets around a single descriptor
+   * - S3
+     - medium
+     - Two lanes at full rate into one slice keep a descriptor waiting, which
+       stops idle ages in every slice, so a stale unit elsewhere is never
+       padded.
+     - A second hard age per unit, counted from its last sector, that no
+       backpressure stops.
+     - ``timeout`` run, flood of slice 0 beside a stale unit of slice 1
+   * - S4
+     - high
+     - A completed unit without a die sits first in completion order while
+       partly filled units behind it hold every credit, so the slice hangs.
+     - A unit requests its die when it completes, and each slice's requests
+       are granted in completion order.
+     - ``credits`` run, dies 0 to 6 with one credit and die 7 with none
+   * - S5
+     - medium
+     - An unconditional load in the core's first cycle after reset can sample
+       the bundle while the ring changes it, and a reset toggle synchronizer
+       then misses the update.
+     - The core requests the bundle through a four-phase handshake after each
+       core reset and loads it on the acknowledge, while the ring holds it.
+     - ``resets`` run, core reset at many offsets around a configuration write
+   * - S6
+     - medium
+     - Current between the top's TopMetal2 straps also flows through the
+       slices' TopMetal1 straps, which neither level's analysis counts, so the
+       reported worst segment is wrong.
+     - The current-density check runs on one merged grid of the top and all
+       four slices, with the six taps per rail as sources.
+     - Current-density script of the first full pass (not built yet)
