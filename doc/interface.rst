@@ -106,7 +106,7 @@ Header beat: bits 31:0 hold the header and bits 127:32 are 0.
 =======  ===============================================================
 Bits     Header field
 =======  ===============================================================
-31:23    sequence number: units drained by this slice since core reset, modulo 512
+31:23    sequence number: headers this slice sent before this one since core reset, modulo 512
 22:21    cause, as listed above
 20:15    fill count, 1 to 48
 14:10    unit context, 0 to ``OPEN_UNITS`` - 1

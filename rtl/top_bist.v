@@ -60,6 +60,8 @@ module top_bist (
   reg  [2:0] expect_pipe;
   reg        mismatch;
   wire       header_busy;
+  wire [3:0] slice_running;
+  wire [3:0] slice_pending;
   wire       last_address;
   wire       descending;
   wire       read_element;
@@ -142,6 +144,8 @@ module top_bist (
       end
 
       assign stop[s] = (state != SLICE_IDLE) | header_busy;
+      assign slice_running[s] = state == SLICE_RUN;
+      assign slice_pending[s] = (state == SLICE_DRAIN) | (state == SLICE_ANSWER);
       assign status[3*s+2:3*s] = code;
     end
   endgenerate
@@ -184,15 +188,17 @@ module top_bist (
         end
 
         // Let descriptors in flight reach the slices and their idle
-        // outputs settle before checking that the block is empty.
+        // outputs settle before checking that the block is empty. A slice
+        // whose own run was taken holds no unit and counts as empty, and a
+        // slice start that is not answered yet is waited for.
         HEADER_DRAIN: begin
-          if (|out_valid)
+          if (|out_valid || |slice_pending)
             header_wait <= 4'd0;
           else if (header_wait != 4'd15)
             header_wait <= header_wait + 4'd1;
           if (header_wait == 4'd15) begin
             header_wait <= 4'd0;
-            if (&idle && block_empty) begin
+            if (&(idle | slice_running) && block_empty) begin
               header_hold <= 1'b1;
               header_state <= HEADER_ENTER;
             end else begin

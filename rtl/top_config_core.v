@@ -22,6 +22,7 @@ module top_config_core (
 
   reg  [1:0] state;
   reg        needed;
+  reg  [1:0] settle;
   wire       pending_sync;
   wire       acknowledge_sync;
   wire       load;
@@ -42,8 +43,19 @@ module top_config_core (
 
   assign load = (state == REQUEST) & acknowledge_sync;
 
+  // Fill the synchronizers after reset
+  // The acknowledge synchronizer restarts at 0 with the core, while the
+  // ring may still hold the acknowledge of a handshake that the reset cut
+  // short, so it is trusted only once it has sampled the ring again.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      settle <= 2'd0;
+    else if (settle != 2'd3)
+      settle <= settle + 2'd1;
+  end
+
   // Run the four-phase handshake. A new request waits for the acknowledge
-  // of an earlier one to fall, which after a core reset may still be high.
+  // of an earlier one to fall.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -52,7 +64,7 @@ module top_config_core (
     end else begin
       case (state)
         IDLE: begin
-          if ((needed || pending_sync) && !acknowledge_sync) begin
+          if ((needed || pending_sync) && !acknowledge_sync && settle == 2'd3) begin
             request <= 1'b1;
             state <= REQUEST;
           end
