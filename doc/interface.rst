@@ -90,8 +90,8 @@ while the core is in reset.
 When a unit completes, its slice requests a die. Each slice's requests are
 granted in completion order. A grant picks the next die of the slice, in
 round-robin order after the die last granted, that holds a credit, and takes
-one credit. A credit return and a grant on one die in one cycle are both
-counted. A completed unit drains only once it has its die. A filling unit holds
+one credit. After a core reset the search starts at the slice's lowest die. A
+credit return and a grant on one die in one cycle are both counted. A completed unit drains only once it has its die. A filling unit holds
 no credit.
 
 Drain lanes

@@ -327,11 +327,15 @@ Run                 What it shows
                     close-flag roll-over and beside contention for other slices
 ``timeout``         idle and hard limits, a drain lane held past the limit
 ``close``           close flags, partial units and their pads
-``credits``         one credit a die, one active stream, then several
-``ecc``             single and double injected errors on every bank
-``bist``            refused in mid-traffic, passing on an idle block
+``credits``         one credit a die, one active stream, then several; every
+                    unit context taken, and a core reset while all are taken
+``ecc``             single errors on every codeword bit of every bank, double
+                    errors, all four slices counted in the same cycles
+``bist``            refused in mid-traffic, passing on an idle block, each
+                    start run once, a slice run beside traffic
 ``resets``          each reset alone in mid-traffic, an access in the first
-                    cycle after it, credits returned during and after reset
+                    cycle after it, credits returned during and after reset,
+                    resets taken from the pins with ``test_mode`` high
 ``ring``            pass-through traffic, reads, writes and unmapped addresses
 ``random``          random traffic with one stream on several lanes
 ==================  ==========================================================

@@ -15,13 +15,11 @@ module pua_ring_model (
   // Kinds of expected flit
   localparam int EXACT = 0;
   localparam int STATUS = 1;
-  localparam int BIST = 2;
 
   // Register file
   logic [15:0] timeout_idle;
   logic [15:0] timeout_hard;
   logic [15:0] ecc_inject;
-  logic [15:0] bist_start;
 
   // Packet parsing
   logic        second;
@@ -59,7 +57,6 @@ module pua_ring_model (
     timeout_idle = 16'h00FF;
     timeout_hard = 16'h03FF;
     ecc_inject = 16'h0000;
-    bist_start = 16'h0000;
     second = 1'b0;
     request = 1'b0;
     expect_valid = 1'b0;
@@ -84,10 +81,6 @@ module pua_ring_model (
       8'h02: value = timeout_idle;
       8'h03: value = timeout_hard;
       8'h04: value = ecc_inject;
-      8'h05: begin
-        value = bist_start;
-        kind = BIST;
-      end
       8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16: begin
         value = 16'h0000;
         kind = STATUS;
@@ -102,7 +95,6 @@ module pua_ring_model (
       8'h02: timeout_idle = data & 16'h03FF;
       8'h03: timeout_hard = data & 16'h03FF;
       8'h04: ecc_inject = data & 16'h03FF;
-      8'h05: bist_start = data & 16'h001F;
       default: ;
     endcase
   endtask
@@ -153,8 +145,6 @@ module pua_ring_model (
       end else if (expect_valid) begin
         if (expect_kind == EXACT && ring_out_data != expect_data)
           report($sformatf("ring_out_data %h, expected %h", ring_out_data, expect_data));
-        if (expect_kind == BIST && ring_out_data != 16'h0000 && ring_out_data != expect_data)
-          report($sformatf("BIST_START reads %h, expected 0 or %h", ring_out_data, expect_data));
         if (expect_response) begin
           response_data[responses % 256] = ring_out_data;
           response_address[responses % 256] = expect_address;

@@ -39,6 +39,7 @@ module pua_tb;
   reg  ring_clk;
   reg  core_rst_n;
   reg  ring_rst_n;
+  reg  test_mode;
 
   // Pins
   reg  [3:0]   in_valid;
@@ -95,7 +96,7 @@ module pua_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (21'd0),
     .scan_out       (scan_out)
@@ -172,6 +173,10 @@ module pua_tb;
   // Configuration in force
   int          cfg_idle;
   int          cfg_hard;
+
+  // Unit contexts named by drained headers
+  logic [31:0] context_seen [4];
+  int          context_headers [4];
 
   // Report a bench-level mismatch
   task automatic report(input string text);
@@ -264,6 +269,14 @@ module pua_tb;
     logic [31:0] word;
     logic [31:0] draw;
     cycle++;
+
+    // Note the context of each new header
+    for (int lane = 0; lane < 4; lane++) begin
+      if (model.headers[lane] != context_headers[lane]) begin
+        context_seen[lane][model.header_last[lane][14:10]] = 1'b1;
+        context_headers[lane] = model.headers[lane];
+      end
+    end
 
     for (int lane = 0; lane < 4; lane++) begin
       if (drove[lane] && lane_fire[lane])
@@ -604,6 +617,21 @@ module pua_tb;
     end
     if (running)
       report($sformatf("BIST still running, status %h", status));
+  endtask
+
+  // Push a new bundle to the core and check that no BIST run starts again
+  task automatic check_bist_once(input logic [15:0] expected);
+    logic [15:0] status;
+    ring_write(REG_TIMEOUT_IDLE, cfg_idle[15:0]);
+    for (int poll = 0; poll < 6; poll++) begin
+      wait_ring(20);
+      ring_read(REG_BIST_STATUS, status);
+      if (status != expected) begin
+        report($sformatf("BIST_STATUS %h after a configuration write, expected %h", status, expected));
+        return;
+      end
+    end
+    $display("[%0d] bist: status stays %h after a configuration write", cycle, status);
   endtask
 
   // March C- is 10 operations a word, and a header-queue read takes two cycles
@@ -1009,6 +1037,170 @@ module pua_tb;
     wait_cycles(6 * 48);
     must_ready = 4'd0;
     flush();
+
+    test_contexts();
+  endtask
+
+  // Reset the core and keep every die without credits
+  task automatic restart_core();
+    credit_mask = 32'd0;
+    credit_return = 1'b0;
+    for (int die = 0; die < 32; die++)
+      owed[die] = 0;
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    core_rst_n = 1'b1;
+    wait_ready(200);
+  endtask
+
+  // Queue single-sector units on stream 7 of each slice around one
+  // partial unit on each of streams 0 to 6. A negative tail count keeps
+  // sending single-sector units until the lane is stopped.
+  task automatic occupy_contexts(input int lead, input int tail);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < lead; i++)
+        push(lane, 8 * lane + 7, 1'b1);
+      for (int stream = 0; stream < 7; stream++)
+        push(lane, 8 * lane + stream, 1'b0);
+      for (int i = 0; i < tail; i++)
+        push(lane, 8 * lane + 7, 1'b1);
+      if (tail < 0)
+        start_streams(lane, 8 * lane + 7, 1, 1);
+    end
+  endtask
+
+  // Wait until every lane has been held for a number of cycles in a row
+  task automatic wait_held(input int length, output logic held);
+    int run [4];
+    int deadline;
+    for (int lane = 0; lane < 4; lane++)
+      run[lane] = 0;
+    held = 1'b0;
+    deadline = 0;
+    while (!held && deadline < 4000) begin
+      wait_cycles(1);
+      deadline++;
+      held = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        run[lane] = in_valid[lane] && !in_ready[lane] ? run[lane] + 1 : 0;
+        if (run[lane] < length)
+          held = 1'b0;
+      end
+    end
+  endtask
+
+  // Every unit context of every slice occupied
+  task automatic test_contexts();
+    int open_units;
+    int lead;
+    int count [32];
+    int used;
+    longint hold_end;
+    longint taken [4];
+    longint units_before [4];
+    logic held;
+    logic seen;
+
+    $display("[%0d] credits: every unit context taken while dies hold no credit", cycle);
+    set_limits(3, 0);
+    open_units = 0;
+
+    // Send 0, 7 and 14 single-sector units ahead of the partial units
+    for (int pass = 0; pass < 3; pass++) begin
+      lead = 7 * pass;
+      restart_core();
+      for (int stream = 0; stream < 32; stream++)
+        count[stream] = model.stream_headers[stream];
+      for (int lane = 0; lane < 4; lane++)
+        taken[lane] = model.accepted[lane];
+      occupy_contexts(lead, -1);
+      wait_held(64, held);
+      if (!held)
+        report($sformatf("intake never stalls with every context taken, pass %0d", pass));
+      for (int lane = 0; lane < 4; lane++) begin
+        gen_mode[lane] = GEN_OFF;
+        context_seen[lane] = 32'd0;
+      end
+      $display("[%0d] credits: pass %0d, lanes stall after %0d %0d %0d %0d sectors", cycle, pass,
+               model.accepted[0] - taken[0], model.accepted[1] - taken[1], model.accepted[2] - taken[2],
+               model.accepted[3] - taken[3]);
+
+      // Return credits and let the held sectors in
+      plenty_credits(1'b0);
+      while (script_busy() || in_valid != 4'd0)
+        wait_cycles(1);
+      hold_end = cycle;
+
+      // Check that each partial unit completes by its idle limit once the
+      // hold ends. It may drain behind the six other partial units of its slice.
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int stream = 8 * lane; stream < 8 * lane + 7; stream++) begin
+          wait_stream_header(stream, count[stream] + 1, 4 * TICK, seen);
+          if (!seen)
+            report($sformatf("partial unit of stream %0d never times out, pass %0d", stream, pass));
+          else if (model.stream_cause[stream] != 2 || model.stream_fill[stream] != 1)
+            report($sformatf("partial unit of stream %0d completes with cause %0d and fill %0d, pass %0d", stream,
+                             model.stream_cause[stream], model.stream_fill[stream], pass));
+          else if (model.stream_cycle[stream] > hold_end + 3 * TICK + 32 + DRAIN_SLACK + 6 * 32)
+            report($sformatf("partial unit of stream %0d times out %0d cycles after the hold, pass %0d", stream,
+                             model.stream_cycle[stream] - hold_end, pass));
+        end
+      end
+      wait_quiet(64);
+
+      // Count the contexts that the drained units named
+      for (int lane = 0; lane < 4; lane++) begin
+        used = $countones(context_seen[lane]);
+        if (open_units == 0)
+          open_units = used;
+        if (used != open_units || used < 16 || used > 20)
+          report($sformatf("slice %0d named %0d unit contexts, pass %0d", lane, used, pass));
+      end
+      $display("[%0d] credits: pass %0d, %0d unit contexts a slice", cycle, pass, open_units);
+    end
+    flush();
+
+    // Reset the core with every context taken, the partial units sent
+    // first and then last. No unit may survive the reset.
+    for (int pass = 0; pass < 2; pass++) begin
+      $display("[%0d] credits: core reset with every context taken, pass %0d", cycle, pass);
+      set_limits(3, 0);
+      lead = pass * (open_units - 7);
+      restart_core();
+      occupy_contexts(lead, open_units - 7 - lead);
+      while (script_busy() || in_valid != 4'd0)
+        wait_cycles(1);
+      wait_cycles(16);
+      core_rst_n = 1'b0;
+      wait_cycles(3);
+      core_rst_n = 1'b1;
+      wait_ready(200);
+
+      // Give every die credits and short limits, then expect silence
+      plenty_credits(1'b0);
+      for (int lane = 0; lane < 4; lane++)
+        units_before[lane] = model.units_done[lane];
+      set_limits(1, 1);
+      wait_cycles(3 * TICK);
+      for (int lane = 0; lane < 4; lane++)
+        if (model.units_done[lane] != units_before[lane])
+          report($sformatf("lane %0d drained %0d units after a core reset", lane, model.units_done[lane] - units_before[lane]));
+
+      // Run normal traffic on every context again
+      for (int lane = 0; lane < 4; lane++)
+        start_streams(lane, 8 * lane, 8, 5);
+      wait_cycles(400);
+      stop_traffic();
+      wait_cycles(2 * TICK);
+      wait_quiet(32);
+      for (int stream = 0; stream < 32; stream++)
+        count[stream] = model.stream_headers[stream];
+      send_now(pass + 1, 8 * (pass + 1) + 7, 2, 1'b0);
+      check_timeout(8 * (pass + 1) + 7, count[8 * (pass + 1) + 7] + 1, model.last_accept[pass + 1], 2, 1, 2);
+      flush();
+    end
+    set_limits(255, 1023);
+    settle_floors();
   endtask
 
   // Error injection on every bank of every slice
@@ -1037,6 +1229,51 @@ module pua_tb;
         $display("[%0d] ecc: double-bit injection", cycle);
     end
     flush();
+
+    // Four sectors a step put one in each bank
+    $display("[%0d] ecc: single-bit injection at every codeword bit", cycle);
+    for (slice = 0; slice < 4; slice++) begin
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        set_inject(1'b1, 1'b0, slice, bit_index);
+        send_now(slice, 8 * slice + 6, 4, 1'b0);
+      end
+      set_inject(1'b0, 1'b0, slice, 0);
+      send_now(slice, 8 * slice + 6, 1, 1'b1);
+      $display("[%0d] ecc: slice %0d swept", cycle, slice);
+    end
+    flush();
+    check_status();
+
+    ecc_all_slices(1'b1);
+    ecc_all_slices(1'b0);
+  endtask
+
+  // Hold every drain lane, fill one unit on each slice with injected
+  // errors, then release the lanes on one edge so that all four slices
+  // report records in the same cycles
+  task automatic ecc_all_slices(input logic double);
+    if (double)
+      $display("[%0d] ecc: uncorrectable records drained on four lanes at once", cycle);
+    else
+      $display("[%0d] ecc: corrected records drained on four lanes at once", cycle);
+    for (int lane = 0; lane < 4; lane++)
+      drain_mode[lane] = DRAIN_HELD;
+    for (int slice = 0; slice < 4; slice++) begin
+      set_inject(1'b1, double, slice, 9 + 13 * slice);
+      send_now(slice, 8 * slice + 5, 48, 1'b0);
+      wait_cycles(8);
+    end
+    set_inject(1'b0, 1'b0, 0, 0);
+    wait_cycles(40);
+    for (int lane = 0; lane < 4; lane++)
+      drain_mode[lane] = DRAIN_READY;
+    wait_quiet(40);
+    settle_status();
+    if (double)
+      check_register(REG_ECC_FAILED, model.ecc_failed[15:0], "ECC_FAILED");
+    else
+      check_register(REG_ECC_CORRECTED, model.ecc_corrected[15:0], "ECC_CORRECTED");
+    flush();
   endtask
 
   // BIST on an idle block, around single sectors, and in mid-traffic
@@ -1056,15 +1293,45 @@ module pua_tb;
     time_bist(start, 5'h1F, status);
     if (status != 16'h2492)
       report($sformatf("BIST_STATUS %h after an idle run, expected 2492", status));
+    check_bist_once(16'h2492);
+
+    $display("[%0d] bist: full units on every context after the run", cycle);
     for (int lane = 0; lane < 4; lane++)
-      send_now(lane, 8 * lane + 1, 4, 1'b1);
+      start_streams(lane, 8 * lane, 8, 0);
+    wait_cycles(48 * 8 * 2 + 20);
+    flush();
 
     $display("[%0d] bist: header queue alone on an idle block", cycle);
     wait_quiet(40);
     ring_write(REG_BIST_START, 16'h0010);
     time_bist(cycle, 5'h10, status);
-    if (status[14:12] != 3'd2)
-      report($sformatf("header queue BIST status %0d after an idle run, expected 2", status[14:12]));
+    if (status != 16'h2492)
+      report($sformatf("BIST_STATUS %h after a header queue run, expected 2492", status));
+    check_bist_once(16'h2492);
+
+    $display("[%0d] bist: slice 0 alone while lanes 1 to 3 stream to their own slices", cycle);
+    wait_quiet(40);
+    for (int lane = 1; lane < 4; lane++)
+      start_streams(lane, 8 * lane, 8, 0);
+    wait_cycles(40);
+    must_ready[3:1] = 3'b111;
+    model.set_loose(0);
+    ring_write(REG_BIST_START, 16'h0001);
+    start = cycle;
+    wait_ring(13);
+    wait_cycles(8);
+    for (int i = 0; i < 6; i++)
+      push(0, 3, i == 5);
+    time_bist(start, 5'h01, status);
+    if (status != 16'h2492)
+      report($sformatf("BIST_STATUS %h after a slice 0 run beside traffic, expected 2492", status));
+    must_ready = 4'd0;
+    stop_traffic();
+    for (int i = 0; i < 1000 && model.total_pending > 0; i++)
+      wait_cycles(1);
+    if (model.pending[3] != 0)
+      report("sectors sent to slice 0 during its BIST run were lost");
+    flush();
 
     // Offsets count core cycles from queueing the start packet
     for (int round = 0; round < 8; round++) begin
@@ -1216,6 +1483,39 @@ module pua_tb;
     check_timeout(17, model.stream_headers[17] + 1, last, 2, 2, 1);
     flush();
     check_status();
+
+    // Forced clock gates reload the gated unit and drain registers on every
+    // edge, so no die gets a credit and nothing drains while test_mode is high.
+    $display("[%0d] resets: core reset taken from its pin with test_mode high", cycle);
+    credit_mask = 32'd0;
+    for (int die = 0; die < 32; die++)
+      owed[die] = 0;
+    core_rst_n = 1'b0;
+    wait_cycles(2);
+    test_mode = 1'b1;
+    wait_cycles(2);
+    core_rst_n = 1'b1;
+    wait_ready(200);
+    check_register(REG_ID, 16'h5A01, "ID with test_mode high");
+    check_register(REG_TIMEOUT_IDLE, 16'd2, "TIMEOUT_IDLE with test_mode high");
+
+    // Send twelve single-sector units to each slice
+    for (int lane = 0; lane < 4; lane++)
+      for (int i = 0; i < 12; i++)
+        push(lane, 8 * lane + i % 8, 1'b1);
+    for (int i = 0; i < 60 && (script_busy() || in_valid != 4'd0); i++)
+      wait_cycles(1);
+    for (int lane = 0; lane < 4; lane++)
+      if (script_head[lane] != script_tail[lane] || in_valid[lane])
+        report($sformatf("lane %0d stalls with test_mode high", lane));
+    wait_cycles(20);
+    core_rst_n = 1'b0;
+    wait_cycles(2);
+    test_mode = 1'b0;
+    wait_cycles(2);
+    core_rst_n = 1'b1;
+    script_head = script_tail;
+    wait_ready(200);
 
     $display("[%0d] resets: both resets together", cycle);
     core_rst_n = 1'b0;
@@ -1376,6 +1676,7 @@ module pua_tb;
     serial = 0;
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    test_mode = 1'b0;
     in_valid = 4'd0;
     in_desc = 256'd0;
     cr_valid = 1'b0;
@@ -1411,6 +1712,8 @@ module pua_tb;
       drain_mode[lane] = DRAIN_READY;
       returned[lane] = 0;
       spread_stream[lane] = 5'd0;
+      context_seen[lane] = 32'd0;
+      context_headers[lane] = 0;
     end
     for (int die = 0; die < 32; die++)
       owed[die] = 0;
