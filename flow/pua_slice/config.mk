@@ -1,0 +1,73 @@
+# Sikasso-PUA slice flow settings
+
+export DESIGN_NAME = pua_slice
+export PLATFORM = ihp-sg13g2
+
+# Sources
+# The root Makefile mirrors rtl/, constraints/ and flow/ here, copying a file
+# only when its content changed, so a touched file reruns no stage.
+SLICE_SOURCE = $(WORK_HOME)/inputs
+SLICE_FLOW = $(SLICE_SOURCE)/flow/pua_slice
+SLICE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+SLICE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(SLICE_ROOT)/designs/pua_slice.json)
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# Libraries
+# The platform's Liberty copies of the bank give A_DOUT a max_capacitance of
+# 6.4e-14 pF, which stops repair_design, so the kit's own views are read.
+SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_LIB)/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export VERILOG_FILES = $(addprefix $(SLICE_SOURCE)/,$(SLICE_RTL))
+export SDC_FILE = $(SLICE_SOURCE)/constraints/pua_slice.sdc
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# A square of 363 TopMetal1 columns, with a core of 2438 sites by 309 rows,
+# sized for 53% utilization at the first synthesis.
+export DIE_AREA = 0 0 1190.64 1190.64
+export CORE_AREA = 10.08 11.34 1180.32 1179.36
+export MAKE_TRACKS = $(SLICE_FLOW)/setup.tcl
+export FASTROUTE_TCL = $(SLICE_FLOW)/routing.tcl
+export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_replace.tcl
+export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
+export SLICE_FLOORPLAN_SOURCES = $(SLICE_SOURCE)/flow/common/columns.tcl
+BLOCK_STAGE_EXTRA_floorplan = SLICE_FLOORPLAN_SOURCES
+
+# Placement
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
+export POST_RESIZE_TCL = $(SLICE_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/detail_place.tcl
+# improve_placement ignores the bank fence and moves fenced cells out
+export ENABLE_DPO = 0
+export SLICE_PLACE_SOURCES = $(SLICE_FLOW)/scan_stitch.tcl
+BLOCK_STAGE_EXTRA_place = SLICE_PLACE_SOURCES
+
+# Clock tree
+export SLICE_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(SLICE_FLOW)/clock.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+BLOCK_STAGE_EXTRA_cts = SLICE_SDC
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/stages.mk

@@ -1,0 +1,46 @@
+# Slice power grid
+
+source [file join [file dirname [info script]] .. common columns.tcl]
+
+# Connect the supplies
+# The banks' array supply VDDARRAY! is VDD too.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Place the straps on the slice's supply columns
+# A strap fills one 1.64 um column, so the top's lane wires keep every
+# neighbouring column. The straps are the slice's supply pins.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set vdd_x [columns::x [dict get $columns::supply slice_vdd]]
+set vss_x [columns::x [dict get $columns::supply slice_vss]]
+set strap_width 1.64
+set strap_offset [expr {$vdd_x - $core_west}]
+set strap_spacing [expr {$vss_x - $vdd_x - $strap_width}]
+set strap_pitch [expr {$columns::repeat * $columns::pitch}]
+
+# Cell rails and TopMetal1 straps
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset -starts_with POWER
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 over the banks
+# The banks' supply pins run upright on Metal4. Stripes every 19.8 um reach
+# both VDD! in the lower third and VDDARRAY! in the upper part of a bank, in
+# either orientation, and join the TopMetal1 straps above. They are 2.8 um
+# wide because Metal5 over 1.4 um needs two TopVia1 cuts, and two cuts with
+# their TopMetal1 enclosure need 2.48 um.
+define_pdn_grid -name bank -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -voltage_domains CORE
+add_pdn_stripe -grid bank -layer Metal5 -width 2.8 -spacing 7.1 -pitch 19.8 -offset 4.0 \
+  -starts_with POWER
+add_pdn_connect -grid bank -layers {Metal4 Metal5}
+add_pdn_connect -grid bank -layers {Metal5 TopMetal1}

@@ -1,0 +1,10 @@
+# Slice global routing
+
+# Leave room on the crowded lower layers
+# Detailed routing slows most where Metal2 is full, so global routing takes
+# only part of Metal2 and Metal3.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

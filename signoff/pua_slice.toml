@@ -1,0 +1,57 @@
+# Sikasso-PUA slice partition sign-off
+include = "signoff/pua_slice.limits.toml"
+design = "designs/pua_slice.json"
+
+[files]
+synth = "build/pua_slice/results/ihp-sg13g2/pua_slice/base/1_2_yosys.v"
+odb = "build/pua_slice/results/ihp-sg13g2/pua_slice/base/6_final.odb"
+gds = "build/pua_slice/results/ihp-sg13g2/pua_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pua_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pua_slice_shift.sdc"]
+
+# The kit's own views: the platform's copies give A_DOUT a max_capacitance of 6.4e-14 pF
+# Scan and test ports, a quarter of the period outside the slice
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 25.0]
+
+# Partition ports, registered on both sides of the boundary
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver = "sg13g2_buf_2"
+load_ff = 15.0
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops replace the flops at the floorplan and are stitched into four chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the block reset pin, asserted asynchronously and released by the slice's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes the reset straight from the pin, past the synchronizer, while the chains shift"

@@ -1,0 +1,66 @@
+# Sikasso-PUA top level sign-off
+include = "signoff/pua_top.limits.toml"
+design = "designs/pua_top.json"
+
+[vars]
+slice = "build/pua_slice/results/ihp-sg13g2/pua_slice/base"
+
+[files]
+synth = "build/pua_top/results/ihp-sg13g2/pua_top/base/1_2_yosys.v"
+odb = "build/pua_top/results/ihp-sg13g2/pua_top/base/6_final.odb"
+gds = "build/pua_top/results/ihp-sg13g2/pua_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pua_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pua_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# The kit's own views: the platform's copies give A_DOUT a max_capacitance of 6.4e-14 pF
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "pua_slice"
+lef = "$slice/pua_slice.lef"
+gds = "$slice/6_final.gds"
+lib = { slow = "$slice/pua_slice_slow.lib", typical = "$slice/pua_slice_typ.lib", fast = "$slice/pua_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops replace the flops at the floorplan and are stitched into chains after global placement, in each slice and at the top"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "block reset pins, asserted asynchronously and released by a reset synchronizer in each domain and in each slice"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode takes every reset straight from its pin, past the synchronizers, while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.pending", "u_config_ring.acknowledge", "u_config_core.request", "u_status_ring.request", "u_status_core.acknowledge"]
+reason = "update pending level and the request and acknowledge of the configuration and status handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_ring.bundle"]
+reason = "the configuration bundle is held stable from the core's request until it falls, and the core loads it on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_core.snapshot"]
+reason = "the status snapshot is held stable from the core's acknowledge until the request falls, and the ring copies it on its synchronized acknowledge"
