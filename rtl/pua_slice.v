@@ -276,20 +276,21 @@ module pua_slice #(
   wire [3:0]   read_valid;
   wire [31:0]  read_address;
   wire [3:0]   bank_pop;
-  wire [3:0]   bank_head_valid;
   wire [227:0] bank_head_entry;
   wire [3:0]   bank_head_corrected;
   wire [3:0]   bank_head_uncorrectable;
   wire [3:0]   port_enable;
   wire [3:0]   port_write;
   wire [31:0]  port_address;
-  wire [255:0] capture_words;
   wire         bist_enable;
   wire         bist_memory_enable;
   wire         bist_write;
   wire         bist_read;
   wire [7:0]   bist_address;
   wire         bist_write_value;
+  wire         bist_compare;
+  wire         bist_expect;
+  wire [3:0]   bist_mismatch;
 
   genvar bank_index;
   generate
@@ -307,20 +308,21 @@ module pua_slice #(
         .read_valid         (read_valid[bank_index]),
         .read_address       (read_address[8*bank_index +: 8]),
         .pop                (bank_pop[bank_index]),
-        .head_valid         (bank_head_valid[bank_index]),
         .head_entry         (bank_head_entry[57*bank_index +: 57]),
         .head_corrected     (bank_head_corrected[bank_index]),
         .head_uncorrectable (bank_head_uncorrectable[bank_index]),
         .port_enable        (port_enable[bank_index]),
         .port_write         (port_write[bank_index]),
         .port_address       (port_address[8*bank_index +: 8]),
-        .capture_word       (capture_words[64*bank_index +: 64]),
         .bist_enable        (bist_enable),
         .bist_memory_enable (bist_memory_enable),
         .bist_write         (bist_write),
         .bist_read          (bist_read),
         .bist_address       (bist_address),
-        .bist_write_data    ({64{bist_write_value}})
+        .bist_write_data    ({64{bist_write_value}}),
+        .bist_compare       (bist_compare),
+        .bist_expect        (bist_expect),
+        .bist_mismatch      (bist_mismatch[bank_index])
       );
     end
   endgenerate
@@ -346,7 +348,6 @@ module pua_slice #(
     .bank_busy               (bank_busy),
     .read_valid              (read_valid),
     .read_address            (read_address),
-    .bank_head_valid         (bank_head_valid),
     .bank_head_entry         (bank_head_entry),
     .bank_head_corrected     (bank_head_corrected),
     .bank_head_uncorrectable (bank_head_uncorrectable),
@@ -370,7 +371,7 @@ module pua_slice #(
     .rst_n         (rst_n),
     .start         (bist_start_q),
     .slice_empty   (slice_empty),
-    .capture_words (capture_words),
+    .mismatch      (bist_mismatch),
     .answer        (bist_answer),
     .refused       (bist_refused),
     .done          (bist_done),
@@ -382,7 +383,9 @@ module pua_slice #(
     .bist_write    (bist_write),
     .bist_read     (bist_read),
     .bist_address  (bist_address),
-    .write_value   (bist_write_value)
+    .write_value   (bist_write_value),
+    .compare_valid (bist_compare),
+    .expect_value  (bist_expect)
   );
 
   // Idle output
@@ -405,15 +408,14 @@ module pua_slice #(
     if (!rst_n) begin
       latency_assign <= 1'b0;
       latency_write <= 1'b0;
+      latency_bank <= 2'd0;
+      latency_address <= 8'd0;
     end else begin
       latency_assign <= bypass && take;
       latency_write <= latency_assign;
+      latency_bank <= assign_bank;
+      latency_address <= assign_address;
     end
-  end
-
-  always @(posedge core_clk) begin
-    latency_bank <= assign_bank;
-    latency_address <= assign_address;
   end
 
   always @(posedge core_clk) begin

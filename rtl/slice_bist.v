@@ -5,7 +5,7 @@ module slice_bist (
   input  wire         rst_n,
   input  wire         start,
   input  wire         slice_empty,
-  input  wire [255:0] capture_words,
+  input  wire [3:0]   mismatch,
   output reg          answer,
   output reg          refused,
   output reg          done,
@@ -17,7 +17,9 @@ module slice_bist (
   output reg          bist_write,
   output reg          bist_read,
   output reg  [7:0]   bist_address,
-  output reg          write_value
+  output reg          write_value,
+  output reg          compare_valid,
+  output reg          expect_value
 );
 
   localparam [1:0] IDLE = 2'd0;
@@ -30,9 +32,7 @@ module slice_bist (
   reg        phase;
   reg  [2:0] tail_count;
   reg        compare_pending;
-  reg        compare_valid;
   reg        expect_pending;
-  reg        expect_value;
   reg        failed;
 
   wire       two_ops;
@@ -44,7 +44,6 @@ module slice_bist (
   reg        phase_next;
   wire       two_ops_next;
   wire       write_next;
-  wire       mismatch;
 
   // March C-: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0
   assign two_ops = (element != 3'd0) && (element != 3'd5);
@@ -151,8 +150,8 @@ module slice_bist (
   end
 
   // Compare two edges after each read
-  assign mismatch = (capture_words != {256{expect_value}});
-
+  // Each bank compares its own capture register into a registered flag. A
+  // mismatch therefore sets failed one edge later, which the tail still covers.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_pending <= 1'b0;
@@ -167,7 +166,7 @@ module slice_bist (
       expect_value <= expect_pending;
       if (state == LEAD)
         failed <= 1'b0;
-      else if (compare_valid && mismatch)
+      else if (mismatch != 4'd0)
         failed <= 1'b1;
     end
   end

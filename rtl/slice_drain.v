@@ -18,7 +18,6 @@ module slice_drain (
   input  wire [3:0]   bank_busy,
   output wire [3:0]   read_valid,
   output wire [31:0]  read_address,
-  input  wire [3:0]   bank_head_valid,
   input  wire [227:0] bank_head_entry,
   input  wire [3:0]   bank_head_corrected,
   input  wire [3:0]   bank_head_uncorrectable,
@@ -40,6 +39,8 @@ module slice_drain (
   reg  [3:0]  remaining [0:3];
   reg  [7:0]  address [0:3];
   reg  [2:0]  reserved [0:3];
+  reg  [3:0]  read_stage [0:3];
+  reg  [2:0]  buffered [0:3];
   reg  [2:0]  header_credits;
   reg  [8:0]  unit_sequence;
 
@@ -62,6 +63,7 @@ module slice_drain (
   wire        pad_high;
   wire [1:0]  bank_low;
   wire [1:0]  bank_high;
+  wire [3:0]  bank_ready;
   wire        low_ready;
   wire        high_ready;
   wire        send;
@@ -81,6 +83,8 @@ module slice_drain (
 
   integer bank;
   integer reserve_bank;
+  integer stage;
+  integer count_bank;
 
   // Start the head unit once it has its die and a header credit. A credit
   // arriving in this cycle counts at once, to keep the credit loop short.
@@ -146,6 +150,26 @@ module slice_drain (
     end
   end
 
+  // Count the records in each read-ahead buffer
+  // Each read is delayed through the four stages of the bank pipeline (port
+  // register, macro, capture, syndrome) and counted on the edge that writes
+  // its record into the buffer. No status wire from the banks enters the send
+  // decision.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (stage = 0; stage < 4; stage = stage + 1)
+        read_stage[stage] <= 4'd0;
+      for (count_bank = 0; count_bank < 4; count_bank = count_bank + 1)
+        buffered[count_bank] <= 3'd0;
+    end else begin
+      read_stage[0] <= read_valid;
+      for (stage = 1; stage < 4; stage = stage + 1)
+        read_stage[stage] <= read_stage[stage - 1];
+      for (count_bank = 0; count_bank < 4; count_bank = count_bank + 1)
+        buffered[count_bank] <= buffered[count_bank] + {2'd0, read_stage[3][count_bank]} - {2'd0, bank_pop[count_bank]};
+    end
+  end
+
   // Header
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,15 +185,21 @@ module slice_drain (
   end
 
   // The slice bits of stream and die are left at 0 for the top to fill
-  always @(posedge clk) begin
-    if (start)
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      hdr_data <= 32'd0;
+    else if (start)
       hdr_data <= {unit_sequence, head_cause, head_fill, head_unit, 2'b00, head_stream, 2'b00, head_die};
   end
 
   // Units waiting for their beats
-  always @(posedge clk) begin
-    if (start)
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_fill[0] <= 6'd0;
+      unit_fill[1] <= 6'd0;
+    end else if (start) begin
       unit_fill[unit_write_pointer] <= head_fill;
+    end
   end
 
   always @(posedge clk or negedge rst_n) begin
@@ -193,8 +223,14 @@ module slice_drain (
   assign pad_high = (slot_low + 6'd1) >= beat_fill;
   assign bank_low = {beat_index[0], 1'b0};
   assign bank_high = {beat_index[0], 1'b1};
-  assign low_ready = pad_low || bank_head_valid[bank_low];
-  assign high_ready = pad_high || bank_head_valid[bank_high];
+  generate
+    for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin : g_ready
+      assign bank_ready[bank_index] = buffered[bank_index] != 3'd0;
+    end
+  endgenerate
+
+  assign low_ready = pad_low || bank_ready[bank_low];
+  assign high_ready = pad_high || bank_ready[bank_high];
   assign send = (unit_count != 2'd0) && ((beat_credits != 3'd0) || beat_credit) && low_ready && high_ready;
   assign send_last = send && (beat_index == 5'd23);
 
@@ -233,13 +269,18 @@ module slice_drain (
   end
 
   // Beat data is qualified by beat_valid, so it is loaded every cycle
-  always @(posedge clk) begin
-    beat_data <= {record_high, record_low};
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      beat_data <= 128'd0;
+    else
+      beat_data <= {record_high, record_low};
   end
 
   // One ECC pulse for each flagged record, spread over the following cycles
-  assign corrected_count = {1'b0, send && !pad_low && corrected_low} + {1'b0, send && !pad_high && corrected_high};
-  assign uncorrectable_count = {1'b0, send && !pad_low && uncorrectable_low} + {1'b0, send && !pad_high && uncorrectable_high};
+  // The flags are counted from the beat register rather than from the banks,
+  // which sit across the slice. Pad records carry no flag.
+  assign corrected_count = {1'b0, beat_valid && beat_data[58]} + {1'b0, beat_valid && beat_data[122]};
+  assign uncorrectable_count = {1'b0, beat_valid && beat_data[59]} + {1'b0, beat_valid && beat_data[123]};
   assign corrected_due = corrected_owed + {8'd0, corrected_count};
   assign uncorrectable_due = uncorrectable_owed + {8'd0, uncorrectable_count};
 

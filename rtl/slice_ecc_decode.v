@@ -1,6 +1,8 @@
 // SEC-DED decoder
 
 module slice_ecc_decode (
+  input  wire        clk,
+  input  wire        rst_n,
   input  wire [63:0] word,
   output wire [56:0] entry,
   output wire        corrected,
@@ -25,8 +27,9 @@ module slice_ecc_decode (
   endfunction
 
   wire [6:0]  expected;
-  wire [5:0]  syndrome;
-  wire        parity_error;
+  reg  [56:0] stage_entry;
+  reg  [5:0]  syndrome;
+  reg         parity_error;
   wire [56:0] flip;
 
   // Recompute the check bits
@@ -35,8 +38,18 @@ module slice_ecc_decode (
     .check (expected)
   );
 
-  assign syndrome = expected[5:0] ^ word[62:57];
-  assign parity_error = expected[6] ^ word[63] ^ (^syndrome);
+  // Split the decode at the syndrome, which fans out to every entry bit
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_entry <= 57'd0;
+      syndrome <= 6'd0;
+      parity_error <= 1'b0;
+    end else begin
+      stage_entry <= word[56:0];
+      syndrome <= expected[5:0] ^ word[62:57];
+      parity_error <= ^{expected, word[63:57]};
+    end
+  end
 
   // Flip the entry bit that the syndrome names
   genvar data_index;
@@ -47,7 +60,7 @@ module slice_ecc_decode (
     end
   endgenerate
 
-  assign entry = word[56:0] ^ flip;
+  assign entry = stage_entry ^ flip;
   assign corrected = parity_error;
   assign uncorrectable = !parity_error && (syndrome != 6'd0);
 

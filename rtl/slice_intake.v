@@ -32,6 +32,8 @@ module slice_intake (
   wire [56:0] fifo_entry;
   wire [3:0]  fifo_second_control;
 
+  integer entry;
+
   assign fifo_empty = fifo_count == 4'd0;
   assign next_pointer = read_pointer + 3'd1;
   assign fifo_entry = fifo_desc[read_pointer][56:0];
@@ -51,21 +53,24 @@ module slice_intake (
 
   // Boundary register
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       boundary_valid <= 1'b0;
-    else
+      boundary_desc <= 61'd0;
+    end else begin
       boundary_valid <= in_valid;
-  end
-
-  always @(posedge clk) begin
-    boundary_desc <= in_desc;
+      boundary_desc <= in_desc;
+    end
   end
 
   // Write every valid boundary descriptor at the tail, which is free
   // whenever the boundary register is valid, and count it only on a push.
-  always @(posedge clk) begin
-    if (boundary_valid)
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (entry = 0; entry < DEPTH; entry = entry + 1)
+        fifo_desc[entry] <= 61'd0;
+    end else if (boundary_valid) begin
       fifo_desc[write_pointer] <= boundary_desc;
+    end
   end
 
   // Prefetch the control bits of the next head

@@ -197,16 +197,17 @@ module slice_state_table #(
 
   // Slot-assignment register
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       assign_valid <= 1'b0;
-    else
+      assign_bank <= 2'd0;
+      assign_address <= 8'd0;
+      assign_word <= 64'd0;
+    end else begin
       assign_valid <= take;
-  end
-
-  always @(posedge clk) begin
-    assign_bank <= slot[1:0];
-    assign_address <= address;
-    assign_word <= {check, head_desc[56:0]} ^ inject_mask;
+      assign_bank <= slot[1:0];
+      assign_address <= address;
+      assign_word <= {check, head_desc[56:0]} ^ inject_mask;
+    end
   end
 
 endmodule

@@ -87,19 +87,23 @@ module slice_timeout #(
   // Snapshot one context. A sector written to it in this cycle cancels the
   // check, because the snapshot still shows the ages before the sector.
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       snap_valid <= 1'b0;
-    else
+      snap_unit <= 5'd0;
+      snap_stream <= 3'd0;
+      snap_idle_age <= 10'd0;
+      snap_hard_age <= 10'd0;
+      snap_idle_saturated <= 1'b0;
+      snap_hard_saturated <= 1'b0;
+    end else begin
       snap_valid <= !hold && !clear && check_filling && !(sector_take && sector_unit == check_unit);
-  end
-
-  always @(posedge clk) begin
-    snap_unit <= check_unit;
-    snap_stream <= check_stream;
-    snap_idle_age <= idle_age;
-    snap_hard_age <= hard_age;
-    snap_idle_saturated <= check_idle_saturated;
-    snap_hard_saturated <= check_hard_saturated;
+      snap_unit <= check_unit;
+      snap_stream <= check_stream;
+      snap_idle_age <= idle_age;
+      snap_hard_age <= hard_age;
+      snap_idle_saturated <= check_idle_saturated;
+      snap_hard_saturated <= check_hard_saturated;
+    end
   end
 
   // Compare with the limits

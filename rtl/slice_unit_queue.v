@@ -62,14 +62,21 @@ module slice_unit_queue #(
   integer read_entry;
 
   // Entries
-  always @(posedge clk) begin
-    for (entry = 0; entry < OPEN_UNITS; entry = entry + 1) begin
-      if (first_valid && tail_pointer == entry[4:0])
-        queue_unit[entry] <= first_unit;
-      if (second_valid && tail_second == entry[4:0])
-        queue_unit[entry] <= second_unit;
-      if (grant_valid && grant_pointer == entry[4:0])
-        queue_die[entry] <= grant_die;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (entry = 0; entry < OPEN_UNITS; entry = entry + 1) begin
+        queue_unit[entry] <= 5'd0;
+        queue_die[entry] <= 3'd0;
+      end
+    end else begin
+      for (entry = 0; entry < OPEN_UNITS; entry = entry + 1) begin
+        if (first_valid && tail_pointer == entry[4:0])
+          queue_unit[entry] <= first_unit;
+        if (second_valid && tail_second == entry[4:0])
+          queue_unit[entry] <= second_unit;
+        if (grant_valid && grant_pointer == entry[4:0])
+          queue_die[entry] <= grant_die;
+      end
     end
   end
 
