@@ -230,7 +230,10 @@ register to bank write in three cycles when the intake FIFO is empty.
 SRAM reads set the critical paths. At the slow corner the 256x64 gives data
 5.2 to 5.4 ns after its clock and the 512x32 6.45 ns, against 8.333 ns less
 250 ps of uncertainty and a 5% derate. Every bank output is therefore captured
-by a register at the bank's pin edge, and decoding follows in the next cycle.
+by a register at the bank's pin edge. Decoding takes the next two cycles, a
+registered syndrome and then the correction into the read-ahead buffer, and
+beats leave for the drain from that buffer. The drain and the banks are 600 to
+800 um apart, so no decoder logic lies on that path.
 
 Sizing
 ------
@@ -243,9 +246,11 @@ intake under that traffic. At 20, 20 x 12 = 240 words still fit a 256-word bank,
 so the usable range is 16 to 20. The value chosen and the cell counts that led
 to it are in the sizing section of the README.
 
-A unit drains in 25 beats. With read-ahead it leaves in about 25 to 32 cycles
-under every write pattern, against the 48 cycles it takes to fill, so a slice
-accepts one sector a cycle while it drains and the block accepts four.
+A unit drains in 25 beats. With read-ahead its beats leave within about 35 to
+40 cycles under every write pattern, eight streams in phase included. Eight
+units that complete together therefore drain in about 320 cycles, within the
+384 cycles that the next eight take to fill, so a slice accepts one sector a
+cycle while it drains and the block accepts four.
 
 Floorplan
 ---------
