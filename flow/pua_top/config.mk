@@ -1,0 +1,91 @@
+# Sikasso-PUA top flow settings
+
+export DESIGN_NAME = pua_top
+export PLATFORM = ihp-sg13g2
+
+# Sources
+# The make fragment mirrors rtl/, constraints/ and flow/ here, copying a file
+# only when its content changed, so a touched file reruns no stage.
+TOP_SOURCE = $(WORK_HOME)/inputs
+TOP_FLOW = $(TOP_SOURCE)/flow/pua_top
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+TOP_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(TOP_ROOT)/designs/pua_top.json)
+
+# Slice abstract and header SRAM views
+# The slice views come from the slice's placed database, one corner per
+# session.
+TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/pua_slice/results/ihp-sg13g2/pua_slice/base
+TOP_SLICE_LEF = $(TOP_SLICE_VIEWS)/pua_slice.lef
+TOP_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+TOP_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAM_LEF = $(TOP_SRAM_VIEWS)/lef/$(TOP_SRAM).lef
+
+# Libraries
+# The platform lacks the 512x32 header SRAM, which comes from the PDK.
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(TOP_SRAM_LEF) $(TOP_SLICE_LEF)
+export ADDITIONAL_GDS = $(TOP_SRAM_VIEWS)/gds/$(TOP_SRAM).gds $(TOP_SLICE_VIEWS)/6_final.gds
+export ADDITIONAL_SLOW_LIBS = $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib \
+  $(TOP_SLICE_VIEWS)/pua_slice_slow.lib
+export ADDITIONAL_FAST_LIBS = $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib \
+  $(TOP_SLICE_VIEWS)/pua_slice_fast.lib
+
+# Synthesis
+# The slices are black boxes, so synthesis reads no slice view. The frontend
+# still checks the slice RTL, which needs the slot-map bank's cell.
+export VERILOG_FILES = $(addprefix $(TOP_SOURCE)/,$(TOP_RTL))
+export SDC_FILE = $(TOP_SOURCE)/constraints/pua_top.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = pua_slice
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth.tcl
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(TOP_SRAM_VIEWS)/lib/$(TOP_SRAM)_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+export TOP_CHANNEL = 40
+export TOP_MARGIN = 10
+export TOP_STRIP_LOGIC = 240
+ifneq ($(wildcard $(TOP_SLICE_LEF)),)
+export DIE_AREA := $(shell tclsh $(TOP_ROOT)/scripts/top_outline.tcl die $(TOP_SLICE_LEF) $(TOP_SRAM_LEF))
+export CORE_AREA := $(shell tclsh $(TOP_ROOT)/scripts/top_outline.tcl core $(TOP_SLICE_LEF) $(TOP_SRAM_LEF))
+endif
+export MAKE_TRACKS = $(TOP_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/setup.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+BLOCK_STAGE_EXTRA_floorplan = TOP_CHANNEL TOP_MARGIN TOP_STRIP_LOGIC TOP_SLICE_LEF
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# Clock tree
+# The constraints are read again after the tree, so that port budgets count
+# from the registers' mean clock arrival.
+export TOP_SDC = $(SDC_FILE)
+
+# Build the tree without insertion delay
+# Otherwise the tree builder delays the whole register tree by a chain of
+# about a hundred buffers to match the macro sinks, for about 19 ns of
+# latency.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+  -repair_clock_nets -no_insertion_delay
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export HOLD_SLACK_MARGIN = 0.03
+BLOCK_STAGE_EXTRA_cts = TOP_SDC
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/stages.mk

@@ -1,0 +1,69 @@
+# Top power grid
+
+source [file join [file dirname [info script]] .. common columns.tcl]
+
+# Connect the supplies
+# The header SRAMs' array supply VDDARRAY! is VDD too.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails, strip columns and the TopMetal2 straps
+# The TopMetal2 straps cover the whole die and are the block's supply pins,
+# where the chip feeds it. pdngen leaves out the TopMetal1 columns over
+# every macro that has a grid of its own.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 16.0 -pitch 40.0 -offset 8.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 40.0 -offset 5.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Metal5 over the header SRAMs
+# Their supply pins run upright on Metal4, VDD! in the lower fifth and
+# VDDARRAY! above it. Stripes every 19.8 um reach both.
+define_pdn_grid -name header -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist -voltage_domains CORE
+add_pdn_stripe -grid header -layer Metal5 -width 2.0 -spacing 7.9 -pitch 19.8 -offset 4.0 \
+  -starts_with POWER
+add_pdn_stripe -grid header -layer TopMetal1 -width 4.0 -spacing 16.0 -pitch 40.0 -offset 8.0
+add_pdn_connect -grid header -layers {Metal4 Metal5}
+add_pdn_connect -grid header -layers {Metal5 TopMetal1}
+add_pdn_connect -grid header -layers {TopMetal1 TopMetal2}
+
+# Supply columns over the slices
+# The top owns two TopMetal1 columns in every repeat of the column plan,
+# over every slice, because the top's analysis does not conduct through a
+# slice. A column is 2.0 um wide, since a TopVia2 cut with its enclosure
+# needs 1.9 um of TopMetal1, so the lane wires give up its neighbours. The
+# TopMetal2 straps join the slices' TopMetal1 supply pins in the same grid.
+# An east slice is mirrored, so there its VSS column comes first from the
+# west, and snapping puts every column on its track.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set column_width 2.0
+set repeat [expr {$columns::repeat * $columns::pitch}]
+set vdd_x [columns::x [dict get $columns::supply top_vdd]]
+set vss_x [columns::x [dict get $columns::supply top_vss]]
+set column_spacing [expr {$vss_x - $vdd_x - $column_width}]
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set slice [$block findInst $name]
+  set width [expr {double([[$slice getMaster] getWidth]) / $dbu}]
+  if {[$slice getOrient] eq "R0"} {
+    set first [expr {$vdd_x - $column_width / 2}]
+    set polarity POWER
+  } else {
+    set first [expr {fmod($width - $vss_x, $repeat) - $column_width / 2}]
+    set polarity GROUND
+  }
+  define_pdn_grid -name columns_$name -macro -instances $name -voltage_domains CORE \
+    -grid_over_boundary
+  add_pdn_stripe -grid columns_$name -layer TopMetal1 -width $column_width \
+    -spacing $column_spacing -pitch $repeat -offset $first -starts_with $polarity -snap_to_grid
+  add_pdn_connect -grid columns_$name -layers {TopMetal1 TopMetal2}
+}
+

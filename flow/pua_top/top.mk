@@ -1,0 +1,46 @@
+# Sikasso-PUA top targets
+
+TOP_WORK := $(CURDIR)/build/pua_top
+export TOP_SLICE_VIEWS ?= $(CURDIR)/build/pua_slice/results/ihp-sg13g2/pua_slice/base
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pua_top/base
+TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/pua_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4
+TOP_STAGES := synth floorplan place cts
+
+.PHONY: top-sources top-yosys top-sdc $(addprefix top-,$(TOP_STAGES)) top-timing top-groute top-taps
+
+# Mirror the sources by content
+top-sources:
+	@mkdir -p $(TOP_WORK)/inputs
+	@rsync -rc --delete rtl constraints flow $(TOP_WORK)/inputs/
+
+# Synthesize the top alone, with the slices as black boxes
+top-yosys: top-sources
+	@echo "== pua_top: yosys =="
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+
+# Read the constraints of every mode on the synthesized netlist
+top-sdc: top-yosys
+	@for mode in flow func shift; do \
+	  echo "== pua_top: constraints, $$mode mode =="; \
+	  TOP_MODE=$$mode sta -no_init -threads 4 -exit scripts/top_sdc_check.tcl; \
+	done
+
+$(addprefix top-,$(TOP_STAGES)): top-%: top-sources
+	@echo "== pua_top: $* =="
+	$(TOP_ORFS) $*
+
+# Report placement timing at the slow corner
+top-timing: top-place
+	openroad -no_init -threads 4 -exit scripts/top_timing.tcl
+
+# Route the placed top globally to check the lane columns
+top-groute: top-place
+	openroad -no_init -threads 4 -exit scripts/top_groute.tcl
+
+# Find the supply tap positions with the least drop
+# A slice draws about 128 mW when its inputs toggle at a fifth of the clock
+# rate, by report_power on its placed database.
+TOP_SLICE_MW ?= 128
+top-taps: top-place
+	TOP_SLICE_MW=$(TOP_SLICE_MW) openroad -no_init -threads 4 -exit scripts/top_taps.tcl
