@@ -34,13 +34,15 @@ module top_drain_lane (
   wire         output_clk;
 
   // Register the slice beats
+  // Bits 63:60 and 127:124 of a slot beat are 0 by format, so they are not
+  // taken from the slice, whose abstract gives those constant outputs no arc.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrived <= 1'b0;
       arrived_beat <= 129'd0;
     end else begin
       arrived <= beat_valid;
-      arrived_beat <= {beat_last, beat_data};
+      arrived_beat <= {beat_last, 4'd0, beat_data[123:64], 4'd0, beat_data[59:0]};
     end
   end
 
