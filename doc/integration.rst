@@ -50,3 +50,18 @@ Neighbour duties
   on one lane when its order matters.
 * The register ring addresses the block as node 0x15.
 * ``test_mode`` and ``scan_en`` must be held low in functional use.
+
+Supply taps
+-----------
+
+The chip feeds the block's TopMetal2 straps at six taps per rail, three across
+and two up. The positions below were set at the trial floorplan (die 2,913 um
+square) for the least drop, and are given to sign-off as the top's power
+sources. They are provisional until the slice's supply straps are widened.
+
+====  =========================  ==================
+Rail  x (um)                     y (um)
+====  =========================  ==================
+VDD   349.56, 1456.50, 2563.44   876.34, 2316.34
+VSS   349.56, 1456.50, 2563.44   856.34, 2336.34
+====  =========================  ==================
