@@ -24,10 +24,19 @@ SLICE_STAGES := synth floorplan place cts route finish
 .PHONY: help slice-sources $(addprefix slice-,$(SLICE_STAGES))
 
 help:
+	@echo "ci                            every CI step, in four lanes on at most 15 cores"
 	@echo "slice-synth ... slice-finish  run the slice flow up to that stage"
 	@echo "ci-slice                      place the slice and check it, as CI does"
 	@echo "check-floorplan-slice         hold the placed slice to its floorplan and scan targets"
 	@echo "test-check-floorplan          show the floorplan check failing on its bad case"
+	@echo "slice-place-report            timing, global route and picture of the placed slice"
+	@echo "slice-abstract                LEF and Liberty views of the placed slice for the top"
+	@echo "function-top, function-slice  sign-off of the function at each level"
+	@echo "early-top                     early sign-off of the synthesized top"
+	@echo "fourstate                     four-state reset simulation of the top"
+	@echo "test-fourstate-fails          show the four-state run failing on its bad case"
+	@echo "scan-shift-slice              shift through every chain of the placed slice"
+	@echo "test-scan-shift-fails         show the scan shift failing on its bad cases"
 
 # Mirror the sources by content
 # rsync copies a file only when its checksum differs, so ORFS sees a newer
@@ -65,7 +74,7 @@ check-floorplan-slice:
 
 early-slice:
 	@echo "== pua_slice: early sign-off =="
-	signoff run signoff/pua_slice.toml --early $(SLICE_PLACED) --out build/signoff-runs/slice-early
+	signoff run signoff/pua_slice.toml --early $(SLICE_PLACED) -j $(NUM_CORES) --out build/signoff-runs/slice-early
 
 # Run every check even after a failure, then fail if any did
 ci-slice: slice-place
@@ -87,3 +96,139 @@ test-check-floorplan:
 	@grep "FAIL bank" $(SLICE_CASES)/turned_bank.log
 	@grep -q "is R0, MX expected" $(SLICE_CASES)/turned_bank.log
 	@echo "test-check-floorplan: PASS, the turned bank was caught"
+
+# Placed slice timing, global route and picture
+SLICE_REPORTS := $(SLICE_WORK)/place_report
+SLICE_REPORT_ENV := REPORT_DB=$(SLICE_PLACED) REPORT_SDC=$(CURDIR)/constraints/pua_slice.sdc \
+  REPORT_LIBS="$(CELL_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
+  REPORT_DEF=$(SLICE_REPORTS)/3_place.def REPORT_CONGESTION=$(SLICE_REPORTS)/congestion.rpt \
+  REPORT_ROUTING=$(CURDIR)/flow/pua_slice/routing.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+
+.PHONY: slice-place-report
+
+slice-place-report: slice-place
+	@echo "== pua_slice: placement timing and global route =="
+	@mkdir -p $(SLICE_REPORTS)
+	@$(SLICE_REPORT_ENV) $(OPENROAD) flow/pua_slice/place_report.tcl 2>&1 | tee $(SLICE_REPORTS)/report.log
+	@echo "== pua_slice: layout picture =="
+	@mkdir -p runs/pictures
+	$(PYTHON_EXE) scripts/layout_picture.py $(SLICE_REPORTS)/3_place.def runs/pictures/slice_place.png \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# Slice abstract for the top
+# The LEF and one Liberty view a corner are written from the placed slice,
+# each view in an OpenROAD session of its own.
+SLICE_CORNER_LIBS_slow := $(CELL_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
+SLICE_CORNER_LIBS_typ := $(CELL_LIB)_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
+SLICE_CORNER_LIBS_fast := $(CELL_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
+SLICE_ABSTRACT_ENV := ABSTRACT_DB=$(SLICE_PLACED) ABSTRACT_SDC=$(CURDIR)/constraints/pua_slice.sdc \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+
+SLICE_CORNERS := slow typ fast
+
+.PHONY: slice-abstract slice-abstract-lef $(addprefix slice-abstract-,$(SLICE_CORNERS))
+
+slice-abstract: slice-abstract-lef $(addprefix slice-abstract-,$(SLICE_CORNERS))
+
+slice-abstract-lef: slice-place
+	@echo "== pua_slice: abstract LEF =="
+	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(SLICE_RESULTS)/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
+
+$(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-place
+	@echo "== pua_slice: abstract timing, $* corner =="
+	@$(SLICE_ABSTRACT_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" \
+	  ABSTRACT_LIB=$(SLICE_RESULTS)/pua_slice_$*.lib $(OPENROAD) flow/pua_slice/abstract_timing.tcl
+
+# Project scripts
+.PHONY: fourstate test-fourstate-fails scan-shift-slice test-scan-shift-fails
+
+fourstate:
+	@echo "== pua_top: four-state reset simulation =="
+	scripts/fourstate.sh
+
+# The four-state run must fail on a drain lane whose last flag has no reset
+FOURSTATE_CASE_LOG := $(BUILD)/scripts/fourstate_unreset_last.log
+test-fourstate-fails:
+	@echo "== fourstate on tests/cases/fourstate_unreset_last.patch, expected to fail =="
+	@mkdir -p $(BUILD)/scripts
+	@if scripts/fourstate.sh tests/cases/fourstate_unreset_last.patch > $(FOURSTATE_CASE_LOG) 2>&1; then \
+	  echo "test-fourstate-fails: FAIL, the run passed an unreset dr_last"; exit 1; fi
+	@grep -m 4 "unknown dr[0-3]_last" $(FOURSTATE_CASE_LOG)
+	@echo "test-fourstate-fails: PASS, the unreset dr_last was caught"
+
+scan-shift-slice:
+	@echo "== pua_slice: scan shift simulation =="
+	scripts/scan_shift.tcl $(SLICE_PLACED) pua_slice
+
+# The scan shift must fail on two swapped flops and on a scan enable tied low
+SCAN_CASES := $(BUILD)/scripts/cases
+test-scan-shift-fails:
+	@mkdir -p $(SCAN_CASES)
+	@echo "== scan_shift on tests/cases/scan_swapped_flops.tcl, expected to fail =="
+	CHECK_DB=$(SLICE_PLACED) CASE_NETLIST=$(SCAN_CASES)/scan_swapped_flops.v $(OPENROAD) tests/cases/scan_swapped_flops.tcl
+	@if scripts/scan_shift.tcl $(SCAN_CASES)/scan_swapped_flops.v pua_slice > $(SCAN_CASES)/scan_swapped_flops.log 2>&1; then \
+	  echo "test-scan-shift-fails: FAIL, the swapped flops passed"; exit 1; fi
+	@grep "are on no chain" $(SCAN_CASES)/scan_swapped_flops.log
+	@echo "== scan_shift on tests/cases/scan_enable_tied.tcl, expected to fail =="
+	CHECK_DB=$(SLICE_PLACED) CASE_NETLIST=$(SCAN_CASES)/scan_enable_tied.v $(OPENROAD) tests/cases/scan_enable_tied.tcl
+	@if scripts/scan_shift.tcl $(SCAN_CASES)/scan_enable_tied.v pua_slice > $(SCAN_CASES)/scan_enable_tied.log 2>&1; then \
+	  echo "test-scan-shift-fails: FAIL, the tied scan enable passed"; exit 1; fi
+	@grep "chain 2: .*, FAIL" $(SCAN_CASES)/scan_enable_tied.log
+	@echo "test-scan-shift-fails: PASS, both bad netlists were caught"
+
+# Sign-off without layout
+.PHONY: function-top function-slice early-top
+
+function-top:
+	@echo "== pua_top: function sign-off =="
+	signoff run signoff/pua_top.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff-runs/function-top
+
+function-slice:
+	@echo "== pua_slice: function sign-off =="
+	signoff run signoff/pua_slice.toml --only lock,design,bench,mutants,coverage -j 5 --out build/signoff-runs/function-slice
+
+early-top: top-yosys
+	@echo "== pua_top: early sign-off of the synthesized netlist =="
+	signoff run signoff/pua_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 1 --out build/signoff-runs/early-top
+
+# Continuous integration
+# Four lanes run side by side: each function sign-off at 5 threads, the slice
+# flow and its checks at 4, and the single-threaded top synthesis and
+# simulations in the last, so CI takes at most 15 cores.
+CI_LOGS := $(BUILD)/ci
+CI_STEPS := function-top function-slice ci-slice test-check-floorplan early-top fourstate test-fourstate-fails
+CI_STEP_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
+
+.PHONY: ci $(CI_STEP_TARGETS)
+
+ci:
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@echo "ci: $(words $(CI_STEPS)) steps in four lanes, logs in $(CI_LOGS)"
+	@$(MAKE) --no-print-directory -j 4 $(CI_STEP_TARGETS)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  result=$$(cat $(CI_LOGS)/$$step.result 2>/dev/null || echo FAIL); \
+	  echo "$$result $$step"; \
+	  if [ "$$result" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Steps that need another step's result
+ci-step-test-check-floorplan: ci-step-ci-slice
+ci-step-fourstate: ci-step-early-top
+ci-step-test-fourstate-fails: ci-step-fourstate
+
+# Run one step into its log and record its result
+# A step never stops the others. It runs with -j1, outside the lanes' job
+# server, so the ORFS make below it stays serial.
+$(CI_STEP_TARGETS): ci-step-%:
+	@echo "ci: $* started"
+	@start=$$SECONDS; \
+	if $(MAKE) --no-print-directory -j1 $* > $(CI_LOGS)/$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo $$result > $(CI_LOGS)/$*.result; \
+	echo "ci: $* $$result after $$((SECONDS - start)) s"; \
+	if [ $$result = FAIL ]; then tail -n 40 $(CI_LOGS)/$*.log | sed "s/^/  $*: /"; fi

@@ -15,7 +15,6 @@ sdc = ["constraints/pua_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/pua_slice_shift.sdc"]
 
-# The kit's own views: the platform's copies give A_DOUT a max_capacitance of 6.4e-14 pF
 # Scan and test ports, a quarter of the period outside the slice
 [[timing.port]]
 name = "scan_*"
@@ -34,9 +33,14 @@ output_pct = [0.0, 70.0]
 driver = "sg13g2_buf_2"
 load_ff = 15.0
 
+# The kit's own views: the platform's copies give A_DOUT a max_capacitance of 6.4e-14 pF
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# The slice is tested where it stands, in the top's bench with its header SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0 }

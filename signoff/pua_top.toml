@@ -18,6 +18,44 @@ sdc = ["constraints/pua_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/pua_top_shift.sdc"]
 
+# Scan and test ports, a quarter of the period outside the block
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0.0, 25.0]
+
+# Shift keeps the functional budgets of the lanes and the ring
+[[timing.port]]
+name = "in*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "cr_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = "dr*"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_pct = [0.0, 45.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

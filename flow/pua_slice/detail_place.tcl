@@ -1,7 +1,7 @@
 # Slice legalization follow-up
 
-# Drop the bank fence
-# The bank cells are now legal in the channels. Later legalization only
+# Drop the bank fences
+# The bank cells are now legal in their own channels. Later legalization only
 # makes room for clock and repair buffers, which belong to no fence.
 set block [ord::get_db_block]
 foreach region [$block getRegions] {

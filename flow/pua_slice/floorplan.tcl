@@ -79,8 +79,8 @@ foreach row [$block getRows] {
 # Fence the bank logic into the channels
 # One fence covers the whole bank stack, so its cells can only go to the two
 # channels. A fence per channel would be tighter, but global placement counts
-# every macro of the die into each fence and then diverges (GPL-0305). The
-# logic of each pair still stays next to its own banks' pins.
+# every macro of the die into each fence and then diverges (GPL-0305). Each
+# pair gets a fence of its own after global placement.
 set stack [odb::dbRegion_create $block bank_stack]
 $stack setRegionType INCLUSIVE
 set lowest [[lindex $banks end] getBBox]

@@ -7,25 +7,52 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -match_cell_footprint -verbose
 
-# Let the fence keep what repair put in the channels
-# A fence admits only its own cells, so buffers that repair placed in a
-# channel, or in the halo row at a bank's pins, join the bank group.
+# Give repair buffers in the bank stack to the nearest channel
+# Each channel is a fence that admits only its own cells, so a buffer that
+# repair put in a channel, in a halo row or over a bank joins the group of
+# the nearest channel. Left outside, it would have to leave the stack
+# sideways, beyond the legalizer's reach.
 set block [ord::get_db_block]
+set fences {}
 foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  set box [lindex [$region getBoundaries] 0]
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set cell [$inst getBBox]
-    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
-      $group addInst $inst
-      incr joined
+  lappend fences [list [lindex [$region getGroups] 0] [lindex [$region getBoundaries] 0]]
+}
+set stack_west [[$block getCoreArea] xMin]
+set stack_east [[lindex $fences 0 1] xMax]
+set stack_south [[$block getCoreArea] yMax]
+set stack_north [[$block getCoreArea] yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set stack_south [expr {min($stack_south, [$box yMin])}]
+    set stack_north [expr {max($stack_north, [$box yMax])}]
+  }
+}
+set joined [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+  if {$x < $stack_west || $x > $stack_east || $y < $stack_south || $y > $stack_north} {
+    continue
+  }
+  set nearest ""
+  foreach fence $fences {
+    lassign $fence group box
+    set distance [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $group
+      set best $distance
     }
   }
-  puts "place: $joined cells joined [$group getName]"
+  $nearest addInst $inst
+  dict incr joined [$nearest getName]
+}
+dict for {name count} $joined {
+  puts "place: $count cells joined $name"
 }
 
 # Join the cells added by placement to the supplies
