@@ -109,6 +109,12 @@ First review
        in the cell and area budgets.
      - Hold at both corners after the first clock tree
 
+Every testbench run named above passes on the RTL. R10 is still open: the
+trial global route of the placed top overflows, because most lanes of the north
+slices detour around the south slices instead of crossing them on TopMetal1 (run
+record ``top_groute``). R11 and R12 are checked at the first full pass, which has
+not been made yet.
+
 Second review
 -------------
 
@@ -169,3 +175,7 @@ Second review
      - The current-density check runs on one merged grid of the top and all
        four slices, with the six taps per rail as sources.
      - Current-density script of the first full pass (not built yet)
+
+The runs named for S1 to S5 pass on the RTL. S6 is a rule of the specification's
+power grid section and a case of the test plan, and the current-density script
+that covers it is not built yet.

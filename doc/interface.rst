@@ -9,31 +9,31 @@ rising edge of its clock.
 Ports
 -----
 
-===================  ====  =======  ========================================
-Port                 Dir   Clock    Meaning
-===================  ====  =======  ========================================
-``core_clk``         in    --       core clock, 8.333 ns
-``core_rst_n``       in    async    core reset, asserted asynchronously
-``ring_clk``         in    --       register ring clock, 25 ns
-``ring_rst_n``       in    async    ring reset, asserted asynchronously
-``in{L}_valid``      in    core     lane ``L`` (0 to 3) offers a descriptor
-``in{L}_desc[63:0]`` in    core     the descriptor
-``in{L}_ready``      out   core     lane ``L`` accepts on this edge
-``cr_valid``         in    core     credit word valid
-``cr_dies[31:0]``    in    core     one credit for each set bit, bit ``d`` for die ``d``
-``dr{L}_valid``      out   core     drain lane ``L`` offers a beat
-``dr{L}_data[127:0]`` out  core     the beat
-``dr{L}_last``       out   core     last beat of a unit
-``dr{L}_ready``      in    core     the receiver takes the beat on this edge
-``ring_in_valid``    in    ring     a flit arrives
-``ring_in_data[15:0]`` in  ring     the flit
-``ring_out_valid``   out   ring     a flit leaves
-``ring_out_data[15:0]`` out ring    the flit
-``test_mode``        in    static   scan test mode, 0 in functional use
-``scan_en``          in    core     scan shift enable, 0 in functional use
-``scan_in[20:0]``    in    core     scan chain inputs
-``scan_out[20:0]``   out   core     scan chain outputs
-===================  ====  =======  ========================================
+================================  ========  ==============  ====================================================
+Port                              Dir       Clock           Meaning
+================================  ========  ==============  ====================================================
+``core_clk``                      in        --              core clock, 8.333 ns
+``core_rst_n``                    in        async           core reset, asserted asynchronously
+``ring_clk``                      in        --              register ring clock, 25 ns
+``ring_rst_n``                    in        async           ring reset, asserted asynchronously
+``in{L}_valid``                   in        core            lane ``L`` (0 to 3) offers a descriptor
+``in{L}_desc[63:0]`` in           core      the descriptor
+``in{L}_ready``                   out       core            lane ``L`` accepts on this edge
+``cr_valid``                      in        core            credit word valid
+``cr_dies[31:0]``                 in        core            one credit for each set bit, bit ``d`` for die ``d``
+``dr{L}_valid``                   out       core            drain lane ``L`` offers a beat
+``dr{L}_data[127:0]`` out         core      the beat
+``dr{L}_last``                    out       core            last beat of a unit
+``dr{L}_ready``                   in        core            the receiver takes the beat on this edge
+``ring_in_valid``                 in        ring            a flit arrives
+``ring_in_data[15:0]`` in         ring      the flit
+``ring_out_valid``                out       ring            a flit leaves
+``ring_out_data[15:0]`` out ring  the flit
+``test_mode``                     in        static          scan test mode, 0 in functional use
+``scan_en``                       in        core            scan shift enable, 0 in functional use
+``scan_in[20:0]``                 in        core            scan chain inputs
+``scan_out[20:0]``                out       core            scan chain outputs
+================================  ========  ==============  ====================================================
 
 A transfer takes place on a rising edge where valid and ready are both high.
 Valid does not depend on ready. Once an output valid is high, it and its data
@@ -171,22 +171,22 @@ Every other flit passes unchanged. An address with no register reads 0 and
 ignores writes. Reads are answered from ring-domain copies, so a status value
 is up to 16 ring cycles old.
 
-=======  ================  ====  =========  ==============================================
-Addr     Register          Acc   Reset      Fields
-=======  ================  ====  =========  ==============================================
-0x00     ``ID``            RO    0x5A01     block identifier
-0x02     ``TIMEOUT_IDLE``  RW    0x00FF     9:0 idle limit in ticks
-0x03     ``TIMEOUT_HARD``  RW    0x03FF     9:0 hard limit in ticks
-0x04     ``ECC_INJECT``    RW    0x0000     0 enable, 1 double, 3:2 slice, 9:4 first bit
-0x05     ``BIST_START``    WO    0x0000     4:0 start: bits 3:0 slices, bit 4 header queue
-0x10     ``BIST_STATUS``   RO    0x0000     3 bits per target, target ``i`` at ``3i+2:3i``
-0x11     ``ERRORS``        RO    0x0000     3:0 parity error on lane, 4 credit overflow
-0x12     ``PARITY_ERRORS`` RO    0x0000     descriptors dropped for parity, saturating
-0x13     ``ECC_CORRECTED`` RO    0x0000     corrected records drained, saturating
-0x14     ``ECC_FAILED``    RO    0x0000     uncorrectable records drained, saturating
-0x15     ``UNITS_DRAINED`` RO    0x0000     units drained by all lanes, modulo 65536
-0x16     ``ACTIVE_IDLE``   RO    0x0000     9:0 idle limit that the core uses now
-=======  ================  ====  =========  ==============================================
+====  =================  ===  ======  ==============================================
+Addr  Register           Acc  Reset   Fields
+====  =================  ===  ======  ==============================================
+0x00  ``ID``             RO   0x5A01  block identifier
+0x02  ``TIMEOUT_IDLE``   RW   0x00FF  9:0 idle limit in ticks
+0x03  ``TIMEOUT_HARD``   RW   0x03FF  9:0 hard limit in ticks
+0x04  ``ECC_INJECT``     RW   0x0000  0 enable, 1 double, 3:2 slice, 9:4 first bit
+0x05  ``BIST_START``     WO   0x0000  4:0 start: bits 3:0 slices, bit 4 header queue
+0x10  ``BIST_STATUS``    RO   0x0000  3 bits per target, target ``i`` at ``3i+2:3i``
+0x11  ``ERRORS``         RO   0x0000  3:0 parity error on lane, 4 credit overflow
+0x12  ``PARITY_ERRORS``  RO   0x0000  descriptors dropped for parity, saturating
+0x13  ``ECC_CORRECTED``  RO   0x0000  corrected records drained, saturating
+0x14  ``ECC_FAILED``     RO   0x0000  uncorrectable records drained, saturating
+0x15  ``UNITS_DRAINED``  RO   0x0000  units drained by all lanes, modulo 65536
+0x16  ``ACTIVE_IDLE``    RO   0x0000  9:0 idle limit that the core uses now
+====  =================  ===  ======  ==============================================
 
 Unimplemented bits read 0. RW registers are reset by ``ring_rst_n``. RO status
 registers are copies of core state, which ``core_rst_n`` clears, and read 0

@@ -76,17 +76,7 @@ foreach sram $srams lanes {{0 1} {2 3}} {
   place_at $sram R0 [expr {$x - $x % round(0.48 * $dbu)}] $sram_y
 }
 
-# Close Metal5 over the slices to the top's wires
-# The slice abstract leaves Metal5 open, because the global router counts a
-# macro's Metal5 obstruction against TopMetal1 as well, where the lanes of
-# the north slices must cross. This obstruction keeps Metal5 for the
-# slices' own wiring and grid.
-set metal5 [[ord::get_db_tech] findLayer Metal5]
-foreach slice $slices {
-  set box [$slice getBBox]
-  odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}
-
+# Report the macro positions
 foreach inst [concat $slices $srams] {
   set box [$inst getBBox]
   puts [format "floorplan: %-40s %-3s at %.2f %.2f" [$inst getName] [$inst getOrient] \

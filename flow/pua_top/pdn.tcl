@@ -41,6 +41,11 @@ add_pdn_connect -grid header -layers {TopMetal1 TopMetal2}
 # slice. A column is 2.0 um wide, since a TopVia2 cut with its enclosure
 # needs 1.9 um of TopMetal1, so the lane wires give up its neighbours. The
 # TopMetal2 straps join the slices' TopMetal1 supply pins in the same grid.
+# The slices' halos cover the channel between the slice rows, so that the
+# core grid's TopMetal1 stripes stay out of it. Those stripes lie off the
+# column plan and would close half of the TopMetal1 tracks on which the north
+# lanes cross that channel. The vertical channel keeps them, because its
+# short rows have no other supply.
 # An east slice is mirrored, so there its VSS column comes first from the
 # west, and snapping puts every column on its track.
 set block [ord::get_db_block]
@@ -50,7 +55,9 @@ set repeat [expr {$columns::repeat * $columns::pitch}]
 set vdd_x [columns::x [dict get $columns::supply top_vdd]]
 set vss_x [columns::x [dict get $columns::supply top_vss]]
 set column_spacing [expr {$vss_x - $vdd_x - $column_width}]
-foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+set channel $::env(TOP_CHANNEL)
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} halo [list \
+    [list 0 0 0 $channel] [list 0 $channel 0 0] [list 0 $channel 0 0] [list 0 0 0 $channel]] {
   set slice [$block findInst $name]
   set width [expr {double([[$slice getMaster] getWidth]) / $dbu}]
   if {[$slice getOrient] eq "R0"} {
@@ -61,7 +68,7 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
     set polarity GROUND
   }
   define_pdn_grid -name columns_$name -macro -instances $name -voltage_domains CORE \
-    -grid_over_boundary
+    -grid_over_boundary -halo $halo
   add_pdn_stripe -grid columns_$name -layer TopMetal1 -width $column_width \
     -spacing $column_spacing -pitch $repeat -offset $first -starts_with $polarity -snap_to_grid
   add_pdn_connect -grid columns_$name -layers {TopMetal1 TopMetal2}

@@ -12,3 +12,15 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Keep the top's wires off Metal5 over the slices
+# The slice's own Metal5 lies there. A Metal5 obstruction, in the slice
+# abstract or added at the top, also takes TopMetal1 capacity over the slice
+# from the global router. A full region adjustment closes Metal5 alone.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set box [[$block findInst $name] getBBox]
+  set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+  set_global_routing_region_adjustment $area -layer Metal5 -adjustment 1.0
+}

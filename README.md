@@ -16,11 +16,72 @@ The specification is in `doc/plan.rst`, the ports and registers in
 
 ## Targets and results
 
-@RESULTS@
+Figures name the run record in `runs/` or the check that made them, and the
+commit of the sources. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
+and 250 ps of setup uncertainty, ideal clocks and placement parasitics.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, dce24c4 |
+| Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, dce24c4 |
+| Slice cells | about 15,500 placed | 20,220 placed (17,558 at synthesis) | `slice_place_pipelined`, be6e1a7 |
+| Top's own cells | about 11,000 placed | 22,152 placed (17,607 at first synthesis, without buffers) | `top_place`, 02dc18d |
+| `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16 | sizing below |
+| Partition utilization | 53% | 53.1% at the floorplan, 54.8% placed | `slice_place_pipelined`, be6e1a7 |
+| Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
+| Slice WNS at placement | no worse than -0.42 ns | +0.036 ns, TNS 0 | `slice_place_pipelined`, be6e1a7 |
+| Top WNS at placement | no worse than -0.42 ns | -0.25 ns, TNS -0.41 ns | `top_place`, on provisional slice views |
+| Lane columns (R10) | no overflow at global route | overflow 39, but no north-slice lane crosses a south slice on TopMetal1 | `top_groute`, on provisional slice views |
+| IR drop | 0.8% a level at workload power | top 1.12% (VDD), estimate at 574 mW on provisional views | trial by the top flow, not sign-off |
+| Current density, trunk widths | half the LEF limit, twice minimum width | not measured yet | first full pass |
+| Sign-off | SIGNOFF PASS at both levels | not run whole yet | first full pass |
+
+## Sizing
+
+The first synthesis of the slice gave 19,943 cells (1,238 of them buffers from
+the logic mapper) at `OPEN_UNITS` = 16, and the pipelined RTL gives 17,558
+(964). Placement brings the slice to 20,220 cells. At 20 the synthesis count is
+18,496, about 21,300 placed. Every allowed value lies above the plan's 15,500,
+so 16, the lowest, comes nearest and is used. The figure stays over the
+estimate: the queues, read-ahead buffers and write buffers that the
+specification sets hold 3,700 flops a slice, and the count is neither padded
+nor cut. The top's own logic came to 17,607 cells at its first synthesis
+(6,995 flops, mostly the lane queues and beat buffers), over the plan's 11,000.
+
+The slice outline comes from its measured area at 53%: 353,579 um2 of cells,
+scan flops included, plus 372,722 um2 of banks gives a core of 1,170.24 by
+1,168.02 um and a die of 1,190.64 um square (363 TopMetal1 columns of 3.28 um).
+Four slices, two 40 um channels and the south strip give a die of 2,913 um
+square.
 
 ## Status
 
-@STATUS@
+The RTL, the testbench, the constraints of both levels and both modes, and the
+flow through placement of both levels are in place, and `make ci` passes. The
+design is not signed off: no level has been routed, and `signoff run` has only
+run its function checks and its early checks.
+
+Closed:
+
+* every testbench run passes on the RTL, with coverage of 98.9% of lines and
+  97.4% of branches, and the top's mutant draw catches 28 of 30 and 20 of 20;
+* both levels are placed with their slack within the placement target.
+
+Open:
+
+* the slice's own mutant draw catches 25 of 30, one short of the bar
+  (`tb/pending`);
+* the cell counts of both levels are above the plan's estimates (see sizing);
+* the top was placed on provisional slice views written from the placed slice;
+* the lane columns (R10): the trial global route of the top overflows by 39, and the north slices' lanes go down the side columns and the vertical channel instead of crossing the south slices on TopMetal1 (`top_groute`); the cause is not fully found;
+* global routing of the placed slice overflows by 3,307 over the banks, where
+  the head entries of the read-ahead buffers cross the bank stack to the drain
+  logic (`slice_place_pipelined`);
+* the slice's TopMetal1 supply straps (1.64 um) are narrower than a TopVia2
+  cut with its enclosure needs (1.9 um), so the top cannot join them yet;
+* clock trees, routing, GDS, the hand-off views, the full sign-off, the scan
+  shift of the final netlists, flat timing, current density, trunk widths and
+  the IR sum are the next work.
 
 ## Test command
 
