@@ -174,6 +174,11 @@ module pua_tb;
   int          cfg_idle;
   int          cfg_hard;
 
+  // Sector and timeout collisions on slice 0
+  localparam int COLLIDE_ROUNDS = 48;
+  localparam int COLLIDE_BURST = 7;
+  int          collide_seen [7];
+
   // Unit contexts named by drained headers
   logic [31:0] context_seen [4];
   int          context_headers [4];
@@ -911,6 +916,111 @@ module pua_tb;
     send_now(3, 12, 1, 1'b0);
     last_a[3] = model.last_accept[3];
     check_timeout(12, count_a + 1, last_a[3], 3, 4, 1);
+    flush();
+
+    test_collide();
+  endtask
+
+  // Check each new header of slice 0 streams 0 to 6 for fill 1 and its cause
+  task automatic check_collide_headers();
+    for (int stream = 0; stream < 7; stream++) begin
+      if (model.stream_headers[stream] != collide_seen[stream]) begin
+        collide_seen[stream] = model.stream_headers[stream];
+        if (model.stream_fill[stream] != 1)
+          report($sformatf("stream %0d drained fill %0d, expected 1", stream, model.stream_fill[stream]));
+        if (model.stream_cause[stream] != (stream == 0 ? 1 : 3))
+          report($sformatf("stream %0d drained cause %0d, expected %0d", stream, model.stream_cause[stream],
+                           stream == 0 ? 1 : 3));
+      end
+    end
+  endtask
+
+  // Sector and timeout completions on slice 0 in the same cycle
+  task automatic test_collide();
+    int base [7];
+    int sent [7];
+    longint stale_sent;
+    longint close_sent;
+    longint target;
+    logic seen;
+
+    // Use the hard limit, because a lane held at a tick stops every idle age
+    // and would move the timeouts away from the bursts.
+    $display("[%0d] timeout: stale units on slice 0 time out beside single-sector units", cycle);
+    set_limits(0, 1);
+    for (int stream = 0; stream < 7; stream++) begin
+      base[stream] = model.stream_headers[stream];
+      collide_seen[stream] = base[stream];
+      sent[stream] = 0;
+    end
+
+    // Time one stale unit and one single-sector unit from the push to the header
+    stale_sent = model.cycle;
+    push(1, 1, 1'b0);
+    sent[1]++;
+    wait_stream_header(1, base[1] + 1, 2 * TICK, seen);
+    check_collide_headers();
+    wait_cycles(8);
+    close_sent = model.cycle;
+    push(0, 0, 1'b1);
+    sent[0]++;
+    wait_stream_header(0, base[0] + 1, TICK, seen);
+    check_collide_headers();
+    if (!seen) begin
+      report("calibration units of slice 0 never drained");
+      return;
+    end
+
+    // A close sector pushed at the target completes with the timed-out unit.
+    // The other contexts are checked within 16 cycles of it, so the bursts
+    // are swept over 32 cycles around the target.
+    target = model.stream_cycle[1] - model.stream_cycle[0] + close_sent;
+    $display("[%0d] timeout: stale unit drains %0d cycles and a closed unit %0d cycles after the push", cycle,
+             model.stream_cycle[1] - stale_sent, model.stream_cycle[0] - close_sent);
+    while (target < model.cycle + 2 * TICK)
+      target += TICK;
+
+    // Leave stale units on streams 1 to 4 half a tick before each burst
+    for (int round = 0; round < COLLIDE_ROUNDS; round++) begin
+      while (model.cycle < target - TICK / 2)
+        wait_cycles(1);
+      for (int stream = 1; stream < 5; stream++) begin
+        push(1, stream, 1'b0);
+        sent[stream]++;
+      end
+      while (model.cycle < target - 16 + 8 * (round % 4))
+        wait_cycles(1);
+      for (int i = 0; i < COLLIDE_BURST; i++) begin
+        push(0, 0, 1'b1);
+        sent[0]++;
+        wait_cycles(1);
+        check_collide_headers();
+      end
+      target += 2 * TICK;
+      while (model.cycle < target - TICK) begin
+        wait_cycles(1);
+        check_collide_headers();
+      end
+      if (round % 10 == 9)
+        $display("[%0d] timeout: round %0d, %0d units of stream 0 and %0d stale units drained", cycle, round + 1,
+                 model.stream_headers[0] - base[0],
+                 model.stream_headers[1] + model.stream_headers[2] + model.stream_headers[3]
+                 + model.stream_headers[4] - base[1] - base[2] - base[3] - base[4]);
+    end
+
+    // Wait for the last stale units and count every stream
+    for (int i = 0; i < 3 * TICK && model.total_pending > 0; i++) begin
+      wait_cycles(1);
+      check_collide_headers();
+    end
+    wait_quiet(32);
+    check_collide_headers();
+    for (int stream = 0; stream < 7; stream++)
+      if (model.stream_headers[stream] - base[stream] != sent[stream])
+        report($sformatf("stream %0d drained %0d units of %0d sent", stream, model.stream_headers[stream] - base[stream],
+                         sent[stream]));
+    $display("[%0d] timeout: %0d single-sector and %0d stale units drained", cycle, sent[0],
+             sent[1] + sent[2] + sent[3] + sent[4]);
     flush();
   endtask
 
