@@ -64,13 +64,12 @@ run its function checks and its early checks.
 Closed:
 
 * every testbench run passes on the RTL, with coverage of 98.9% of lines and
-  97.4% of branches, and the top's mutant draw catches 28 of 30 and 20 of 20;
+  97.4% of branches; the top's mutant draw catches 28 of 30 and 20 of 20, the
+  slice's 26 of 30 and 17 of 20;
 * both levels are placed with their slack within the placement target.
 
 Open:
 
-* the slice's own mutant draw catches 25 of 30, one short of the bar
-  (`tb/pending`);
 * the cell counts of both levels are above the plan's estimates (see sizing);
 * the top was placed on provisional slice views written from the placed slice;
 * the lane columns (R10): the trial global route of the top overflows by 39, and the north slices' lanes go down the side columns and the vertical channel instead of crossing the south slices on TopMetal1 (`top_groute`); the cause is not fully found;
