@@ -30,7 +30,7 @@ help:
 	@echo "check-floorplan-slice         hold the placed slice to its floorplan and scan targets"
 	@echo "test-check-floorplan          show the floorplan check failing on its bad case"
 	@echo "slice-place-report            timing, global route and picture of the placed slice"
-	@echo "slice-abstract                LEF and Liberty views of the placed slice for the top"
+	@echo "slice-abstract                LEF and Liberty views of the routed slice for the top"
 	@echo "function-top, function-slice  sign-off of the function at each level"
 	@echo "early-top                     early sign-off of the synthesized top"
 	@echo "fourstate                     four-state reset simulation of the top"
@@ -45,9 +45,17 @@ slice-sources:
 	@mkdir -p $(SLICE_WORK)/inputs
 	@rsync -rc --delete rtl constraints flow $(SLICE_WORK)/inputs/
 
+# The clock tree and routing stages run on 8 threads
+SLICE_CORES_synth := 4
+SLICE_CORES_floorplan := 4
+SLICE_CORES_place := 4
+SLICE_CORES_cts := 8
+SLICE_CORES_route := 8
+SLICE_CORES_finish := 8
+
 $(addprefix slice-,$(SLICE_STAGES)): slice-%: slice-sources
 	@echo "== pua_slice: $* =="
-	$(SLICE_ORFS) $*
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_CORES_$*) $*
 
 # Placed slice checks
 SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
@@ -118,26 +126,39 @@ slice-place-report: slice-place
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 # Slice abstract for the top
-# The LEF and one Liberty view a corner are written from the placed slice,
-# each view in an OpenROAD session of its own.
+# The LEF and one Liberty view a corner are written from the routed slice,
+# each view in an OpenROAD session of its own. SLICE_ABSTRACT_STAGE=cts
+# writes them from the slice's clock tree database instead, with estimated
+# wires, so that the top can start before the slice is routed.
+SLICE_ABSTRACT_STAGE ?= final
+SLICE_ABSTRACT_DB_final := $(SLICE_RESULTS)/6_final.odb
+SLICE_ABSTRACT_DB_cts := $(SLICE_RESULTS)/4_cts.odb
+SLICE_ABSTRACT_DB_place := $(SLICE_PLACED)
+SLICE_ABSTRACT_RCX_final := ABSTRACT_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 SLICE_CORNER_LIBS_slow := $(CELL_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 SLICE_CORNER_LIBS_typ := $(CELL_LIB)_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
 SLICE_CORNER_LIBS_fast := $(CELL_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
-SLICE_ABSTRACT_ENV := ABSTRACT_DB=$(SLICE_PLACED) ABSTRACT_SDC=$(CURDIR)/constraints/pua_slice.sdc \
+SLICE_ABSTRACT_ENV := ABSTRACT_DB=$(SLICE_ABSTRACT_DB_$(SLICE_ABSTRACT_STAGE)) \
+  ABSTRACT_SDC=$(CURDIR)/constraints/pua_slice.sdc $(SLICE_ABSTRACT_RCX_$(SLICE_ABSTRACT_STAGE)) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 SLICE_CORNERS := slow typ fast
 
-.PHONY: slice-abstract slice-abstract-lef $(addprefix slice-abstract-,$(SLICE_CORNERS))
+.PHONY: slice-abstract slice-abstract-db slice-abstract-lef $(addprefix slice-abstract-,$(SLICE_CORNERS))
 
 slice-abstract: slice-abstract-lef $(addprefix slice-abstract-,$(SLICE_CORNERS))
 
-slice-abstract-lef: slice-place
-	@echo "== pua_slice: abstract LEF =="
+slice-abstract-db:
+	@if [ "$(SLICE_ABSTRACT_STAGE)" = final ]; then $(MAKE) --no-print-directory slice-finish; \
+	elif [ "$(SLICE_ABSTRACT_STAGE)" = cts ]; then $(MAKE) --no-print-directory slice-cts; \
+	else $(MAKE) --no-print-directory slice-place; fi
+
+slice-abstract-lef: slice-abstract-db
+	@echo "== pua_slice: abstract LEF from $(SLICE_ABSTRACT_STAGE) =="
 	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(SLICE_RESULTS)/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
 
-$(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-place
-	@echo "== pua_slice: abstract timing, $* corner =="
+$(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-abstract-db
+	@echo "== pua_slice: abstract timing from $(SLICE_ABSTRACT_STAGE), $* corner =="
 	@$(SLICE_ABSTRACT_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" \
 	  ABSTRACT_LIB=$(SLICE_RESULTS)/pua_slice_$*.lib $(OPENROAD) flow/pua_slice/abstract_timing.tcl
 

@@ -237,8 +237,8 @@ check "pins" {
     if {abs([columns::x $column] - $centre) > [microns [$box getDX]] / 2} {
       fail "pin $name misses the 3.28 um column grid"
     }
-    if {[columns::is_supply $column]} {
-      fail "pin $name takes supply column $column"
+    if {[columns::is_reserved $column]} {
+      fail "pin $name takes column $column, a supply column or its neighbour"
     }
     if {[$box xMax] > $last_x} {
       set last_x [$box xMax]

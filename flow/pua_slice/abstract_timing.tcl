@@ -11,12 +11,21 @@ foreach lib $::env(ABSTRACT_LIBS) {
 read_db $::env(ABSTRACT_DB)
 
 # Read the flow's constraints without driving cells
+# Once the slice has its tree, the views carry its insertion delay.
 set sdc_mode abstract
+set ::clock_tree_built [expr {[llength [get_cells -quiet -hierarchical clkbuf_*]] > 0}]
 source $::env(ABSTRACT_SDC)
 
-# Estimate the wires of the placed slice
+# Extract the routed slice, or estimate the wires of a placed one
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(ABSTRACT_RCX_RULES)]} {
+  extract_parasitics -ext_model_file $::env(ABSTRACT_RCX_RULES)
+  puts "abstract: parasitics extracted from the routed slice"
+} else {
+  estimate_parasitics -placement
+  puts "abstract: parasitics estimated from the placement"
+}
+puts "abstract: clock tree [expr {$::clock_tree_built ? {propagated} : {ideal}}]"
 
 # Write the view
 # The model must not carry the clock's source latency, which the top adds.

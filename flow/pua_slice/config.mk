@@ -70,5 +70,15 @@ BLOCK_STAGE_EXTRA_cts = SLICE_SDC
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export SKIP_REPORT_METRICS = 1
+
+# Let global routing detour round the bank stack
+# The maze router widens its search box with each congestion iteration. A
+# net that the stack blocks needs about 80 of them to find the way round.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+
+# Filler
+# Decap cells break the kit's Metal1 spacing rule beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/stages.mk

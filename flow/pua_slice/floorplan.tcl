@@ -69,10 +69,10 @@ foreach bank $banks {
 # below would otherwise fill.
 set back_a [[lindex $banks 1] getBBox]
 set back_b [[lindex $banks 2] getBBox]
-foreach row [$block getRows] {
-  set box [$row getBBox]
+foreach site_row [$block getRows] {
+  set box [$site_row getBBox]
   if {[$box yMax] > [$back_b yMax] && [$box yMin] < [$back_a yMin]} {
-    odb::dbRow_destroy $row
+    odb::dbRow_destroy $site_row
   }
 }
 
@@ -99,3 +99,25 @@ foreach module [$block getModules] {
   }
 }
 puts "floorplan: [llength [$fenced getInsts]] cells of the bank modules fenced into the channels"
+
+# Fence the drain engine east of the stack
+# The drain reads the head entry of every bank, 228 wires from the two
+# channels. Placed in the south band beside its beat pins it pulls them
+# straight across the banks, which block every upright layer that the slice
+# routes. East of the stack the head entries run out along the channels, and
+# the beats go down the free east side to the south edge. Global placement
+# counts every macro of the die into each fence (GPL-0305), so this one takes
+# the whole height of the core, whose free area then still exceeds the banks.
+set drain_region [odb::dbRegion_create $block drain]
+$drain_region setRegionType INCLUSIVE
+set stack_east [expr {[$lowest xMax] + $halo_dbu + round(10 * $dbu)}]
+odb::dbBox_create $drain_region $stack_east [$core yMin] [$core xMax] [$core yMax]
+set drain_group [odb::dbGroup_create $drain_region drain_logic]
+set drain_module [$block findModInst u_drain]
+if {$drain_module eq "NULL"} {
+  error "floorplan: no module instance u_drain"
+}
+foreach inst [[$drain_module getMaster] getLeafInsts] {
+  $drain_group addInst $inst
+}
+puts "floorplan: [llength [$drain_group getInsts]] drain cells fenced east of the stack"

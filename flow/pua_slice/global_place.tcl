@@ -69,8 +69,12 @@ puts "global place: $moved bank cells moved to their own channel"
 # legalization honours a fence for each pair. It reaches from the halo below
 # the pair's lower bank to the halo above its upper bank, so its only free
 # rows are those of the pair's own channel. A fence that ends at the channel
-# edge fails the legalizer's region check on the channel's top row.
+# edge fails the legalizer's region check on the channel's top row. The
+# drain's fence east of the stack stays as it is.
 foreach region [$block getRegions] {
+  if {[$region getName] ne "bank_stack"} {
+    continue
+  }
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }

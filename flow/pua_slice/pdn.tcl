@@ -14,14 +14,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Place the straps on the slice's supply columns
-# A strap fills one 1.64 um column, so the top's lane wires keep every
-# neighbouring column. The straps are the slice's supply pins.
+# A strap is 2.0 um wide, enough for the top's TopVia2 cuts, and the
+# neighbouring columns stay free of signals (columns.tcl). The straps are the
+# slice's supply pins.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set vdd_x [columns::x [dict get $columns::supply slice_vdd]]
 set vss_x [columns::x [dict get $columns::supply slice_vss]]
-set strap_width 1.64
+set strap_width $columns::strap_width
 set strap_offset [expr {$vdd_x - $core_west}]
 set strap_spacing [expr {$vss_x - $vdd_x - $strap_width}]
 set strap_pitch [expr {$columns::repeat * $columns::pitch}]

@@ -43,12 +43,12 @@ if {[dict size $bits_of]} {
   error "pins: ports missing from the order: [dict keys $bits_of]"
 }
 
-# Take every column that no supply strap uses
+# Take every column that no supply strap uses or borders
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
 set free_columns {}
 for {set column 0} {[columns::x $column] + 0.5 < $die_width} {incr column} {
-  if {![columns::is_supply $column]} {
+  if {![columns::is_reserved $column]} {
     lappend free_columns $column
   }
 }

@@ -7,6 +7,21 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -match_cell_footprint -verbose
 
+# Drop the drain fence
+# Global placement has put the drain east of the stack. Repair buffers on the
+# drain's nets belong to its module but not to its fence, and the legalizer
+# cannot take them into it, so legalization keeps the drain where it is
+# without the fence.
+set block [ord::get_db_block]
+set drain_region [$block findRegion drain]
+if {$drain_region eq "NULL"} {
+  error "place: the drain fence is missing"
+}
+foreach group [$drain_region getGroups] {
+  odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $drain_region
+
 # Give repair buffers in the bank stack to the nearest channel
 # Each channel is a fence that admits only its own cells, so a buffer that
 # repair put in a channel, in a halo row or over a bank joins the group of
@@ -15,7 +30,9 @@ repair_timing -setup -repair_tns 0 -match_cell_footprint -verbose
 set block [ord::get_db_block]
 set fences {}
 foreach region [$block getRegions] {
-  lappend fences [list [lindex [$region getGroups] 0] [lindex [$region getBoundaries] 0]]
+  if {[string match bank_pair* [$region getName]]} {
+    lappend fences [list [lindex [$region getGroups] 0] [lindex [$region getBoundaries] 0]]
+  }
 }
 set stack_west [[$block getCoreArea] xMin]
 set stack_east [[lindex $fences 0 1] xMax]

@@ -41,4 +41,4 @@ write_def $::env(REPORT_DEF)
 
 # Route globally once to see the congestion
 source $::env(REPORT_ROUTING)
-global_route -allow_congestion -verbose -congestion_report_file $::env(REPORT_CONGESTION)
+global_route -allow_congestion -verbose -congestion_iterations 100 -congestion_report_file $::env(REPORT_CONGESTION)

@@ -88,4 +88,14 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
 BLOCK_STAGE_EXTRA_cts = TOP_SDC
 
+# Routing
+# The maze router widens its search box with each congestion iteration, and
+# nets between the slices need many of them to find the channels.
+export SKIP_REPORT_METRICS = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+
+# Filler
+# Decap cells break the kit's Metal1 spacing rule beside some cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 include $(dir $(lastword $(MAKEFILE_LIST)))../common/stages.mk

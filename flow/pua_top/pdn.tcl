@@ -50,7 +50,7 @@ add_pdn_connect -grid header -layers {TopMetal1 TopMetal2}
 # west, and snapping puts every column on its track.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set column_width 2.0
+set column_width $columns::strap_width
 set repeat [expr {$columns::repeat * $columns::pitch}]
 set vdd_x [columns::x [dict get $columns::supply top_vdd]]
 set vss_x [columns::x [dict get $columns::supply top_vss]]

@@ -4,8 +4,8 @@ TOP_WORK := $(CURDIR)/build/pua_top
 export TOP_SLICE_VIEWS ?= $(CURDIR)/build/pua_slice/results/ihp-sg13g2/pua_slice/base
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pua_top/base
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/pua_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=4
-TOP_STAGES := synth floorplan place cts
+  DESIGN_CONFIG=$(CURDIR)/flow/pua_top/config.mk WORK_HOME=$(TOP_WORK)
+TOP_STAGES := synth floorplan place cts route finish
 
 .PHONY: top-sources top-yosys top-sdc $(addprefix top-,$(TOP_STAGES)) top-timing top-groute top-taps
 
@@ -17,7 +17,7 @@ top-sources:
 # Synthesize the top alone, with the slices as black boxes
 top-yosys: top-sources
 	@echo "== pua_top: yosys =="
-	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_ORFS) NUM_CORES=4 $(TOP_RESULTS)/1_2_yosys.v
 
 # Read the constraints of every mode on the synthesized netlist
 top-sdc: top-yosys
@@ -26,9 +26,17 @@ top-sdc: top-yosys
 	  TOP_MODE=$$mode sta -no_init -threads 4 -exit scripts/top_sdc_check.tcl; \
 	done
 
+# The clock tree and routing stages run on 8 threads
+TOP_CORES_synth := 4
+TOP_CORES_floorplan := 4
+TOP_CORES_place := 4
+TOP_CORES_cts := 8
+TOP_CORES_route := 8
+TOP_CORES_finish := 8
+
 $(addprefix top-,$(TOP_STAGES)): top-%: top-sources
 	@echo "== pua_top: $* =="
-	$(TOP_ORFS) $*
+	$(TOP_ORFS) NUM_CORES=$(TOP_CORES_$*) $*
 
 # Report placement timing at the slow corner
 top-timing: top-place
