@@ -62,6 +62,7 @@ SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
 SLICE_FLOORPLAN := $(SLICE_RESULTS)/2_floorplan.odb
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
 CELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+TOP_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
 SLICE_CHECK_ENV := CHECK_DB=$(SLICE_PLACED) CHECK_FLOORPLAN_DB=$(SLICE_FLOORPLAN) \
   CHECK_SDC=$(CURDIR)/constraints/pua_slice.sdc \
   CHECK_SLOW_LIBS="$(CELL_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib" \
@@ -160,7 +161,7 @@ slice-abstract-lef: slice-abstract-db
 $(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-abstract-db
 	@echo "== pua_slice: abstract timing from $(SLICE_ABSTRACT_STAGE), $* corner =="
 	@$(SLICE_ABSTRACT_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" \
-	  ABSTRACT_LIB=$(SLICE_RESULTS)/pua_slice_$*.lib $(OPENROAD) flow/pua_slice/abstract_timing.tcl
+	  ABSTRACT_LIB=$(SLICE_RESULTS)/pua_slice_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
 
 # Project scripts
 .PHONY: fourstate test-fourstate-fails scan-shift-slice test-scan-shift-fails
@@ -213,6 +214,149 @@ function-slice:
 early-top: top-yosys
 	@echo "== pua_top: early sign-off of the synthesized netlist =="
 	signoff run signoff/pua_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 1 --out build/signoff-runs/early-top
+
+# Hand-off views
+# Each level hands on its GDS, abstract LEF, one Liberty view a corner, final
+# netlist, SPEF and SDC. The timing views are written one corner a session,
+# from the constraints without driving cells.
+HANDOFF := $(BUILD)/handoff
+TOP_CORNER_LIBS_slow := $(CELL_LIB)_slow_1p08V_125C.lib $(TOP_SRAM_LIB)_slow_1p08V_125C.lib \
+  $(SLICE_RESULTS)/pua_slice_slow.lib
+TOP_CORNER_LIBS_typ := $(CELL_LIB)_typ_1p20V_25C.lib $(TOP_SRAM_LIB)_typ_1p20V_25C.lib \
+  $(SLICE_RESULTS)/pua_slice_typ.lib
+TOP_CORNER_LIBS_fast := $(CELL_LIB)_fast_1p32V_m40C.lib $(TOP_SRAM_LIB)_fast_1p32V_m55C.lib \
+  $(SLICE_RESULTS)/pua_slice_fast.lib
+TOP_ABSTRACT_ENV := ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=$(CURDIR)/constraints/pua_top.sdc \
+  ABSTRACT_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+
+.PHONY: handoff handoff-slice handoff-top top-abstract-lef $(addprefix top-abstract-,$(SLICE_CORNERS))
+
+handoff: handoff-slice handoff-top
+
+handoff-slice: slice-abstract
+	@echo "== pua_slice: hand-off views =="
+	@mkdir -p $(HANDOFF)/pua_slice
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/pua_slice/pua_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/pua_slice/pua_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/pua_slice/pua_slice.spef
+	cp $(SLICE_RESULTS)/6_final.sdc $(HANDOFF)/pua_slice/pua_slice.sdc
+	cp $(SLICE_RESULTS)/pua_slice.lef $(SLICE_RESULTS)/pua_slice_{slow,typ,fast}.lib $(HANDOFF)/pua_slice/
+
+top-abstract-lef: top-finish
+	@echo "== pua_top: abstract LEF =="
+	@echo 'read_db $(TOP_RESULTS)/6_final.odb; write_abstract_lef -bloat_occupied_layers $(TOP_RESULTS)/pua_top.lef' \
+	  | $(OPENROAD)
+
+$(addprefix top-abstract-,$(SLICE_CORNERS)): top-abstract-%: top-finish
+	@echo "== pua_top: abstract timing, $* corner =="
+	@$(TOP_ABSTRACT_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(TOP_CORNER_LIBS_$*)" \
+	  ABSTRACT_LIB=$(TOP_RESULTS)/pua_top_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
+
+handoff-top: top-abstract-lef $(addprefix top-abstract-,$(SLICE_CORNERS))
+	@echo "== pua_top: hand-off views =="
+	@mkdir -p $(HANDOFF)/pua_top
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pua_top/pua_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/pua_top/pua_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pua_top/pua_top.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/pua_top/pua_top.sdc
+	cp $(TOP_RESULTS)/pua_top.lef $(TOP_RESULTS)/pua_top_{slow,typ,fast}.lib $(HANDOFF)/pua_top/
+
+# Sign-off
+# The slice is signed off first, since the top's levels check reads its run.
+# Each level's run lands in build/signoff/NAME. The project's own scripts
+# then read those runs' netlists, parasitics and current files.
+SIGNOFF_JOBS := 8
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+SIGNOFF_SLICE_OUT := build/signoff/pua_slice
+SIGNOFF_TOP_OUT := build/signoff/pua_top
+
+.PHONY: signoff signoff-slice signoff-top signoff-scripts flat-timing check-trunks test-check-trunks-fails \
+  scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails
+
+signoff-slice: handoff-slice
+	@echo "== pua_slice: sign-off =="
+	signoff run signoff/pua_slice.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: handoff-top
+	@echo "== pua_top: sign-off =="
+	signoff run signoff/pua_top.toml -j $(SIGNOFF_JOBS)
+
+# Time both levels flat, from the sign-off runs' netlists and parasitics
+flat-timing:
+	@echo "== flat timing of the whole design =="
+	TOP_NETLIST=$(SIGNOFF_TOP_OUT)/layout/final.v SLICE_NETLIST=$(SIGNOFF_SLICE_OUT)/layout/final.v \
+	  TOP_SPEF_slow=$(SIGNOFF_TOP_OUT)/parasitics/slow.spef TOP_SPEF_fast=$(SIGNOFF_TOP_OUT)/parasitics/fast.spef \
+	  SLICE_SPEF_slow=$(SIGNOFF_SLICE_OUT)/parasitics/slow.spef SLICE_SPEF_fast=$(SIGNOFF_SLICE_OUT)/parasitics/fast.spef \
+	  scripts/flat_timing.sh
+
+# Hold the top's clock trunks to double width and spacing
+check-trunks:
+	@echo "== pua_top: clock trunks =="
+	CHECK_DB=$(TOP_RESULTS)/6_final.odb $(OPENROAD) scripts/check_trunks.tcl
+
+# The trunk check must fail on a narrowed and on a crowded trunk
+TRUNK_CASES := $(BUILD)/scripts/trunks
+test-check-trunks-fails:
+	@mkdir -p $(TRUNK_CASES)
+	@for case in trunk_narrow trunk_crowded; do \
+	  echo "== check_trunks on tests/cases/$$case.tcl, expected to fail =="; \
+	  CHECK_DB=$(TOP_RESULTS)/6_final.odb CASE_DB=$(TRUNK_CASES)/$$case.odb $(OPENROAD) tests/cases/$$case.tcl; \
+	  if CHECK_DB=$(TRUNK_CASES)/$$case.odb $(OPENROAD) scripts/check_trunks.tcl > $(TRUNK_CASES)/$$case.log 2>&1; then \
+	    echo "test-check-trunks-fails: FAIL, the check passed $$case"; exit 1; fi; \
+	  grep "check_trunks: FAIL" $(TRUNK_CASES)/$$case.log; \
+	done
+	@echo "test-check-trunks-fails: PASS, both bad trunks were caught"
+
+# Shift through every chain of the final netlists
+scan-shift-final:
+	@echo "== pua_slice: scan shift on the final netlist =="
+	scripts/scan_shift.tcl $(SLICE_RESULTS)/6_final.v pua_slice
+	@echo "== pua_top: scan shift on the final netlists =="
+	scripts/scan_shift.tcl $(TOP_RESULTS)/6_final.v pua_top $(SLICE_RESULTS)/6_final.v
+
+# Run BIST on the final netlists at both levels
+bist-gate-slice:
+	scripts/bist_gate.sh slice $(SLICE_RESULTS)/6_final.v
+
+bist-gate-top:
+	scripts/bist_gate.sh top $(SLICE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+
+# BIST must fail on a slice netlist with one read-data bit of a bank stuck
+BIST_CASES := $(BUILD)/bist_gate/cases
+test-bist-gate-fails:
+	@mkdir -p $(BIST_CASES)
+	@echo "== bist_gate on tests/cases/bist_stuck_bit.tcl, expected to fail =="
+	tclsh tests/cases/bist_stuck_bit.tcl $(SLICE_RESULTS)/1_2_yosys.v $(BIST_CASES)/bist_stuck_bit.v
+	@if scripts/bist_gate.sh slice $(BIST_CASES)/bist_stuck_bit.v > $(BIST_CASES)/bist_stuck_bit.log 2>&1; then \
+	  echo "test-bist-gate-fails: FAIL, BIST passed a stuck bank bit"; exit 1; fi
+	@grep "bist_gate slice: FAIL" $(BIST_CASES)/bist_stuck_bit.log
+	@grep -q "slice 0 failed" $(BIST_CASES)/bist_stuck_bit.log
+	@echo "test-bist-gate-fails: PASS, the stuck bit was caught"
+
+# Run every own script, then fail if any did
+SIGNOFF_SCRIPTS := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails flat-timing \
+  check-trunks test-check-trunks-fails bist-gate-slice bist-gate-top test-bist-gate-fails
+signoff-scripts:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff-scripts: $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then echo "PASS $$step"; \
+	  else echo "FAIL $$step (log $(SIGNOFF_LOGS)/$$step.log)"; failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts: all passed"
+
+# Rebuild both levels from a clean checkout to GDS, sign them off and run
+# the own scripts. Every step runs even after a failure.
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
 
 # Continuous integration
 # Four lanes run side by side: each function sign-off at 5 threads, the slice

@@ -57,7 +57,7 @@ Supply taps
 The chip feeds the block's TopMetal2 straps at six taps per rail, three across
 and two up. The positions below were set at the trial floorplan (die 2,913 um
 square) for the least drop, and are given to sign-off as the top's power
-sources. They are provisional until the slice's supply straps are widened.
+sources.
 
 ====  =========================  ==================
 Rail  x (um)                     y (um)

@@ -267,8 +267,11 @@ and its drain pins toward the outer side.
 
 Inside a slice the four banks stand at the outer side in two pairs. Each pair
 faces a logic channel, one bank R0 and the other MX, with the write, capture
-and read-ahead registers in that channel. Intake, state table, drain and
-timeout logic fill the inner side and the south band. Signal pins are spread
+and read-ahead registers in that channel. The drain engine is fenced to the
+inner side of the stack, between the channels' inner ends, because the banks
+block every upright layer that the slice routes and its 228 head-entry wires
+would otherwise cross them. Intake, state table and timeout logic fill the
+rest of the inner side and the south band. Signal pins are spread
 along the whole south edge on the top's 3.28 um TopMetal1 column grid, in lane
 order, so each wire from a north slice drops straight onto its own column.
 
@@ -299,7 +302,9 @@ Power grid
 
 Slices carry their grid on Metal5 and TopMetal1, with supply pins on TopMetal1
 straps about 150 um apart per rail pair, leaving the columns that the top's
-supply and lane wires use. The top joins them with TopMetal2 straps and owns
+supply and lane wires use. Every supply strap and column on TopMetal1 is
+2.0 um wide, since a TopVia2 cut with its enclosure needs 1.9 um, and the
+columns on both sides of it carry no signal. The top joins them with TopMetal2 straps and owns
 TopMetal1 supply columns over every slice. The chip feeds TopMetal2 at six taps
 per rail, three across and two up.
 

@@ -56,6 +56,13 @@ name = "ring_out*"
 modes = ["shift"]
 output_pct = [0.0, 45.0]
 
+# The chip's six taps per rail on the TopMetal2 straps
+[power]
+sources.VDD = [["TopMetal2", 349.56, 876.34], ["TopMetal2", 1456.50, 876.34], ["TopMetal2", 2563.44, 876.34],
+  ["TopMetal2", 349.56, 2316.34], ["TopMetal2", 1456.50, 2316.34], ["TopMetal2", 2563.44, 2316.34]]
+sources.VSS = [["TopMetal2", 349.56, 856.34], ["TopMetal2", 1456.50, 856.34], ["TopMetal2", 2563.44, 856.34],
+  ["TopMetal2", 349.56, 2336.34], ["TopMetal2", 1456.50, 2336.34], ["TopMetal2", 2563.44, 2336.34]]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

@@ -62,8 +62,11 @@ BLOCK_STAGE_EXTRA_place = SLICE_PLACE_SOURCES
 export SLICE_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SLICE_FLOW)/clock.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree gets no non-default rule. Global routing drops such rules one net
+# at a time when it cannot clear the overflow round the bank stack, and runs
+# all its congestion iterations again after each.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+  -repair_clock_nets -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.03
 BLOCK_STAGE_EXTRA_cts = SLICE_SDC
 
@@ -74,8 +77,9 @@ export SKIP_REPORT_METRICS = 1
 
 # Let global routing detour round the bank stack
 # The maze router widens its search box with each congestion iteration. A
-# net that the stack blocks needs about 80 of them to find the way round.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+# net that the stack blocks needs about 80 of them to find the way round. What
+# overflow is left, a few dozen global cells, goes to detailed routing.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -allow_congestion -verbose
 
 # Filler
 # Decap cells break the kit's Metal1 spacing rule beside some cells.

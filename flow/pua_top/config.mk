@@ -81,18 +81,21 @@ export TOP_SDC = $(SDC_FILE)
 # Otherwise the tree builder delays the whole register tree by a chain of
 # about a hundred buffers to match the macro sinks, for about 19 ns of
 # latency.
+# The trunks get their own rule after the tree (clock.tcl) and the other
+# clock nets none, since global routing drops such rules one net at a time
+# when it cannot clear overflow, and runs all its iterations again after each.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
-  -repair_clock_nets -no_insertion_delay
+  -repair_clock_nets -no_insertion_delay -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
 BLOCK_STAGE_EXTRA_cts = TOP_SDC
 
 # Routing
-# The maze router widens its search box with each congestion iteration, and
-# nets between the slices need many of them to find the channels.
+# The overflow left after the default iterations, a few dozen global cells
+# at the trial floorplan, goes to detailed routing.
 export SKIP_REPORT_METRICS = 1
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 
 # Filler
 # Decap cells break the kit's Metal1 spacing rule beside some cells.
