@@ -103,7 +103,7 @@ test-check-floorplan:
 	  > $(SLICE_CASES)/turned_bank.log 2>&1; then \
 	  echo "test-check-floorplan: FAIL, the check passed a turned bank"; exit 1; fi
 	@grep "FAIL bank" $(SLICE_CASES)/turned_bank.log
-	@grep -q "is R0, MX expected" $(SLICE_CASES)/turned_bank.log
+	@grep -q "is R90, R270 expected" $(SLICE_CASES)/turned_bank.log
 	@echo "test-check-floorplan: PASS, the turned bank was caught"
 
 # Placed slice timing, global route and picture
@@ -272,7 +272,7 @@ SIGNOFF_SLICE_OUT := build/signoff/pua_slice
 SIGNOFF_TOP_OUT := build/signoff/pua_top
 
 .PHONY: signoff signoff-slice signoff-top signoff-scripts flat-timing check-trunks test-check-trunks-fails \
-  scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails
+  scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail
 
 signoff-slice: handoff-slice
 	@echo "== pua_slice: sign-off =="
@@ -334,9 +334,38 @@ test-bist-gate-fails:
 	@grep -q "slice 0 failed" $(BIST_CASES)/bist_stuck_bit.log
 	@echo "test-bist-gate-fails: PASS, the stuck bit was caught"
 
+# Current density of every supply segment, per level and on the merged grid
+current-density:
+	@echo "== current density of both levels and the merged grid =="
+	python3 scripts/current_density.py --level pua_slice=$(SIGNOFF_SLICE_OUT) --level pua_top=$(SIGNOFF_TOP_OUT)
+
+# The two levels' static drops summed against 1.6%
+ir-sum:
+	@echo "== IR drop of both levels summed =="
+	python3 scripts/ir_sum.py --slice $(SIGNOFF_SLICE_OUT) --top $(SIGNOFF_TOP_OUT)
+
+# Both must fail on a hot supply segment and on a raised drop
+POWER_CASES := $(BUILD)/scripts/power
+test-power-scripts-fail:
+	@mkdir -p $(POWER_CASES)
+	@echo "== current_density on tests/cases/current_density_hot.py, expected to fail =="
+	python3 tests/cases/current_density_hot.py $(SIGNOFF_TOP_OUT) $(POWER_CASES)/current_density_hot
+	@if python3 scripts/current_density.py --level pua_top=$(POWER_CASES)/current_density_hot --levels-only \
+	  > $(POWER_CASES)/current_density_hot.log 2>&1; then \
+	  echo "test-power-scripts-fail: FAIL, a hot segment passed"; exit 1; fi
+	@grep "current_density: FAIL" $(POWER_CASES)/current_density_hot.log
+	@echo "== ir_sum on tests/cases/ir_sum_raised.py, expected to fail =="
+	python3 tests/cases/ir_sum_raised.py $(SIGNOFF_TOP_OUT) $(POWER_CASES)/ir_sum_raised
+	@if python3 scripts/ir_sum.py --slice $(SIGNOFF_SLICE_OUT) --top $(POWER_CASES)/ir_sum_raised \
+	  > $(POWER_CASES)/ir_sum_raised.log 2>&1; then \
+	  echo "test-power-scripts-fail: FAIL, a raised drop passed"; exit 1; fi
+	@grep "ir_sum: FAIL" $(POWER_CASES)/ir_sum_raised.log
+	@echo "test-power-scripts-fail: PASS, both bad inputs were caught"
+
 # Run every own script, then fail if any did
 SIGNOFF_SCRIPTS := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails flat-timing \
-  check-trunks test-check-trunks-fails bist-gate-slice bist-gate-top test-bist-gate-fails
+  check-trunks test-check-trunks-fails bist-gate-slice bist-gate-top test-bist-gate-fails \
+  current-density ir-sum test-power-scripts-fail
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \

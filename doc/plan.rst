@@ -265,13 +265,15 @@ The west slices are placed R0 and the east ones MY, so each slice's clock port
 and intake pins sit at the end of its south edge nearest the vertical channel,
 and its drain pins toward the outer side.
 
-Inside a slice the four banks stand at the outer side in two pairs. Each pair
-faces a logic channel, one bank R0 and the other MX, with the write, capture
-and read-ahead registers in that channel. The drain engine is fenced to the
-inner side of the stack, between the channels' inner ends, because the banks
-block every upright layer that the slice routes and its 228 head-entry wires
-would otherwise cross them. Intake, state table and timeout logic fill the
-rest of the inner side and the south band. Signal pins are spread
+Inside a slice the four banks stand upright along the north edge in two
+pairs, back to back in the middle. Each pair faces a logic channel 200 um
+wide, the west bank R90 and the east one R270, with the write, capture and
+read-ahead registers in that channel. The banks block every layer up to
+Metal4, and the slice routes upright only on Metal2 and Metal4, so lying banks
+would cut the logic below them off from the channels. Standing, the channels
+open onto the south band, which holds the intake, state table, timeout and
+drain logic. Each bank lies under one pair of the slice's TopMetal1 supply
+straps, which join its Metal4 supply pins. Signal pins are spread
 along the whole south edge on the top's 3.28 um TopMetal1 column grid, in lane
 order, so each wire from a north slice drops straight onto its own column.
 

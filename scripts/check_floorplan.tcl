@@ -121,37 +121,51 @@ check "utilization" {
 }
 
 # Bank orientation and pairs
-# From north to south the banks must run R0, MX, R0, MX against the west edge
-# of the core, so that each pair faces its own channel.
+# From west to east the banks must run R90, R270, R90, R270 against the north
+# edge of the core, so that each pair faces its own channel, and each must lie
+# under a pair of the slice's supply straps.
 set banks {}
 check "banks" {
   set named {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-      lappend named [list [[$inst getBBox] yMin] $inst]
+      lappend named [list [[$inst getBBox] xMin] $inst]
     }
   }
-  foreach entry [lsort -integer -decreasing -index 0 $named] {
+  foreach entry [lsort -integer -index 0 $named] {
     lappend banks [lindex $entry 1]
   }
   if {[llength $banks] != 4} {
     fail "[llength $banks] banks, 4 expected"
   }
-  foreach bank $banks orient {R0 MX R0 MX} {
+  foreach bank $banks orient {R90 R270 R90 R270} {
     if {[$bank getOrient] ne $orient} {
       fail "bank [$bank getName] is [$bank getOrient], $orient expected at its place"
     }
-    if {[microns [expr {[[$bank getBBox] xMin] - [$core xMin]}]] > 1.0} {
-      fail "bank [$bank getName] is not at the west edge of the core"
+    if {[microns [expr {[$core yMax] - [[$bank getBBox] yMax]}]] > 3.78} {
+      fail "bank [$bank getName] is not at the north edge of the core"
+    }
+    set straps 0
+    set box [$bank getBBox]
+    foreach column [list [dict get $columns::supply slice_vdd] [dict get $columns::supply slice_vss]] {
+      for {set repeat 0} {$repeat < 8} {incr repeat} {
+        set x [columns::x [expr {$repeat * $columns::repeat + $column}]]
+        if {$x - 1.0 >= [microns [$box xMin]] && $x + 1.0 <= [microns [$box xMax]]} {
+          incr straps
+        }
+      }
+    }
+    if {$straps < 2} {
+      fail "bank [$bank getName] lies under $straps supply straps, 2 expected"
     }
   }
   foreach pair {0 1} {
-    set upper [lindex $banks [expr {2 * $pair}]]
-    set lower [lindex $banks [expr {2 * $pair + 1}]]
-    set channel [microns [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+    set west [lindex $banks [expr {2 * $pair}]]
+    set east [lindex $banks [expr {2 * $pair + 1}]]
+    set channel [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
     puts "check: channel $pair is [format %.2f $channel] um"
     if {$channel < 100.0} {
-      fail "channel $pair between [$upper getName] and [$lower getName] is [format %.2f $channel] um"
+      fail "channel $pair between [$west getName] and [$east getName] is [format %.2f $channel] um"
     }
   }
 }
@@ -191,16 +205,16 @@ check "halos" {
 # Bank registers in their channel
 check "channel registers" {
   foreach pair {0 1} {
-    set y0 [[lindex $banks [expr {2 * $pair + 1}]] getBBox]
-    set y1 [[lindex $banks [expr {2 * $pair}]] getBBox]
+    set x0 [[lindex $banks [expr {2 * $pair}]] getBBox]
+    set x1 [[lindex $banks [expr {2 * $pair + 1}]] getBBox]
     set inside 0
     set outside {}
     foreach inst [$block getInsts] {
       if {[$inst findITerm CLK] eq "NULL" || ![regexp {^g_bank\\?\[(\d)\\?\]\.u_bank/(port_|capture_word|buffer)} [$inst getName] -> index] || $index / 2 != $pair} {
         continue
       }
-      set y [[$inst getBBox] yMin]
-      if {$y >= [$y0 yMax] && $y < [$y1 yMin]} {
+      set x [[$inst getBBox] xMin]
+      if {$x >= [$x0 xMax] && $x < [$x1 xMin]} {
         incr inside
       } else {
         lappend outside [$inst getName]

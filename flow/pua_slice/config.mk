@@ -45,11 +45,16 @@ export FOOTPRINT_TCL = $(SLICE_FLOW)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SLICE_FLOW)/scan_replace.tcl
+export TAPCELL_TCL = $(SLICE_FLOW)/tapcell.tcl
 export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export SLICE_FLOORPLAN_SOURCES = $(SLICE_SOURCE)/flow/common/columns.tcl
 BLOCK_STAGE_EXTRA_floorplan = SLICE_FLOORPLAN_SOURCES
 
 # Placement
+# Timing-driven global placement stops in its rebuffering of the reset
+# synchronizer's output with the banks standing (RSZ-2008), so placement is
+# driven by wire length and setup is repaired after it (place.tcl).
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place.tcl
 export POST_RESIZE_TCL = $(SLICE_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/detail_place.tcl

@@ -1,5 +1,7 @@
 # Slice floorplan
 
+source [file join [file dirname [info script]] .. common columns.tcl]
+
 # Find the banks in plane order
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,57 +25,76 @@ set core_west [expr {[$core xMin] / double($dbu)}]
 set core_south [expr {[$core yMin] / double($dbu)}]
 set core_north [expr {[$core yMax] / double($dbu)}]
 set bank_master [[lindex $banks 0] getMaster]
-set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set bank_width [expr {[$bank_master getHeight] / double($dbu)}]
+set bank_height [expr {[$bank_master getWidth] / double($dbu)}]
 set row 3.78
 
-proc row_below {y} {
-  upvar core_south core_south row row
-  return [expr {$core_south + $row * floor(($y - $core_south) / $row + 1e-6)}]
+# Stand the banks upright in two facing pairs along the north edge
+# The banks block every layer up to Metal4, and the slice routes upright only
+# on Metal2 and Metal4, so lying banks cut the logic below them off from the
+# channels above. Standing, the channels open onto the south band, and wires
+# cross a bank only sideways on Metal5. In each pair the west bank is R90 and
+# the east one R270, so both pin edges face the channel between them. The
+# pairs stand back to back, since a sliver of rows between them would carry
+# cell rails that no strap reaches.
+# Each bank lies under one pair of the slice's TopMetal1 supply straps, which
+# join its Metal4 supply pins, so every bank must cover the straps of its
+# column repeat (0, 2, 3 and 5). place_macro checks the core against the
+# unturned outline, so the banks are placed directly.
+set channel 200.0
+set strap_reach [expr {$columns::strap_width / 2 + 1.0}]
+set bank_south [expr {$core_south + $row * floor(($core_north - $bank_height - $core_south) / $row)}]
+set places {}
+set site 0.48
+set west [expr {$core_west + $site}]
+foreach repeat {0 2 3 5} orient {R90 R270 R90 R270} {
+  set vdd [columns::x [expr {$repeat * $columns::repeat + [dict get $columns::supply slice_vdd]}]]
+  set vss [columns::x [expr {$repeat * $columns::repeat + [dict get $columns::supply slice_vss]}]]
+  set lowest [expr {$vss + $strap_reach - $bank_width}]
+  set highest [expr {$vdd - $strap_reach}]
+  set x [expr {max($west, $lowest)}]
+  if {$x > $highest} {
+    error "floorplan: no place for a bank over the straps of repeat $repeat"
+  }
+  if {$orient eq "R270"} {
+    set x [expr {$core_west + $site * ceil(($x - $core_west) / $site - 1e-6)}]
+  }
+  lappend places $x $orient
+  if {$orient eq "R90"} {
+    set west [expr {$x + $bank_width + $channel}]
+  } else {
+    set west [expr {$x + $bank_width}]
+  }
 }
-
-# Stack two facing pairs against the west and north edges
-# In each pair the upper bank is R0 and the lower one MX, so both pin edges
-# face the 54-row logic channel between them. The backs of the two pairs are
-# two rows apart. Bank edges that face a channel sit on row boundaries.
-set channel_rows 54
-set gap_rows 2
-set upper_a [row_below [expr {$core_north - $bank_height}]]
-set lower_a [expr {$upper_a - $channel_rows * $row - $bank_height}]
-set upper_b [row_below [expr {$lower_a - $gap_rows * $row - $bank_height}]]
-set lower_b [expr {$upper_b - $channel_rows * $row - $bank_height}]
-set places [list $upper_a R0 $lower_a MX $upper_b R0 $lower_b MX]
-
-foreach bank $banks {y orient} $places {
-  place_macro -macro_name [$bank getName] -location [list $core_west $y] -orientation $orient
+foreach bank $banks {x orient} $places {
+  $bank setOrient $orient
+  $bank setLocation [expr {round($x * $dbu)}] [expr {round($bank_south * $dbu)}]
   $bank setPlacementStatus FIRM
-  set placed [$bank getBBox]
-  puts "floorplan: [$bank getName] at ([format %.2f [expr {[$placed xMin] / double($dbu)}]], [format %.2f $y]) $orient"
+  puts "floorplan: [$bank getName] at ([format %.2f $x], [format %.2f $bank_south]) $orient"
 }
 
-# Keep cells one row clear of every bank edge
-# The bank pins sit on Metal2 at the pin edge, and the row left free gives the
-# router room to reach them.
-set halo $row
+# Keep cells a row's height clear of every bank edge
+# The bank pins sit on Metal2 at the pin edge, and the space left free gives
+# the router room to reach them. The sides of each halo fall on the site
+# grid, which the banks' width does not fit, so that the legalizer's rows
+# and fences stay on it.
+set halo_dbu [expr {round($row * $dbu)}]
+set site_dbu [expr {round($site * $dbu)}]
+proc site_below {x} {
+  upvar core core site_dbu site_dbu
+  return [expr {[$core xMin] + $site_dbu * int(floor(($x - [$core xMin]) / double($site_dbu)))}]
+}
+proc site_above {x} {
+  upvar core core site_dbu site_dbu
+  return [expr {[$core xMin] + $site_dbu * int(ceil(($x - [$core xMin]) / double($site_dbu)))}]
+}
 foreach bank $banks {
   set box [$bank getBBox]
-  set halo_dbu [expr {round($halo * $dbu)}]
   odb::dbBlockage_create $block \
-    [expr {max([$box xMin] - $halo_dbu, [$core xMin])}] \
+    [expr {max([site_below [expr {[$box xMin] - $halo_dbu}]], [$core xMin])}] \
     [expr {max([$box yMin] - $halo_dbu, [$core yMin])}] \
-    [expr {min([$box xMax] + $halo_dbu, [$core xMax])}] \
+    [expr {min([site_above [expr {[$box xMax] + $halo_dbu}]], [$core xMax])}] \
     [expr {min([$box yMax] + $halo_dbu, [$core yMax])}]
-}
-
-# Remove the rows between the backs of the two pairs
-# The halos leave a sliver of a row there, which legalization with the fence
-# below would otherwise fill.
-set back_a [[lindex $banks 1] getBBox]
-set back_b [[lindex $banks 2] getBBox]
-foreach site_row [$block getRows] {
-  set box [$site_row getBBox]
-  if {[$box yMax] > [$back_b yMax] && [$box yMin] < [$back_a yMin]} {
-    odb::dbRow_destroy $site_row
-  }
 }
 
 # Fence the bank logic into the channels
@@ -83,10 +104,10 @@ foreach site_row [$block getRows] {
 # pair gets a fence of its own after global placement.
 set stack [odb::dbRegion_create $block bank_stack]
 $stack setRegionType INCLUSIVE
-set lowest [[lindex $banks end] getBBox]
-set halo_dbu [expr {round($halo * $dbu)}]
-odb::dbBox_create $stack [$core xMin] [expr {[$lowest yMin] - $halo_dbu}] \
-  [expr {[$lowest xMax] + $halo_dbu}] [$core yMax]
+set first [[lindex $banks 0] getBBox]
+set last [[lindex $banks end] getBBox]
+odb::dbBox_create $stack [$core xMin] [expr {[$first yMin] - $halo_dbu}] \
+  [site_above [expr {[$last xMax] + $halo_dbu}]] [$core yMax]
 set fenced [odb::dbGroup_create $stack bank_logic]
 foreach module [$block getModules] {
   if {![regexp {g_bank\\?\[\d\\?\]\.u_bank(\.|$)} [$module getName]]} {
@@ -99,25 +120,3 @@ foreach module [$block getModules] {
   }
 }
 puts "floorplan: [llength [$fenced getInsts]] cells of the bank modules fenced into the channels"
-
-# Fence the drain engine east of the stack
-# The drain reads the head entry of every bank, 228 wires from the two
-# channels. Placed in the south band beside its beat pins it pulls them
-# straight across the banks, which block every upright layer that the slice
-# routes. East of the stack the head entries run out along the channels, and
-# the beats go down the free east side to the south edge. Global placement
-# counts every macro of the die into each fence (GPL-0305), so this one takes
-# the whole height of the core, whose free area then still exceeds the banks.
-set drain_region [odb::dbRegion_create $block drain]
-$drain_region setRegionType INCLUSIVE
-set stack_east [expr {[$lowest xMax] + $halo_dbu + round(10 * $dbu)}]
-odb::dbBox_create $drain_region $stack_east [$core yMin] [$core xMax] [$core yMax]
-set drain_group [odb::dbGroup_create $drain_region drain_logic]
-set drain_module [$block findModInst u_drain]
-if {$drain_module eq "NULL"} {
-  error "floorplan: no module instance u_drain"
-}
-foreach inst [[$drain_module getMaster] getLeafInsts] {
-  $drain_group addInst $inst
-}
-puts "floorplan: [llength [$drain_group getInsts]] drain cells fenced east of the stack"

@@ -34,14 +34,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_s
   -pitch $strap_pitch -offset $strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# Metal5 over the banks
-# The banks' supply pins run upright on Metal4. Stripes every 19.8 um reach
-# both VDD! in the lower third and VDDARRAY! in the upper part of a bank, in
-# either orientation, and join the TopMetal1 straps above. They are 2.8 um
-# wide because Metal5 over 1.4 um needs two TopVia1 cuts, and two cuts with
-# their TopMetal1 enclosure need 2.48 um.
+# Join the banks to the straps above them
+# Standing upright, each bank lies under one pair of TopMetal1 straps, which
+# cross all its Metal4 supply pins (VDD! and VDDARRAY! on VDD, VSS! on VSS).
 define_pdn_grid -name bank -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -voltage_domains CORE
-add_pdn_stripe -grid bank -layer Metal5 -width 2.8 -spacing 7.1 -pitch 19.8 -offset 4.0 \
-  -starts_with POWER
-add_pdn_connect -grid bank -layers {Metal4 Metal5}
-add_pdn_connect -grid bank -layers {Metal5 TopMetal1}
+add_pdn_connect -grid bank -layers {Metal4 TopMetal1}

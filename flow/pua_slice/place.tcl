@@ -7,21 +7,6 @@
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 0 -match_cell_footprint -verbose
 
-# Drop the drain fence
-# Global placement has put the drain east of the stack. Repair buffers on the
-# drain's nets belong to its module but not to its fence, and the legalizer
-# cannot take them into it, so legalization keeps the drain where it is
-# without the fence.
-set block [ord::get_db_block]
-set drain_region [$block findRegion drain]
-if {$drain_region eq "NULL"} {
-  error "place: the drain fence is missing"
-}
-foreach group [$drain_region getGroups] {
-  odb::dbGroup_destroy $group
-}
-odb::dbRegion_destroy $drain_region
-
 # Give repair buffers in the bank stack to the nearest channel
 # Each channel is a fence that admits only its own cells, so a buffer that
 # repair put in a channel, in a halo row or over a bank joins the group of
@@ -30,19 +15,18 @@ odb::dbRegion_destroy $drain_region
 set block [ord::get_db_block]
 set fences {}
 foreach region [$block getRegions] {
-  if {[string match bank_pair* [$region getName]]} {
-    lappend fences [list [lindex [$region getGroups] 0] [lindex [$region getBoundaries] 0]]
-  }
+  lappend fences [list [lindex [$region getGroups] 0] [lindex [$region getBoundaries] 0]]
 }
-set stack_west [[$block getCoreArea] xMin]
-set stack_east [[lindex $fences 0 1] xMax]
+set stack_west [[$block getCoreArea] xMax]
+set stack_east [[$block getCoreArea] xMin]
 set stack_south [[$block getCoreArea] yMax]
-set stack_north [[$block getCoreArea] yMin]
+set stack_north [[$block getCoreArea] yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
+    set stack_west [expr {min($stack_west, [$box xMin])}]
+    set stack_east [expr {max($stack_east, [$box xMax])}]
     set stack_south [expr {min($stack_south, [$box yMin])}]
-    set stack_north [expr {max($stack_north, [$box yMax])}]
   }
 }
 set joined [dict create]
@@ -59,7 +43,7 @@ foreach inst [$block getInsts] {
   set nearest ""
   foreach fence $fences {
     lassign $fence group box
-    set distance [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    set distance [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
     if {$nearest eq "" || $distance < $best} {
       set nearest $group
       set best $distance
