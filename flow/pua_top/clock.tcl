@@ -4,25 +4,9 @@
 # The trunks are the nets from each slice's core_clk pin back through the
 # tree's buffers to the port. Their layers are Metal4 and Metal5, which
 # the routing setup gives every clock net.
+source [file join [file dirname [info script]] trunks.tcl]
 create_ndr -name clock_trunk -width {Metal4 0.4 Metal5 0.4} -spacing {Metal4 0.42 Metal5 0.42}
-set block [ord::get_db_block]
-set trunks {}
-foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
-  set net [[[$block findInst $name] findITerm core_clk] getNet]
-  while {$net ni $trunks} {
-    lappend trunks $net
-    if {[llength [$net getBTerms]]} {
-      break
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
+set trunks [trunk_nets]
 foreach net $trunks {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

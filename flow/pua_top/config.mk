@@ -89,12 +89,17 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_betw
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
-BLOCK_STAGE_EXTRA_cts = TOP_SDC
+BLOCK_STAGE_EXTRA_cts = TOP_SDC TOP_TRUNK_SOURCES
 
 # Routing
 # The overflow left after the default iterations, a few dozen global cells
 # at the trial floorplan, goes to detailed routing.
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
+export TOP_TRUNK_SOURCES = $(TOP_FLOW)/trunks.tcl
+BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES
+BLOCK_STAGE_EXTRA_route = TOP_TRUNK_SOURCES
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 
 # Filler
