@@ -109,11 +109,14 @@ First review
        in the cell and area budgets.
      - Hold at both corners after the first clock tree
 
-Every testbench run named above passes on the RTL. R10 is still open: the
-trial global route of the placed top overflows, because most lanes of the north
-slices detour around the south slices instead of crossing them on TopMetal1 (run
-record ``top_groute``). R11 and R12 are checked at the first full pass, which has
-not been made yet.
+Every testbench run named above passes on the RTL. R10 is still open. With
+TopMetal1 as the top layer, global routing counted about a quarter of its
+TopMetal1 resources, so the north slices' lanes went down the channels; with
+that corrected, the top still overflows by 3,134 after its clock tree, mostly
+on Metal5 where lanes jog in the channels (run record ``top_groute_layers``).
+For R12, the slice's clock tree run added 498 hold buffers, most on bank
+inputs, and left hold at +0.031 ns at the slow corner before routing. R11
+waits for the first sign-off run of the top.
 
 Second review
 -------------
@@ -174,8 +177,10 @@ Second review
        reported worst segment is wrong.
      - The current-density check runs on one merged grid of the top and all
        four slices, with the six taps per rail as sources.
-     - Current-density script of the first full pass (not built yet)
+     - ``make current-density`` on both levels' sign-off runs
 
-The runs named for S1 to S5 pass on the RTL. S6 is a rule of the specification's
-power grid section and a case of the test plan, and the current-density script
-that covers it is not built yet.
+The runs named for S1 to S5 pass on the RTL. For S6, ``scripts/current_density.py``
+checks every supply segment of each level and solves one merged grid of the
+top and its four slices, fed at the six taps per rail. It has been run only on
+an example block and on the clock-tree databases with an assumed power, not on
+sign-off's current files, so S6 is still open.

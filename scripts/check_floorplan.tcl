@@ -171,8 +171,8 @@ check "banks" {
 }
 
 # Keep-outs and halos
-# Each bank needs a hard blockage one row wide around it, clipped to the core,
-# and no cell may stand in it.
+# Each bank needs a hard blockage at least a row's height wide around it,
+# clipped to the core, and no cell may stand in it.
 check "halos" {
   set halo [expr {round(3.78 * $dbu)}]
   foreach bank $banks {
@@ -182,7 +182,8 @@ check "halos" {
     set found 0
     foreach blockage [$block getBlockages] {
       set edge [$blockage getBBox]
-      if {![$blockage isSoft] && [list [$edge xMin] [$edge yMin] [$edge xMax] [$edge yMax]] eq $want} {
+      lassign $want x0 y0 x1 y1
+      if {![$blockage isSoft] && [$edge xMin] <= $x0 && [$edge yMin] <= $y0 && [$edge xMax] >= $x1 && [$edge yMax] >= $y1} {
         set found 1
       }
     }
