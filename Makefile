@@ -271,7 +271,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff-logs
 SIGNOFF_SLICE_OUT := build/signoff/pua_slice
 SIGNOFF_TOP_OUT := build/signoff/pua_top
 
-.PHONY: signoff signoff-slice signoff-top signoff-scripts flat-timing check-trunks test-check-trunks-fails \
+.PHONY: signoff signoff-slice signoff-top signoff-scripts flat-timing test-flat-timing-fails check-trunks test-check-trunks-fails \
   scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail
 
 signoff-slice: handoff-slice
@@ -289,6 +289,19 @@ flat-timing:
 	  TOP_SPEF_slow=$(SIGNOFF_TOP_OUT)/parasitics/slow.spef TOP_SPEF_fast=$(SIGNOFF_TOP_OUT)/parasitics/fast.spef \
 	  SLICE_SPEF_slow=$(SIGNOFF_SLICE_OUT)/parasitics/slow.spef SLICE_SPEF_fast=$(SIGNOFF_SLICE_OUT)/parasitics/fast.spef \
 	  scripts/flat_timing.sh
+
+# Flat timing must fail with the setup uncertainty raised to a whole period
+FLAT_CASES := $(BUILD)/flat_timing/cases
+test-flat-timing-fails:
+	@mkdir -p $(FLAT_CASES)
+	@echo "== flat_timing on tests/cases/flat_timing_tight_clock.sdc, expected to fail =="
+	@if TOP_NETLIST=$(SIGNOFF_TOP_OUT)/layout/final.v SLICE_NETLIST=$(SIGNOFF_SLICE_OUT)/layout/final.v \
+	  TOP_SPEF_slow=$(SIGNOFF_TOP_OUT)/parasitics/slow.spef SLICE_SPEF_slow=$(SIGNOFF_SLICE_OUT)/parasitics/slow.spef \
+	  FLAT_TIMING_CORNERS=slow FLAT_TIMING_MODES=func FLAT_TIMING_SDC=tests/cases/flat_timing_tight_clock.sdc \
+	  FLAT_TIMING_WORK=$(FLAT_CASES) scripts/flat_timing.sh > $(FLAT_CASES)/tight_clock.log 2>&1; then \
+	  echo "test-flat-timing-fails: FAIL, a whole period of uncertainty passed"; exit 1; fi
+	@grep "negative setup slack" $(FLAT_CASES)/*.log | head -1
+	@echo "test-flat-timing-fails: PASS, the tight clock was caught"
 
 # Hold the top's clock trunks to double width and spacing
 check-trunks:
@@ -363,7 +376,7 @@ test-power-scripts-fail:
 	@echo "test-power-scripts-fail: PASS, both bad inputs were caught"
 
 # Run every own script, then fail if any did
-SIGNOFF_SCRIPTS := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails flat-timing \
+SIGNOFF_SCRIPTS := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails flat-timing test-flat-timing-fails \
   check-trunks test-check-trunks-fails bist-gate-slice bist-gate-top test-bist-gate-fails \
   current-density ir-sum test-power-scripts-fail
 signoff-scripts:

@@ -11,8 +11,9 @@ adjustments. Utilization counts standard cells and macros over the core.
 .. image:: pictures/slice_place.png
    :width: 45%
 
-Placed slice with the pipelined bank read path. The banks stand at the west
-edge in two facing pairs, and each pair's logic fills the channel between them.
+Placed slice with the banks upright along the north edge in two facing pairs.
+Each pair's logic fills the channel between them, and the channels open onto
+the south band.
 
 =============================  =========  ========  ========  =========  ========  ===  =========================
 Run                            Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
@@ -22,11 +23,18 @@ slice_place_channels, after    placement  -3.129    -301.4    -0.722     11,948 
 slice_place_pipelined          placement  +0.036    0.0       -0.716     3,307     --   376,903 um2 cells, 54.8%
 top_place, Metal5 obstruction  placement  -0.10     -0.94     -0.58      1,145     --   590,224 um2 cells, die 2,913 um
 top_place, region adjustment   placement  -0.25     -0.41     -0.57      39        --   574,327 um2 cells, die 2,913 um
+slice_banks_upright, lying     clock tree -0.123    -0.2      +0.031     5,743     --   drain fenced east of the stack
+slice_banks_upright, upright   placement  -0.267    -4.48     -0.692     1,181     --   383,350 um2 cells, 55.3%
+slice_banks_upright, upright   clock tree +0.003    0.0       +0.030     --        --   444,034 um2 cells, 59.8%
+top_groute_layers, before      clock tree -0.193    -0.6      -0.056     16,877    --   TopMetal1 as top layer
+top_groute_layers, after       clock tree -0.193    -0.6      -0.056     2,953     --   TopMetal2 at no capacity
 =============================  =========  ========  ========  =========  ========  ===  =========================
 
-No run has reached the clock tree or detailed routing yet, so there is no DRC
-count. The top runs use provisional slice views written from the placed slice,
-and their global route is described in ``top_groute``.
+No run has reached detailed routing yet, so there is no DRC count. Slack after
+the clock tree is on placement parasitics with propagated clocks, and hold is
+after repair. The top runs use slice views written from the placed slice, or
+from the slice's clock-tree database in ``top_groute_layers``, and are
+estimates.
 
 You can repeat the placement figures of the last run with
 ``make slice-place-report``, which also writes the picture above.

@@ -18,23 +18,24 @@ The specification is in `doc/plan.rst`, the ports and registers in
 
 Figures name the run record in `runs/` or the check that made them, and the
 commit of the sources. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
-and 250 ps of setup uncertainty, ideal clocks and placement parasitics.
+and 250 ps of setup uncertainty. Top figures rest on slice views written from
+the slice's clock-tree database, so they are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, dce24c4 |
 | Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, dce24c4 |
-| Slice cells | about 15,500 placed | 20,220 placed (17,558 at synthesis) | `slice_place_pipelined`, be6e1a7 |
+| Slice cells | about 15,500 placed | 20,681 placed, 22,602 after the clock tree | `slice_banks_upright`, 95c00d9 |
 | Top's own cells | about 11,000 placed | 22,152 placed (17,607 at first synthesis, without buffers) | `top_place`, 02dc18d |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16 | sizing below |
-| Partition utilization | 53% | 53.1% at the floorplan, 54.8% placed | `slice_place_pipelined`, be6e1a7 |
+| Partition utilization | 53% | 53.1% at the floorplan, 55.3% placed | `slice_banks_upright`, 95c00d9 |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Slice WNS at placement | no worse than -0.42 ns | +0.036 ns, TNS 0 | `slice_place_pipelined`, be6e1a7 |
-| Top WNS at placement | no worse than -0.42 ns | -0.25 ns, TNS -0.41 ns | `top_place`, on provisional slice views |
-| Lane columns (R10) | no overflow at global route | overflow 39, but no north-slice lane crosses a south slice on TopMetal1 | `top_groute`, on provisional slice views |
+| Slice slack after the clock tree | not negative | setup +0.003 ns, hold +0.030 ns (placement parasitics) | `slice_banks_upright`, 95c00d9 |
+| Top slack after the clock tree | not negative | setup -0.193 ns, hold -0.056 ns | `top_groute_layers`, 19e495a |
+| Global-route overflow | none | slice 1,181 at placement, top 2,953 after its clock tree | `slice_banks_upright`, `top_groute_layers` |
 | IR drop | 0.8% a level at workload power | top 1.12% (VDD), estimate at 574 mW on provisional views | trial by the top flow, not sign-off |
-| Current density, trunk widths | half the LEF limit, twice minimum width | not measured yet | first full pass |
-| Sign-off | SIGNOFF PASS at both levels | not run whole yet | first full pass |
+| Current density, trunk widths | half the LEF limit, twice minimum width | scripts built, not run on final databases | `make signoff` |
+| Sign-off | SIGNOFF PASS at both levels | not run whole yet | `make signoff` |
 
 ## Sizing
 
@@ -56,31 +57,57 @@ square.
 
 ## Status
 
-The RTL, the testbench, the constraints of both levels and both modes, and the
-flow through placement of both levels are in place, and `make ci` passes. The
-design is not signed off: no level has been routed, and `signoff run` has only
-run its function checks and its early checks.
+The design is not signed off. The RTL, the testbench and the constraints are
+in place, both levels are placed and have clock trees, and `make ci` passes.
+Neither level has finished detailed routing, so there is no GDS, no hand-off
+view and no whole `signoff run` yet. Every known miss stands in
+`signoff/pending` with its figure.
 
 Closed:
 
 * every testbench run passes on the RTL, with coverage of 98.9% of lines and
   97.4% of branches; the top's mutant draw catches 28 of 30 and 20 of 20, the
   slice's 26 of 30 and 17 of 20;
-* both levels are placed with their slack within the placement target.
+* the slice's banks stand upright in two facing pairs, so that the south band
+  reaches both channels without crossing a bank (`slice_banks_upright`);
+* the slice's TopMetal1 straps are 2.0 um wide, enough for the top's TopVia2
+  cuts, and no pin stands next to a supply column;
+* the slice's timing after its clock tree meets setup and hold at the slow
+  corner on placement parasitics.
 
 Open:
 
 * the cell counts of both levels are above the plan's estimates (see sizing);
-* the top was placed on provisional slice views written from the placed slice;
-* the lane columns (R10): the trial global route of the top overflows by 39, and the north slices' lanes go down the side columns and the vertical channel instead of crossing the south slices on TopMetal1 (`top_groute`); the cause is not fully found;
-* global routing of the placed slice overflows by 3,307 over the banks, where
-  the head entries of the read-ahead buffers cross the bank stack to the drain
-  logic (`slice_place_pipelined`);
-* the slice's TopMetal1 supply straps (1.64 um) are narrower than a TopVia2
-  cut with its enclosure needs (1.9 um), so the top cannot join them yet;
-* clock trees, routing, GDS, the hand-off views, the full sign-off, the scan
-  shift of the final netlists, flat timing, current density, trunk widths and
-  the IR sum are the next work.
+* the lane columns (R10): the top's global route overflows by 2,953 after
+  its clock tree, mostly on Metal5 in the channels (`top_groute_layers`);
+* the slice's global route leaves 1,181 of overflow at placement;
+* detailed routing, GDS, the hand-off views, the whole sign-off of both
+  levels, and the own scripts on the final databases;
+* the top bench's BIST checks miss a status that reads X (found while writing
+  the gate-level BIST bench, which does check it);
+* RTL freeze has not been declared, because the runs that may call for RTL
+  changes have not finished.
+
+## Sign-off flow
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, writes the
+hand-off views into `build/handoff/` (GDS, abstract LEF, one Liberty view a
+corner, netlist, SPEF and SDC), runs `signoff run` on `pua_slice` and then on
+`pua_top`, and runs the project's own scripts:
+
+| Script | What it checks |
+|---|---|
+| `scripts/scan_shift.tcl` | shifts a pattern through every chain of the final netlists at 25 MHz |
+| `scripts/fourstate.sh` | no control output of the top is unknown after reset, in Icarus |
+| `scripts/flat_timing.sh` | setup and hold of both netlists and SPEFs flat, both corners and modes |
+| `scripts/check_trunks.tcl` | every clock trunk segment of the routed top at twice minimum width and spacing |
+| `scripts/current_density.py` | every supply segment at half the LEF limit, per level and on the merged grid |
+| `scripts/ir_sum.py` | the two levels' static drops summed against 1.6% |
+| `scripts/bist_gate.sh` | BIST passes on the final netlists at both levels |
+| `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, bank orientation, chains, layers |
+
+Each script has a bad case under `tests/cases/` and a make target that shows
+it failing (`test-*-fails`).
 
 ## Test command
 
