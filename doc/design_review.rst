@@ -114,7 +114,7 @@ TopMetal1 as the top layer, global routing counted about a quarter of its
 TopMetal1 resources, so the north slices' lanes went down the channels; with
 that corrected, the top still overflows by 3,134 after its clock tree, mostly
 on Metal5 where lanes jog in the channels (run record ``top_groute_layers``).
-For R12, the slice's clock tree run added 498 hold buffers, most on bank
+For R12, the slice's clock tree run added 499 hold buffers, most on bank
 inputs, and left hold at +0.031 ns at the slow corner before routing. R11
 waits for the first sign-off run of the top.
 

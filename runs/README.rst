@@ -26,6 +26,7 @@ top_place, region adjustment   placement  -0.25     -0.41     -0.57      39     
 slice_banks_upright, lying     clock tree -0.123    -0.2      +0.031     5,743     --   drain fenced east of the stack
 slice_banks_upright, upright   placement  -0.267    -4.48     -0.692     1,181     --   383,350 um2 cells, 55.3%
 slice_banks_upright, upright   clock tree +0.003    0.0       +0.030     --        --   444,034 um2 cells, 59.8%
+slice_route_upright            global rt  --        --        --         5,180     --   Metal5 stripes over the banks
 top_groute_layers, before      clock tree -0.193    -0.6      -0.056     16,877    --   TopMetal1 as top layer
 top_groute_layers, after       clock tree -0.193    -0.6      -0.056     2,953     --   TopMetal2 at no capacity
 =============================  =========  ========  ========  =========  ========  ===  =========================

@@ -32,7 +32,7 @@ the slice's clock-tree database, so they are estimates.
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
 | Slice slack after the clock tree | not negative | setup +0.003 ns, hold +0.030 ns (placement parasitics) | `slice_banks_upright`, 95c00d9 |
 | Top slack after the clock tree | not negative | setup -0.193 ns, hold -0.056 ns | `top_groute_layers`, 19e495a |
-| Global-route overflow | none | slice 1,181 at placement, top 2,953 after its clock tree | `slice_banks_upright`, `top_groute_layers` |
+| Global-route overflow | none | slice 1,181 at placement and 5,180 after its clock tree, top 2,953 after its clock tree | `slice_banks_upright`, `slice_route_upright`, `top_groute_layers` |
 | IR drop | 0.8% a level at workload power | top 1.12% (VDD), estimate at 574 mW on provisional views | trial by the top flow, not sign-off |
 | Current density, trunk widths | half the LEF limit, twice minimum width | scripts built, not run on final databases | `make signoff` |
 | Sign-off | SIGNOFF PASS at both levels | not run whole yet | `make signoff` |
@@ -80,7 +80,9 @@ Open:
 * the cell counts of both levels are above the plan's estimates (see sizing);
 * the lane columns (R10): the top's global route overflows by 2,953 after
   its clock tree, mostly on Metal5 in the channels (`top_groute_layers`);
-* the slice's global route leaves 1,181 of overflow at placement;
+* the slice's global route overflows by 5,180 after its clock tree, where
+  nets join the two channels across the middle banks and in channel 0
+  (`slice_route_upright`);
 * detailed routing, GDS, the hand-off views, the whole sign-off of both
   levels, and the own scripts on the final databases;
 * the top bench's BIST checks miss a status that reads X (found while writing
