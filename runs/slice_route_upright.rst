@@ -28,6 +28,13 @@ half of it for the detailed router too. The vertical part is channel 0, where
 each bank's head entries, write data and capture words run the 780 um from
 the band to the top of the channel.
 
+An exclusive fence over the stack, tried on the same floorplan and grid,
+keeps the drain and every other cell out of the channels. Its placement
+routes globally with 1,959 of overflow, 1,168 of it still over the middle
+banks, and setup at -0.506 ns before repair. The inclusive fence was not
+routed at placement with the Metal5 stripes, so the two cannot be compared,
+and the fence stays inclusive.
+
 What follows
 ------------
 
@@ -38,7 +45,7 @@ read-ahead head entries leave the channel at its lower end. Both are for the
 next run.
 
 Not checked: the run was stopped in the incremental global route after
-repair, which took over 40 minutes, before detailed routing. No GDS, DRC count
+repair_design, which had run for over 50 minutes, before detailed routing. No GDS, DRC count
 or sign-off run exists for it. The scan shift simulation passes on this run's
 clock-tree netlist (four chains of 925 flops, ``scripts/scan_shift.tcl`` on
 ``4_cts.odb``).
