@@ -3,7 +3,8 @@
 # Pick the mode
 # The mode files set sdc_mode to func or shift. The flow reads this file alone
 # and leaves test_mode and scan_en free, so that hold repair also covers the
-# scan shift paths.
+# scan shift paths. The abstract's timing views set sdc_mode to abstract,
+# which is the flow's mode without driving cells.
 if {![info exists sdc_mode]} {
   set sdc_mode flow
 }
@@ -41,7 +42,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# write_timing_model would add the driving cell's delay to every arc of the
+# abstract, so its views are written without one.
+if {$sdc_mode ne "abstract"} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # Reference the mean clock arrival

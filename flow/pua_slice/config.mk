@@ -80,11 +80,19 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SKIP_REPORT_METRICS = 1
 
-# Let global routing detour round the bank stack
-# The maze router widens its search box with each congestion iteration. A
-# net that the stack blocks needs about 80 of them to find the way round. What
-# overflow is left, a few dozen global cells, goes to detailed routing.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -allow_congestion -verbose
+# Leave the overflow over the banks to detailed routing
+# Global routing gives Metal5 over a bank almost no capacity, although only
+# the sparse supply stripes lie there, so nets that cross a bank overflow in
+# global routing alone. Further congestion iterations do not clear them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
+export SLICE_ROUTE_SOURCES = $(SLICE_SOURCE)/flow/common/incremental_route.tcl
+BLOCK_STAGE_EXTRA_grt = SLICE_ROUTE_SOURCES
+
+# Timing is repaired on the routed database, from extracted parasitics,
+# since repair after global routing reroutes incrementally with the overflow
+# that the banks leave and took longer than detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Filler
 # Decap cells break the kit's Metal1 spacing rule beside some cells.

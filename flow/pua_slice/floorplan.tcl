@@ -34,37 +34,35 @@ set row 3.78
 # on Metal2 and Metal4, so lying banks cut the logic below them off from the
 # channels above. Standing, the channels open onto the south band, and wires
 # cross a bank only sideways on Metal5. In each pair the west bank is R90 and
-# the east one R270, so both pin edges face the channel between them. The
-# pairs stand back to back, since a sliver of rows between them would carry
-# cell rails that no strap reaches.
+# the east one R270, so both pin edges face the channel between them.
 # Each bank lies under one pair of the slice's TopMetal1 supply straps, which
-# join its Metal4 supply pins, so every bank must cover the straps of its
-# column repeat (0, 2, 3 and 5). place_macro checks the core against the
-# unturned outline, so the banks are placed directly.
-set channel 200.0
+# join its Metal4 supply pins, so bank 0 covers the straps of column repeat
+# 0, bank 1 those of repeat 3, bank 2 those of repeat 4 and bank 3 those of
+# repeat 7. The west bank of each pair goes as far west and the east one as
+# far east as its straps allow, and the pairs stand back to back, which
+# spreads the channels over the whole width of the core. place_macro checks
+# the core against the unturned outline, so the banks are placed directly.
+set core_east [expr {[$core xMax] / double($dbu)}]
 set strap_reach [expr {$columns::strap_width / 2 + 1.0}]
 set bank_south [expr {$core_south + $row * floor(($core_north - $bank_height - $core_south) / $row)}]
 set places {}
 set site 0.48
 set west [expr {$core_west + $site}]
-foreach repeat {0 2 3 5} orient {R90 R270 R90 R270} {
+foreach repeat {0 3 4 7} orient {R90 R270 R90 R270} {
   set vdd [columns::x [expr {$repeat * $columns::repeat + [dict get $columns::supply slice_vdd]}]]
   set vss [columns::x [expr {$repeat * $columns::repeat + [dict get $columns::supply slice_vss]}]]
-  set lowest [expr {$vss + $strap_reach - $bank_width}]
-  set highest [expr {$vdd - $strap_reach}]
-  set x [expr {max($west, $lowest)}]
-  if {$x > $highest} {
+  set lowest [expr {max($west, $vss + $strap_reach - $bank_width)}]
+  set highest [expr {min($vdd - $strap_reach, $core_east - $bank_width)}]
+  if {$orient eq "R90"} {
+    set x $lowest
+  } else {
+    set x [expr {$core_west + $site * floor(($highest - $core_west) / $site + 1e-6)}]
+  }
+  if {$x < $lowest || $x > $highest} {
     error "floorplan: no place for a bank over the straps of repeat $repeat"
   }
-  if {$orient eq "R270"} {
-    set x [expr {$core_west + $site * ceil(($x - $core_west) / $site - 1e-6)}]
-  }
   lappend places $x $orient
-  if {$orient eq "R90"} {
-    set west [expr {$x + $bank_width + $channel}]
-  } else {
-    set west [expr {$x + $bank_width}]
-  }
+  set west [expr {$x + $bank_width}]
 }
 foreach bank $banks {x orient} $places {
   $bank setOrient $orient

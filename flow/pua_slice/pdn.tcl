@@ -37,13 +37,14 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Join the banks to the straps above them
 # A bank's Metal4 supply pins run across it, 2.81 um wide every 5.62 um,
 # VDD and VSS in turn. VDD! covers one third of a VDD row and VDDARRAY! the
-# rest, so a Metal5 stripe over each row joins both to whichever strap
-# crosses the bank. The rows of the wider half of the bank set the offsets,
-# which differ between the two orientations.
+# rest, so a Metal5 stripe over a row joins both to whichever strap crosses
+# the bank. A stripe pair over every fourth pair of rows leaves seven eighths
+# of Metal5 over the bank to the wires that cross it. The rows of the wider
+# half of the bank set the offsets, which differ between the orientations.
 foreach orient {R90 R270} offset {3.255 11.285} first {POWER GROUND} {
   define_pdn_grid -name bank_$orient -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -orient $orient \
     -voltage_domains CORE
-  add_pdn_stripe -grid bank_$orient -layer Metal5 -width 2.81 -spacing 2.81 -pitch 11.24 \
+  add_pdn_stripe -grid bank_$orient -layer Metal5 -width 2.81 -spacing 2.81 -pitch 44.96 \
     -offset $offset -starts_with $first
   add_pdn_connect -grid bank_$orient -layers {Metal4 Metal5}
   add_pdn_connect -grid bank_$orient -layers {Metal5 TopMetal1}

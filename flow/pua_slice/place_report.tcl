@@ -41,4 +41,9 @@ write_def $::env(REPORT_DEF)
 
 # Route globally once to see the congestion
 source $::env(REPORT_ROUTING)
-global_route -allow_congestion -verbose -congestion_iterations 100 -congestion_report_file $::env(REPORT_CONGESTION)
+if {[info exists ::env(REPORT_GRT_ITERATIONS)]} {
+  set iterations $::env(REPORT_GRT_ITERATIONS)
+} else {
+  set iterations 100
+}
+global_route -allow_congestion -verbose -congestion_iterations $iterations -congestion_report_file $::env(REPORT_CONGESTION)

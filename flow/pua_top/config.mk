@@ -98,9 +98,14 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 export TOP_TRUNK_SOURCES = $(TOP_FLOW)/trunks.tcl
-BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES
+export TOP_ROUTE_SOURCES = $(TOP_SOURCE)/flow/common/incremental_route.tcl
+BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES TOP_ROUTE_SOURCES
 BLOCK_STAGE_EXTRA_route = TOP_TRUNK_SOURCES
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
+# Timing is repaired on the routed database (eco.tcl), from extracted
+# parasitics, since repair after global routing reroutes incrementally with
+# the overflow that the lanes leave and takes longer than detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Filler
 # Decap cells break the kit's Metal1 spacing rule beside some cells.

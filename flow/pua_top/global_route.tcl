@@ -9,3 +9,5 @@ source [file join [file dirname [info script]] trunks.tcl]
 foreach net [trunk_nets] {
   $net setNonDefaultRule NULL
 }
+
+source [file join [file dirname [info script]] .. common incremental_route.tcl]
