@@ -35,6 +35,7 @@ help:
 	@echo "early-top                     early sign-off of the synthesized top"
 	@echo "fourstate                     four-state reset simulation of the top"
 	@echo "test-fourstate-fails          show the four-state run failing on its bad case"
+	@echo "test-bench-bist-x-fails       show the bench's BIST checks failing on an unknown status bit"
 	@echo "scan-shift-slice              shift through every chain of the placed slice"
 	@echo "test-scan-shift-fails         show the scan shift failing on its bad cases"
 
@@ -164,7 +165,7 @@ $(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-abstract-
 	  ABSTRACT_LIB=$(SLICE_RESULTS)/pua_slice_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
 
 # Project scripts
-.PHONY: fourstate test-fourstate-fails scan-shift-slice test-scan-shift-fails
+.PHONY: fourstate test-fourstate-fails test-bench-bist-x-fails scan-shift-slice test-scan-shift-fails
 
 fourstate:
 	@echo "== pua_top: four-state reset simulation =="
@@ -179,6 +180,38 @@ test-fourstate-fails:
 	  echo "test-fourstate-fails: FAIL, the run passed an unreset dr_last"; exit 1; fi
 	@grep -m 4 "unknown dr[0-3]_last" $(FOURSTATE_CASE_LOG)
 	@echo "test-fourstate-fails: PASS, the unreset dr_last was caught"
+
+# The bench's BIST run must fail on a status bit that reads unknown
+# Verilator has two states and never shows the unknown bit, so the case runs
+# on Icarus, with tests/cases/bench_bist_x.v as a second root beside the bench.
+BENCH_CASES := $(BUILD)/bench/cases
+BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_KIT_MODELS := $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+BENCH_X_LOG := $(BENCH_CASES)/bench_bist_x.log
+test-bench-bist-x-fails:
+	@echo "== bench +test=bist on tests/cases/bench_bist_x.v, expected to fail =="
+	@mkdir -p $(BENCH_CASES)
+	@echo "test-bench-bist-x-fails: compiling with iverilog -g2012"
+	@rtl=$$(sed -n 's/^ *"\(rtl\/[^"]*\.v\)",\{0,1\}$$/\1/p' designs/pua_top.json); \
+	if ! iverilog -g2012 -DFUNCTIONAL -s pua_tb -s bench_bist_x -o $(BENCH_CASES)/bench_bist_x.vvp \
+	  $$rtl $(BENCH_KIT_MODELS) model/pua_model.v model/pua_ring_model.v tb/pua_tb.v tests/cases/bench_bist_x.v \
+	  > $(BENCH_CASES)/bench_bist_x_compile.log 2>&1; then \
+	  grep -v "sorry: ifnone with an edge-sensitive path" $(BENCH_CASES)/bench_bist_x_compile.log | head -n 20; \
+	  echo "test-bench-bist-x-fails: FAIL, the case did not compile"; exit 1; fi
+	@echo "test-bench-bist-x-fails: running vvp, at most 600 s"
+	@status=0; timeout 600 vvp -n $(BENCH_CASES)/bench_bist_x.vvp +test=bist +period_ns=8.333 > $(BENCH_X_LOG) 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "test-bench-bist-x-fails: FAIL, vvp stopped with status $$status, see $(BENCH_X_LOG)"; exit 1; fi
+	@grep -q "^bench_bist_x: BIST_STATUS bit 1 forced unknown" $(BENCH_X_LOG) || \
+	  { echo "test-bench-bist-x-fails: FAIL, no status bit was forced, see $(BENCH_X_LOG)"; exit 1; }
+	@if grep -q "^BENCH PASS" $(BENCH_X_LOG) || ! grep -q "^BENCH FAIL" $(BENCH_X_LOG); then \
+	  echo "test-bench-bist-x-fails: FAIL, the bench passed an unknown BIST_STATUS bit"; exit 1; fi
+	@grep -q "BIST_STATUS [01xz]* while timing BIST, with unknown bits" $(BENCH_X_LOG) || \
+	  { echo "test-bench-bist-x-fails: FAIL, the run failed, but not on the unknown status bit"; exit 1; }
+	@grep -m 3 "^ERROR bench" $(BENCH_X_LOG)
+	@echo "test-bench-bist-x-fails: PASS, the unknown status bit was caught"
 
 scan-shift-slice:
 	@echo "== pua_slice: scan shift simulation =="
@@ -405,7 +438,8 @@ signoff:
 # flow and its checks at 4, and the single-threaded top synthesis and
 # simulations in the last, so CI takes at most 15 cores.
 CI_LOGS := $(BUILD)/ci
-CI_STEPS := function-top function-slice ci-slice test-check-floorplan early-top fourstate test-fourstate-fails
+CI_STEPS := function-top function-slice ci-slice test-check-floorplan early-top fourstate test-fourstate-fails \
+  test-bench-bist-x-fails
 CI_STEP_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
 
 .PHONY: ci $(CI_STEP_TARGETS)
@@ -428,6 +462,7 @@ ci:
 ci-step-test-check-floorplan: ci-step-ci-slice
 ci-step-fourstate: ci-step-early-top
 ci-step-test-fourstate-fails: ci-step-fourstate
+ci-step-test-bench-bist-x-fails: ci-step-function-top
 
 # Run one step into its log and record its result
 # A step never stops the others. It runs with -j1, outside the lanes' job

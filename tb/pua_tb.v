@@ -236,33 +236,37 @@ module pua_tb;
   endtask
 
   // Pick the next descriptor of a lane
-  function automatic logic next_desc(input int lane, output logic [63:0] desc);
+  // This is a task because Icarus takes no output argument on a function,
+  // and the bench must also run there for its four-state checks.
+  task automatic next_desc(input int lane, output logic found, output logic [63:0] desc);
     logic [31:0] draw;
     int stream;
+    found = 1'b0;
     desc = 64'd0;
     if (script_head[lane] != script_tail[lane]) begin
       desc = script_data[lane][script_head[lane] % SCRIPT_DEPTH];
       script_head[lane]++;
-      return 1'b1;
+      found = 1'b1;
+      return;
     end
     case (gen_mode[lane])
       GEN_STREAMS: begin
         stream = gen_base[lane] + gen_count[lane] % gen_span[lane];
         gen_count[lane]++;
         desc = make_desc(stream, gen_close[lane] != 0 && gen_count[lane] % gen_close[lane] == 0, 1'b0);
-        return 1'b1;
+        found = 1'b1;
       end
       GEN_RANDOM: begin
         draw = random_word();
         if (draw[7:0] >= random_rate)
-          return 1'b0;
+          return;
         stream = draw[8] ? spread_stream[draw[10:9]] : draw[15:11];
         desc = make_desc(stream, draw[23:16] < random_close, draw[31:24] < random_parity);
-        return 1'b1;
+        found = 1'b1;
       end
-      default: return 1'b0;
+      default: ;
     endcase
-  endfunction
+  endtask
 
   // Capture transfers on the edge itself
   always @(posedge core_clk)
@@ -271,6 +275,7 @@ module pua_tb;
   // Drive the core-side inputs between edges
   task automatic core_step();
     logic [63:0] desc;
+    logic found;
     logic [31:0] word;
     logic [31:0] draw;
     cycle++;
@@ -295,7 +300,8 @@ module pua_tb;
     // Offer the next descriptors
     for (int lane = 0; lane < 4; lane++) begin
       if (!in_valid[lane]) begin
-        if (next_desc(lane, desc)) begin
+        next_desc(lane, found, desc);
+        if (found) begin
           in_valid[lane] = 1'b1;
           in_desc[64*lane +: 64] = desc;
         end else begin
@@ -434,11 +440,18 @@ module pua_tb;
     ring_wait(data);
   endtask
 
+  // Print a register value, in binary when a bit is unknown
+  function automatic string register_text(input logic [15:0] value);
+    if ($isunknown(value))
+      return $sformatf("%b", value);
+    return $sformatf("%h", value);
+  endfunction
+
   task automatic check_register(input logic [7:0] address, input logic [15:0] expected, input string name);
     logic [15:0] value;
     ring_read(address, value);
     if (value !== expected)
-      report($sformatf("%s reads %h, expected %h", name, value, expected));
+      report($sformatf("%s reads %s, expected %h", name, register_text(value), expected));
   endtask
 
   // Let a status snapshot catch up
@@ -615,9 +628,13 @@ module pua_tb;
       wait_ring(10);
       waited += 10;
       ring_read(REG_BIST_STATUS, status);
+      if ($isunknown(status)) begin
+        report($sformatf("BIST_STATUS %s while waiting for BIST, with unknown bits", register_text(status)));
+        return;
+      end
       running = 1'b0;
       for (int target = 0; target < 5; target++)
-        if (status[3*target +: 3] == 3'd1)
+        if (status[3*target +: 3] === 3'd1)
           running = 1'b1;
     end
     if (running)
@@ -631,8 +648,8 @@ module pua_tb;
     for (int poll = 0; poll < 6; poll++) begin
       wait_ring(20);
       ring_read(REG_BIST_STATUS, status);
-      if (status != expected) begin
-        report($sformatf("BIST_STATUS %h after a configuration write, expected %h", status, expected));
+      if (status !== expected) begin
+        report($sformatf("BIST_STATUS %s after a configuration write, expected %h", register_text(status), expected));
         return;
       end
     end
@@ -654,13 +671,17 @@ module pua_tb;
     while (open_targets != 5'd0 && polls < 3000) begin
       ring_read(REG_BIST_STATUS, status);
       polls++;
+      if ($isunknown(status)) begin
+        report($sformatf("BIST_STATUS %s while timing BIST, with unknown bits", register_text(status)));
+        return;
+      end
       for (int target = 0; target < 5; target++)
-        if (open_targets[target] && status[3*target +: 3] != 3'd1 && cycle - start > 200) begin
+        if (open_targets[target] && status[3*target +: 3] !== 3'd1 && cycle - start > 200) begin
           finish[target] = cycle;
           open_targets[target] = 1'b0;
           $display("[%0d] bist: target %0d ends with status %0d after %0d cycles", cycle, target,
                    status[3*target +: 3], finish[target] - start);
-          if (status[3*target +: 3] == 3'd2
+          if (status[3*target +: 3] === 3'd2
               && (finish[target] - start < march_cycles(target) || finish[target] - start > march_cycles(target) + 200))
             report($sformatf("BIST of target %0d took %0d cycles, expected %0d", target, finish[target] - start,
                              march_cycles(target)));
@@ -1401,8 +1422,8 @@ module pua_tb;
     check_register(REG_BIST_STATUS, 16'h1249, "BIST_STATUS while running");
     ring_write(REG_BIST_START, 16'h001F);
     time_bist(start, 5'h1F, status);
-    if (status != 16'h2492)
-      report($sformatf("BIST_STATUS %h after an idle run, expected 2492", status));
+    if (status !== 16'h2492)
+      report($sformatf("BIST_STATUS %s after an idle run, expected 2492", register_text(status)));
     check_bist_once(16'h2492);
 
     $display("[%0d] bist: full units on every context after the run", cycle);
@@ -1415,8 +1436,8 @@ module pua_tb;
     wait_quiet(40);
     ring_write(REG_BIST_START, 16'h0010);
     time_bist(cycle, 5'h10, status);
-    if (status != 16'h2492)
-      report($sformatf("BIST_STATUS %h after a header queue run, expected 2492", status));
+    if (status !== 16'h2492)
+      report($sformatf("BIST_STATUS %s after a header queue run, expected 2492", register_text(status)));
     check_bist_once(16'h2492);
 
     $display("[%0d] bist: slice 0 alone while lanes 1 to 3 stream to their own slices", cycle);
@@ -1433,8 +1454,8 @@ module pua_tb;
     for (int i = 0; i < 6; i++)
       push(0, 3, i == 5);
     time_bist(start, 5'h01, status);
-    if (status != 16'h2492)
-      report($sformatf("BIST_STATUS %h after a slice 0 run beside traffic, expected 2492", status));
+    if (status !== 16'h2492)
+      report($sformatf("BIST_STATUS %s after a slice 0 run beside traffic, expected 2492", register_text(status)));
     must_ready = 4'd0;
     stop_traffic();
     for (int i = 0; i < 1000 && model.total_pending > 0; i++)
@@ -1463,8 +1484,8 @@ module pua_tb;
       wait_bist(2000, status);
       $display("[%0d] bist: status %h", cycle, status);
       for (int s = 0; s < 4; s++)
-        if (status[3*s +: 3] != 3'd2 && status[3*s +: 3] != 3'd4)
-          report($sformatf("slice %0d BIST status %0d after a start", s, status[3*s +: 3]));
+        if (status[3*s +: 3] !== 3'd2 && status[3*s +: 3] !== 3'd4)
+          report($sformatf("slice %0d BIST status %b after a start, expected 010 or 100", s, status[3*s +: 3]));
       for (int i = 0; i < 1000 && model.total_pending > 0; i++)
         wait_cycles(1);
       if (model.total_pending != 0)
@@ -1624,7 +1645,8 @@ module pua_tb;
     test_mode = 1'b0;
     wait_cycles(2);
     core_rst_n = 1'b1;
-    script_head = script_tail;
+    for (int lane = 0; lane < 4; lane++)
+      script_head[lane] = script_tail[lane];
     wait_ready(200);
 
     $display("[%0d] resets: both resets together", cycle);
@@ -1836,20 +1858,31 @@ module pua_tb;
     reset_all();
     wait_ready(400);
 
-    case (test_name)
-      "workload": test_workload();
-      "backtoback": test_backtoback();
-      "latency": test_latency();
-      "timeout": test_timeout();
-      "close": test_close();
-      "credits": test_credits();
-      "ecc": test_ecc();
-      "bist": test_bist();
-      "resets": test_resets();
-      "ring": test_ring();
-      "random": test_random();
-      default: report($sformatf("unknown test %s", test_name));
-    endcase
+    // Pick the test with string compares, since Icarus cannot take a case on a string
+    if (test_name == "workload")
+      test_workload();
+    else if (test_name == "backtoback")
+      test_backtoback();
+    else if (test_name == "latency")
+      test_latency();
+    else if (test_name == "timeout")
+      test_timeout();
+    else if (test_name == "close")
+      test_close();
+    else if (test_name == "credits")
+      test_credits();
+    else if (test_name == "ecc")
+      test_ecc();
+    else if (test_name == "bist")
+      test_bist();
+    else if (test_name == "resets")
+      test_resets();
+    else if (test_name == "ring")
+      test_ring();
+    else if (test_name == "random")
+      test_random();
+    else
+      report($sformatf("unknown test %s", test_name));
 
     check_status();
     wait_cycles(4);

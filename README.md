@@ -85,8 +85,6 @@ Open:
   (`slice_route_upright`);
 * detailed routing, GDS, the hand-off views, the whole sign-off of both
   levels, and the own scripts on the final databases;
-* the top bench's BIST checks miss a status that reads X (found while writing
-  the gate-level BIST bench, which does check it);
 * RTL freeze has not been declared, because the runs that may call for RTL
   changes have not finished.
 
