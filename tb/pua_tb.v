@@ -179,6 +179,9 @@ module pua_tb;
   localparam int COLLIDE_BURST = 7;
   int          collide_seen [7];
 
+  // Hard limit set on units left open past the age range
+  localparam int STALE_HARD_LIMIT = 512;
+
   // Unit contexts named by drained headers
   logic [31:0] context_seen [4];
   int          context_headers [4];
@@ -940,6 +943,80 @@ module pua_tb;
     flush();
 
     test_collide();
+    test_stale_hard();
+  endtask
+
+  // Partial units left open past 1023 ticks, then a hard limit
+  task automatic test_stale_hard();
+    int count [32];
+    int expected [32];
+    int lead;
+    longint last;
+    longint limit_set;
+    logic missing;
+
+    $display("[%0d] timeout: partial units open past 1023 ticks with both limits off", cycle);
+    set_limits(0, 0);
+    restart_core();
+    for (int stream = 0; stream < 32; stream++)
+      count[stream] = model.stream_headers[stream];
+
+    // Each context ages in its own registers. Slices 0 and 2 close eight
+    // single-sector units on stream 7 while no die holds a credit, ahead of
+    // their partial units, so their partial units hold other contexts than
+    // those of slices 1 and 3.
+    for (int lane = 0; lane < 4; lane++) begin
+      lead = lane % 2 == 0 ? 8 : 0;
+      for (int i = 0; i < lead; i++)
+        push(lane, 8 * lane + 7, 1'b1);
+      for (int stream = 0; stream < 8; stream++)
+        push(lane, 8 * lane + stream, 1'b0);
+      for (int stream = 8 * lane; stream < 8 * lane + 8; stream++)
+        expected[stream] = count[stream] + (stream % 8 == 7 ? lead : 0);
+    end
+    while (script_busy() || in_valid != 4'd0)
+      wait_cycles(1);
+    last = cycle;
+
+    // Let the closed units drain and wait past 1023 ticks, the largest limit
+    plenty_credits(1'b0);
+    for (int step = 1; step <= 8; step++) begin
+      while (cycle < last + step * 128 * TICK)
+        wait_cycles(1);
+      $display("[%0d] timeout: %0d ticks since the last partial sector", cycle, step * 128);
+    end
+    wait_cycles(2 * TICK);
+
+    // Check that no partial unit completed
+    for (int stream = 0; stream < 32; stream++)
+      if (model.stream_headers[stream] != expected[stream])
+        report($sformatf("stream %0d drained %0d units with both limits off, expected %0d", stream,
+                         model.stream_headers[stream] - count[stream], expected[stream] - count[stream]));
+
+    // Set a hard limit below every age and expect every partial unit at once
+    for (int lane = 0; lane < 4; lane++)
+      context_seen[lane] = 32'd0;
+    set_limits(0, STALE_HARD_LIMIT);
+    limit_set = cycle;
+    missing = 1'b1;
+    while (missing && cycle < limit_set + 4 * TICK) begin
+      wait_cycles(1);
+      missing = 1'b0;
+      for (int stream = 0; stream < 32; stream++)
+        if (model.stream_headers[stream] == expected[stream])
+          missing = 1'b1;
+    end
+    for (int stream = 0; stream < 32; stream++) begin
+      if (model.stream_headers[stream] == expected[stream])
+        report($sformatf("partial unit of stream %0d still open %0d cycles after a hard limit of %0d ticks, %0d ticks after its last sector",
+                         stream, cycle - limit_set, STALE_HARD_LIMIT, (cycle - last) / TICK));
+      else if (model.stream_cause[stream] != 3 || model.stream_fill[stream] != 1)
+        report($sformatf("partial unit of stream %0d completes with cause %0d and fill %0d, expected 3 and 1", stream,
+                         model.stream_cause[stream], model.stream_fill[stream]));
+    end
+    $display("[%0d] timeout: hard limit %0d closes the partial units on contexts %h %h %h %h", cycle, STALE_HARD_LIMIT,
+             context_seen[0], context_seen[1], context_seen[2], context_seen[3]);
+    flush();
   endtask
 
   // Check each new header of slice 0 streams 0 to 6 for fill 1 and its cause
@@ -1649,6 +1726,8 @@ module pua_tb;
       script_head[lane] = script_tail[lane];
     wait_ready(200);
 
+    test_reset_pulses();
+
     $display("[%0d] resets: both resets together", cycle);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1666,6 +1745,70 @@ module pua_tb;
     flush();
     settle_floors();
     check_register(REG_TIMEOUT_IDLE, 16'h00FF, "TIMEOUT_IDLE after both resets");
+  endtask
+
+  // With test_mode high the reset comes straight from its pin, so a pulse
+  // between two clock edges must clear every register by itself. The pulses
+  // sweep the fill and drain of a full unit on every slice, and the unit of
+  // the next round shows what each pulse left behind.
+  task automatic test_reset_pulses();
+    int waited;
+    int cut [4];
+    longint drained;
+    $display("[%0d] resets: core reset pulses between clock edges with test_mode high, across drains", cycle);
+    plenty_credits(1'b0);
+    drained = model.units_done[0] + model.units_done[1] + model.units_done[2] + model.units_done[3];
+    for (int lane = 0; lane < 4; lane++)
+      cut[lane] = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+
+      // Fill a full unit on every slice
+      for (int lane = 0; lane < 4; lane++)
+        for (int i = 0; i < 48; i++)
+          push(lane, 8 * lane + 2, 1'b0);
+      while (script_busy() || in_valid != 4'd0)
+        wait_cycles(1);
+
+      // Count the pulses that cut a unit on its drain lane
+      wait_cycles(offset);
+      for (int lane = 0; lane < 4; lane++)
+        if (model.beat_index[lane] != 0)
+          cut[lane]++;
+
+      // Pulse the pin after a falling edge and hold test_mode until the synchronizers have released
+      test_mode = 1'b1;
+      core_rst_n = 1'b0;
+      #(core_period / 8.0);
+      core_rst_n = 1'b1;
+      wait_cycles(3);
+      test_mode = 1'b0;
+
+      // Wait for the intake
+      waited = 0;
+      while (in_ready != 4'hF && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (in_ready != 4'hF)
+        report($sformatf("intake not ready after a reset pulse at offset %0d", offset));
+      if (offset % 8 == 7)
+        $display("[%0d] resets: %0d pulses, %0d units drained between them, drains cut on lanes %0d %0d %0d %0d times",
+                 cycle, offset + 1,
+                 model.units_done[0] + model.units_done[1] + model.units_done[2] + model.units_done[3] - drained,
+                 cut[0], cut[1], cut[2], cut[3]);
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (cut[lane] == 0)
+        report($sformatf("no reset pulse fell inside a unit on drain lane %0d", lane));
+
+    // Drain a full and a closed unit on every slice after the last pulse
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 48; i++)
+        push(lane, 8 * lane + 2, 1'b0);
+      for (int i = 0; i < 5; i++)
+        push(lane, 8 * lane + 2, i == 4);
+    end
+    flush();
   endtask
 
   // Pass-through, registers and unmapped addresses
