@@ -266,9 +266,12 @@ and intake pins sit at the end of its south edge nearest the vertical channel,
 and its drain pins toward the outer side.
 
 Inside a slice the four banks stand upright along the north edge in two
-pairs, back to back in the middle. Each pair faces a logic channel 200 um
-wide, the west bank R90 and the east one R270, with the write, capture and
-read-ahead registers in that channel. The banks block every layer up to
+pairs, back to back in the middle. Each pair faces its own logic channel, the
+west bank R90 and the east one R270, with the write, capture and read-ahead
+registers in that channel. Bank 0 stands at the west edge of the core and
+bank 3 at the east edge, so the channels take the rest of the width (359 and
+336 um). Channels of 200 um left the east third of the slice empty and
+overflowed in global routing (run slice_channels_wide). The banks block every layer up to
 Metal4, and the slice routes upright only on Metal2 and Metal4, so lying banks
 would cut the logic below them off from the channels. Standing, the channels
 open onto the south band, which holds the intake, state table, timeout and
@@ -276,6 +279,9 @@ drain logic. Each bank lies under one pair of the slice's TopMetal1 supply
 straps, which join its Metal4 supply pins. Signal pins are spread
 along the whole south edge on the top's 3.28 um TopMetal1 column grid, in lane
 order, so each wire from a north slice drops straight onto its own column.
+Each such wire ends at a buffer in the top rows of the strip, under its
+column, which makes it a straight two-pin net for the router (run
+top_lane_buffers).
 
 The south strip holds the intake registers, the crossbar and the credit
 scheduler in the middle, near their pins, and one header SRAM under each slice

@@ -19,6 +19,7 @@ SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB)/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIB)/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_LIB)/$(SRAM)_typ_1p20V_25C.lib
@@ -93,6 +94,11 @@ BLOCK_STAGE_EXTRA_grt = SLICE_ROUTE_SOURCES
 # since repair after global routing reroutes incrementally with the overflow
 # that the banks leave and took longer than detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Repair antennas after detailed routing only
+# Repair after global routing reroutes each round of diodes incrementally,
+# which with overflow left ran for over half an hour without ending.
+export SKIP_ANTENNA_REPAIR = 1
 
 # Filler
 # Decap cells break the kit's Metal1 spacing rule beside some cells.

@@ -69,8 +69,10 @@ BLOCK_STAGE_EXTRA_floorplan = TOP_CHANNEL TOP_MARGIN TOP_STRIP_LOGIC TOP_SLICE_L
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+export TOP_PLACE_SOURCES = $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/stitch.tcl
+BLOCK_STAGE_EXTRA_place = TOP_PLACE_SOURCES
 
 # Clock tree
 # The constraints are read again after the tree, so that port budgets count
@@ -106,6 +108,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # parasitics, since repair after global routing reroutes incrementally with
 # the overflow that the lanes leave and takes longer than detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Repair antennas after detailed routing only
+# Repair after global routing reroutes each round of diodes incrementally,
+# which with overflow left ran for over half an hour without ending.
+export SKIP_ANTENNA_REPAIR = 1
 
 # Filler
 # Decap cells break the kit's Metal1 spacing rule beside some cells.

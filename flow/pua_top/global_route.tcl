@@ -11,3 +11,14 @@ foreach net [trunk_nets] {
 }
 
 source [file join [file dirname [info script]] .. common incremental_route.tcl]
+
+# Count three TopMetal1 tracks in each global cell
+# Global routing gives a layer floor(7.2 / pitch) tracks in each 7.2 um
+# global cell, so with the 3.28 um column grid it counts two, although every
+# fifth cell holds three columns. The north slices' lanes fill nearly every
+# column over the south slices, so they overflowed where three pins share a
+# cell and were moved round the slices. Global routing sees 2.4 um tracks,
+# and detailed routing gets the column grid back (detail_route.tcl).
+set tech_layer [[ord::get_db_tech] findLayer TopMetal1]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $tech_layer]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.4 -y_offset 1.64 -y_pitch 3.28

@@ -11,3 +11,5 @@ set south [tcl::mathfunc::min {*}[lmap name {u_slice0 u_slice3} {[[$block findIn
 set blockage [odb::dbBlockage_create $block [$core xMin] $south [$core xMax] [$core yMax]]
 $blockage setSoft
 puts "place: soft blockage over the slices from y [expr {double($south) / [$block getDbUnitsPerMicron]}]"
+
+source [file join [file dirname [info script]] lanes.tcl]
