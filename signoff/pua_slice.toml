@@ -59,3 +59,16 @@ scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes the reset straight from the pin, past the synchronizer, while the chains shift"
+
+# Spare record bits
+[[allow]]
+what = "constant_output"
+names = ["beat_data[60]", "beat_data[61]", "beat_data[62]", "beat_data[63]",
+         "beat_data[124]", "beat_data[125]", "beat_data[126]", "beat_data[127]"]
+reason = "bits 63 to 60 of each 64-bit drain record are spare and always zero, and the top's drain lanes do not read them"
+
+# Slice index bits of the header
+[[allow]]
+what = "constant_output"
+names = ["hdr_data[3]", "hdr_data[4]", "hdr_data[8]", "hdr_data[9]"]
+reason = "the top bits of the die and stream fields are the slice index, which the top's header queue writes in their place, so the slice sends them as zero"
