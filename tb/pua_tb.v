@@ -155,6 +155,7 @@ module pua_tb;
   // Drain receivers
   int          drain_mode [4];
   int          drain_rate;
+  logic [3:0]  last_shown;
 
   // Credit sequencer
   logic [31:0] credit_mask;
@@ -179,8 +180,9 @@ module pua_tb;
   localparam int COLLIDE_BURST = 7;
   int          collide_seen [7];
 
-  // Hard limit set on units left open past the age range
+  // Limits set on units left open past the age range
   localparam int STALE_HARD_LIMIT = 512;
+  localparam int STALE_STAGGER = 8;
 
   // Unit contexts named by drained headers
   logic [31:0] context_seen [4];
@@ -274,6 +276,28 @@ module pua_tb;
   // Capture transfers on the edge itself
   always @(posedge core_clk)
     lane_fire <= in_valid & in_ready;
+
+  // Check that a drain lane raises last only with slot beat 23
+  // The output register keeps the flag after the beat that carried it, so
+  // last may stay high while valid is low, but only after such a beat and
+  // never after a core reset before one.
+  always @(negedge core_rst_n)
+    last_shown = 4'd0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      last_shown = 4'd0;
+    end else if (model.reset_seen) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (dr_valid[lane]) begin
+          last_shown[lane] = dr_last[lane];
+        end else if (dr_last[lane] !== 1'b0 && !last_shown[lane]) begin
+          report($sformatf("dr%0d_last is %b with valid low and no slot beat 23 since the core reset", lane, dr_last[lane]));
+          last_shown[lane] = 1'b1;
+        end
+      end
+    end
+  end
 
   // Drive the core-side inputs between edges
   task automatic core_step();
@@ -946,11 +970,12 @@ module pua_tb;
     test_stale_hard();
   endtask
 
-  // Partial units left open past 1023 ticks, then a hard limit
+  // Partial units left open past 1023 ticks, then an idle and a hard limit
   task automatic test_stale_hard();
     int count [32];
     int expected [32];
     int lead;
+    longint first_last;
     longint last;
     longint limit_set;
     logic missing;
@@ -969,11 +994,20 @@ module pua_tb;
       lead = lane % 2 == 0 ? 8 : 0;
       for (int i = 0; i < lead; i++)
         push(lane, 8 * lane + 7, 1'b1);
-      for (int stream = 0; stream < 8; stream++)
-        push(lane, 8 * lane + stream, 1'b0);
+      push(lane, 8 * lane, 1'b0);
       for (int stream = 8 * lane; stream < 8 * lane + 8; stream++)
         expected[stream] = count[stream] + (stream % 8 == 7 ? lead : 0);
     end
+    while (script_busy() || in_valid != 4'd0)
+      wait_cycles(1);
+    first_last = cycle;
+
+    // Open the other partial units later, so that an idle limit of 1023
+    // finds only the first ones past it and the others still short of it
+    wait_cycles(STALE_STAGGER * TICK);
+    for (int lane = 0; lane < 4; lane++)
+      for (int stream = 1; stream < 8; stream++)
+        push(lane, 8 * lane + stream, 1'b0);
     while (script_busy() || in_valid != 4'd0)
       wait_cycles(1);
     last = cycle;
@@ -981,9 +1015,9 @@ module pua_tb;
     // Let the closed units drain and wait past 1023 ticks, the largest limit
     plenty_credits(1'b0);
     for (int step = 1; step <= 8; step++) begin
-      while (cycle < last + step * 128 * TICK)
+      while (cycle < first_last + step * 128 * TICK)
         wait_cycles(1);
-      $display("[%0d] timeout: %0d ticks since the last partial sector", cycle, step * 128);
+      $display("[%0d] timeout: %0d ticks since the first partial sectors", cycle, step * 128);
     end
     wait_cycles(2 * TICK);
 
@@ -992,6 +1026,43 @@ module pua_tb;
       if (model.stream_headers[stream] != expected[stream])
         report($sformatf("stream %0d drained %0d units with both limits off, expected %0d", stream,
                          model.stream_headers[stream] - count[stream], expected[stream] - count[stream]));
+
+    // Set the largest idle limit and expect only the first partial units, at once
+    for (int lane = 0; lane < 4; lane++)
+      context_seen[lane] = 32'd0;
+    set_limits(1023, 0);
+    limit_set = cycle;
+    missing = 1'b1;
+    while (missing && cycle < limit_set + 2 * TICK) begin
+      wait_cycles(1);
+      missing = 1'b0;
+      for (int lane = 0; lane < 4; lane++)
+        if (model.stream_headers[8 * lane] == expected[8 * lane])
+          missing = 1'b1;
+    end
+    for (int stream = 0; stream < 32; stream++) begin
+      if (stream % 8 != 0) begin
+        if (model.stream_headers[stream] != expected[stream])
+          report($sformatf("partial unit of stream %0d completes %0d ticks after its last sector under an idle limit of 1023",
+                           stream, (cycle - last) / TICK));
+      end else if (model.stream_headers[stream] == expected[stream]) begin
+        report($sformatf("partial unit of stream %0d still open %0d cycles after an idle limit of 1023 ticks, %0d ticks after its last sector",
+                         stream, cycle - limit_set, (cycle - first_last) / TICK));
+      end else if (model.stream_cause[stream] != 2 || model.stream_fill[stream] != 1) begin
+        report($sformatf("partial unit of stream %0d completes with cause %0d and fill %0d, expected 2 and 1", stream,
+                         model.stream_cause[stream], model.stream_fill[stream]));
+      end
+    end
+    $display("[%0d] timeout: idle limit 1023 closes the first partial units on contexts %h %h %h %h", cycle,
+             context_seen[0], context_seen[1], context_seen[2], context_seen[3]);
+    set_limits(0, 0);
+
+    // Wait until the other partial units are past 1023 ticks too
+    while (cycle < last + 1026 * TICK)
+      wait_cycles(1);
+    for (int stream = 0; stream < 32; stream++)
+      if (stream % 8 != 0 && model.stream_headers[stream] != expected[stream])
+        report($sformatf("stream %0d drained a partial unit with both limits off", stream));
 
     // Set a hard limit below every age and expect every partial unit at once
     for (int lane = 0; lane < 4; lane++)
@@ -1003,18 +1074,20 @@ module pua_tb;
       wait_cycles(1);
       missing = 1'b0;
       for (int stream = 0; stream < 32; stream++)
-        if (model.stream_headers[stream] == expected[stream])
+        if (stream % 8 != 0 && model.stream_headers[stream] == expected[stream])
           missing = 1'b1;
     end
     for (int stream = 0; stream < 32; stream++) begin
-      if (model.stream_headers[stream] == expected[stream])
-        report($sformatf("partial unit of stream %0d still open %0d cycles after a hard limit of %0d ticks, %0d ticks after its last sector",
-                         stream, cycle - limit_set, STALE_HARD_LIMIT, (cycle - last) / TICK));
-      else if (model.stream_cause[stream] != 3 || model.stream_fill[stream] != 1)
-        report($sformatf("partial unit of stream %0d completes with cause %0d and fill %0d, expected 3 and 1", stream,
-                         model.stream_cause[stream], model.stream_fill[stream]));
+      if (stream % 8 != 0) begin
+        if (model.stream_headers[stream] == expected[stream])
+          report($sformatf("partial unit of stream %0d still open %0d cycles after a hard limit of %0d ticks, %0d ticks after its last sector",
+                           stream, cycle - limit_set, STALE_HARD_LIMIT, (cycle - last) / TICK));
+        else if (model.stream_cause[stream] != 3 || model.stream_fill[stream] != 1)
+          report($sformatf("partial unit of stream %0d completes with cause %0d and fill %0d, expected 3 and 1", stream,
+                           model.stream_cause[stream], model.stream_fill[stream]));
+      end
     end
-    $display("[%0d] timeout: hard limit %0d closes the partial units on contexts %h %h %h %h", cycle, STALE_HARD_LIMIT,
+    $display("[%0d] timeout: hard limit %0d closes the other partial units on contexts %h %h %h %h", cycle, STALE_HARD_LIMIT,
              context_seen[0], context_seen[1], context_seen[2], context_seen[3]);
     flush();
   endtask
@@ -1962,6 +2035,7 @@ module pua_tb;
     lane_fire = 4'd0;
     drove = 4'd0;
     must_ready = 4'd0;
+    last_shown = 4'd0;
     credit_mask = 32'd0;
     credit_rate = 256;
     credit_force = 1'b0;
