@@ -17,8 +17,12 @@ include flow/pua_top/top.mk
 # Slice flow
 SLICE_WORK := $(BUILD)/pua_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/pua_slice/base
+# Let repair size cells across footprints
+# The platform's settings, read after the block's, keep every resize to the
+# same footprint, which left sg13g2_buf_1 trees and 2-input gates driving
+# routed wires of 300 fF, so the setting is given on the command line.
 SLICE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/pua_slice/config.mk WORK_HOME=$(SLICE_WORK)
+  DESIGN_CONFIG=$(CURDIR)/flow/pua_slice/config.mk WORK_HOME=$(SLICE_WORK) MATCH_CELL_FOOTPRINT=0
 SLICE_STAGES := synth floorplan place cts route finish
 
 .PHONY: help slice-sources $(addprefix slice-,$(SLICE_STAGES))

@@ -90,10 +90,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export SLICE_ROUTE_SOURCES = $(SLICE_SOURCE)/flow/common/incremental_route.tcl
 BLOCK_STAGE_EXTRA_grt = SLICE_ROUTE_SOURCES
 
-# Timing is repaired on the routed database, from extracted parasitics,
-# since repair after global routing reroutes incrementally with the overflow
-# that the banks leave and took longer than detailed routing.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair on global-route parasitics
+# Placement parasitics missed the routed loads of the wires between the
+# channels and the south band by up to 4 ns of slew.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Repair antennas after detailed routing only
 # Repair after global routing reroutes each round of diodes incrementally,
