@@ -29,13 +29,25 @@ slice_banks_upright, upright   clock tree +0.003    0.0       +0.030     --     
 slice_route_upright            global rt  --        --        --         5,180     --   Metal5 stripes over the banks
 top_groute_layers, before      clock tree -0.193    -0.6      -0.056     16,877    --   TopMetal1 as top layer
 top_groute_layers, after       clock tree -0.193    -0.6      -0.056     2,953     --   TopMetal2 at no capacity
+slice_channels_wide, before    clock tree -0.208    --        --         6,056     --   200 um channels, sparse stripes
+slice_channels_wide, after     clock tree -0.030    -0.0      +0.030     186       --   384,947 um2 cells, 55.4%
+slice_channels_wide, routed    sign-off   -3.127    -52.5     -0.035     --        0    442,432 um2 cells, 59.6%
+slice_repair_routed, routed    sign-off   -2.608    -36.1     +0.016     186       --   444,227 um2 cells
+top_lane_buffers, before       clock tree --        --        --         4,090     --   lane buffers, 3.28 um tracks
+top_lane_buffers, after        clock tree --        --        --         0         --   2.4 um TopMetal1 tracks
 =============================  =========  ========  ========  =========  ========  ===  =========================
 
-No run has reached detailed routing yet, so there is no DRC count. Slack after
-the clock tree is on placement parasitics with propagated clocks, and hold is
-after repair. The top runs use slice views written from the placed slice, or
-from the slice's clock-tree database in ``top_groute_layers``, and are
-estimates.
+Slack after the clock tree is on placement parasitics with propagated clocks,
+and hold is after repair. Rows marked sign-off come from ``signoff run`` on the
+routed slice, with hold at the fast corner, and their DRC column is sign-off's
+count. The top runs before ``top_lane_buffers`` use slice views written from
+the placed slice, or from the slice's clock-tree database, and are estimates.
+
+.. image:: pictures/slice_route.png
+   :width: 45%
+
+Routed slice of ``slice_channels_wide``, Metal2 to TopMetal1
+(``scripts/gds_picture.py``).
 
 You can repeat the placement figures of the last run with
 ``make slice-place-report``, which also writes the picture above.
