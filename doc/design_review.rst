@@ -109,14 +109,17 @@ First review
        in the cell and area budgets.
      - Hold at both corners after the first clock tree
 
-Every testbench run named above passes on the RTL. R10 is still open. With
-TopMetal1 as the top layer, global routing counted about a quarter of its
-TopMetal1 resources, so the north slices' lanes went down the channels; with
-that corrected, the top still overflows by 3,134 after its clock tree, mostly
-on Metal5 where lanes jog in the channels (run record ``top_groute_layers``).
-For R12, the slice's clock tree run added 499 hold buffers, most on bank
-inputs, and left hold at +0.031 ns at the slow corner before routing. R11
-waits for the first sign-off run of the top.
+Every testbench run named above passes on the RTL. R10 is met: the top's
+global route after its clock tree has no overflow (run record
+``top_lane_buffers``). Each lane of a north slice ends at a buffer under its
+own column, and global routing counts three TopMetal1 tracks in each global
+cell, as the column grid has on average. About half the lanes still take
+Metal4 in the side margins and the vertical channel, where there is room.
+For R12, the slice's clock tree added 411 hold buffers, most on bank inputs,
+and the routed slice met hold at every corner after repair on global-route
+parasitics (``slice_repair_routed``); the signed-off layout of
+``slice_channels_wide`` missed it by 35 ps at the fast corner on three bank
+address pins. R11 waits for the top's sign-off run.
 
 Second review
 -------------

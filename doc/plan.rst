@@ -361,3 +361,11 @@ Run                 What it shows
 Project scripts add a scan shift simulation through every chain, a four-state
 Icarus run with no unknown control output after reset, flat timing across both
 levels, utilization and channel widths, current density and trunk widths.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``dce24c4``, the last change to ``rtl/``. The
+first full pass routed both levels on it, and no report of that pass calls
+for a change to the logic. From here on an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit message.

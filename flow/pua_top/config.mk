@@ -114,6 +114,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # which with overflow left ran for over half an hour without ending.
 export SKIP_ANTENNA_REPAIR = 1
 
+# Leave antennas to an ECO
+# After detailed routing reached no violation, the first round of antenna
+# repair put 867 diodes in, and the next detailed route still had 2,376
+# violations after nine iterations.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Filler
 # Decap cells break the kit's Metal1 spacing rule beside some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -8,7 +8,7 @@ lanes. It is built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V,
 125 C): a top level `pua_top` and a hardened partition `pua_slice` placed four
 times, with 18 SRAMs.
 
-![pua_top at placement](runs/pictures/top_place.png)
+![pua_slice routed](runs/pictures/slice_route.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the pin order and neighbour duties in
@@ -18,24 +18,23 @@ The specification is in `doc/plan.rst`, the ports and registers in
 
 Figures name the run record in `runs/` or the check that made them, and the
 commit of the sources. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
-and 250 ps of setup uncertainty. Top figures rest on slice views written from
-the slice's clock-tree database, so they are estimates.
+and 250 ps of setup uncertainty, from `signoff run` on the routed layout
+unless the row says otherwise.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, dce24c4 |
 | Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, dce24c4 |
-| Slice cells | about 15,500 placed | 20,681 placed, 22,602 after the clock tree | `slice_banks_upright`, 95c00d9 |
+| Slice cells | about 15,500 placed | 20,818 placed, 22,948 routed besides fill | `slice_channels_wide`, f489007 |
 | Top's own cells | about 11,000 placed | 22,152 placed (17,607 at first synthesis, without buffers) | `top_place`, 02dc18d |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16 | sizing below |
-| Partition utilization | 53% | 53.1% at the floorplan, 55.3% placed | `slice_banks_upright`, 95c00d9 |
+| Partition utilization | 53% | 53.1% at the floorplan, 55.4% placed | `slice_channels_wide`, f489007 |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Slice slack after the clock tree | not negative | setup +0.003 ns, hold +0.030 ns (placement parasitics) | `slice_banks_upright`, 95c00d9 |
-| Top slack after the clock tree | not negative | setup -0.193 ns, hold -0.056 ns | `top_groute_layers`, 19e495a |
-| Global-route overflow | none | slice 1,181 at placement and 5,180 after its clock tree, top 2,953 after its clock tree | `slice_banks_upright`, `slice_route_upright`, `top_groute_layers` |
-| IR drop | 0.8% a level at workload power | top 1.12% (VDD), estimate at 574 mW on provisional views | trial by the top flow, not sign-off |
-| Current density, trunk widths | half the LEF limit, twice minimum width | scripts built, not run on final databases | `make signoff` |
-| Sign-off | SIGNOFF PASS at both levels | not run whole yet | `make signoff` |
+| Slice slack | not negative | setup -3.127 ns, hold -0.035 ns (fast corner) | slice sign-off, `slice_channels_wide`, f489007 |
+| Global-route overflow | none | slice 0 at placement and 186 after its clock tree, top 0 after its clock tree | `slice_channels_wide`, `top_lane_buffers` |
+| Slice DRC, LVS, antennas | clean | clean (sign-off drc, lvs, antenna, routing) | slice sign-off, f489007 |
+| Slice power, IR drop | 0.8% a level at workload power | 54.9 mW, drop 0.45% on VDD and 0.50% on VSS | slice sign-off, f489007 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL (slack, electrical) | `make signoff` |
 
 ## Sizing
 
@@ -57,36 +56,37 @@ square.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the constraints are
-in place, both levels are placed and have clock trees, and `make ci` passes.
-Neither level has finished detailed routing, so there is no GDS, no hand-off
-view and no whole `signoff run` yet. Every known miss stands in
-`signoff/pending` with its figure.
+The design is not signed off. Both levels have been routed to GDS in a first
+full pass, the slice has had a whole `signoff run`, and every known miss
+stands in `signoff/pending` or `tb/pending` with its figure.
+
+The RTL is frozen at commit `dce24c4` (see the plan's RTL freeze section).
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test.
 
 Closed:
 
-* every testbench run passes on the RTL, with coverage of 98.9% of lines and
-  97.4% of branches; the top's mutant draw catches 28 of 30 and 20 of 20, the
-  slice's 26 of 30 and 17 of 20;
-* the slice's banks stand upright in two facing pairs, so that the south band
-  reaches both channels without crossing a bank (`slice_banks_upright`);
-* the slice's TopMetal1 straps are 2.0 um wide, enough for the top's TopVia2
-  cuts, and no pin stands next to a supply column;
-* the slice's timing after its clock tree meets setup and hold at the slow
-  corner on placement parasitics.
+* every testbench run passes on the RTL, with coverage of 99.6% of lines and
+  99.5% of branches; the top's mutant draw catches 30 of 30 and 20 of 20, the
+  slice's 28 of 30 and 17 of 20, and the five slice survivors that remain are
+  argued in `tb/pending`;
+* the slice routes without overflow at placement, with channels of 359 and
+  336 um (`slice_channels_wide`); its layout passes sign-off's DRC, LVS,
+  antenna, routing, grid, IR drop and gate-level checks;
+* the top's global route has no overflow after its clock tree, so R10 is met
+  (`top_lane_buffers`);
+* the scan shift through every chain and the gate-level BIST run pass on the
+  slice's final netlist.
 
 Open:
 
+* the slice misses setup by 2.6 to 3.1 ns on the wires from the banks' head
+  entries to the drain, and the slew and capacitance limits on the same nets
+  (`slice_channels_wide`, `slice_repair_routed`);
 * the cell counts of both levels are above the plan's estimates (see sizing);
-* the lane columns (R10): the top's global route overflows by 2,953 after
-  its clock tree, mostly on Metal5 in the channels (`top_groute_layers`);
-* the slice's global route overflows by 5,180 after its clock tree, where
-  nets join the two channels across the middle banks and in channel 0
-  (`slice_route_upright`);
-* detailed routing, GDS, the hand-off views, the whole sign-off of both
-  levels, and the own scripts on the final databases;
-* RTL freeze has not been declared, because the runs that may call for RTL
-  changes have not finished.
+* the top's sign-off, the own scripts that read it, and the top's hand-off
+  views (see `signoff/pending`);
+* the release run (`make signoff` from a clean checkout) has not been made.
 
 ## Sign-off flow
 
@@ -123,7 +123,9 @@ It runs:
 * `scripts/check_floorplan.tcl`, which holds the placed slice and the flow's
   settings to the floorplan and scan targets, and its test on a turned bank;
 * the four-state Icarus run (`scripts/fourstate.sh`) and its test on a drain
-  lane without reset.
+  lane without reset;
+* the bench's BIST run on Icarus with one status bit forced unknown, which
+  must fail (`test-bench-bist-x-fails`).
 
 It ends with a line `ci: N passed, M failed`. `make signoff` is the long run
 outside CI.
