@@ -22,7 +22,14 @@ def main():
     parser.add_argument("gds_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--top-layer", default="TopMetal2",
+                        help="highest routing layer drawn, to keep supply straps off the picture")
     args = parser.parse_args()
+    names = [name for name, _, _ in LAYERS]
+    if args.top_layer not in names:
+        print(f"picture: unknown layer {args.top_layer}")
+        return 1
+    layers = LAYERS[:names.index(args.top_layer) + 1]
 
     # Read the layout
     print(f"picture: reading {args.gds_file}")
@@ -39,7 +46,7 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    for name, source, colour in LAYERS:
+    for name, source, colour in layers:
         node = lay.LayerPropertiesNode()
         node.name = name
         node.source = source

@@ -84,6 +84,13 @@ stage = "layout"
 reason = "mux-D scan flops replace the flops at the floorplan and are stitched into chains after global placement, in each slice and at the top"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_slice0.core_rst_n", "u_slice1.core_rst_n", "u_slice2.core_rst_n", "u_slice3.core_rst_n"]
+modes = ["func"]
+reason = "each slice releases the core reset through its own synchronizer, which the slice's sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -97,7 +104,7 @@ reason = "test_mode takes every reset straight from its pin, past the synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_ring.pending", "u_config_ring.acknowledge", "u_config_core.request", "u_status_ring.request", "u_status_core.acknowledge"]
+from = ["u_config_ring.update_pending", "u_config_ring.acknowledge", "u_config_core.request", "u_status_ring.request", "u_status_core.acknowledge"]
 reason = "update pending level and the request and acknowledge of the configuration and status handshakes, each through a two-flop synchronizer"
 
 [[crossing]]
@@ -109,3 +116,12 @@ reason = "the configuration bundle is held stable from the core's request until 
 scheme = "qualified"
 from = ["u_status_core.snapshot"]
 reason = "the status snapshot is held stable from the core's acknowledge until the request falls, and the ring copies it on its synchronized acknowledge"
+
+# Spare record bits
+[[allow]]
+what = "constant_output"
+names = ["dr0_data[60]", "dr0_data[61]", "dr0_data[62]", "dr0_data[63]", "dr0_data[124]", "dr0_data[125]", "dr0_data[126]", "dr0_data[127]",
+         "dr1_data[60]", "dr1_data[61]", "dr1_data[62]", "dr1_data[63]", "dr1_data[124]", "dr1_data[125]", "dr1_data[126]", "dr1_data[127]",
+         "dr2_data[60]", "dr2_data[61]", "dr2_data[62]", "dr2_data[63]", "dr2_data[124]", "dr2_data[125]", "dr2_data[126]", "dr2_data[127]",
+         "dr3_data[60]", "dr3_data[61]", "dr3_data[62]", "dr3_data[63]", "dr3_data[124]", "dr3_data[125]", "dr3_data[126]", "dr3_data[127]"]
+reason = "bits 63 to 60 of each 64-bit slot record are 0 by the drain lane's beat format, in both halves of a slot beat"

@@ -8,7 +8,7 @@ lanes. It is built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V,
 125 C): a top level `pua_top` and a hardened partition `pua_slice` placed four
 times, with 18 SRAMs.
 
-![pua_slice routed](runs/pictures/slice_route.png)
+![pua_top routed, Metal2 to Metal5](runs/pictures/top_route.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the pin order and neighbour duties in
@@ -58,7 +58,7 @@ square.
 
 The design is not signed off. Both levels have been routed to GDS in a first
 full pass, the slice has had a whole `signoff run`, and every known miss
-stands in `signoff/pending` or `tb/pending` with its figure.
+stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `dce24c4` (see the plan's RTL freeze section).
 From here on an RTL change needs a reason from a report, a review finding or
@@ -69,7 +69,7 @@ Closed:
 * every testbench run passes on the RTL, with coverage of 99.6% of lines and
   99.5% of branches; the top's mutant draw catches 30 of 30 and 20 of 20, the
   slice's 28 of 30 and 17 of 20, and the five slice survivors that remain are
-  argued in `tb/pending`;
+  argued in `signoff/pending`;
 * the slice routes without overflow at placement, with channels of 359 and
   336 um (`slice_channels_wide`); its layout passes sign-off's DRC, LVS,
   antenna, routing, grid, IR drop and gate-level checks;
