@@ -323,8 +323,8 @@ signoff-top: handoff-top
 flat-timing:
 	@echo "== flat timing of the whole design =="
 	TOP_NETLIST=$(SIGNOFF_TOP_OUT)/layout/final.v SLICE_NETLIST=$(SIGNOFF_SLICE_OUT)/layout/final.v \
-	  TOP_SPEF_slow=$(SIGNOFF_TOP_OUT)/parasitics/slow.spef TOP_SPEF_fast=$(SIGNOFF_TOP_OUT)/parasitics/fast.spef \
-	  SLICE_SPEF_slow=$(SIGNOFF_SLICE_OUT)/parasitics/slow.spef SLICE_SPEF_fast=$(SIGNOFF_SLICE_OUT)/parasitics/fast.spef \
+	  TOP_SPEF_slow=$(SIGNOFF_TOP_OUT)/parasitics/slow_1p08V_125C.spef TOP_SPEF_fast=$(SIGNOFF_TOP_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  SLICE_SPEF_slow=$(SIGNOFF_SLICE_OUT)/parasitics/slow_1p08V_125C.spef SLICE_SPEF_fast=$(SIGNOFF_SLICE_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  scripts/flat_timing.sh
 
 # Flat timing must fail with the setup uncertainty raised to a whole period
@@ -333,7 +333,7 @@ test-flat-timing-fails:
 	@mkdir -p $(FLAT_CASES)
 	@echo "== flat_timing on tests/cases/flat_timing_tight_clock.sdc, expected to fail =="
 	@if TOP_NETLIST=$(SIGNOFF_TOP_OUT)/layout/final.v SLICE_NETLIST=$(SIGNOFF_SLICE_OUT)/layout/final.v \
-	  TOP_SPEF_slow=$(SIGNOFF_TOP_OUT)/parasitics/slow.spef SLICE_SPEF_slow=$(SIGNOFF_SLICE_OUT)/parasitics/slow.spef \
+	  TOP_SPEF_slow=$(SIGNOFF_TOP_OUT)/parasitics/slow_1p08V_125C.spef SLICE_SPEF_slow=$(SIGNOFF_SLICE_OUT)/parasitics/slow_1p08V_125C.spef \
 	  FLAT_TIMING_CORNERS=slow FLAT_TIMING_MODES=func FLAT_TIMING_SDC=tests/cases/flat_timing_tight_clock.sdc \
 	  FLAT_TIMING_WORK=$(FLAT_CASES) scripts/flat_timing.sh > $(FLAT_CASES)/tight_clock.log 2>&1; then \
 	  echo "test-flat-timing-fails: FAIL, a whole period of uncertainty passed"; exit 1; fi

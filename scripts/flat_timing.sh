@@ -32,6 +32,30 @@ mkdir -p "$work"
 work=$(cd "$work" && pwd)
 echo "flat_timing: logs in $work"
 
+# Give every SPEF the netlists' divider
+# Sign-off writes a partition's SPEF with | as its divider and / inside
+# names, which the Verilog reader keeps as escaped slashes, so such names
+# would match no net. A copy with the slashes escaped and / as divider is
+# read instead.
+for name in TOP_SPEF_slow TOP_SPEF_fast SLICE_SPEF_slow SLICE_SPEF_fast; do
+  spef=${!name:-}
+  if [ -z "$spef" ] || [ ! -f "$spef" ]; then
+    continue
+  fi
+  divider=$(grep -m 1 '^\*DIVIDER' "$spef" | awk '{print $2}')
+  if [ -n "$divider" ] && [ "$divider" != / ]; then
+    copy="$work/$(basename "$(dirname "$(dirname "$spef")")")_$(basename "$spef")"
+    echo "flat_timing: $name has divider $divider, reading $copy"
+    awk -v divider="$divider" '
+      /^\*DIVIDER/ { print "*DIVIDER /"; next }
+      /^\*NAME_MAP/ { names = 1 }
+      names { gsub("/", "\\/"); gsub("[" divider "]", "/") }
+      { print }
+    ' "$spef" > "$copy" || { echo "flat_timing: FAIL could not convert $spef"; exit 1; }
+    export "$name=$copy"
+  fi
+done
+
 # Run one session
 # Each session gets 4 threads, and at most two sessions run side by side,
 # so no more than 8 threads are busy. A session that runs past the time
