@@ -119,7 +119,12 @@ For R12, the slice's clock tree added 411 hold buffers, most on bank inputs,
 and the routed slice met hold at every corner after repair on global-route
 parasitics (``slice_repair_routed``); the signed-off layout of
 ``slice_channels_wide`` missed it by 35 ps at the fast corner on three bank
-address pins. R11 waits for the top's sign-off run.
+address pins.
+
+For R11, the first full pass read 0.84% of VDD and 0.94% of VSS drop at the
+top, fed at its six taps per rail, and 0.45% and 0.50% in the slice, so the
+sum is 1.28% and 1.44% against 1.6%. The top alone is over its 0.8% share
+(``signoff/pending``).
 
 Second review
 -------------
@@ -185,5 +190,7 @@ Second review
 The runs named for S1 to S5 pass on the RTL. For S6, ``scripts/current_density.py``
 checks every supply segment of each level and solves one merged grid of the
 top and its four slices, fed at the six taps per rail. It has been run only on
-an example block and on the clock-tree databases with an assumed power, not on
-sign-off's current files, so S6 is still open.
+an example block and on the clock-tree databases with an assumed power. On
+the first full pass it stopped on the slice's current file, where a Via4
+entry of VDD at a bank's supply stripe matched no via that the script reads
+from the layout, so S6 is still open.

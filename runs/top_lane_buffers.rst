@@ -45,6 +45,25 @@ Each run read the top's clock-tree database with 30 congestion iterations.
 Global routing with 2.4 um tracks took under three minutes, against about
 twenty before.
 
+Routed
+------
+
+Detailed routing reached no violation in ten iterations (26 minutes on 8
+threads). Antenna repair then added 867 diodes, and the following detailed
+route still had 2,376 violations after nine iterations, so the top routes
+without it (``SKIP_ANTENNA_REPAIR_POST_DRT``). The routed top
+(``runs/pictures/top_route.png``, Metal2 to Metal5) then read, in sign-off:
+
+=====================================  =========================================
+Check                                  Result
+=====================================  =========================================
+setup, slow corner                     -0.768 ns, 118 endpoints from dr0_ready
+hold, fast corner                      -0.093 ns, 34 endpoints in the drain lanes
+IR drop at the six taps                VDD 0.84%, VSS 0.94% (at most 0.8%)
+antennas                               664 nets over the ratio
+routing                                5 lanes touch TopMetal2, 1 TopMetal1 spacing
+=====================================  =========================================
+
 What went unchecked
 -------------------
 

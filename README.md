@@ -34,7 +34,10 @@ unless the row says otherwise.
 | Global-route overflow | none | slice 0 at placement and 186 after its clock tree, top 0 after its clock tree | `slice_channels_wide`, `top_lane_buffers` |
 | Slice DRC, LVS, antennas | clean | clean (sign-off drc, lvs, antenna, routing) | slice sign-off, f489007 |
 | Slice power, IR drop | 0.8% a level at workload power | 54.9 mW, drop 0.45% on VDD and 0.50% on VSS | slice sign-off, f489007 |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL (slack, electrical) | `make signoff` |
+| Top slack | not negative | setup -0.768 ns, hold -0.093 ns (fast corner) | top sign-off, `top_lane_buffers`, 54e9739 |
+| Top IR drop | 0.8% a level, 1.6% summed | VDD 0.84%, VSS 0.94%; summed with the slice 1.28% and 1.44% | top sign-off, 54e9739 |
+| Scan shift, gate-level BIST | pass on the final netlists | pass at both levels (4 slice chains of 925 flops, 21 top chains) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh` |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL (slack, electrical); top fails slack, electrical, clocks, IR drop, antenna, routing | `make signoff` |
 
 ## Sizing
 
