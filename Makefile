@@ -34,6 +34,7 @@ help:
 	@echo "check-floorplan-slice         hold the placed slice to its floorplan and scan targets"
 	@echo "test-check-floorplan          show the floorplan check failing on its bad case"
 	@echo "slice-place-report            timing, global route and picture of the placed slice"
+	@echo "pictures                      pictures of the routed slice and top"
 	@echo "slice-abstract                LEF and Liberty views of the routed slice for the top"
 	@echo "function-top, function-slice  sign-off of the function at each level"
 	@echo "early-top                     early sign-off of the synthesized top"
@@ -130,6 +131,13 @@ slice-place-report: slice-place
 	$(PYTHON_EXE) scripts/layout_picture.py $(SLICE_REPORTS)/3_place.def runs/pictures/slice_place.png \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# Routed layout pictures of both levels
+.PHONY: pictures
+pictures:
+	@mkdir -p runs/pictures
+	$(PYTHON_EXE) scripts/gds_picture.py $(SLICE_RESULTS)/6_final.gds runs/pictures/slice_route.png
+	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_RESULTS)/6_final.gds runs/pictures/top_route.png --top-layer Metal5
 
 # Slice abstract for the top
 # The LEF and one Liberty view a corner are written from the routed slice,

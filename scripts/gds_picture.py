@@ -6,6 +6,8 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+from layout_picture import save_picture
+
 # Drawing layers of the kit, bottom up, with their colours
 LAYERS = (
     ("Metal2", "10/0", 0xc0c0c0),
@@ -56,11 +58,7 @@ def main():
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
 
-    # Render on white
-    view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
-    height = int(args.width * box.height() / max(box.width(), 1e-9))
-    print(f"picture: writing {args.png_file} ({args.width} x {height})")
-    view.save_image(args.png_file, args.width, height)
+    save_picture(view, box, args.width, args.png_file)
     return 0
 
 

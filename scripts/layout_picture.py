@@ -41,6 +41,14 @@ def read_def(path):
     return die, components
 
 
+def save_picture(view, box, width, png_file):
+    """Zoom to the box with a 1% border and write the PNG"""
+    view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
+    height = int(width * box.height() / max(box.width(), 1e-9))
+    print(f"picture: writing {png_file} ({width} x {height})")
+    view.save_image(png_file, width, height)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -98,11 +106,7 @@ def main():
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
 
-    box = db.DBox(die[0], die[1], die[2], die[3])
-    view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
-    height = int(args.width * box.height() / max(box.width(), 1e-9))
-    print(f"picture: writing {args.png_file} ({args.width} x {height})")
-    view.save_image(args.png_file, args.width, height)
+    save_picture(view, db.DBox(die[0], die[1], die[2], die[3]), args.width, args.png_file)
     return 0
 
 
