@@ -367,5 +367,9 @@ RTL freeze
 
 The RTL is frozen at commit ``dce24c4``, the last change to ``rtl/``. The
 first full pass routed both levels on it, and no report of that pass calls
-for a change to the logic. From here on an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit message.
+for a change to the logic. The slice's setup misses lie on long wires from
+the banks' channels to the drain that repair left unbuffered (run
+slice_repair_routed), and the top's on the fan-out of ``dr0_ready`` to the
+drain lane's beat registers, which the top's flow has not yet repaired on
+routed loads. From here on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit message.
