@@ -26,7 +26,7 @@ unless the row says otherwise.
 | Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, dce24c4 |
 | Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, dce24c4 |
 | Slice cells | about 15,500 placed | 20,818 placed, 22,948 routed besides fill | `slice_channels_wide`, f489007 |
-| Top's own cells | about 11,000 placed | 22,152 placed (17,607 at first synthesis, without buffers) | `top_place`, 02dc18d |
+| Top's own cells | about 11,000 placed | 27,311 routed, 562 of them lane buffers (17,607 at first synthesis, without buffers) | top sign-off, 54e9739 |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16 | sizing below |
 | Partition utilization | 53% | 53.1% at the floorplan, 55.4% placed | `slice_channels_wide`, f489007 |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
@@ -35,9 +35,9 @@ unless the row says otherwise.
 | Slice DRC, LVS, antennas | clean | clean (sign-off drc, lvs, antenna, routing) | slice sign-off, f489007 |
 | Slice power, IR drop | 0.8% a level at workload power | 54.9 mW, drop 0.45% on VDD and 0.50% on VSS | slice sign-off, f489007 |
 | Top slack | not negative | setup -0.768 ns, hold -0.093 ns (fast corner) | top sign-off, `top_lane_buffers`, 54e9739 |
-| Top IR drop | 0.8% a level, 1.6% summed | VDD 0.84%, VSS 0.94%; summed with the slice 1.28% and 1.44% | top sign-off, 54e9739 |
+| Top power, IR drop | 0.8% a level, 1.6% summed | 268 mW; VDD 0.84%, VSS 0.94%; summed with the slice 1.28% and 1.44% (`make ir-sum`) | top sign-off, 54e9739 |
 | Scan shift, gate-level BIST | pass on the final netlists | pass at both levels (4 slice chains of 925 flops, 21 top chains) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL (slack, electrical); top fails slack, electrical, clocks, IR drop, antenna, routing | `make signoff` |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL (slack, electrical); top SIGNOFF FAIL (slack, electrical, clocks, IR drop, antenna, routing, levels), LVS clean, DRC not finished | `make signoff` |
 
 ## Sizing
 
