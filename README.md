@@ -77,9 +77,11 @@ Closed:
   336 um (`slice_channels_wide`); its layout passes sign-off's DRC, LVS,
   antenna, routing, grid, IR drop and gate-level checks;
 * the top's global route has no overflow after its clock tree, so R10 is met
-  (`top_lane_buffers`);
+  (`top_lane_buffers`), and its layout passes LVS; the hand-off views of both
+  levels are built by `make handoff`;
 * the scan shift through every chain and the gate-level BIST run pass on the
-  slice's final netlist.
+  final netlists of both levels, and the two levels' drops sum to 1.44% at
+  most, within 1.6%.
 
 Open:
 
@@ -87,8 +89,11 @@ Open:
   entries to the drain, and the slew and capacitance limits on the same nets
   (`slice_channels_wide`, `slice_repair_routed`);
 * the cell counts of both levels are above the plan's estimates (see sizing);
-* the top's sign-off, the own scripts that read it, and the top's hand-off
-  views (see `signoff/pending`);
+* the top misses setup by 0.77 ns and hold by 0.09 ns, its clock's port skew
+  and slew limits, its 0.8% drop share, 664 antenna ratios (antenna repair is
+  skipped), and five lanes touch TopMetal2; its DRC run had not finished;
+* the trunk-width check finds trunk nets routed partly on Metal2 and Metal3,
+  and the current-density script stops on the slice's current file;
 * the release run (`make signoff` from a clean checkout) has not been made.
 
 ## Sign-off flow
