@@ -60,7 +60,8 @@ square.
 ## Status
 
 The design is not signed off. Both levels have been routed to GDS in a first
-full pass, the slice has had a whole `signoff run`, and every known miss
+full pass, and `signoff run` has run at both levels with every check (the
+top's DRC in a run of its own, not finished at landing). Every known miss
 stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit `dce24c4` (see the plan's RTL freeze section).
