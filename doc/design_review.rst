@@ -189,8 +189,14 @@ Second review
 
 The runs named for S1 to S5 pass on the RTL. For S6, ``scripts/current_density.py``
 checks every supply segment of each level and solves one merged grid of the
-top and its four slices, fed at the six taps per rail. It has been run only on
-an example block and on the clock-tree databases with an assumed power. On
-the first full pass it stopped on the slice's current file, where a Via4
-entry of VDD at a bank's supply stripe matched no via that the script reads
-from the layout, so S6 is still open.
+top and its four slices, fed at the six taps per rail. On the first full pass
+it first stopped on the slice's current file, where the solver's Via4 entries
+at a bank's supply stripe lie far from the centre of the stripe's 179-cut via
+array; the script now takes the distance to the via's outline, and judges the
+busiest of the segments that share one array on its share of the cuts. Run on
+the sign-off current files of both levels (slice of slice_channels_wide, top of
+top_lane_buffers), the merged grid is within the limit everywhere (worst 0.93
+of it, on a slice Metal1 rail; TopMetal2 at the taps 0.47), and the merged
+drop is 0.99% on VDD and 1.18% on VSS. The per-level check fails on 9 Metal1
+rail segments (worst 1.126 of the limit), listed in ``signoff/pending`` as
+current_density, so S6 stays open.

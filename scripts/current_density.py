@@ -317,7 +317,7 @@ def check_level(name, folder, layout, technology):
                 for layer, box in (via["bottom"], via["top"]):
                     wires[layer].add(box, "pad")
         verdict = Verdict(name, net)
-        through = defaultdict(float)
+        through = defaultdict(list)
         with open(path, newline="") as stream:
             rows = csv.reader(stream)
             header = next(rows, None)
@@ -354,11 +354,14 @@ def check_level(name, folder, layout, technology):
                 via = nearest_via(vias[cut], ends)
                 if via is None:
                     raise Failure(f"{path} line {number}: no {cut} via of {net} lies at this segment")
-                through[cut, via] += milliamps
-        for (cut, number), milliamps in through.items():
+                through[cut, via].append(milliamps)
+        # A via array that the solver splits into several segments shares its
+        # cuts among them, so the busiest segment is judged on its share
+        for (cut, number), currents in through.items():
             via = vias[cut].boxes[number][1]
-            verdict.judge(cut, (via["x"] / units, via["y"] / units), via["cuts"], "cut", milliamps,
-                          milliamps / via["cuts"], technology.bound(cut))
+            share = via["cuts"] / len(currents)
+            verdict.judge(cut, (via["x"] / units, via["y"] / units), via["cuts"], "cut", sum(currents),
+                          max(currents) / share, technology.bound(cut))
         if not verdict.checked:
             raise Failure(f"{path} gave no grid segment of {net}")
         say(f"  {verdict.checked} grid segments and vias checked, worst ratio {verdict.worst['ratio']:.3f}")
@@ -397,11 +400,40 @@ def nearest_via(index, ends):
                 near.update(index.bins.get((x // BIN + column, y // BIN + row), ()))
     best = None
     for number in near:
-        via = index.boxes[number][1]
-        distance = to_segment((via["x"], via["y"]), *ends)
+        distance = box_to_segment(index.boxes[number][0], *ends)
         if best is None or distance < best[0]:
             best = (distance, number)
     return None if best is None or best[0] > BIN else best[1]
+
+
+def box_to_segment(box, start, end):
+    """Distance from a segment to a rectangle, 0 where they touch. A long via array can lie far from its centre."""
+    if crosses_box(box, start, end):
+        return 0.0
+    corners = [(box[0], box[1]), (box[0], box[3]), (box[2], box[1]), (box[2], box[3])]
+    return min([to_box(box, start), to_box(box, end)] + [to_segment(corner, start, end) for corner in corners])
+
+
+def to_box(box, point):
+    dx = max(box[0] - point[0], 0, point[0] - box[2])
+    dy = max(box[1] - point[1], 0, point[1] - box[3])
+    return math.hypot(dx, dy)
+
+
+def crosses_box(box, start, end):
+    """Whether the segment meets the rectangle (Liang-Barsky clipping)."""
+    low, high = 0.0, 1.0
+    for origin, step, lower, upper in ((start[0], end[0] - start[0], box[0], box[2]),
+                                       (start[1], end[1] - start[1], box[1], box[3])):
+        if step == 0:
+            if origin < lower or origin > upper:
+                return False
+            continue
+        first, second = (lower - origin) / step, (upper - origin) / step
+        low, high = max(low, min(first, second)), min(high, max(first, second))
+        if low > high:
+            return False
+    return True
 
 
 def to_segment(point, start, end):
