@@ -36,6 +36,7 @@ help:
 	@echo "slice-place-report            timing, global route and picture of the placed slice"
 	@echo "pictures                      pictures of the routed slice and top"
 	@echo "slice-abstract                LEF and Liberty views of the routed slice for the top"
+	@echo "slice-layer-rc, top-layer-rc  refit the flows' layer parasitics to a routed run"
 	@echo "function-top, function-slice  sign-off of the function at each level"
 	@echo "early-top                     early sign-off of the synthesized top"
 	@echo "fourstate                     four-state reset simulation of the top"
@@ -175,6 +176,32 @@ $(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-abstract-
 	@echo "== pua_slice: abstract timing from $(SLICE_ABSTRACT_STAGE), $* corner =="
 	@$(SLICE_ABSTRACT_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" \
 	  ABSTRACT_LIB=$(SLICE_RESULTS)/pua_slice_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
+
+# Layer parasitics for the flows' estimates
+# ORFS's write_net_rc tables each routed net's extracted resistance and
+# capacitance with its detailed-routed length per layer; scripts/correlate_rc.py
+# fits per-layer values to them and scales each corner's capacitance as the
+# sign-off run's parasitics do. The files it writes are committed, so these
+# targets run only to refit them after a routed run.
+.PHONY: slice-layer-rc top-layer-rc
+LAYER_RC_SOURCE ?= the routed run in build/
+# $(call layer_rc,ORFS,RESULTS,SIGNOFF_OUT,OUT,TARGET,EXTRA)
+define layer_rc
+	$(1) NUM_CORES=4 CORRELATE_DRT_WIRELENGTH=1 write_net_rc
+	python3 scripts/correlate_rc.py $(2)/6_net_rc.csv $(4) \
+	  --spef slow=$(3)/parasitics/slow_1p08V_125C.spef --spef fast=$(3)/parasitics/fast_1p32V_m40C.spef \
+	  --source "$(LAYER_RC_SOURCE)" --target $(5) $(6)
+endef
+
+slice-layer-rc:
+	@echo "== pua_slice: layer parasitics fitted to the routed extraction =="
+	$(call layer_rc,$(SLICE_ORFS),$(SLICE_RESULTS),$(SIGNOFF_SLICE_OUT),flow/common/layer_rc_slice.tcl,slice-layer-rc,)
+
+# The top's lanes run on TopMetal1
+TOP_LAYER_RC_LAYERS := --metals Metal2,Metal3,Metal4,Metal5,TopMetal1 --cuts Via1,Via2,Via3,Via4,TopVia1
+top-layer-rc:
+	@echo "== pua_top: layer parasitics fitted to the routed extraction =="
+	$(call layer_rc,$(TOP_ORFS),$(TOP_RESULTS),$(SIGNOFF_TOP_OUT),flow/common/layer_rc_top.tcl,top-layer-rc,$(TOP_LAYER_RC_LAYERS))
 
 # Project scripts
 .PHONY: fourstate test-fourstate-fails test-bench-bist-x-fails scan-shift-slice test-scan-shift-fails

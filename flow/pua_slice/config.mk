@@ -61,8 +61,16 @@ export POST_RESIZE_TCL = $(SLICE_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/detail_place.tcl
 # improve_placement ignores the bank fence and moves fenced cells out
 export ENABLE_DPO = 0
+# Estimates with layer parasitics fitted to the routed extraction
+# The platform's layer values put Metal5 at 0.086 fF/um, where the routed
+# slice's extraction gives 0.189, so repair left long Metal5 nets from the
+# bank channels to the drain on 2-input gates (run slice_layer_rc).
+export LAYER_PARASITICS_FILE = $(SLICE_SOURCE)/flow/common/layer_rc_slice.tcl
+# Overfix slew and load by a fifth, the scatter of those estimates
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SLICE_PLACE_SOURCES = $(SLICE_FLOW)/scan_stitch.tcl
-BLOCK_STAGE_EXTRA_place = SLICE_PLACE_SOURCES
+BLOCK_STAGE_EXTRA_place = SLICE_PLACE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
 
 # Clock tree
 export SLICE_SDC = $(SDC_FILE)
@@ -74,7 +82,7 @@ export POST_CTS_TCL = $(SLICE_FLOW)/clock.tcl
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
   -repair_clock_nets -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.03
-BLOCK_STAGE_EXTRA_cts = SLICE_SDC
+BLOCK_STAGE_EXTRA_cts = SLICE_SDC LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
@@ -88,7 +96,7 @@ export SKIP_REPORT_METRICS = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export SLICE_ROUTE_SOURCES = $(SLICE_SOURCE)/flow/common/incremental_route.tcl
-BLOCK_STAGE_EXTRA_grt = SLICE_ROUTE_SOURCES
+BLOCK_STAGE_EXTRA_grt = SLICE_ROUTE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
 
 # Repair on global-route parasitics
 # Placement parasitics missed the routed loads of the wires between the
