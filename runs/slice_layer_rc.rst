@@ -79,3 +79,25 @@ detailed-route violations are Metal5 shorts between ``bank_head_entry[149]``
 and the VSS stripe over bank 2 at (615.0, 491.9) um, as in every run since
 slice_channels_wide; sign-off's routing check passes them here, and its DRC
 and LVS passed the same two in slice_channels_wide.
+
+Timing ECO on the routed slice, stopped
+---------------------------------------
+
+A scripted ECO on this run's detailed routes read the typical extraction
+with each corner's capacitance scaled by sign-off's C_UNIT, which gave
+sign-off's figures exactly (-0.947 ns setup, +0.037 ns hold, 4 slew
+misses). ``repair_design`` then mended the 2-input gates on long wires, and
+``repair_timing`` took the worst setup from -0.549 to +0.028 ns with 4
+resized cells and 3 pin swaps, on those parasitics. Routing the changed nets
+again failed twice:
+
+* detailed routing refused the kept wires of nets whose cells had moved, and
+  of the banks' pin nets that repair had left alone (DRT-1010, a diagonal
+  wire at a bank's edge), so those nets' wires had to go;
+* with the wires of 1,396 nets removed, the first detailed-routing pass had
+  84,026 violations at half its area after 21 minutes, against 4,189 for
+  the whole first pass of the full route, and the run was stopped.
+
+The ECO is not part of the flow. The next attempt routes the whole slice
+again after repair on the extraction, or splices the changed nets' wiring
+into the routed database as a metal-only change.

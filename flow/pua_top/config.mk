@@ -72,7 +72,15 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export TOP_PLACE_SOURCES = $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/stitch.tcl
-BLOCK_STAGE_EXTRA_place = TOP_PLACE_SOURCES
+# Estimates with layer parasitics fitted to the routed extraction
+# The platform gives TopMetal1, which carries the north slices' lanes, no
+# value at all, and puts Metal5 at 0.086 fF/um where extraction gives 0.17
+# (run top_layer_rc).
+export LAYER_PARASITICS_FILE = $(TOP_SOURCE)/flow/common/layer_rc_top.tcl
+# Overfix slew and load by a fifth, the scatter of those estimates
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+BLOCK_STAGE_EXTRA_place = TOP_PLACE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
 
 # Clock tree
 # The constraints are read again after the tree, so that port budgets count
@@ -91,7 +99,7 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_betw
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
-BLOCK_STAGE_EXTRA_cts = TOP_SDC TOP_TRUNK_SOURCES
+BLOCK_STAGE_EXTRA_cts = TOP_SDC TOP_TRUNK_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
 
 # Routing
 # The overflow left after the default iterations, a few dozen global cells
@@ -101,17 +109,20 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 export TOP_TRUNK_SOURCES = $(TOP_FLOW)/trunks.tcl
 export TOP_ROUTE_SOURCES = $(TOP_SOURCE)/flow/common/incremental_route.tcl
-BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES TOP_ROUTE_SOURCES
+BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES TOP_ROUTE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
 BLOCK_STAGE_EXTRA_route = TOP_TRUNK_SOURCES
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
-# Timing is repaired on the routed database (eco.tcl), from extracted
-# parasitics, since repair after global routing reroutes incrementally with
-# the overflow that the lanes leave and takes longer than detailed routing.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair design and timing again on global-route parasitics
+# Global routing leaves no overflow since the lane buffers (run
+# top_lane_buffers), so the incremental rounds after repair are short.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # Repair antennas after detailed routing only
 # Repair after global routing reroutes each round of diodes incrementally,
-# which with overflow left ran for over half an hour without ending.
+# which with overflow left ran for over half an hour without ending. Without
+# overflow it cleared every violation, but 312 of its 478 diodes sat on the
+# north lanes, and detailed routing then stalled at over 500 shorts between
+# lanes on TopMetal1 (run top_layer_rc).
 export SKIP_ANTENNA_REPAIR = 1
 
 # Leave antennas to an ECO

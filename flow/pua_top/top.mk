@@ -3,8 +3,9 @@
 TOP_WORK := $(CURDIR)/build/pua_top
 export TOP_SLICE_VIEWS ?= $(CURDIR)/build/pua_slice/results/ihp-sg13g2/pua_slice/base
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pua_top/base
+# Repair may size cells across footprints, as at the slice (Makefile)
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/pua_top/config.mk WORK_HOME=$(TOP_WORK)
+  DESIGN_CONFIG=$(CURDIR)/flow/pua_top/config.mk WORK_HOME=$(TOP_WORK) MATCH_CELL_FOOTPRINT=0
 TOP_STAGES := synth floorplan place cts route finish
 
 .PHONY: top-sources top-yosys top-sdc $(addprefix top-,$(TOP_STAGES)) top-timing top-groute top-taps
