@@ -15,27 +15,32 @@ Placed slice with the banks upright along the north edge in two facing pairs.
 Each pair's logic fills the channel between them, and the channels open onto
 the south band.
 
-=============================  =========  ========  ========  =========  ========  ===  =========================
-Run                            Stage      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
-=============================  =========  ========  ========  =========  ========  ===  =========================
-slice_place_channels, before   placement  -2.758    -215.6    -0.722     12,641    --   392,680 um2 cells, 56.0%
-slice_place_channels, after    placement  -3.129    -301.4    -0.722     11,948    --   392,545 um2 cells, 56.0%
-slice_place_pipelined          placement  +0.036    0.0       -0.716     3,307     --   376,903 um2 cells, 54.8%
-top_place, Metal5 obstruction  placement  -0.10     -0.94     -0.58      1,145     --   590,224 um2 cells, die 2,913 um
-top_place, region adjustment   placement  -0.25     -0.41     -0.57      39        --   574,327 um2 cells, die 2,913 um
-slice_banks_upright, lying     clock tree -0.123    -0.2      +0.031     5,743     --   drain fenced east of the stack
-slice_banks_upright, upright   placement  -0.267    -4.48     -0.692     1,181     --   383,350 um2 cells, 55.3%
-slice_banks_upright, upright   clock tree +0.003    0.0       +0.030     --        --   444,034 um2 cells, 59.8%
-slice_route_upright            global rt  --        --        --         5,180     --   Metal5 stripes over the banks
-top_groute_layers, before      clock tree -0.193    -0.6      -0.056     16,877    --   TopMetal1 as top layer
-top_groute_layers, after       clock tree -0.193    -0.6      -0.056     2,953     --   TopMetal2 at no capacity
-slice_channels_wide, before    clock tree -0.208    --        --         6,056     --   200 um channels, sparse stripes
-slice_channels_wide, after     clock tree -0.030    -0.0      +0.030     186       --   384,947 um2 cells, 55.4%
-slice_channels_wide, routed    sign-off   -3.127    -52.5     -0.035     --        0    442,432 um2 cells, 59.6%
-slice_repair_routed, routed    sign-off   -2.608    -36.1     +0.016     186       --   444,227 um2 cells
-top_lane_buffers, before       clock tree --        --        --         4,090     --   lane buffers, 3.28 um tracks
-top_lane_buffers, after        clock tree --        --        --         0         --   2.4 um TopMetal1 tracks
-=============================  =========  ========  ========  =========  ========  ===  =========================
+=============================  ==========  ========  ========  =========  ========  ===  =========================
+Run                            Stage       WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area
+=============================  ==========  ========  ========  =========  ========  ===  =========================
+slice_place_channels, before   placement   -2.758    -215.6    -0.722     12,641    --   392,680 um2 cells, 56.0%
+slice_place_channels, after    placement   -3.129    -301.4    -0.722     11,948    --   392,545 um2 cells, 56.0%
+slice_place_pipelined          placement   +0.036    0.0       -0.716     3,307     --   376,903 um2 cells, 54.8%
+top_place, Metal5 obstruction  placement   -0.10     -0.94     -0.58      1,145     --   590,224 um2 cells, die 2,913 um
+top_place, region adjustment   placement   -0.25     -0.41     -0.57      39        --   574,327 um2 cells, die 2,913 um
+slice_banks_upright, lying     clock tree  -0.123    -0.2      +0.031     5,743     --   drain fenced east of the stack
+slice_banks_upright, upright   placement   -0.267    -4.48     -0.692     1,181     --   383,350 um2 cells, 55.3%
+slice_banks_upright, upright   clock tree  +0.003    0.0       +0.030     --        --   444,034 um2 cells, 59.8%
+slice_route_upright            global rt   --        --        --         5,180     --   Metal5 stripes over the banks
+top_groute_layers, before      clock tree  -0.193    -0.6      -0.056     16,877    --   TopMetal1 as top layer
+top_groute_layers, after       clock tree  -0.193    -0.6      -0.056     2,953     --   TopMetal2 at no capacity
+slice_channels_wide, before    clock tree  -0.208    --        --         6,056     --   200 um channels, sparse stripes
+slice_channels_wide, after     clock tree  -0.030    -0.0      +0.030     186       --   384,947 um2 cells, 55.4%
+slice_channels_wide, routed    sign-off    -3.127    -52.5     -0.035     --        0    442,432 um2 cells, 59.6%
+slice_repair_routed, routed    sign-off    -2.608    -36.1     +0.016     186       --   444,227 um2 cells
+top_lane_buffers, before       clock tree  --        --        --         4,090     --   lane buffers, 3.28 um tracks
+top_lane_buffers, after        clock tree  --        --        --         0         --   2.4 um TopMetal1 tracks
+slice_layer_rc, routed         sign-off    -0.947    -1.96     +0.037     270       --   454,340 um2 cells
+top_layer_rc, routed           sign-off    -0.093    -0.11     met (a)    0         --   27,408 cells of its own
+=============================  ==========  ========  ========  =========  ========  ===  =========================
+
+(a) Hold inside the top is met at the fast corner; two output ports miss
+their hold budget by 0.014 ns.
 
 Slack after the clock tree is on placement parasitics with propagated clocks,
 and hold is after repair. Rows marked sign-off come from ``signoff run`` on the
@@ -46,7 +51,7 @@ the placed slice, or from the slice's clock-tree database, and are estimates.
 .. image:: pictures/slice_route.png
    :width: 45%
 
-Routed slice of ``slice_channels_wide``, Metal2 to TopMetal1
+Routed slice of ``slice_layer_rc``, Metal2 to TopMetal1
 (``scripts/gds_picture.py``).
 
 You can repeat the placement figures of the last run with

@@ -25,19 +25,19 @@ unless the row says otherwise.
 |---|---|---|---|
 | Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, dce24c4 |
 | Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, dce24c4 |
-| Slice cells | about 15,500 placed | 20,818 placed, 22,948 routed besides fill | `slice_channels_wide`, f489007 |
-| Top's own cells | about 11,000 placed | 27,311 routed, 562 of them lane buffers (17,607 at first synthesis, without buffers) | top sign-off, 54e9739 |
+| Slice cells | about 15,500 placed | 23,534 routed besides fill (22,948 in `slice_channels_wide`) | `slice_layer_rc`, 0fbe005 |
+| Top's own cells | about 11,000 placed | 27,408 routed besides fill, 562 of them lane buffers (17,607 at first synthesis, without buffers) | `top_layer_rc`, 3c1c688 |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16 | sizing below |
 | Partition utilization | 53% | 53.1% at the floorplan, 55.4% placed | `slice_channels_wide`, f489007 |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Slice slack | not negative | setup -3.127 ns, hold -0.035 ns (fast corner) | slice sign-off, `slice_channels_wide`, f489007 |
-| Global-route overflow | none | slice 0 at placement and 186 after its clock tree, top 0 after its clock tree | `slice_channels_wide`, `top_lane_buffers` |
-| Slice DRC, LVS, antennas | clean | clean (sign-off drc, lvs, antenna, routing) | slice sign-off, f489007 |
-| Slice power, IR drop | 0.8% a level at workload power | 54.9 mW, drop 0.45% on VDD and 0.50% on VSS | slice sign-off, f489007 |
-| Top slack | not negative | setup -0.768 ns, hold -0.093 ns (fast corner) | top sign-off, `top_lane_buffers`, 54e9739 |
-| Top power, IR drop | 0.8% a level, 1.6% summed | 268 mW; VDD 0.84%, VSS 0.94%; summed with the slice 1.28% and 1.44% (`make ir-sum`) | top sign-off, 54e9739 |
+| Slice slack | not negative | setup -0.947 ns (6 endpoints), hold +0.037 ns (fast corner); the release run's full sign-off of d9c3ee5 gave -2.608 ns and +0.016 ns | `slice_layer_rc` (sign-off of slack and electrical), 0fbe005 |
+| Global-route overflow | none | slice 0 at placement and 270 after repair on global routes (186 in `slice_channels_wide`), top 0 after its clock tree | `slice_layer_rc`, `top_lane_buffers` |
+| Slice DRC, LVS, antennas | clean | clean (sign-off drc, lvs, antenna, routing) in the release run; the layout of `slice_layer_rc` passes antenna and routing, its DRC and LVS were not run | release run of d9c3ee5 |
+| Slice power, IR drop | 0.8% a level at workload power | 54.9 mW, drop 0.50% at most | release run of d9c3ee5 |
+| Top slack | not negative | setup -0.093 ns (2 endpoints); hold met inside the top, output hold -0.014 ns on 2 ports (fast corner) | `top_layer_rc` (sign-off of slack, electrical, clocks, routing, antennas), 3c1c688 |
+| Top power, IR drop | 0.8% a level, 1.6% summed | 268 mW; VDD 0.84%, VSS 0.94%; summed with the slice 1.28% and 1.44% (`make ir-sum`) | top sign-off, 54e9739; the same drops in the release run |
 | Scan shift, gate-level BIST | pass on the final netlists | pass at both levels (4 slice chains of 925 flops, 21 top chains) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL (slack, electrical); top SIGNOFF FAIL (slack, electrical, clocks, IR drop, antenna, routing, levels), LVS clean, DRC not finished | `make signoff` |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL (slack, electrical, record); top: slack, electrical, clocks, IR drop, antenna and routing open, structure and crossings pass, LVS clean in the first pass, DRC not finished | release run of d9c3ee5 (`make signoff`) |
 
 ## Sizing
 
@@ -59,10 +59,16 @@ square.
 
 ## Status
 
-The design is not signed off. Both levels have been routed to GDS in a first
-full pass, and `signoff run` has run at both levels with every check (the
-top's DRC in a run of its own, not finished at landing). Every known miss
-stands in `signoff/pending` with its figure.
+The design is not signed off. Both levels have been routed to GDS, and
+`signoff run` has run at both levels with every check (the top's DRC in a run
+of its own, not finished). Every known miss stands in `signoff/pending` with
+its figure.
+
+The release run, `make signoff` from a clean checkout of commit d9c3ee5,
+rebuilt the slice to the same figures as its earlier run, to the last digit
+(setup -2.608 ns), and passed 25 of the slice's checks. Its top sign-off
+passed structure and crossings, which had failed before their configuration
+fix; at landing it was still in DRC, so its own scripts had not started.
 
 The RTL is frozen at commit `dce24c4` (see the plan's RTL freeze section).
 From here on an RTL change needs a reason from a report, a review finding or
@@ -76,26 +82,32 @@ Closed:
   argued in `signoff/pending`;
 * the slice routes without overflow at placement, with channels of 359 and
   336 um (`slice_channels_wide`); its layout passes sign-off's DRC, LVS,
-  antenna, routing, grid, IR drop and gate-level checks;
+  antenna, routing, grid, IR drop and gate-level checks (release run);
+* the flows' estimates use layer parasitics fitted to the routed extraction
+  (`make slice-layer-rc`, `make top-layer-rc`), which took the slice's routed
+  setup from -2.608 to -0.947 ns and its slew misses from 101 to 4
+  (`slice_layer_rc`);
 * the top's global route has no overflow after its clock tree, so R10 is met
   (`top_lane_buffers`), and its layout passes LVS; the hand-off views of both
   levels are built by `make handoff`;
 * the scan shift through every chain and the gate-level BIST run pass on the
   final netlists of both levels, and the two levels' drops sum to 1.44% at
-  most, within 1.6%.
+  most, within 1.6%; the current-density check runs at both levels and on the
+  merged grid.
 
 Open:
 
-* the slice misses setup by 2.6 to 3.1 ns on the wires from the banks' head
-  entries to the drain, and the slew and capacitance limits on the same nets
-  (`slice_channels_wide`, `slice_repair_routed`);
+* the slice misses setup by 0.947 ns on 6 endpoints and the slew limit on 4
+  pins (`slice_layer_rc`); a timing ECO on its routes was tried and stopped;
 * the cell counts of both levels are above the plan's estimates (see sizing);
-* the top misses setup by 0.77 ns and hold by 0.09 ns, its clock's port skew
-  and slew limits, its 0.8% drop share, 664 antenna ratios (antenna repair is
-  skipped), and five lanes touch TopMetal2; its DRC run had not finished;
+* the top misses setup by 0.093 ns on 2 endpoints and output hold by
+  0.014 ns on 2 ports, 65 lane-buffer inputs break the slew limit, its clock
+  misses its port skew and slew limits, its drop exceeds its 0.8% share, 695
+  nets break antenna rules (antenna repair is skipped), and three lanes touch
+  TopMetal2 (`top_layer_rc`); no DRC result of the top exists yet;
 * the trunk-width check finds trunk nets routed partly on Metal2 and Metal3,
-  and the current-density script stops on the slice's current file;
-* the release run (`make signoff` from a clean checkout) has not been made.
+  and 9 Metal1 rail segments break the current-density limit (worst 1.126 of
+  it).
 
 ## Sign-off flow
 
