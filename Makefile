@@ -35,6 +35,7 @@ help:
 	@echo "test-check-floorplan          show the floorplan check failing on its bad case"
 	@echo "slice-place-report            timing, global route and picture of the placed slice"
 	@echo "pictures                      pictures of the routed slice and top"
+	@echo "slice-eco                     timing ECO on the routed slice, routed again (not handed on)"
 	@echo "slice-abstract                LEF and Liberty views of the routed slice for the top"
 	@echo "slice-layer-rc, top-layer-rc  refit the flows' layer parasitics to a routed run"
 	@echo "function-top, function-slice  sign-off of the function at each level"
@@ -63,6 +64,34 @@ SLICE_CORES_finish := 8
 $(addprefix slice-,$(SLICE_STAGES)): slice-%: slice-sources
 	@echo "== pua_slice: $* =="
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_CORES_$*) $*
+
+# Timing ECO on the routed slice, routed again whole (flow/common/route_eco.tcl)
+# The base flow's routed slice is repaired on its extraction, each corner's
+# capacitance scaled by the C_UNIT that sign-off's parasitics carry (1.12
+# slow, 0.88 fast, run slice_layer_rc), with every output loaded as the
+# longest lane (constraints/pua_slice_lanes.sdc), and routed again in
+# FLOW_VARIANT eco. Its result is not handed on: the new route lost what
+# repair had gained (run slice_route_eco).
+ECO_ENV = ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+  ECO_CORNER_C_UNITS="slow 1.12 fast 0.88" ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
+SLICE_ECO_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/pua_slice/eco
+SLICE_ECO_STAMP := $(SLICE_WORK)/stamps/eco
+SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_ECO_STAMP) \
+  $(SLICE_WORK)/inputs/flow/common/route_eco.tcl $(SLICE_WORK)/inputs/constraints/pua_slice_lanes.sdc
+.PHONY: slice-eco
+# The stamp holds the ECO's settings and is renewed only when they change
+slice-eco: slice-finish
+	@mkdir -p $(dir $(SLICE_ECO_STAMP))
+	@echo '$(ECO_ENV)' | cmp -s - $(SLICE_ECO_STAMP) || echo '$(ECO_ENV)' > $(SLICE_ECO_STAMP)
+	@$(MAKE) --no-print-directory $(SLICE_ECO_RESULTS)/6_final.gds
+
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_INPUTS)
+	@echo "== pua_slice: timing ECO on the routed slice =="
+	$(ECO_ENV) ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SDC_EXTRA=$(SLICE_WORK)/inputs/constraints/pua_slice_lanes.sdc \
+	  $(SLICE_ORFS) NUM_CORES=$(SLICE_CORES_route) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(SLICE_WORK)/inputs/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_0_eco run
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_CORES_route) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(SLICE_ORFS) NUM_CORES=$(SLICE_CORES_finish) FLOW_VARIANT=eco do-finish do-gds
 
 # Placed slice checks
 SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
