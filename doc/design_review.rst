@@ -194,9 +194,9 @@ it first stopped on the slice's current file, where the solver's Via4 entries
 at a bank's supply stripe lie far from the centre of the stripe's 179-cut via
 array; the script now takes the distance to the via's outline, and judges the
 busiest of the segments that share one array on its share of the cuts. Run on
-the sign-off current files of both levels (slice of slice_channels_wide, top of
-top_lane_buffers), the merged grid is within the limit everywhere (worst 0.93
-of it, on a slice Metal1 rail; TopMetal2 at the taps 0.47), and the merged
-drop is 0.99% on VDD and 1.18% on VSS. The per-level check fails on 9 Metal1
-rail segments (worst 1.126 of the limit), listed in ``signoff/pending`` as
-current_density, so S6 stays open.
+the sign-off current files of slice_layer_rc and top_layer_rc, every segment
+of both levels is within the limit (worst 0.968 of it, on a slice VDD Metal1
+rail at (943.09, 385.56) um), the merged grid too (worst 0.771), and the
+merged drop is 1.02% on VDD and 1.09% on VSS, so S6 is closed. The earlier
+slice of slice_channels_wide had broken the limit on 9 Metal1 rail segments
+(worst 1.126 of it).

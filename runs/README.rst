@@ -35,8 +35,11 @@ slice_channels_wide, routed    sign-off    -3.127    -52.5     -0.035     --    
 slice_repair_routed, routed    sign-off    -2.608    -36.1     +0.016     186       --   444,227 um2 cells
 top_lane_buffers, before       clock tree  --        --        --         4,090     --   lane buffers, 3.28 um tracks
 top_lane_buffers, after        clock tree  --        --        --         0         --   2.4 um TopMetal1 tracks
-slice_layer_rc, routed         sign-off    -0.947    -1.96     +0.037     270       --   454,340 um2 cells
-top_layer_rc, routed           sign-off    -0.093    -0.11     met (a)    0         --   27,408 cells of its own
+slice_layer_rc, routed         sign-off    -0.947    -1.96     +0.037     270       0    454,340 um2 cells
+top_layer_rc, routed           sign-off    -0.093    -0.11     met (a)    0         0    27,408 cells of its own
+slice_route_eco, routed        extracted   -1.211    -10.05    +0.005     360       --   ECO, routed again whole
+top_trunk_layers               global rt   --        --        --         8         --   trunks held to Metal4-5
+slice_lane_load, routed        extracted   -0.600    -7.46     +0.028     259       --   0.8 pF on every output
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
@@ -45,7 +48,10 @@ their hold budget by 0.014 ns.
 Slack after the clock tree is on placement parasitics with propagated clocks,
 and hold is after repair. Rows marked sign-off come from ``signoff run`` on the
 routed slice, with hold at the fast corner, and their DRC column is sign-off's
-count. The top runs before ``top_lane_buffers`` use slice views written from
+count; the top's DRC runs the kit's main rules only. The row of
+slice_route_eco and slice_lane_load are from an extraction in the same way
+as sign-off's, not from a sign-off run. The top runs before
+``top_lane_buffers`` use slice views written from
 the placed slice, or from the slice's clock-tree database, and are estimates.
 
 .. image:: pictures/slice_route.png

@@ -1,26 +1,34 @@
 name,figure,value
-pua_slice,cell_area_um2,442432
+pua_slice,bench_intake_sectors_per_kcycle,4000
+pua_slice,bench_workload_end_ns,36929
+pua_slice,bench_workload_start_ns,3593
+pua_slice,cell_area_um2,454340
 pua_slice,core_area_um2,1.36686e+06
 pua_slice,die_area_um2,1.41762e+06
-pua_slice,hold_slack_ns,-0.035478
+pua_slice,excepted_endpoints,7418
+pua_slice,exceptions,6
+pua_slice,hold_slack_ns,0.037028
+pua_slice,max_delays_ns,8
 pua_slice,period_ns,8.333
-pua_slice,power_mw,54.8568
-pua_slice,setup_slack_ns,-3.12736
+pua_slice,power_mw,55.6657
+pua_slice,setup_slack_ns,-0.94714
 pua_slice,synth_cells,17554
+pua_slice,timed_endpoints,23765
+pua_slice,wire_length_um,2.16121e+06
 pua_top,bench_intake_sectors_per_kcycle,4000
 pua_top,bench_workload_end_ns,36929
 pua_top,bench_workload_start_ns,3593
-pua_top,cell_area_um2,728264
+pua_top,cell_area_um2,731047
 pua_top,core_area_um2,8.35325e+06
 pua_top,die_area_um2,8.48557e+06
 pua_top,excepted_endpoints,14176
 pua_top,exceptions,12
-pua_top,hold_slack_ns,-0.092779
+pua_top,hold_slack_ns,-0.014477
 pua_top,max_delays_ns,8
 pua_top,multicycles,3
 pua_top,period_ns,8.333
-pua_top,power_mw,268.02
-pua_top,setup_slack_ns,-0.767882
+pua_top,power_mw,271.434
+pua_top,setup_slack_ns,-0.092923
 pua_top,synth_cells,18431
 pua_top,timed_endpoints,42942
-pua_top,wire_length_um,3.33988e+06
+pua_top,wire_length_um,3.33945e+06

@@ -101,3 +101,14 @@ again failed twice:
 The ECO is not part of the flow. The next attempt routes the whole slice
 again after repair on the extraction, or splices the changed nets' wiring
 into the routed database as a metal-only change.
+
+Full sign-off
+-------------
+
+The committed slice (commit 0fbe005, rebuilt to the same layout in the
+project's build) was later signed off with every check. It passes 26 of
+them, DRC with the kit's main and extra rules (0 markers) and LVS among them,
+and leaves slack and electrical open at the figures above. Power is
+55.7 mW, and the static drop 0.37% on VDD and 0.45% on VSS. The whole
+slice was then routed again after a timing ECO on this layout (run
+slice_route_eco).

@@ -85,3 +85,21 @@ Both trials and this run were made in a scratch checkout of commit 0fbe005
 with these changes, at 4 threads to global routing and 6 for detailed
 routing and finish (the Makefile pins 8). DRC, IR drop, the levels check and
 the rest of sign-off were not run on this layout.
+
+Full sign-off
+-------------
+
+The committed top (commit 3c1c688, on the slice of slice_layer_rc) was later
+signed off with every check, its DRC with the kit's main rules only. DRC
+(0 markers) and LVS pass, with 21 other checks. Open are slack, electrical,
+clocks and routing at the figures above, antennas on 695 nets, the static
+drop at 0.819% on VDD and 0.944% on VSS against the top's 0.8% share, and
+levels, since the slice is open. Power is 271 mW at the typical corner.
+
+The first LVS of this layout failed with the two mirrored slices out of
+place in the GDS: its merge had been repeated in another checkout, whose
+KLayout technology file names the slice LEF by a path relative to the DEF,
+so KLayout made an empty stand-in for the slice and mirrored it about its
+origin (``Macro not found in LEF file: pua_slice - creating dummy
+macro``). Streamed again with the technology file written for the build's
+own folder, the GDS passes LVS.

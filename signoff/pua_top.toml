@@ -56,6 +56,13 @@ name = "ring_out*"
 modes = ["shift"]
 output_pct = [0.0, 45.0]
 
+# The kit's main rules only, as at a release of over 10,000 cells
+# Two of the extra rule decks were still running after four hours on the
+# 2.9 mm die, in flat mode on one thread each, in three runs. The slice keeps
+# every rule, extra ones included.
+[decks]
+extra_rules = false
+
 # The chip's six taps per rail on the TopMetal2 straps
 [power]
 sources.VDD = [["TopMetal2", 349.56, 876.34], ["TopMetal2", 1456.50, 876.34], ["TopMetal2", 2563.44, 876.34],

@@ -30,14 +30,16 @@ unless the row says otherwise.
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16 | sizing below |
 | Partition utilization | 53% | 53.1% at the floorplan, 55.4% placed | `slice_channels_wide`, f489007 |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Slice slack | not negative | setup -0.947 ns (6 endpoints), hold +0.037 ns (fast corner); the release run's full sign-off of d9c3ee5 gave -2.608 ns and +0.016 ns | `slice_layer_rc` (sign-off of slack and electrical), 0fbe005 |
+| Slice slack | not negative | setup -0.947 ns (6 endpoints), hold +0.037 ns (fast corner) | `slice_layer_rc`, full sign-off, 0fbe005 |
 | Global-route overflow | none | slice 0 at placement and 270 after repair on global routes (186 in `slice_channels_wide`), top 0 after its clock tree | `slice_layer_rc`, `top_lane_buffers` |
-| Slice DRC, LVS, antennas | clean | clean (sign-off drc, lvs, antenna, routing) in the release run; the layout of `slice_layer_rc` passes antenna and routing, its DRC and LVS were not run | release run of d9c3ee5 |
-| Slice power, IR drop | 0.8% a level at workload power | 54.9 mW, drop 0.50% at most | release run of d9c3ee5 |
-| Top slack | not negative | setup -0.093 ns (2 endpoints); hold met inside the top, output hold -0.014 ns on 2 ports (fast corner) | `top_layer_rc` (sign-off of slack, electrical, clocks, routing, antennas), 3c1c688 |
-| Top power, IR drop | 0.8% a level, 1.6% summed | 268 mW; VDD 0.84%, VSS 0.94%; summed with the slice 1.28% and 1.44% (`make ir-sum`) | top sign-off, 54e9739; the same drops in the release run |
-| Scan shift, gate-level BIST | pass on the final netlists | pass at both levels (4 slice chains of 925 flops, 21 top chains) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF FAIL (slack, electrical, record); top: slack, electrical, clocks, IR drop, antenna and routing open, structure and crossings pass, LVS clean in the first pass, DRC not finished | release run of d9c3ee5 (`make signoff`) |
+| Slice DRC, LVS, antennas | clean | clean: sign-off drc with the kit's main and extra rules, lvs, antenna and routing | `slice_layer_rc`, full sign-off, 0fbe005 |
+| Slice power, IR drop | 0.8% a level at workload power | 55.7 mW, drop 0.37% (VDD) and 0.45% (VSS) | `slice_layer_rc`, full sign-off, 0fbe005 |
+| Top slack | not negative | setup -0.093 ns (2 endpoints); hold met inside the top, output hold -0.014 ns on 2 ports (fast corner) | `top_layer_rc`, full sign-off, 3c1c688 |
+| Top DRC, LVS | clean | clean: sign-off drc with the kit's main rules (the extra rules are not run at the top), lvs | `top_layer_rc`, full sign-off, 3c1c688 |
+| Top power, IR drop | 0.8% a level, 1.6% summed | 271 mW; VDD 0.82%, VSS 0.94%; summed with the slice 1.19% and 1.39% (`make ir-sum`) | `top_layer_rc`, full sign-off, 3c1c688 |
+| Current density | half the LEF limit at 1.25 times the workload's current | worst 0.968 of it (slice VDD Metal1 rail); merged grid 0.771, its drop 1.02% (VDD) and 1.09% (VSS) | `make current-density` on `slice_layer_rc` and `top_layer_rc` |
+| Scan shift, gate-level BIST | pass on the final netlists | pass at both levels (4 slice chains of 925 flops, 21 top chains) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh` on `slice_layer_rc` and `top_layer_rc` |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN, 26 checks pass (slack and electrical open); top SIGNOFF OPEN, 23 checks pass (slack, electrical, clocks, IR drop, antenna, routing and levels open) | `slice_layer_rc` and `top_layer_rc`, full sign-off |
 
 ## Sizing
 
@@ -59,16 +61,18 @@ square.
 
 ## Status
 
-The design is not signed off. Both levels have been routed to GDS, and
-`signoff run` has run at both levels with every check (the top's DRC in a run
-of its own, not finished). Every known miss stands in `signoff/pending` with
-its figure.
+The design is not signed off. Both levels are routed to GDS, and `signoff
+run` has run at both levels with every check, on the slice of
+`slice_layer_rc` and the top of `top_layer_rc`. Each run ends in SIGNOFF
+OPEN, and every miss stands in `signoff/pending` with its figure. The top's
+DRC runs the kit's main rules only (`decks.extra_rules = false` in
+`signoff/pua_top.toml`), as a release of over 10,000 cells does: two of the
+extra rule decks were still running after four hours on the 2.9 mm die in
+three earlier runs. The slice's DRC runs every rule, extra ones included.
 
 The release run, `make signoff` from a clean checkout of commit d9c3ee5,
-rebuilt the slice to the same figures as its earlier run, to the last digit
-(setup -2.608 ns), and passed 25 of the slice's checks. Its top sign-off
-passed structure and crossings, which had failed before their configuration
-fix; at landing it was still in DRC, so its own scripts had not started.
+rebuilt the slice to the same figures as its earlier run, to the last digit,
+so the flow repeats at its pinned thread counts.
 
 The RTL is frozen at commit `dce24c4` (see the plan's RTL freeze section).
 From here on an RTL change needs a reason from a report, a review finding or
@@ -80,34 +84,38 @@ Closed:
   99.5% of branches; the top's mutant draw catches 30 of 30 and 20 of 20, the
   slice's 28 of 30 and 17 of 20, and the five slice survivors that remain are
   argued in `signoff/pending`;
-* the slice routes without overflow at placement, with channels of 359 and
-  336 um (`slice_channels_wide`); its layout passes sign-off's DRC, LVS,
-  antenna, routing, grid, IR drop and gate-level checks (release run);
+* the slice's layout passes sign-off's DRC (main and extra rules), LVS,
+  antenna, routing, grid, IR drop, gate-level and equivalence checks, and the
+  top's passes DRC (main rules), LVS, structure, crossings, grid and
+  gate-level checks;
 * the flows' estimates use layer parasitics fitted to the routed extraction
   (`make slice-layer-rc`, `make top-layer-rc`), which took the slice's routed
   setup from -2.608 to -0.947 ns and its slew misses from 101 to 4
   (`slice_layer_rc`);
 * the top's global route has no overflow after its clock tree, so R10 is met
-  (`top_lane_buffers`), and its layout passes LVS; the hand-off views of both
-  levels are built by `make handoff`;
+  (`top_lane_buffers`); the hand-off views of both levels are built by
+  `make handoff`;
 * the scan shift through every chain and the gate-level BIST run pass on the
-  final netlists of both levels, and the two levels' drops sum to 1.44% at
-  most, within 1.6%; the current-density check runs at both levels and on the
-  merged grid.
+  final netlists of both levels, the two levels' drops sum to 1.39% at most,
+  within 1.6%, and every supply segment of both levels and of the merged grid
+  is within the current-density limit (worst 0.968 of it).
 
 Open:
 
 * the slice misses setup by 0.947 ns on 6 endpoints and the slew limit on 4
-  pins (`slice_layer_rc`); a timing ECO on its routes was tried and stopped;
+  pins (`slice_layer_rc`); a timing ECO on its extraction closed setup, but
+  the slice routed again after it missed by 1.211 ns (`slice_route_eco`), so
+  it is not used (`make slice-eco` stays as the stage for the next attempt);
 * the cell counts of both levels are above the plan's estimates (see sizing);
 * the top misses setup by 0.093 ns on 2 endpoints and output hold by
-  0.014 ns on 2 ports, 65 lane-buffer inputs break the slew limit, its clock
-  misses its port skew and slew limits, its drop exceeds its 0.8% share, 695
-  nets break antenna rules (antenna repair is skipped), and three lanes touch
-  TopMetal2 (`top_layer_rc`); no DRC result of the top exists yet;
-* the trunk-width check finds trunk nets routed partly on Metal2 and Metal3,
-  and 9 Metal1 rail segments break the current-density limit (worst 1.126 of
-  it).
+  0.014 ns on 2 ports, 65 lane-buffer inputs break the slew limit behind the
+  slice's small output drivers, its clock misses its port skew and slew
+  limits, its drop exceeds its 0.8% share, 695 nets break antenna rules
+  (antenna repair is skipped), and three lanes touch TopMetal2
+  (`top_layer_rc`);
+* flat timing fails on the slice's own miss and on hold at the top's output
+  ports, and the trunk-width check finds trunk nets on Metal2 and Metal3,
+  whose cause is in `top_trunk_layers`.
 
 ## Sign-off flow
 
