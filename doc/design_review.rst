@@ -121,9 +121,10 @@ parasitics (``slice_repair_routed``); the signed-off layout of
 ``slice_channels_wide`` missed it by 35 ps at the fast corner on three bank
 address pins.
 
-For R11, the first full pass read 0.84% of VDD and 0.94% of VSS drop at the
-top, fed at its six taps per rail, and 0.45% and 0.50% in the slice, so the
-sum is 1.28% and 1.44% against 1.6%. The top alone is over its 0.8% share
+For R11, the full sign-off of ``top_layer_rc`` read 0.819% of VDD and
+0.944% of VSS drop at the top, fed at its six taps per rail, and that of
+``slice_layer_rc`` 0.372% and 0.448% in the slice, so the sum is 1.19% and
+1.39% against 1.6% (``make ir-sum``). The top alone is over its 0.8% share
 (``signoff/pending``).
 
 Second review
