@@ -201,3 +201,97 @@ rail at (943.09, 385.56) um), the merged grid too (worst 0.771), and the
 merged drop is 1.02% on VDD and 1.09% on VSS, so S6 is closed. The earlier
 slice of slice_channels_wide had broken the limit on 9 Metal1 rail segments
 (worst 1.126 of it).
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (runs ``slice_layer_rc`` and ``top_layer_rc``) was read
+from its run records, the pending list, the pictures and the scripts. The
+plan's revision after that pass took the findings C1 to C7 in, and its own
+review added V1 and V2. Each row names the fix and the run that shows it;
+a row without a run is still open, and its miss stands in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 25 15
+
+   * - Id
+     - Case and cause
+     - Fix
+     - Run
+     - State
+   * - C1
+     - About half of the north lanes leave their TopMetal1 columns and run on
+       Metal4 through the side margins and the vertical channel, so lane
+       loads spread from 121 to 788 fF behind slice drivers sized for
+       234 fF. This gives 65 slew misses, most antenna nets, the wires on
+       TopMetal2 and a full central channel.
+     - A repeater for each north-slice pin in the horizontal channel, and
+       each lane drawn on its own TopMetal1 column to a receiver in the strip
+       under it, before the rest of the top is routed.
+     - ``top_lane_stage``
+     - open
+   * - C2
+     - The slice ECO rerouted far more than it changed: first 1,396 nets
+       after cells moved, then the whole slice, which lost the bank-to-drain
+       nets to new detours (-1.211 ns).
+     - The ECO round on sign-off's parasitics, with unchanged cells locked
+       and only changed nets rerouted incrementally (``make slice-eco``).
+     - ``slice_eco``
+     - open
+   * - C3
+     - The top's clock is a stock tree: trunks are its branches (109 trunk
+       check failures), port registers spread 0.764 ns from the mean, 422 ps
+       of clock slew, a fanout of 16, and flat hold misses by 0.511 ns at the
+       output ports.
+     - Own trunk nets drawn on Metal4 and Metal5 from a root buffer at the
+       foot of the vertical channel to a buffer beside each slice clock
+       port, and the top's tree built below the root for its own registers,
+       balanced to the slices' latency.
+     - ``top_clock_trunks``
+     - open
+   * - C4
+     - Antenna repair is skipped at the top (695 nets, ratios 290 to 431
+       against 200), and the slice's abstract states no antenna area.
+     - A diode at every slice pin, each pin's gate and diffusion area in the
+       slice's abstract, repair of the top's own nets after global routing,
+       and the stricter antenna deck as an own check.
+     - ``top_antenna``
+     - open
+   * - C5
+     - Three lanes run on TopMetal2, because detailed routing takes the
+       global router's signal range.
+     - Both routers' signal range ends at TopMetal1.
+     - ``top_lane_stage``
+     - open
+   * - C6
+     - The top's drop (0.819% VDD, 0.944% VSS) is over its 0.8% share, worst
+       at the bottom of the strip.
+     - Wider TopMetal2 straps and the lower row of taps moved toward the
+       strip.
+     - ``top_supply``
+     - open
+   * - C7
+     - Setup misses by 0.093 ns from ``in0_desc[47]`` into an intake entry,
+       and output hold by 0.014 ns on ``scan_out[18]``.
+     - Intake logic placed by its pins, and hold repair against the port
+       budgets.
+     - ``top_supply``
+     - open
+   * - V1
+     - The channel between the slice rows has no TopMetal1 supply, so its
+       rails are fed from ends 1,240 um apart; the lane repeaters would drop
+       about 1.9% there and carry 1.35 times the derated limit.
+     - The top's TopMetal1 supply columns cross the channel and drop to its
+       Metal1 rails by via stacks, and the repeaters are spread over all its
+       rows.
+     - ``top_supply``
+     - open
+   * - V2
+     - A trunk net that reaches a slice clock pin is a leaf to the global
+       router, which routes it on the signal layers whatever its rule.
+     - The whole trunk, stubs included, drawn as fixed wires before global
+       routing.
+     - ``top_clock_trunks``
+     - open

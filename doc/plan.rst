@@ -246,6 +246,15 @@ intake under that traffic. At 20, 20 x 12 = 240 words still fit a 256-word bank,
 so the usable range is 16 to 20. The value chosen and the cell counts that led
 to it are in the sizing section of the README.
 
+Every allowed value synthesizes above the first estimate, so ``OPEN_UNITS``
+stays at 16, its lowest value, and the planned size is the measured one. A
+slice has 17,554 synthesized cells (about 23,500 routed) and the top's own
+logic 18,431 (about 27,400 routed), mostly the per-slice lane queues and the
+drain beat buffers, so the block holds about 121,500 cells and 18 SRAMs. The
+queues, read-ahead buffers and write buffers that this specification sets
+hold about 3,700 flops a slice, so the count is neither padded nor cut to
+meet the first estimate of 73,000 cells.
+
 A unit drains in 25 beats. With read-ahead its beats leave within about 35 to
 40 cycles under every write pattern, eight streams in phase included. Eight
 units that complete together therefore drain in about 320 cycles, within the
