@@ -37,6 +37,9 @@ help:
 	@echo "pictures                      pictures of the routed slice and top"
 	@echo "slice-eco                     timing ECO on the routed slice, routed again (not handed on)"
 	@echo "slice-abstract                LEF and Liberty views of the routed slice for the top"
+	@echo "handoff                       hand-off views of both levels into build/handoff, after sign-off"
+	@echo "handoff-views                 time the top on the slice's hand-off views against flat timing"
+	@echo "pin-table                     pin table of the integration notes from the top's hand-off LEF"
 	@echo "slice-layer-rc, top-layer-rc  refit the flows' layer parasitics to a routed run"
 	@echo "function-top, function-slice  sign-off of the function at each level"
 	@echo "early-top                     early sign-off of the synthesized top"
@@ -168,6 +171,11 @@ pictures:
 	@mkdir -p runs/pictures
 	$(PYTHON_EXE) scripts/gds_picture.py $(SLICE_RESULTS)/6_final.gds runs/pictures/slice_route.png
 	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_RESULTS)/6_final.gds runs/pictures/top_route.png --top-layer Metal5
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(TOP_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.def \
+	  runs/pictures/top_floorplan.png --lef $(SLICE_RESULTS)/pua_slice.lef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 # Slice abstract for the top
 # The LEF and one Liberty view a corner are written from the routed slice,
@@ -317,51 +325,129 @@ early-top: top-yosys
 	signoff run signoff/pua_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 1 --out build/signoff-runs/early-top
 
 # Hand-off views
-# Each level hands on its GDS, abstract LEF, one Liberty view a corner, final
-# netlist, SPEF and SDC. The timing views are written one corner a session,
-# from the constraints without driving cells.
+# Each level hands on its GDS, abstract LEF, one Liberty view a corner,
+# netlist, SPEF a corner and the SDC of each mode, in build/handoff/NAME.
+# The netlist and the SPEF come from the level's sign-off run, which exports
+# the final database and extracts it at every corner. Its netlist keeps the
+# antenna diodes that the flow's netlist leaves out, so the two match.
+# The views are written only here. A new slice LEF or Liberty in the slice's
+# results would make the top's flow run again from synthesis.
 HANDOFF := $(BUILD)/handoff
-TOP_CORNER_LIBS_slow := $(CELL_LIB)_slow_1p08V_125C.lib $(TOP_SRAM_LIB)_slow_1p08V_125C.lib \
-  $(SLICE_RESULTS)/pua_slice_slow.lib
-TOP_CORNER_LIBS_typ := $(CELL_LIB)_typ_1p20V_25C.lib $(TOP_SRAM_LIB)_typ_1p20V_25C.lib \
-  $(SLICE_RESULTS)/pua_slice_typ.lib
-TOP_CORNER_LIBS_fast := $(CELL_LIB)_fast_1p32V_m40C.lib $(TOP_SRAM_LIB)_fast_1p32V_m55C.lib \
-  $(SLICE_RESULTS)/pua_slice_fast.lib
-TOP_ABSTRACT_ENV := ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=$(CURDIR)/constraints/pua_top.sdc \
-  ABSTRACT_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_EXTRACTIONS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-.PHONY: handoff handoff-slice handoff-top top-abstract-lef $(addprefix top-abstract-,$(SLICE_CORNERS))
+# Pick the slice's final database
+# Set SLICE_FINAL_VARIANT=eco once the timing ECO is handed on. The sign-off
+# run and the top's GDS must then be of that database too.
+SLICE_FINAL_VARIANT ?= base
+SLICE_FINAL_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/pua_slice/$(SLICE_FINAL_VARIANT)
+
+SLICE_HANDOFF_ENV := ABSTRACT_DB=$(SLICE_FINAL_RESULTS)/6_final.odb ABSTRACT_SDC=$(CURDIR)/constraints/pua_slice.sdc \
+  ABSTRACT_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_HANDOFF_ENV := ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=$(CURDIR)/constraints/pua_top.sdc \
+  ABSTRACT_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_CORNER_LIBS_slow := $(CELL_LIB)_slow_1p08V_125C.lib $(TOP_SRAM_LIB)_slow_1p08V_125C.lib
+TOP_CORNER_LIBS_typ := $(CELL_LIB)_typ_1p20V_25C.lib $(TOP_SRAM_LIB)_typ_1p20V_25C.lib
+TOP_CORNER_LIBS_fast := $(CELL_LIB)_fast_1p32V_m40C.lib $(TOP_SRAM_LIB)_fast_1p32V_m55C.lib
+
+HANDOFF_SLICE_LIBS := $(addprefix handoff-slice-lib-,$(SLICE_CORNERS))
+HANDOFF_TOP_LIBS := $(addprefix handoff-top-lib-,$(SLICE_CORNERS))
+
+.PHONY: handoff handoff-sources handoff-slice handoff-top $(HANDOFF_SLICE_LIBS) $(HANDOFF_TOP_LIBS) \
+  handoff-views test-handoff-views-fails test-handoff-sources-fails pin-table
 
 handoff: handoff-slice handoff-top
 
-handoff-slice: slice-abstract
-	@echo "== pua_slice: hand-off views =="
+# Check that sign-off read the databases handed on
+# The hand-off reads the final databases as they stand and never starts a
+# flow, so build and sign off both levels first. The top's GDS merges the
+# slice's GDS from its views folder, which must be the slice's final layout.
+handoff-sources: $(SLICE_FINAL_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
+	@echo "== hand-off sources =="
+	python3 scripts/handoff_sources.py \
+	  --run $(SIGNOFF_SLICE_OUT)=$(SLICE_FINAL_RESULTS)/6_final.odb --run $(SIGNOFF_TOP_OUT)=$(TOP_RESULTS)/6_final.odb \
+	  --same $(TOP_SLICE_VIEWS)/6_final.gds $(SLICE_FINAL_RESULTS)/6_final.gds
+
+$(HANDOFF_SLICE_LIBS): handoff-slice-lib-%: handoff-sources
+	@echo "== pua_slice: hand-off Liberty, $* corner =="
 	@mkdir -p $(HANDOFF)/pua_slice
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/pua_slice/pua_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/pua_slice/pua_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/pua_slice/pua_slice.spef
-	cp $(SLICE_RESULTS)/6_final.sdc $(HANDOFF)/pua_slice/pua_slice.sdc
-	cp $(SLICE_RESULTS)/pua_slice.lef $(SLICE_RESULTS)/pua_slice_{slow,typ,fast}.lib $(HANDOFF)/pua_slice/
+	@$(SLICE_HANDOFF_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" \
+	  ABSTRACT_LIB=$(HANDOFF)/pua_slice/pua_slice_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
 
-top-abstract-lef: top-finish
-	@echo "== pua_top: abstract LEF =="
-	@echo 'read_db $(TOP_RESULTS)/6_final.odb; write_abstract_lef -bloat_occupied_layers $(TOP_RESULTS)/pua_top.lef' \
-	  | $(OPENROAD)
+handoff-slice: handoff-sources $(HANDOFF_SLICE_LIBS)
+	@echo "== pua_slice: hand-off views from $(SLICE_FINAL_RESULTS) =="
+	@mkdir -p $(HANDOFF)/pua_slice
+	@$(SLICE_HANDOFF_ENV) ABSTRACT_LEF=$(HANDOFF)/pua_slice/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
+	cp $(SLICE_FINAL_RESULTS)/6_final.gds $(HANDOFF)/pua_slice/pua_slice.gds
+	cp $(SIGNOFF_SLICE_OUT)/layout/final.v $(HANDOFF)/pua_slice/pua_slice.v
+	@for view in $(HANDOFF_EXTRACTIONS); do \
+	  echo "handoff: pua_slice_$${view%%_*}.spef from $(SIGNOFF_SLICE_OUT)/parasitics/$$view.spef"; \
+	  awk -f scripts/spef_divider.awk $(SIGNOFF_SLICE_OUT)/parasitics/$$view.spef > $(HANDOFF)/pua_slice/pua_slice_$${view%%_*}.spef; \
+	done
+	cp constraints/pua_slice.sdc constraints/pua_slice_func.sdc constraints/pua_slice_shift.sdc $(HANDOFF)/pua_slice/
+	@ls -l $(HANDOFF)/pua_slice
 
-$(addprefix top-abstract-,$(SLICE_CORNERS)): top-abstract-%: top-finish
-	@echo "== pua_top: abstract timing, $* corner =="
-	@$(TOP_ABSTRACT_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(TOP_CORNER_LIBS_$*)" \
-	  ABSTRACT_LIB=$(TOP_RESULTS)/pua_top_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
-
-handoff-top: top-abstract-lef $(addprefix top-abstract-,$(SLICE_CORNERS))
-	@echo "== pua_top: hand-off views =="
+# The top's views take the slice's hand-off Liberty of the same corner
+$(HANDOFF_TOP_LIBS): handoff-top-lib-%: handoff-slice-lib-%
+	@echo "== pua_top: hand-off Liberty, $* corner =="
 	@mkdir -p $(HANDOFF)/pua_top
+	@$(TOP_HANDOFF_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(TOP_CORNER_LIBS_$*) $(HANDOFF)/pua_slice/pua_slice_$*.lib" \
+	  ABSTRACT_LIB=$(HANDOFF)/pua_top/pua_top_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
+
+handoff-top: handoff-sources $(HANDOFF_TOP_LIBS)
+	@echo "== pua_top: hand-off views from $(TOP_RESULTS) =="
+	@mkdir -p $(HANDOFF)/pua_top
+	@echo 'read_db $(TOP_RESULTS)/6_final.odb; write_abstract_lef -bloat_occupied_layers $(HANDOFF)/pua_top/pua_top.lef' \
+	  | $(OPENROAD)
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pua_top/pua_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/pua_top/pua_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/pua_top/pua_top.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(HANDOFF)/pua_top/pua_top.sdc
-	cp $(TOP_RESULTS)/pua_top.lef $(TOP_RESULTS)/pua_top_{slow,typ,fast}.lib $(HANDOFF)/pua_top/
+	cp $(SIGNOFF_TOP_OUT)/layout/final.v $(HANDOFF)/pua_top/pua_top.v
+	@for view in $(HANDOFF_EXTRACTIONS); do \
+	  echo "handoff: pua_top_$${view%%_*}.spef from $(SIGNOFF_TOP_OUT)/parasitics/$$view.spef"; \
+	  awk -f scripts/spef_divider.awk $(SIGNOFF_TOP_OUT)/parasitics/$$view.spef > $(HANDOFF)/pua_top/pua_top_$${view%%_*}.spef; \
+	done
+	cp constraints/pua_top.sdc constraints/pua_top_func.sdc constraints/pua_top_shift.sdc $(HANDOFF)/pua_top/
+	@ls -l $(HANDOFF)/pua_top
+
+# The source check must fail on the top's database given for the slice's run
+# and on two different layouts
+test-handoff-sources-fails:
+	@echo "== handoff_sources on swapped databases, expected to fail =="
+	@mkdir -p $(BUILD)/handoff_views
+	@if python3 scripts/handoff_sources.py --run $(SIGNOFF_SLICE_OUT)=$(TOP_RESULTS)/6_final.odb \
+	  --same $(TOP_RESULTS)/6_final.gds $(SLICE_FINAL_RESULTS)/6_final.gds > $(BUILD)/handoff_views/sources_swapped.log 2>&1; then \
+	  echo "test-handoff-sources-fails: FAIL, the check passed swapped databases"; exit 1; fi
+	@grep "handoff_sources: FAIL" $(BUILD)/handoff_views/sources_swapped.log
+	@test $$(grep -c "handoff_sources: FAIL" $(BUILD)/handoff_views/sources_swapped.log) -eq 2
+	@echo "test-handoff-sources-fails: PASS, both mismatches were caught"
+
+# Time the top on the slice's views and compare with flat timing
+# The top's netlist, SPEF and SDC and the slice's LEF and Liberty are read
+# from build/handoff, and the slice netlist not at all.
+handoff-views:
+	@echo "== pua_top on the slice's hand-off views =="
+	scripts/handoff_views.sh
+
+# The views check must fail on a slice view of the wrong corner and on one
+# with a pin missing
+VIEWS_CASES := $(BUILD)/handoff_views/cases
+test-handoff-views-fails:
+	@mkdir -p $(VIEWS_CASES)
+	@echo "== handoff_views with the fast slice view at the slow corner, expected to fail =="
+	@if VIEWS_CORNERS=slow VIEWS_MODES=func VIEWS_SLICE_LIB=$(HANDOFF)/pua_slice/pua_slice_fast.lib VIEWS_WORK=$(VIEWS_CASES) \
+	  scripts/handoff_views.sh > $(VIEWS_CASES)/wrong_corner.log 2>&1; then \
+	  echo "test-handoff-views-fails: FAIL, the check passed the fast view at the slow corner"; exit 1; fi
+	@grep "handoff_views: FAIL pua_slice_fast.lib is for 1.32 V" $(VIEWS_CASES)/slow_func.log
+	@echo "== handoff_views on tests/cases/liberty_missing_pin.py, expected to fail =="
+	python3 tests/cases/liberty_missing_pin.py $(HANDOFF)/pua_slice/pua_slice_slow.lib $(VIEWS_CASES)/pua_slice_missing_pin.lib
+	@if VIEWS_CORNERS=slow VIEWS_MODES=func VIEWS_SLICE_LIB=$(VIEWS_CASES)/pua_slice_missing_pin.lib VIEWS_WORK=$(VIEWS_CASES) \
+	  scripts/handoff_views.sh > $(VIEWS_CASES)/missing_pin.log 2>&1; then \
+	  echo "test-handoff-views-fails: FAIL, the check passed a view with a pin missing"; exit 1; fi
+	@grep "handoff_views: pin in_valid is in the LEF and not in the Liberty view" $(VIEWS_CASES)/slow_func.log
+	@echo "test-handoff-views-fails: PASS, both bad views were caught"
+
+# Pin table of the integration notes, from the top's hand-off LEF
+pin-table:
+	@echo "== pua_top: pin table from $(HANDOFF)/pua_top/pua_top.lef =="
+	python3 scripts/pin_table.py $(HANDOFF)/pua_top/pua_top.lef doc/pins.rst
 
 # Sign-off
 # The slice is signed off first, since the top's levels check reads its run.
@@ -375,11 +461,11 @@ SIGNOFF_TOP_OUT := build/signoff/pua_top
 .PHONY: signoff signoff-slice signoff-top signoff-scripts flat-timing test-flat-timing-fails check-trunks test-check-trunks-fails \
   scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail
 
-signoff-slice: handoff-slice
+signoff-slice: slice-abstract
 	@echo "== pua_slice: sign-off =="
 	signoff run signoff/pua_slice.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: handoff-top
+signoff-top: top-finish
 	@echo "== pua_top: sign-off =="
 	signoff run signoff/pua_top.toml -j $(SIGNOFF_JOBS)
 
@@ -478,6 +564,7 @@ test-power-scripts-fail:
 
 # Run every own script, then fail if any did
 SIGNOFF_SCRIPTS := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails flat-timing test-flat-timing-fails \
+  handoff-views test-handoff-views-fails test-handoff-sources-fails \
   check-trunks test-check-trunks-fails bist-gate-slice bist-gate-top test-bist-gate-fails \
   current-density ir-sum test-power-scripts-fail
 signoff-scripts:
@@ -491,13 +578,15 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
 
-# Rebuild both levels from a clean checkout to GDS, sign them off and run
-# the own scripts. Every step runs even after a failure.
+# Rebuild both levels from a clean checkout to GDS, sign them off, write the
+# hand-off views and run the own scripts. Every step runs even after a
+# failure.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-slice || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	exit $$status
 

@@ -1,10 +1,64 @@
 Sikasso-PUA integration notes
 =============================
 
-These notes are for the chip team that places ``pua_top`` and for the owners
-of its neighbours: the write-buffer manager on the intake lanes, the flash
-channel sequencer on the credit port, the drain receivers, and the register
-ring. Port timing and behaviour are in the interface document.
+``pua_top`` is a hard macro of 2,913 um square with every signal pin on its
+south edge. It contains four copies of the hardened partition ``pua_slice``
+(``u_slice0`` to ``u_slice3``) and two header SRAMs, routes on Metal2 to
+TopMetal1, and takes its supply from the chip's TopMetal2 at six taps per
+rail. These notes are for the chip team that places it and for the owners of
+its neighbours: the write-buffer manager on the intake lanes, the flash channel
+sequencer on the credit port, the drain receivers and the register ring. Port
+timing and behaviour are defined in the interface document.
+
+The design is not signed off. Figures below come from the sign-off runs of the
+slice of run ``slice_layer_rc`` and the top of run ``top_layer_rc``, and each
+table names its source. The lanes, the clock trunks, the supply taps and the
+antenna protection are being changed, so their tables are marked with the run
+that made them and must be refreshed from the next sign-off run.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/pua_top``
+and ``build/handoff/pua_slice`` from the final databases, after both levels
+have been signed off. It starts no flow, and it fails unless each sign-off run
+read the database that is handed on.
+
+==========================  ===============================================================
+File                        Contents and source
+==========================  ===============================================================
+``NAME.gds``                layout of the final database (the top's merges the slice's)
+``NAME.lef``                abstract LEF, with every pin and obstructions on each used layer
+``NAME_slow.lib``           timing view at 1.08 V and 125 C
+``NAME_typ.lib``            timing view at 1.20 V and 25 C
+``NAME_fast.lib``           timing view at 1.32 V and -40 C
+``NAME.v``                  netlist exported by the sign-off run, antenna diodes included
+``NAME_slow.spef``          sign-off's extraction at the slow corner (max RC)
+``NAME_typ.spef``           sign-off's extraction at the typical corner
+``NAME_fast.spef``          sign-off's extraction at the fast corner (min RC)
+``NAME_func.sdc``           functional mode, as sign-off reads it
+``NAME_shift.sdc``          scan shift mode, as sign-off reads it
+``NAME.sdc``                constraints that both mode files source
+==========================  ===============================================================
+
+Each Liberty view is written in an OpenROAD session of its own, with only that
+corner's libraries loaded, from the constraints without driving cells. Its
+parasitics are the flow's own extraction of the final database with the kit's
+nominal rules, which sign-off scales by 1.12 at the slow and 0.88 at the fast
+corner for its SPEF. The slice's SPEF uses ``/`` as its divider, with the
+slashes inside names escaped as in the netlist, so that it reads without name
+mismatches.
+
+The mode files source ``pua_NAME.sdc`` from their own folder, and it sources
+``/opt/signoff/sdc.tcl`` to count port budgets from the mean clock arrival at
+the registers. Keep the three files together, and provide that helper or
+replace each ``at_mean_arrival`` by ``-clock core_clk`` (or ``ring_clk``) with
+the reference pin that it reports.
+
+``make handoff-views`` links the top from the slice's LEF and Liberty alone,
+times it with the top's SPEF at the slow and fast corners in both modes, and
+compares every class of path that both see with flat timing of the two
+netlists. The result is recorded in ``runs/handoff_views.rst``.
 
 Pin order
 ---------
@@ -32,6 +86,204 @@ Group  Interface              Pins, west to east
 12     drain lane 3           as lane 0
 =====  =====================  ==================================================================
 
+The positions below are generated from the top's hand-off LEF by
+``scripts/pin_table.py`` (``make pin-table`` after ``make handoff``), and the
+generated file is committed with its generator. Every pin is a 0.2 by 1.0 um
+rectangle on Metal4 at the die edge.
+
+.. include:: pins.rst
+
+Clocks
+------
+
+``core_clk`` (8.333 ns) and ``ring_clk`` (25 ns) are asynchronous to each
+other, and both run at 40 ns in scan shift. The top's own tree is balanced to
+the slices' insertion delay. The trunk from the ``core_clk`` pin to the four
+slice clock pins is the top's own net, drawn for Metal4 and Metal5, although
+the routed top of run top_layer_rc still has trunk nets on Metal2 and Metal3.
+The latencies are measured from the clock pin with propagated clocks and no
+source latency.
+
+Latency in ns, runs top_layer_rc and slice_layer_rc:
+
+=============================================  ======  =======  ======
+Clock and point                                Slow    Typical  Fast
+=============================================  ======  =======  ======
+``core_clk``, mean at the top's registers      3.319   2.117    1.452
+``ring_clk``, mean at the top's registers      0.935   0.598    0.400
+Slice insertion, clock pin to mean register    1.978   1.249    0.840
+=============================================  ======  =======  ======
+
+The trunk delivers ``core_clk`` to the slices' clock pins at the times below,
+late and early with the 5% derates, as timed on the hand-off views (``make
+handoff-views``, on the databases of runs top_layer_rc and slice_layer_rc).
+
+=========  ==================  ==================
+Slice      Slow, late/early    Fast, late/early
+=========  ==================  ==================
+u_slice0   2.690 / 2.434       1.161 / 1.050
+u_slice1   2.989 / 2.704       1.326 / 1.200
+u_slice2   2.988 / 2.704       1.326 / 1.200
+u_slice3   2.856 / 2.584       1.217 / 1.101
+=========  ==================  ==================
+
+The top's port registers spread 0.764 ns around their mean at the slow corner
+(limit 0.5 ns), which is an open item.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the top's registers. Every input
+is driven by an ``sg13g2_buf_2``, and every output is loaded with 15 fF. The
+functional budgets also hold in scan shift.
+
+===================================================  ============  =================  =================
+Ports                                                Clock         Input delay (max)  Output delay (max)
+===================================================  ============  =================  =================
+``in{L}_valid``, ``in{L}_desc``                      ``core_clk``  3.3 ns
+``in{L}_ready``                                      ``core_clk``                     3.3 ns
+``cr_valid``, ``cr_dies``                            ``core_clk``  4.2 ns
+``dr{L}_ready``                                      ``core_clk``  3.75 ns
+``dr{L}_valid``, ``dr{L}_data``, ``dr{L}_last``      ``core_clk``                     3.75 ns
+``ring_in_valid``, ``ring_in_data``                  ``ring_clk``  11.25 ns (45%)
+``ring_out_valid``, ``ring_out_data``                ``ring_clk``                     11.25 ns (45%)
+``test_mode``, ``scan_en``, ``scan_in[19:0]``        ``core_clk``  25% of the period
+``scan_out[19:0]``                                   ``core_clk``                     25% of the period
+``scan_in[20]``, ``scan_out[20]``                    ``ring_clk``  25% of the period  25% of the period
+``core_rst_n``, ``ring_rst_n``                       none          8.0 ns max delay
+===================================================  ============  =================  =================
+
+Every minimum delay is 0 ns.
+
+Slice boundary
+--------------
+
+Inside the top, each slice boundary is registered on both sides. The slice's
+own constraints give the outside part of each port path, the top's register
+and the channel wire, 70% of the period (5.833 ns). The slice drives each
+output through a buffer (85 ``sg13g2_buf_8``, 7 ``sg13g2_buf_2`` and 72
+``sg13g2_buf_1`` in run ``slice_layer_rc``), and 12 spare bits are tied. Its
+flow sizes the drivers for a load of 234 fF, the median north lane before the
+lane repeaters. Each north-slice pin now gets a top repeater within a few rows
+of the pin, and the stub to that repeater, or for a south slice to the strip,
+is the slice's output load budget.
+
+Antenna protection, run slice_layer_rc and top_layer_rc: the slice contains 385
+``sg13g2_antennanp`` diodes from its own repair, and its LEF states no antenna
+areas yet, so sign-off at the top does not judge the nets into the slices.
+The top skips antenna repair, and 695 of its nets break an antenna rule. Both
+are being changed. When the slice's LEF carries ``ANTENNAGATEAREA`` and
+``ANTENNADIFFAREA`` for every pin, the top's check covers those nets too.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released by a synchronizer in its own domain, and each
+slice has its own synchronizer for ``core_rst_n``. A domain leaves reset on the
+second rising edge of its clock after its pin rises. What a reset of one
+domain alone does at the ports is given in the interface document. The flash
+channel sequencer and the drain receivers must share ``core_rst_n`` with the
+block.
+
+Test and scan
+-------------
+
+Scan is mux-D, with ``test_mode`` high to turn the clock gates on and to take
+every reset from its pin, and ``scan_en`` high to shift. Shift runs both clocks
+at 40 ns (25 MHz). Every chain stays within one clock domain.
+
+========  ===================  ============  ==============================
+Chains    Scan ports           Clock         Flops per chain
+========  ===================  ============  ==============================
+0 to 3    ``scan_in[3:0]``     ``core_clk``  925 (``u_slice0``)
+4 to 7    ``scan_in[7:4]``     ``core_clk``  925 (``u_slice1``)
+8 to 11   ``scan_in[11:8]``    ``core_clk``  925 (``u_slice2``)
+12 to 15  ``scan_in[15:12]``   ``core_clk``  925 (``u_slice3``)
+16 to 19  ``scan_in[19:16]``   ``core_clk``  1650, 1650, 1650, 1649 (top)
+20        ``scan_in[20]``      ``ring_clk``  206 (top, ring domain)
+========  ===================  ============  ==============================
+
+Chain ``n`` leaves on ``scan_out[n]``. The chain lengths were traced on the
+final netlists of runs ``slice_layer_rc`` and ``top_layer_rc`` by
+``scripts/scan_shift.tcl``, which shifted a pattern through every chain
+(3,348 shifts at 40 ns).
+
+BIST
+----
+
+Every SRAM runs March C- under a BIST controller, four slice targets and the
+header queue. You start a run by writing 1 to a bit of ``BIST_START``
+(register 0x05 of ring node 0x15, bits 3:0 for the slices, bit 4 for the
+header queue) and read the result from ``BIST_STATUS`` (register 0x10, three
+bits per target). A start is refused unless the target is empty, so run BIST
+while no traffic is held in the block. A slice run takes about 2,560 core
+cycles and the header queue about 7,680. The status codes and the rules for a
+start are given in the interface document.
+
+Supply
+------
+
+The chip feeds the block's TopMetal2 straps at six taps per rail, three across
+and two up. The taps are given to sign-off as the top's power sources. The
+current at each tap is solved on the merged grid of the top and its four slices
+at the workload's power (271.4 mW at 1.2 V, every slice filling and draining),
+and is given at 1.25 times that as well.
+
+Taps and currents, runs top_layer_rc and slice_layer_rc (``make
+current-density``):
+
+====  ============  ============  ===============  =================
+Rail  x (um)        y (um)        Workload (mA)    1.25 times (mA)
+====  ============  ============  ===============  =================
+VDD   349.56        876.34        41.79            52.23
+VDD   1456.50       876.34        46.88            58.60
+VDD   2563.44       876.34        41.61            52.02
+VDD   349.56        2316.34       30.76            38.45
+VDD   1456.50       2316.34       34.52            43.15
+VDD   2563.44       2316.34       30.63            38.29
+VSS   349.56        856.34        40.76            50.94
+VSS   1456.50       856.34        48.69            60.87
+VSS   2563.44       856.34        40.77            50.97
+VSS   349.56        2336.34       29.99            37.49
+VSS   1456.50       2336.34       36.10            45.12
+VSS   2563.44       2336.34       29.88            37.35
+====  ============  ============  ===============  =================
+
+Static IR drop must stay within 2% per rail at 1.25 times the workload's
+power. Drop is linear in current, so the limit at the workload's power is 1.6%,
+shared as 0.8% in the slice and 0.8% at the top, because the levels' drops add.
+
+Drops at the workload's power, runs slice_layer_rc and top_layer_rc:
+
+=====================================  =======  =======
+Analysis                               VDD (%)  VSS (%)
+=====================================  =======  =======
+Slice, its own sign-off                0.372    0.448
+Top, its own sign-off                  0.819    0.944
+Sum of the levels (``make ir-sum``)    1.192    1.392
+Merged grid, one solution              1.018    1.091
+=====================================  =======  =======
+
+Every supply stripe, strap and via must carry less than half the DC current
+limit of the technology LEF at 1.25 times the workload's current. The worst
+segment of each grid, runs slice_layer_rc and top_layer_rc (``make
+current-density``):
+
+==========  ====  ======  ==================  ============  ==========
+Grid        Rail  Layer   Location (um)       Current (mA)  Of limit
+==========  ====  ======  ==================  ============  ==========
+Slice       VDD   Metal1  943.09, 385.56      0.213         0.968
+Slice       VSS   Metal1  345.27, 616.14      0.197         0.897
+Top         VDD   Metal1  603.42, 453.60      0.170         0.771
+Top         VSS   Metal1  2394.78, 457.38     0.168         0.763
+Merged      VDD   Metal1  1189.70, 931.58     0.170         0.771
+Merged      VSS   Metal1  2317.82, 950.48     0.167         0.759
+==========  ====  ======  ==================  ============  ==========
+
+The limit is 0.5 mA per um of width for these 0.44 um rails. The merged grid
+runs at the top's coordinates, and its worst segments lie in the slices.
+
 Neighbour duties
 ----------------
 
@@ -51,17 +303,26 @@ Neighbour duties
 * The register ring addresses the block as node 0x15.
 * ``test_mode`` and ``scan_en`` must be held low in functional use.
 
-Supply taps
------------
+Open items
+----------
 
-The chip feeds the block's TopMetal2 straps at six taps per rail, three across
-and two up. The positions below were set at the trial floorplan (die 2,913 um
-square) for the least drop, and are given to sign-off as the top's power
-sources.
+Each item stands in ``signoff/pending`` with its figure.
 
-====  =========================  ==================
-Rail  x (um)                     y (um)
-====  =========================  ==================
-VDD   349.56, 1456.50, 2563.44   876.34, 2316.34
-VSS   349.56, 1456.50, 2563.44   856.34, 2336.34
-====  =========================  ==================
+* The slice misses setup by 0.947 ns on 6 endpoints and the slew limit on 4
+  pins (run ``slice_layer_rc``).
+* The top misses setup by 0.093 ns on 2 endpoints and output hold by 0.014 ns
+  on 2 ports, 65 lane-buffer inputs break the slew limit, one crossbar clock
+  buffer drives a fanout of 16, and its port registers spread 0.764 ns at the
+  slow corner (run ``top_layer_rc``).
+* The top's drop is over its 0.8% share (0.819% and 0.944%), though the sum of
+  both levels stays within 1.6%.
+* 695 of the top's nets break an antenna rule, and the slice's LEF has no
+  antenna areas.
+* Three lane nets touch TopMetal2 above the south strip.
+* The trunk-width check finds trunk nets on Metal2 and Metal3.
+* Flat timing fails on the slice's own setup miss and on hold at the top's
+  output ports, and finds paths out of the slices that the views time
+  differently (see ``runs/handoff_views.rst``).
+* The Liberty views rest on the flow's nominal extraction, not on the
+  corner-scaled extraction of the SPEF.
+* The top's LEF states no antenna areas for its pins.

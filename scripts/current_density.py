@@ -767,6 +767,12 @@ def merged_grid(levels, layouts, technology, work, configs, volts):
         grid.solve()
         say(f"merged grid {net}: {grid.total * 1e3:.4g} mA, worst drop {grid.worst_drop * 1e3:.4g} mV "
             f"({100 * grid.worst_drop / volts:.4g}% of {volts:g} V), {grid.steps} steps, {time.monotonic() - started:.0f} s")
+
+        # Report the current that each tap feeds
+        outflow = np.bincount(grid.end, grid.amps, len(grid.nodes)) - np.bincount(grid.start, grid.amps, len(grid.nodes))
+        for (layer, x, y), node in zip(points, grid.sources):
+            say(f"merged grid {net}: tap {layer} ({x:g}, {y:g}) feeds {outflow[node] * 1e3:.2f} mA, "
+                f"{LOAD_SCALE * outflow[node] * 1e3:.2f} mA at {LOAD_SCALE:g} times")
         results.append(judge_grid(grid, technology))
         (work / "merged").mkdir(parents=True, exist_ok=True)
         write_segments(grid, work / "merged" / f"{file_name(net)}.segments.csv")

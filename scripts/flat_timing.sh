@@ -7,6 +7,7 @@ work=${FLAT_TIMING_WORK:-$root/build/flat_timing}
 corners=${FLAT_TIMING_CORNERS:-slow fast}
 modes=${FLAT_TIMING_MODES:-func shift}
 jobs=${FLAT_TIMING_JOBS:-2}
+threads=${FLAT_TIMING_THREADS:-4}
 limit=${FLAT_TIMING_TIMEOUT:-7200}
 script=$root/scripts/flat_timing.tcl
 
@@ -33,10 +34,7 @@ work=$(cd "$work" && pwd)
 echo "flat_timing: logs in $work"
 
 # Give every SPEF the netlists' divider
-# Sign-off writes a partition's SPEF with | as its divider and / inside
-# names, which the Verilog reader keeps as escaped slashes, so such names
-# would match no net. A copy with the slashes escaped and / as divider is
-# read instead.
+# A copy with / as divider (scripts/spef_divider.awk) is read instead.
 for name in TOP_SPEF_slow TOP_SPEF_fast SLICE_SPEF_slow SLICE_SPEF_fast; do
   spef=${!name:-}
   if [ -z "$spef" ] || [ ! -f "$spef" ]; then
@@ -46,26 +44,21 @@ for name in TOP_SPEF_slow TOP_SPEF_fast SLICE_SPEF_slow SLICE_SPEF_fast; do
   if [ -n "$divider" ] && [ "$divider" != / ]; then
     copy="$work/$(basename "$(dirname "$(dirname "$spef")")")_$(basename "$spef")"
     echo "flat_timing: $name has divider $divider, reading $copy"
-    awk -v divider="$divider" '
-      /^\*DIVIDER/ { print "*DIVIDER /"; next }
-      /^\*NAME_MAP/ { names = 1 }
-      names { gsub("/", "\\/"); gsub("[" divider "]", "/") }
-      { print }
-    ' "$spef" > "$copy" || { echo "flat_timing: FAIL could not convert $spef"; exit 1; }
+    awk -f "$root/scripts/spef_divider.awk" "$spef" > "$copy" || { echo "flat_timing: FAIL could not convert $spef"; exit 1; }
     export "$name=$copy"
   fi
 done
 
 # Run one session
-# Each session gets 4 threads, and at most two sessions run side by side,
-# so no more than 8 threads are busy. A session that runs past the time
-# limit is stopped and leaves no result line.
+# Each session gets FLAT_TIMING_THREADS threads (4), and at most two
+# sessions run side by side, so no more than 8 threads are busy. A session
+# that runs past the time limit is stopped and leaves no result line.
 run_session() {
   local corner=$1 mode=$2
   local name=${corner}_$mode
   local start=$SECONDS
   FLAT_TIMING_CORNER=$corner FLAT_TIMING_MODE=$mode \
-    timeout "$limit" sta -no_init -threads 4 -exit "$script" > "$work/$name.log" 2>&1
+    timeout "$limit" sta -no_init -threads "$threads" -exit "$script" > "$work/$name.log" 2>&1
   echo $? > "$work/$name.status"
   echo $((SECONDS - start)) > "$work/$name.seconds"
   echo "flat_timing: $corner $mode finished in $((SECONDS - start)) s"

@@ -324,6 +324,16 @@ foreach {side label} {max setup min hold} {
   }
 }
 
+# Report the path classes that the hand-off views check compares
+source $root/scripts/path_classes.tcl
+set top_launch [top_register_pins clock]
+set top_capture [top_register_pins data]
+set slice_inputs [get_pins -of_objects [get_cells $slices] -filter "direction == input"]
+set slice_outputs [get_pins -of_objects [get_cells $slices] -filter "direction == output"]
+report_path_class flat_timing internal [list -from $top_launch -to $top_capture]
+report_path_class flat_timing out_of_slices [list -through $slice_outputs -to $top_capture]
+report_path_class flat_timing into_slices [list -from $top_launch -through $slice_inputs]
+
 foreach failure $failures {
   puts "flat_timing: FAIL $failure"
 }

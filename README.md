@@ -125,16 +125,18 @@ Open:
 
 ## Sign-off flow
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, writes the
-hand-off views into `build/handoff/` (GDS, abstract LEF, one Liberty view a
-corner, netlist, SPEF and SDC), runs `signoff run` on `pua_slice` and then on
-`pua_top`, and runs the project's own scripts:
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs
+`signoff run` on `pua_slice` and then on `pua_top`, writes the hand-off views
+into `build/handoff/` (GDS, abstract LEF, one Liberty view a corner, netlist,
+SPEF a corner and SDC a mode, see `doc/integration.rst`), and runs the
+project's own scripts:
 
 | Script | What it checks |
 |---|---|
 | `scripts/scan_shift.tcl` | shifts a pattern through every chain of the final netlists at 25 MHz |
 | `scripts/fourstate.sh` | no control output of the top is unknown after reset, in Icarus |
 | `scripts/flat_timing.sh` | setup and hold of both netlists and SPEFs flat, both corners and modes |
+| `scripts/handoff_views.sh` | the top on the slice's hand-off LEF and Liberty, against flat timing |
 | `scripts/check_trunks.tcl` | every clock trunk segment of the routed top at twice minimum width and spacing |
 | `scripts/current_density.py` | every supply segment at half the LEF limit, per level and on the merged grid |
 | `scripts/ir_sum.py` | the two levels' static drops summed against 1.6% |
