@@ -48,6 +48,7 @@ help:
 	@echo "test-bench-bist-x-fails       show the bench's BIST checks failing on an unknown status bit"
 	@echo "scan-shift-slice              shift through every chain of the placed slice"
 	@echo "test-scan-shift-fails         show the scan shift failing on its bad cases"
+	@echo "check-lanes, lane-loads       north lane columns and loads of the top (LANES_DB)"
 
 # Mirror the sources by content
 # rsync copies a file only when its checksum differs, so ORFS sees a newer
@@ -459,6 +460,7 @@ SIGNOFF_SLICE_OUT := build/signoff/pua_slice
 SIGNOFF_TOP_OUT := build/signoff/pua_top
 
 .PHONY: signoff signoff-slice signoff-top signoff-scripts flat-timing test-flat-timing-fails check-trunks test-check-trunks-fails \
+  check-lanes test-check-lanes-fails lane-loads \
   scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail
 
 signoff-slice: slice-abstract
@@ -507,6 +509,32 @@ test-check-trunks-fails:
 	  grep "check_trunks: FAIL" $(TRUNK_CASES)/$$case.log; \
 	done
 	@echo "test-check-trunks-fails: PASS, both bad trunks were caught"
+
+# Hold the north lanes to their TopMetal1 columns
+# LANES_DB may name the global-routed database, where the lanes are held as
+# special nets.
+LANES_DB ?= $(TOP_RESULTS)/6_final.odb
+check-lanes:
+	@echo "== pua_top: north lane columns =="
+	CHECK_DB=$(LANES_DB) $(OPENROAD) scripts/check_lanes.tcl
+
+# The lane check must fail on a lane moved one column over
+LANE_CASES := $(BUILD)/scripts/lanes
+test-check-lanes-fails:
+	@mkdir -p $(LANE_CASES)
+	@echo "== check_lanes on tests/cases/lane_off_column.tcl, expected to fail =="
+	CHECK_DB=$(LANES_DB) CASE_DB=$(LANE_CASES)/lane_off_column.odb $(OPENROAD) tests/cases/lane_off_column.tcl
+	@if CHECK_DB=$(LANE_CASES)/lane_off_column.odb $(OPENROAD) scripts/check_lanes.tcl \
+	  > $(LANE_CASES)/lane_off_column.log 2>&1; then \
+	  echo "test-check-lanes-fails: FAIL, the check passed a lane off its column"; exit 1; fi
+	@grep "check_lanes: FAIL" $(LANE_CASES)/lane_off_column.log
+	@echo "test-check-lanes-fails: PASS, the moved lane was caught"
+
+# Report the loads of the north lanes and their stubs at the slow corner
+lane-loads:
+	@echo "== pua_top: north lane loads =="
+	LOADS_DB=$(LANES_DB) LOADS_SLICE_VIEWS=$(TOP_SLICE_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(OPENROAD) scripts/lane_loads.tcl
 
 # Shift through every chain of the final netlists
 scan-shift-final:
@@ -565,7 +593,7 @@ test-power-scripts-fail:
 # Run every own script, then fail if any did
 SIGNOFF_SCRIPTS := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails flat-timing test-flat-timing-fails \
   handoff-views test-handoff-views-fails test-handoff-sources-fails \
-  check-trunks test-check-trunks-fails bist-gate-slice bist-gate-top test-bist-gate-fails \
+  check-trunks test-check-trunks-fails check-lanes test-check-lanes-fails bist-gate-slice bist-gate-top test-bist-gate-fails \
   current-density ir-sum test-power-scripts-fail
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS)

@@ -71,7 +71,7 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
-export TOP_PLACE_SOURCES = $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/stitch.tcl
+export TOP_PLACE_SOURCES = $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/lane_wires.tcl $(TOP_FLOW)/stitch.tcl
 # Estimates with layer parasitics fitted to the routed extraction
 # The platform gives TopMetal1, which carries the north slices' lanes, no
 # value at all, and puts Metal5 at 0.086 fF/um where extraction gives 0.17
@@ -107,10 +107,12 @@ BLOCK_STAGE_EXTRA_cts = TOP_SDC TOP_TRUNK_SOURCES LAYER_PARASITICS_FILE SLEW_MAR
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/release_lanes.tcl
+export TOP_LANE_SOURCES = $(TOP_FLOW)/lane_wires.tcl
 export TOP_TRUNK_SOURCES = $(TOP_FLOW)/trunks.tcl
 export TOP_ROUTE_SOURCES = $(TOP_SOURCE)/flow/common/incremental_route.tcl
-BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES TOP_ROUTE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
-BLOCK_STAGE_EXTRA_route = TOP_TRUNK_SOURCES
+BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES TOP_ROUTE_SOURCES TOP_LANE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
+BLOCK_STAGE_EXTRA_route = TOP_TRUNK_SOURCES TOP_LANE_SOURCES
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Repair design and timing again on global-route parasitics
 # Global routing leaves no overflow since the lane buffers (run

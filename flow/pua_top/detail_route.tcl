@@ -17,14 +17,6 @@ set tech_layer [[ord::get_db_tech] findLayer TopMetal1]
 odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $tech_layer]
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
-# Let antenna repair put diodes on the lane nets
-# The lanes are dont_touch only so that repair before routing keeps them
-# whole. Antenna repair after detailed routing must connect diodes to them.
-set freed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isDoNotTouch] && [string match lane_* [$net getName]]} {
-    $net setDoNotTouch 0
-    incr freed
-  }
-}
-puts "detail route: $freed lane nets open to antenna repair"
+# Put back any strip buffer that repair after global routing resized
+source [file join [file dirname [info script]] lane_wires.tcl]
+lane_wires::restore [ord::get_db_block]

@@ -12,6 +12,10 @@ foreach net [trunk_nets] {
 
 source [file join [file dirname [info script]] .. common incremental_route.tcl]
 
+# Draw the north lanes and hold them while the rest routes
+source [file join [file dirname [info script]] lane_wires.tcl]
+lane_wires::hold [ord::get_db_block]
+
 # Count three TopMetal1 tracks in each global cell
 # Global routing gives a layer floor(7.2 / pitch) tracks in each 7.2 um
 # global cell, so with the 3.28 um column grid it counts two, although every

@@ -46,6 +46,10 @@ add_pdn_connect -grid header -layers {TopMetal1 TopMetal2}
 # column plan and would close half of the TopMetal1 tracks on which the north
 # lanes cross that channel. The vertical channel keeps them, because its
 # short rows have no other supply.
+# The south slices' halos also reach 14 um down into the strip, over its
+# top two rows, where the north lanes turn down to their strip buffers
+# (lanes.tcl). The strip's stripes stop under those rows, since a stripe
+# there would close about 45% of the columns to the lanes.
 # An east slice is mirrored, so there its VSS column comes first from the
 # west, and snapping puts every column on its track.
 set block [ord::get_db_block]
@@ -56,8 +60,9 @@ set vdd_x [columns::x [dict get $columns::supply top_vdd]]
 set vss_x [columns::x [dict get $columns::supply top_vss]]
 set column_spacing [expr {$vss_x - $vdd_x - $column_width}]
 set channel $::env(TOP_CHANNEL)
+set turn_rows 14.0
 foreach name {u_slice0 u_slice1 u_slice2 u_slice3} halo [list \
-    [list 0 0 0 $channel] [list 0 $channel 0 0] [list 0 $channel 0 0] [list 0 0 0 $channel]] {
+    [list 0 $turn_rows 0 $channel] [list 0 $channel 0 0] [list 0 $channel 0 0] [list 0 $turn_rows 0 $channel]] {
   set slice [$block findInst $name]
   set width [expr {double([[$slice getMaster] getWidth]) / $dbu}]
   if {[$slice getOrient] eq "R0"} {

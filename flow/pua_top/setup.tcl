@@ -3,12 +3,12 @@
 # Keep clock nets on Metal4 and Metal5
 # The trunks to the slice clock ports must use these layers, and the leaf
 # nets follow them there.
-# Signals route up to TopMetal1. With TopMetal1 as its top layer, global
-# routing counts only 78,572 of its 294,454 resources, so TopMetal2 joins the
-# range with no capacity at all, which gives TopMetal1 its full capacity and
-# leaves TopMetal2 unused.
-set_routing_layers -signal Metal2-TopMetal2 -clock Metal4-Metal5
-set_global_routing_layer_adjustment TopMetal2 1.0
+# Signals end at TopMetal1, for detailed routing too. With TopMetal1 as its
+# top layer, global routing counts 115,702 TopMetal1 resources, against
+# 419,694 with TopMetal2 in the range. The north lanes, which fill the
+# TopMetal1 columns, are drawn and held before global routing
+# (lane_wires.tcl), so no routed net needs that capacity.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-Metal5
 
 # Derate the crowded lower layers
 # Metal2 carries the cell pins and Metal3 the row-to-row hops in the strip.
