@@ -46,6 +46,7 @@ help:
 	@echo "fourstate                     four-state reset simulation of the top"
 	@echo "test-fourstate-fails          show the four-state run failing on its bad case"
 	@echo "test-bench-bist-x-fails       show the bench's BIST checks failing on an unknown status bit"
+	@echo "test-bench-bist-fault-fails   show the stuck-bit BIST run failing on a bank without the fault"
 	@echo "scan-shift-slice              shift through every chain of the placed slice"
 	@echo "test-scan-shift-fails         show the scan shift failing on its bad cases"
 	@echo "check-lanes, lane-loads       north lane columns and loads of the top (LANES_DB)"
@@ -242,7 +243,8 @@ top-layer-rc:
 	$(call layer_rc,$(TOP_ORFS),$(TOP_RESULTS),$(SIGNOFF_TOP_OUT),flow/common/layer_rc_top.tcl,top-layer-rc,$(TOP_LAYER_RC_LAYERS))
 
 # Project scripts
-.PHONY: fourstate test-fourstate-fails test-bench-bist-x-fails scan-shift-slice test-scan-shift-fails
+.PHONY: fourstate test-fourstate-fails test-bench-bist-x-fails test-bench-bist-fault-fails scan-shift-slice \
+  test-scan-shift-fails
 
 fourstate:
 	@echo "== pua_top: four-state reset simulation =="
@@ -289,6 +291,33 @@ test-bench-bist-x-fails:
 	  { echo "test-bench-bist-x-fails: FAIL, the run failed, but not on the unknown status bit"; exit 1; }
 	@grep -m 3 "^ERROR bench" $(BENCH_X_LOG)
 	@echo "test-bench-bist-x-fails: PASS, the unknown status bit was caught"
+
+# The stuck-bit run must fail when the bank has no fault
+# The case runs the bench on Icarus with the kit's own SRAM model, which
+# ignores +stuck_bit, so every slice passes BIST where slice 0 must fail.
+BENCH_FAULT_LOG := $(BENCH_CASES)/bist_fault_clean.log
+test-bench-bist-fault-fails:
+	@echo "== bench +test=bist_fault on the kit's SRAM model, expected to fail =="
+	@mkdir -p $(BENCH_CASES)
+	@echo "test-bench-bist-fault-fails: compiling with iverilog -g2012"
+	@rtl=$$(sed -n 's/^ *"\(rtl\/[^"]*\.v\)",\{0,1\}$$/\1/p' designs/pua_top.json); \
+	if ! iverilog -g2012 -DFUNCTIONAL -s pua_tb -o $(BENCH_CASES)/bist_fault_clean.vvp \
+	  $$rtl $(BENCH_KIT_MODELS) model/pua_model.v model/pua_ring_model.v tb/pua_tb.v \
+	  > $(BENCH_CASES)/bist_fault_clean_compile.log 2>&1; then \
+	  grep -v "sorry: ifnone with an edge-sensitive path" $(BENCH_CASES)/bist_fault_clean_compile.log | head -n 20; \
+	  echo "test-bench-bist-fault-fails: FAIL, the case did not compile"; exit 1; fi
+	@echo "test-bench-bist-fault-fails: running vvp, at most 300 s"
+	@status=0; timeout 300 vvp -n $(BENCH_CASES)/bist_fault_clean.vvp +test=bist_fault +stuck_bit=0.2.37.1 +period_ns=8.333 \
+	  > $(BENCH_FAULT_LOG) 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "test-bench-bist-fault-fails: FAIL, vvp stopped with status $$status, see $(BENCH_FAULT_LOG)"; exit 1; fi
+	@if grep -q "A_DOUT\[[0-9]*\] stuck" $(BENCH_FAULT_LOG); then \
+	  echo "test-bench-bist-fault-fails: FAIL, a bit was stuck in the kit's model, see $(BENCH_FAULT_LOG)"; exit 1; fi
+	@if grep -q "^BENCH PASS" $(BENCH_FAULT_LOG) || ! grep -q "^BENCH FAIL" $(BENCH_FAULT_LOG); then \
+	  echo "test-bench-bist-fault-fails: FAIL, the bench passed a clean BIST as the stuck bank"; exit 1; fi
+	@grep -q "BIST_STATUS 0492 with slice 0 bank 2 stuck, expected 0493" $(BENCH_FAULT_LOG) || \
+	  { echo "test-bench-bist-fault-fails: FAIL, the run failed, but not on the slice 0 status"; exit 1; }
+	@grep -m 3 "^ERROR bench" $(BENCH_FAULT_LOG)
+	@echo "test-bench-bist-fault-fails: PASS, the clean bank was caught"
 
 scan-shift-slice:
 	@echo "== pua_slice: scan shift simulation =="
@@ -624,7 +653,7 @@ signoff:
 # simulations in the last, so CI takes at most 15 cores.
 CI_LOGS := $(BUILD)/ci
 CI_STEPS := function-top function-slice ci-slice test-check-floorplan early-top fourstate test-fourstate-fails \
-  test-bench-bist-x-fails
+  test-bench-bist-x-fails test-bench-bist-fault-fails
 CI_STEP_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
 
 .PHONY: ci $(CI_STEP_TARGETS)
@@ -648,6 +677,7 @@ ci-step-test-check-floorplan: ci-step-ci-slice
 ci-step-fourstate: ci-step-early-top
 ci-step-test-fourstate-fails: ci-step-fourstate
 ci-step-test-bench-bist-x-fails: ci-step-function-top
+ci-step-test-bench-bist-fault-fails: ci-step-function-slice
 
 # Run one step into its log and record its result
 # A step never stops the others. It runs with -j1, outside the lanes' job

@@ -66,6 +66,7 @@
       "+test=credits",
       "+test=ecc",
       "+test=bist",
+      "+test=bist_fault +stuck_bit=0.2.37.1",
       "+test=resets",
       "+test=ring",
       "+test=random"

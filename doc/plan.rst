@@ -360,12 +360,20 @@ Run                 What it shows
                     errors, all four slices counted in the same cycles
 ``bist``            refused in mid-traffic, passing on an idle block, each
                     start run once, a slice run beside traffic
+``bist_fault``      read-data bit 37 of slice 0's bank 2 stuck at 1, so slice 0
+                    fails BIST and the other three slices pass
 ``resets``          each reset alone in mid-traffic, an access in the first
                     cycle after it, credits returned during and after reset,
                     resets taken from the pins with ``test_mode`` high
 ``ring``            pass-through traffic, reads, writes and unmapped addresses
 ``random``          random traffic with one stream on several lanes
 ==================  ==========================================================
+
+The slot-map banks run on ``tb/sram_256x64_model.v``, which wraps the kit's
+SRAM array and holds one bit of one bank's ``A_DOUT`` when a run gives
+``+stuck_bit=SLICE.BANK.BIT.VALUE``. The bench reads the same argument and
+expects that slice alone to fail. A slice reports one BIST status for its four
+banks, so a failing bank shows as its slice.
 
 Project scripts add a scan shift simulation through every chain, a four-state
 Icarus run with no unknown control output after reset, flat timing across both

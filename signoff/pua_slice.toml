@@ -34,8 +34,11 @@ driver = "sg13g2_buf_2"
 load_ff = 15.0
 
 # The kit's own views: the platform's copies give A_DOUT a max_capacitance of 6.4e-14 pF
+# The model wraps the kit's array so that the bench can hold one read-data bit
+# of one bank (+stuck_bit), as a memory fault that no port can cause.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_256x64_model.v"]
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # The slice is tested where it stands, in the top's bench with its header SRAMs

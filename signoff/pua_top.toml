@@ -74,8 +74,11 @@ sources.VSS = [["TopMetal2", 349.56, 856.34], ["TopMetal2", 1456.50, 856.34], ["
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # The kit's own views: the platform's copies give A_DOUT a max_capacitance of 6.4e-14 pF
+# The model wraps the kit's array so that the bench can hold one read-data bit
+# of one bank (+stuck_bit), as a memory fault that no port can cause.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_256x64_model.v"]
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]

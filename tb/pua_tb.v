@@ -1653,6 +1653,40 @@ module pua_tb;
     flush();
   endtask
 
+  // BIST of every slice with one bank's read-data bit stuck
+  // The SRAM model takes the same +stuck_bit=SLICE.BANK.BIT.VALUE and
+  // applies it at the macro's A_DOUT. A slice reports one status for its
+  // four banks, so the failing bank shows as its slice.
+  task automatic test_bist_fault();
+    string text;
+    int slice;
+    int bank;
+    int bit_index;
+    int value;
+    logic [15:0] expected;
+    logic [15:0] status;
+    if (!$value$plusargs("stuck_bit=%s", text)
+        || $sscanf(text, "%d.%d.%d.%d", slice, bank, bit_index, value) != 4
+        || slice < 0 || slice > 3) begin
+      report("bist_fault needs +stuck_bit=SLICE.BANK.BIT.VALUE");
+      return;
+    end
+    $display("[%0d] bist_fault: slice %0d bank %0d read-data bit %0d stuck at %0d, BIST of every slice",
+             cycle, slice, bank, bit_index, value);
+    expected = 16'h0492;
+    expected[3*slice +: 3] = 3'd3;
+
+    plenty_credits(1'b0);
+    ring_write(REG_BIST_START, 16'h000F);
+    time_bist(cycle, 5'h0F, status);
+    if (status !== expected)
+      report($sformatf("BIST_STATUS %s with slice %0d bank %0d stuck, expected %h", register_text(status),
+                       slice, bank, expected));
+    else
+      $display("[%0d] bist_fault: slice %0d failed and the other slices passed", cycle, slice);
+    check_bist_once(expected);
+  endtask
+
   // Each reset alone in mid-traffic
   task automatic test_resets();
     logic [15:0] value;
@@ -2092,6 +2126,8 @@ module pua_tb;
       test_ecc();
     else if (test_name == "bist")
       test_bist();
+    else if (test_name == "bist_fault")
+      test_bist_fault();
     else if (test_name == "resets")
       test_resets();
     else if (test_name == "ring")

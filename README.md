@@ -87,10 +87,11 @@ a failing test.
 
 Closed:
 
-* every testbench run passes on the RTL, with coverage of 99.6% of lines and
-  99.5% of branches; the top's mutant draw catches 30 of 30 and 20 of 20, the
-  slice's 28 of 30 and 17 of 20, and the five slice survivors that remain are
-  argued in `signoff/pending`;
+* every testbench run passes on the RTL, with coverage of all the slice's
+  lines and branches (99.8% and 99.0% at the top); the top's mutant draw
+  catches 30 of 30 and 20 of 20, the slice's 28 of 30 and 19 of 20, and the
+  three slice survivors that remain are argued in `signoff/pending`
+  (`slice_bist_fault`);
 * the slice's layout passes sign-off's DRC (main and extra rules), LVS,
   antenna, routing, grid, IR drop, gate-level and equivalence checks, and the
   top's passes DRC (main rules), LVS, structure, crossings, grid and
@@ -162,7 +163,9 @@ It runs:
 * the four-state Icarus run (`scripts/fourstate.sh`) and its test on a drain
   lane without reset;
 * the bench's BIST run on Icarus with one status bit forced unknown, which
-  must fail (`test-bench-bist-x-fails`).
+  must fail (`test-bench-bist-x-fails`);
+* the stuck-bit BIST run on Icarus with the kit's own SRAM model, where no bit
+  is stuck, which must fail (`test-bench-bist-fault-fails`).
 
 It ends with a line `ci: N passed, M failed`. `make signoff` is the long run
 outside CI.
@@ -180,7 +183,7 @@ its Python module (`$PYTHON_EXE`), GNU make and the IHP SG13G2 PDK in
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `model/`, `tb/` | the reference model and the self-checking testbench |
+| `model/`, `tb/` | the reference model, the self-checking testbench and its slot-map SRAM model |
 | `constraints/` | SDC for both levels and both modes |
 | `flow/` | the flow settings and hook scripts, per block |
 | `designs/`, `signoff/` | sign-off configuration, with the locked limits |
