@@ -100,11 +100,47 @@ What was run
 
      FAIL lane_u_slice1_beat_data_5_: TopMetal1 at x 277.16, column at 273.88
 
+Routed
+------
+
+The stage was then routed whole at commit d5d6fa6 (``make top-route`` and
+``make top-finish`` at 8 threads, slice views of slice_layer_rc) and judged
+by ``signoff run --only timing,routing,antenna`` with ``-D top=`` naming that
+build. Detailed routing ended with no violation after 41 minutes, and the
+release put back every lane::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   lane wires: 562 lanes released as ordinary nets
+   check_lanes: PASS (562 lanes on their columns)
+
+==========================================  ==================  ==================
+Figure, sign-off of the routed top          top_layer_rc        this run
+==========================================  ==================  ==================
+Setup, slow corner                          -0.093 ns (2)       +0.089 ns
+Hold, fast corner                           -0.014 ns (2 ports) -0.017 ns (3)
+Pins over the slew limit                    65                  0
+Clock buffer fanout over 8                  1                   0
+Nets over an antenna rule                   695                 343
+Wires above TopMetal1                       3 lanes             none
+Port skew, slow corner                      0.764 ns            0.786 ns
+==========================================  ==================  ==================
+
+The three hold misses are shift paths inside a drain lane
+(``g_drain[1].u_lane.dr_data[120]`` to the ``SCD`` pin of a beat entry). The
+antenna misses are on the top's own nets, such as the Metal5 inputs of the
+drain lanes' beat registers, since antenna repair is still skipped at the
+top. The slice's pins are not judged, because its abstract has no antenna
+area. In the routed extraction (``6_final.spef``, typical) the lanes carry
+186.6 to 241.3 fF (median 237.7 fF) and the stubs 0.4 to 3.3 fF of wire.
+
+``scripts/lane_loads.tcl`` reads 3.6 fF for every routed lane, which is not
+what the routed extraction gives, so its routed figures are not used.
+
 Not run
 -------
 
-Detailed routing, the release of the held lanes after it, sign-off and the
-kit's DRC of the drawn stacks were not run. The strip's top two rows now have
+The kit's DRC of the drawn stacks and the rest of sign-off were not run on
+this build. The strip's top two rows now have
 no TopMetal1 stripe under the south slices, so their Metal1 rails are fed
 only from the side margin and the vertical channel until the top's supply
 columns reach them by via stacks, as they do in the channel. The drop there

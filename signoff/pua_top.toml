@@ -4,11 +4,12 @@ design = "designs/pua_top.json"
 
 [vars]
 slice = "build/pua_slice/results/ihp-sg13g2/pua_slice/base"
+top = "build/pua_top/results/ihp-sg13g2/pua_top/base"
 
 [files]
-synth = "build/pua_top/results/ihp-sg13g2/pua_top/base/1_2_yosys.v"
-odb = "build/pua_top/results/ihp-sg13g2/pua_top/base/6_final.odb"
-gds = "build/pua_top/results/ihp-sg13g2/pua_top/base/6_final.gds"
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 [[mode]]
 name = "func"
