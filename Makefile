@@ -35,7 +35,7 @@ help:
 	@echo "test-check-floorplan          show the floorplan check failing on its bad case"
 	@echo "slice-place-report            timing, global route and picture of the placed slice"
 	@echo "pictures                      pictures of the routed slice and top"
-	@echo "slice-eco                     timing ECO on the routed slice, routed again (not handed on)"
+	@echo "slice-eco                     timing ECO on the routed slice, rerouting only the changed nets"
 	@echo "slice-abstract                LEF and Liberty views of the routed slice for the top"
 	@echo "handoff                       hand-off views of both levels into build/handoff, after sign-off"
 	@echo "handoff-views                 time the top on the slice's hand-off views against flat timing"
@@ -70,33 +70,46 @@ $(addprefix slice-,$(SLICE_STAGES)): slice-%: slice-sources
 	@echo "== pua_slice: $* =="
 	$(SLICE_ORFS) NUM_CORES=$(SLICE_CORES_$*) $*
 
-# Timing ECO on the routed slice, routed again whole (flow/common/route_eco.tcl)
-# The base flow's routed slice is repaired on its extraction, each corner's
-# capacitance scaled by the C_UNIT that sign-off's parasitics carry (1.12
-# slow, 0.88 fast, run slice_layer_rc), with every output loaded as the
-# longest lane (constraints/pua_slice_lanes.sdc), and routed again in
-# FLOW_VARIANT eco. Its result is not handed on: the new route lost what
-# repair had gained (run slice_route_eco).
-ECO_ENV = ECO_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
-  ECO_CORNER_C_UNITS="slow 1.12 fast 0.88" ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05
+# Timing ECO on the routed slice (flow/pua_slice/eco.tcl)
+# The ECO starts from the base flow's 6_final.odb, which is the database that
+# sign-off extracted, so its parasitics fit every net name. It reads them one
+# corner at a time, repairs slew, setup and hold on them, and routes only the
+# nets whose pins changed or moved, with every other cell locked and every
+# other wire kept (run slice_eco). The result is FLOW_VARIANT eco, finished
+# by the flow's own finish and GDS steps.
+# The setup margin covers the scatter between the global-route estimate of a
+# rerouted net and its extraction. The hold margin leaves room for the
+# coupling of new wires to their neighbours.
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/pua_slice/eco
+SLICE_ECO_START := $(SLICE_RESULTS)/6_final.odb
+SLICE_ECO_SIGNOFF := build/signoff-runs/slice-eco-start
+SLICE_ECO_SPEF := $(SLICE_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(SLICE_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+SLICE_ECO_ENV = ECO_START_DB=$(SLICE_ECO_START) ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_ROUTE_CORES=6 \
+  ECO_SPEF="slow $(CURDIR)/$(word 1,$(SLICE_ECO_SPEF)) fast $(CURDIR)/$(word 2,$(SLICE_ECO_SPEF))"
 SLICE_ECO_STAMP := $(SLICE_WORK)/stamps/eco
-SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_route.sdc $(SLICE_ECO_STAMP) \
-  $(SLICE_WORK)/inputs/flow/common/route_eco.tcl $(SLICE_WORK)/inputs/constraints/pua_slice_lanes.sdc
+SLICE_ECO_INPUTS := $(SLICE_ECO_START) $(SLICE_ECO_SPEF) $(SLICE_ECO_STAMP) \
+  $(addprefix $(SLICE_WORK)/inputs/,flow/pua_slice/eco.tcl constraints/pua_slice.sdc flow/common/layer_rc_slice.tcl)
 .PHONY: slice-eco
+
 # The stamp holds the ECO's settings and is renewed only when they change
 slice-eco: slice-finish
 	@mkdir -p $(dir $(SLICE_ECO_STAMP))
-	@echo '$(ECO_ENV)' | cmp -s - $(SLICE_ECO_STAMP) || echo '$(ECO_ENV)' > $(SLICE_ECO_STAMP)
+	@echo '$(SLICE_ECO_ENV)' | cmp -s - $(SLICE_ECO_STAMP) || echo '$(SLICE_ECO_ENV)' > $(SLICE_ECO_STAMP)
 	@$(MAKE) --no-print-directory $(SLICE_ECO_RESULTS)/6_final.gds
 
-$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_INPUTS)
+# Extract the base slice as sign-off does
+$(SLICE_ECO_SPEF) &: $(SLICE_ECO_START)
+	@echo "== pua_slice: sign-off parasitics of the base slice =="
+	signoff run signoff/pua_slice.toml --only parasitics -j $(NUM_CORES) --out $(SLICE_ECO_SIGNOFF)
+
+$(SLICE_ECO_RESULTS)/5_route.odb: $(SLICE_ECO_INPUTS)
 	@echo "== pua_slice: timing ECO on the routed slice =="
-	$(ECO_ENV) ECO_SOURCE_DIR=$(SLICE_RESULTS) ECO_SDC_EXTRA=$(SLICE_WORK)/inputs/constraints/pua_slice_lanes.sdc \
-	  $(SLICE_ORFS) NUM_CORES=$(SLICE_CORES_route) FLOW_VARIANT=eco \
-	  RUN_SCRIPT=$(SLICE_WORK)/inputs/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_0_eco run
-	$(SLICE_ORFS) NUM_CORES=$(SLICE_CORES_route) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(SLICE_ORFS) NUM_CORES=$(SLICE_CORES_finish) FLOW_VARIANT=eco do-finish do-gds
+	$(SLICE_ECO_ENV) $(SLICE_ORFS) NUM_CORES=4 FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(SLICE_WORK)/inputs/flow/pua_slice/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+
+$(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/5_route.odb
+	@echo "== pua_slice: finish and GDS of the ECO =="
+	$(SLICE_ORFS) NUM_CORES=4 FLOW_VARIANT=eco do-finish do-gds
 
 # Placed slice checks
 SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb

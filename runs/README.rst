@@ -41,6 +41,7 @@ slice_route_eco, routed        extracted   -1.211    -10.05    +0.005     360   
 top_trunk_layers               global rt   --        --        --         8         --   trunks held to Metal4-5
 slice_lane_load, routed        extracted   -0.600    -7.46     +0.028     259       --   0.8 pF on every output
 top_lane_stage                 global rt   -0.273    -0.9      +0.030     0         --   562 lanes drawn and held
+slice_eco, routed              sign-off    +0.100    0.0       +0.051     --        0    454,805 um2 cells, ECO
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss

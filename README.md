@@ -111,9 +111,12 @@ Closed:
 Open:
 
 * the slice misses setup by 0.947 ns on 6 endpoints and the slew limit on 4
-  pins (`slice_layer_rc`); a timing ECO on its extraction closed setup, but
-  the slice routed again after it missed by 1.211 ns (`slice_route_eco`), so
-  it is not used (`make slice-eco` stays as the stage for the next attempt);
+  pins (`slice_layer_rc`). The timing ECO `make slice-eco` reroutes only the
+  nets that repair changed, and its layout passes sign-off's timing,
+  frozen, layout, DRC, LVS and equivalence checks at +0.100 ns setup and
+  +0.051 ns hold (`slice_eco`, `signoff/pua_slice_eco.toml`). IR drop and
+  gate-level simulation were not run on it, and the hand-off views and the
+  top still use the base slice;
 * the top misses setup by 0.093 ns on 2 endpoints and output hold by
   0.014 ns on 2 ports, 65 lane-buffer inputs break the slew limit behind the
   slice's small output drivers, its clock misses its port skew and slew
