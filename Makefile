@@ -17,6 +17,8 @@ include flow/pua_top/top.mk
 # Slice flow
 SLICE_WORK := $(BUILD)/pua_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/pua_slice/base
+# The slice's final database is the timing ECO's (top.mk sets the variant)
+SLICE_FINAL_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/pua_slice/$(SLICE_FINAL_VARIANT)
 # Let repair size cells across footprints
 # The platform's settings, read after the block's, keep every resize to the
 # same footprint, which left sg13g2_buf_1 trees and 2-input gates driving
@@ -111,6 +113,10 @@ $(SLICE_ECO_RESULTS)/6_final.gds: $(SLICE_ECO_RESULTS)/5_route.odb
 	@echo "== pua_slice: finish and GDS of the ECO =="
 	$(SLICE_ORFS) NUM_CORES=4 FLOW_VARIANT=eco do-finish do-gds
 
+# Build the slice's final database, the ECO's unless SLICE_FINAL_VARIANT=base
+.PHONY: slice-final
+slice-final: $(if $(filter eco,$(SLICE_FINAL_VARIANT)),slice-eco,slice-finish)
+
 # Placed slice checks
 SLICE_PLACED := $(SLICE_RESULTS)/3_place.odb
 SLICE_FLOORPLAN := $(SLICE_RESULTS)/2_floorplan.odb
@@ -184,10 +190,10 @@ slice-place-report: slice-place
 .PHONY: pictures
 pictures:
 	@mkdir -p runs/pictures
-	$(PYTHON_EXE) scripts/gds_picture.py $(SLICE_RESULTS)/6_final.gds runs/pictures/slice_route.png
+	$(PYTHON_EXE) scripts/gds_picture.py $(SLICE_FINAL_RESULTS)/6_final.gds runs/pictures/slice_route.png
 	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_RESULTS)/6_final.gds runs/pictures/top_route.png --top-layer Metal5
-	$(PYTHON_EXE) scripts/floorplan_picture.py $(TOP_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.def \
-	  runs/pictures/top_floorplan.png --lef $(SLICE_RESULTS)/pua_slice.lef \
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(TOP_RESULTS)/6_final.def $(SLICE_FINAL_RESULTS)/6_final.def \
+	  runs/pictures/top_floorplan.png --lef $(SLICE_FINAL_RESULTS)/pua_slice.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
@@ -198,7 +204,7 @@ pictures:
 # writes them from the slice's clock tree database instead, with estimated
 # wires, so that the top can start before the slice is routed.
 SLICE_ABSTRACT_STAGE ?= final
-SLICE_ABSTRACT_DB_final := $(SLICE_RESULTS)/6_final.odb
+SLICE_ABSTRACT_DB_final := $(SLICE_FINAL_RESULTS)/6_final.odb
 SLICE_ABSTRACT_DB_cts := $(SLICE_RESULTS)/4_cts.odb
 SLICE_ABSTRACT_DB_place := $(SLICE_PLACED)
 SLICE_ABSTRACT_RCX_final := ABSTRACT_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
@@ -216,18 +222,18 @@ SLICE_CORNERS := slow typ fast
 slice-abstract: slice-abstract-lef $(addprefix slice-abstract-,$(SLICE_CORNERS))
 
 slice-abstract-db:
-	@if [ "$(SLICE_ABSTRACT_STAGE)" = final ]; then $(MAKE) --no-print-directory slice-finish; \
+	@if [ "$(SLICE_ABSTRACT_STAGE)" = final ]; then $(MAKE) --no-print-directory slice-final; \
 	elif [ "$(SLICE_ABSTRACT_STAGE)" = cts ]; then $(MAKE) --no-print-directory slice-cts; \
 	else $(MAKE) --no-print-directory slice-place; fi
 
 slice-abstract-lef: slice-abstract-db
 	@echo "== pua_slice: abstract LEF from $(SLICE_ABSTRACT_STAGE) =="
-	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(SLICE_RESULTS)/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
+	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
 
 $(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-abstract-db
 	@echo "== pua_slice: abstract timing from $(SLICE_ABSTRACT_STAGE), $* corner =="
 	@$(SLICE_ABSTRACT_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" \
-	  ABSTRACT_LIB=$(SLICE_RESULTS)/pua_slice_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
+	  ABSTRACT_LIB=$(TOP_SLICE_VIEWS)/pua_slice_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
 
 # Layer parasitics for the flows' estimates
 # ORFS's write_net_rc tables each routed net's extracted resistance and
@@ -378,12 +384,6 @@ early-top: top-yosys
 HANDOFF := $(BUILD)/handoff
 HANDOFF_EXTRACTIONS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Pick the slice's final database
-# Set SLICE_FINAL_VARIANT=eco once the timing ECO is handed on. The sign-off
-# run and the top's GDS must then be of that database too.
-SLICE_FINAL_VARIANT ?= base
-SLICE_FINAL_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/pua_slice/$(SLICE_FINAL_VARIANT)
-
 SLICE_HANDOFF_ENV := ABSTRACT_DB=$(SLICE_FINAL_RESULTS)/6_final.odb ABSTRACT_SDC=$(CURDIR)/constraints/pua_slice.sdc \
   ABSTRACT_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_HANDOFF_ENV := ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=$(CURDIR)/constraints/pua_top.sdc \
@@ -498,7 +498,8 @@ pin-table:
 # then read those runs' netlists, parasitics and current files.
 SIGNOFF_JOBS := 8
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
-SIGNOFF_SLICE_OUT := build/signoff/pua_slice
+SLICE_SIGNOFF_CONFIG := signoff/pua_slice$(if $(filter eco,$(SLICE_FINAL_VARIANT)),_eco).toml
+SIGNOFF_SLICE_OUT := build/signoff/$(basename $(notdir $(SLICE_SIGNOFF_CONFIG)))
 SIGNOFF_TOP_OUT := build/signoff/pua_top
 
 .PHONY: signoff signoff-slice signoff-top signoff-scripts flat-timing test-flat-timing-fails check-trunks test-check-trunks-fails \
@@ -506,8 +507,8 @@ SIGNOFF_TOP_OUT := build/signoff/pua_top
   scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail
 
 signoff-slice: slice-abstract
-	@echo "== pua_slice: sign-off =="
-	signoff run signoff/pua_slice.toml -j $(SIGNOFF_JOBS)
+	@echo "== pua_slice: sign-off of $(SLICE_SIGNOFF_CONFIG) =="
+	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff-top: top-finish
 	@echo "== pua_top: sign-off =="
@@ -581,16 +582,16 @@ lane-loads:
 # Shift through every chain of the final netlists
 scan-shift-final:
 	@echo "== pua_slice: scan shift on the final netlist =="
-	scripts/scan_shift.tcl $(SLICE_RESULTS)/6_final.v pua_slice
+	scripts/scan_shift.tcl $(SLICE_FINAL_RESULTS)/6_final.v pua_slice
 	@echo "== pua_top: scan shift on the final netlists =="
-	scripts/scan_shift.tcl $(TOP_RESULTS)/6_final.v pua_top $(SLICE_RESULTS)/6_final.v
+	scripts/scan_shift.tcl $(TOP_RESULTS)/6_final.v pua_top $(SLICE_FINAL_RESULTS)/6_final.v
 
 # Run BIST on the final netlists at both levels
 bist-gate-slice:
-	scripts/bist_gate.sh slice $(SLICE_RESULTS)/6_final.v
+	scripts/bist_gate.sh slice $(SLICE_FINAL_RESULTS)/6_final.v
 
 bist-gate-top:
-	scripts/bist_gate.sh top $(SLICE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+	scripts/bist_gate.sh top $(SLICE_FINAL_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
 
 # BIST must fail on a slice netlist with one read-data bit of a bank stuck
 BIST_CASES := $(BUILD)/bist_gate/cases

@@ -3,7 +3,7 @@ include = "signoff/pua_top.limits.toml"
 design = "designs/pua_top.json"
 
 [vars]
-slice = "build/pua_slice/results/ihp-sg13g2/pua_slice/base"
+slice = "build/pua_slice/results/ihp-sg13g2/pua_slice/eco"
 top = "build/pua_top/results/ihp-sg13g2/pua_top/base"
 
 [files]
@@ -87,6 +87,7 @@ name = "pua_slice"
 lef = "$slice/pua_slice.lef"
 gds = "$slice/6_final.gds"
 lib = { slow = "$slice/pua_slice_slow.lib", typical = "$slice/pua_slice_typ.lib", fast = "$slice/pua_slice_fast.lib" }
+report = "build/signoff/pua_slice_eco/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

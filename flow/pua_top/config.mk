@@ -13,9 +13,9 @@ TOP_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
   $(TOP_ROOT)/designs/pua_top.json)
 
 # Slice abstract and header SRAM views
-# The slice views come from the slice's placed database, one corner per
-# session.
-TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/pua_slice/results/ihp-sg13g2/pua_slice/base
+# The slice views come from the slice's final database, after its timing
+# ECO, one corner per session.
+TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/pua_slice/results/ihp-sg13g2/pua_slice/eco
 TOP_SLICE_LEF = $(TOP_SLICE_VIEWS)/pua_slice.lef
 TOP_SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
 TOP_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

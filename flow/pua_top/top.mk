@@ -1,7 +1,9 @@
 # Sikasso-PUA top targets
 
 TOP_WORK := $(CURDIR)/build/pua_top
-export TOP_SLICE_VIEWS ?= $(CURDIR)/build/pua_slice/results/ihp-sg13g2/pua_slice/base
+# The top takes the slice's final database, after its timing ECO
+SLICE_FINAL_VARIANT ?= eco
+export TOP_SLICE_VIEWS ?= $(CURDIR)/build/pua_slice/results/ihp-sg13g2/pua_slice/$(SLICE_FINAL_VARIANT)
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/pua_top/base
 # Repair may size cells across footprints, as at the slice (Makefile)
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
