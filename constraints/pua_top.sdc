@@ -54,12 +54,24 @@ source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival core_clk]
 set ring_arrival [at_mean_arrival ring_clk]
 
+# Hold margin at the outputs in the flow
+# The flow picks its reference register once, at the clock tree and for
+# both corners at once, and sign-off picks one at each corner on the
+# extraction. Between the two the hold of scan_out[18] lost 0.074 ns (run
+# top_supply), so the flow holds every output 0.1 ns longer. OpenSTA keeps
+# one reference register per port and clock, so the -min budgets cannot
+# count from a register of their own.
+set output_hold 0.0
+if {$sdc_mode eq "flow"} {
+  set output_hold -0.1
+}
+
 # Intake lanes
 set intake_inputs [get_ports {in*_valid in*_desc[*]}]
 set_input_delay {*}$core_arrival -max 3.3 $intake_inputs
 set_input_delay {*}$core_arrival -min 0.0 $intake_inputs
 set_output_delay {*}$core_arrival -max 3.3 [get_ports in*_ready]
-set_output_delay {*}$core_arrival -min 0.0 [get_ports in*_ready]
+set_output_delay {*}$core_arrival -min $output_hold [get_ports in*_ready]
 
 # Credit return
 set credit_inputs [get_ports {cr_valid cr_dies[*]}]
@@ -71,7 +83,7 @@ set drain_outputs [get_ports {dr*_valid dr*_data[*] dr*_last}]
 set_input_delay {*}$core_arrival -max 3.75 [get_ports dr*_ready]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports dr*_ready]
 set_output_delay {*}$core_arrival -max 3.75 $drain_outputs
-set_output_delay {*}$core_arrival -min 0.0 $drain_outputs
+set_output_delay {*}$core_arrival -min $output_hold $drain_outputs
 
 # Register ring
 set ring_budget [expr {0.45 * $ring_period}]
@@ -80,7 +92,7 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring_arrival -max $ring_budget $ring_inputs
 set_input_delay {*}$ring_arrival -min 0.0 $ring_inputs
 set_output_delay {*}$ring_arrival -max $ring_budget $ring_outputs
-set_output_delay {*}$ring_arrival -min 0.0 $ring_outputs
+set_output_delay {*}$ring_arrival -min $output_hold $ring_outputs
 
 # Scan ports
 # Scan data gets a quarter of the period outside the block. Chains 0 to 19
@@ -96,11 +108,11 @@ for {set bit 0} {$bit < 20} {incr bit} {
 set_input_delay {*}$core_arrival -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_arrival -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_arrival -max $core_scan_budget $core_scan_outputs
-set_output_delay {*}$core_arrival -min 0.0 $core_scan_outputs
+set_output_delay {*}$core_arrival -min $output_hold $core_scan_outputs
 set_input_delay {*}$ring_arrival -max $ring_scan_budget [get_ports {scan_in[20]}]
 set_input_delay {*}$ring_arrival -min 0.0 [get_ports {scan_in[20]}]
 set_output_delay {*}$ring_arrival -max $ring_scan_budget [get_ports {scan_out[20]}]
-set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring_arrival -min $output_hold [get_ports {scan_out[20]}]
 
 # Resets
 # Both resets are asserted asynchronously and released by a synchronizer in

@@ -325,6 +325,16 @@ columns on both sides of it carry no signal. The top joins them with TopMetal2 s
 TopMetal1 supply columns over every slice. The chip feeds TopMetal2 at six taps
 per rail, three across and two up.
 
+The top's TopMetal2 straps are 13 um wide at a pitch of 40 um per rail pair.
+They cover 65% of the layer, under the kit's 70% density limit, and stand
+7 um apart, above the 5 um that the kit recommends beside wide lines. The
+top's two columns in each repeat also cross the channel between the slice
+rows and the channel under the south slices. There they drop to every Metal1
+rail of their net and join every TopMetal2 strap of their net, so the rails
+under the north lanes' repeaters are fed every 150.88 um rather than only
+from the ends of the channel, 1,240 um apart. Under the south slices a
+column is left out where it would come within 1.64 um of a strip stripe.
+
 Static IR drop must stay within 2% per rail at 1.25 times peak power. Drop is
 linear in current, so at the workload's power the limit is 1.6%, shared as
 0.8% in the slice and 0.8% at the top. Every supply strap, stripe and via must

@@ -42,6 +42,8 @@ top_trunk_layers               global rt   --        --        --         8     
 slice_lane_load, routed        extracted   -0.600    -7.46     +0.028     259       --   0.8 pF on every output
 top_lane_stage                 global rt   -0.273    -0.9      +0.030     0         --   562 lanes drawn and held
 slice_eco, routed              sign-off    +0.100    0.0       +0.051     --        0    454,805 um2 cells, ECO
+top_supply, before             clock tree  -0.02     -0.06     +0.01      --        --   724,728 um2 cells
+top_supply, after              clock tree  -0.09     -0.29     +0.03      --        --   719,058 um2 cells
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss

@@ -66,9 +66,9 @@ extra_rules = false
 
 # The chip's six taps per rail on the TopMetal2 straps
 [power]
-sources.VDD = [["TopMetal2", 349.56, 876.34], ["TopMetal2", 1456.50, 876.34], ["TopMetal2", 2563.44, 876.34],
+sources.VDD = [["TopMetal2", 349.56, 836.34], ["TopMetal2", 1456.50, 836.34], ["TopMetal2", 2563.44, 836.34],
   ["TopMetal2", 349.56, 2316.34], ["TopMetal2", 1456.50, 2316.34], ["TopMetal2", 2563.44, 2316.34]]
-sources.VSS = [["TopMetal2", 349.56, 856.34], ["TopMetal2", 1456.50, 856.34], ["TopMetal2", 2563.44, 856.34],
+sources.VSS = [["TopMetal2", 349.56, 816.34], ["TopMetal2", 1456.50, 816.34], ["TopMetal2", 2563.44, 816.34],
   ["TopMetal2", 349.56, 2336.34], ["TopMetal2", 1456.50, 2336.34], ["TopMetal2", 2563.44, 2336.34]]
 
 [[macro]]

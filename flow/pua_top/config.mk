@@ -63,6 +63,7 @@ export LOAD_ADDITIONAL_FILES = 0
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/pdn_channel.tcl
 BLOCK_STAGE_EXTRA_floorplan = TOP_CHANNEL TOP_MARGIN TOP_STRIP_LOGIC TOP_SLICE_LEF
 
 # Placement

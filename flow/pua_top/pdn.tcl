@@ -17,10 +17,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The TopMetal2 straps cover the whole die and are the block's supply pins,
 # where the chip feeds it. pdngen leaves out the TopMetal1 columns over
 # every macro that has a grid of its own.
+# The straps are 13 um wide, for 65% of TopMetal2 against the kit's 70%
+# density limit, and stand 7 um apart, above the 5 um that the kit
+# recommends beside lines over 5 um wide.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 16.0 -pitch 40.0 -offset 8.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 40.0 -offset 5.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 13.0 -spacing 7.0 -pitch 40.0 -offset 5.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -45,7 +48,8 @@ add_pdn_connect -grid header -layers {TopMetal1 TopMetal2}
 # core grid's TopMetal1 stripes stay out of it. Those stripes lie off the
 # column plan and would close half of the TopMetal1 tracks on which the north
 # lanes cross that channel. The vertical channel keeps them, because its
-# short rows have no other supply.
+# short rows have no other supply. The columns themselves cross the channel
+# and feed its rails after pdngen (pdn_channel.tcl).
 # The south slices' halos also reach 14 um down into the strip, over its
 # top two rows, where the north lanes turn down to their strip buffers
 # (lanes.tcl). The strip's stripes stop under those rows, since a stripe

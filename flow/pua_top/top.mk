@@ -10,7 +10,7 @@ TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/pua_top/config.mk WORK_HOME=$(TOP_WORK) MATCH_CELL_FOOTPRINT=0
 TOP_STAGES := synth floorplan place cts route finish
 
-.PHONY: top-sources top-yosys top-sdc $(addprefix top-,$(TOP_STAGES)) top-timing top-groute top-taps
+.PHONY: top-sources top-yosys top-sdc $(addprefix top-,$(TOP_STAGES)) top-timing top-groute top-taps top-ir test-top-ir-fails
 
 # Mirror the sources by content
 top-sources:
@@ -55,3 +55,22 @@ top-groute: top-place
 TOP_SLICE_MW ?= 128
 top-taps: top-place
 	TOP_SLICE_MW=$(TOP_SLICE_MW) openroad -no_init -threads 4 -exit scripts/top_taps.tcl
+
+# Static drop of the top's grid at the sign-off taps
+# The grid is drawn again by the flow's own scripts on the signed-off top,
+# loaded with both levels' sign-off power and a repeater under every north
+# lane in the channel between the slice rows.
+top-ir:
+	TOP_IR_GRID="flow/pua_top/pdn.tcl flow/pua_top/pdn_channel.tcl" TOP_IR_REPEATER_ROWS=all \
+	  openroad -no_init -threads 1 -exit scripts/top_ir.tcl
+
+# The drop check must fail when the top is fed at one tap per rail
+test-top-ir-fails:
+	@mkdir -p build/top_ir_one_tap
+	@echo "== top_ir on tests/cases/top_ir_one_tap.toml, expected to fail =="
+	@if TOP_IR_CONFIG=tests/cases/top_ir_one_tap.toml TOP_IR_OUT=build/top_ir_one_tap \
+	  TOP_IR_GRID="flow/pua_top/pdn.tcl flow/pua_top/pdn_channel.tcl" TOP_IR_REPEATER_ROWS=all \
+	  openroad -no_init -threads 1 -exit scripts/top_ir.tcl > build/top_ir_one_tap/top_ir.log 2>&1; then \
+	  echo "test-top-ir-fails: FAIL, one tap per rail passed"; exit 1; fi
+	@grep "top_ir: FAIL" build/top_ir_one_tap/top_ir.log
+	@echo "test-top-ir-fails: PASS, the drop at one tap per rail was caught"

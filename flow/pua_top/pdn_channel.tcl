@@ -1,0 +1,181 @@
+# Supply columns across the slice channels
+
+# Carry the top's columns across the channels
+# Each column over a south slice joins the same column over the north slice,
+# and runs on down over the channel to the strip, where it meets the strip's
+# TopMetal2 straps that the VSS columns over a slice never reach. On the way
+# it drops a via stack to each Metal1 rail and a TopVia2 array to each
+# TopMetal2 strap of its net. pdngen cannot draw this, because the slices'
+# halos hide the upper channel from the core grid and an instance grid ends
+# at its slice's edge.
+source [file join [file dirname [info script]] .. common columns.tcl]
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set column_width [expr {round($columns::strap_width * $dbu)}]
+set metal1 [$tech findLayer Metal1]
+set metal5 [$tech findLayer Metal5]
+set top_metal1 [$tech findLayer TopMetal1]
+set clearance [$top_metal1 getSpacing]
+
+# Find the channels
+# The channel under the south slices is as high as the one between the
+# slice rows, since the floorplan places the header SRAMs a channel below.
+set slices [lmap name {u_slice0 u_slice1 u_slice2 u_slice3} {$block findInst $name}]
+set channel_bottom [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] yMax}]]
+set channel_top [tcl::mathfunc::max {*}[lmap slice $slices {[$slice getBBox] yMin}]]
+set south_edge [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] yMin}]]
+set foot [expr {$south_edge - ($channel_top - $channel_bottom)}]
+if {$channel_top <= $channel_bottom} {
+  error "pdn_channel: no channel between the slice rows"
+}
+
+# Size a copy of a rail via stack to the column width
+# The core grid's stacks are drawn for its 4.0 um stripes. Each copy keeps
+# the cut, spacing and enclosures and takes as many cut columns as fit.
+proc column_via {template width} {
+  set block [ord::get_db_block]
+  set params [$template getViaParams]
+  set cut [$params getXCutSize]
+  set spacing [$params getXCutSpacing]
+  set enclosure [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+  set count [expr {max(1, ($width - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
+  set name [regsub {_\d+_(\d+)_1_\d+_} [$template getName] "_${width}_\\1_1_${count}_"]
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    $params setNumCutCols $count
+    set via [odb::dbVia_create $block $name]
+    $via setViaGenerateRule [$template getViaGenerateRule]
+    $via setViaParams $params
+  }
+  return $via
+}
+
+# Take the vias of the grid
+# The rail stack is a core grid crossing over a Metal1 rail, listed from
+# Metal1 up, with the Metal5 filler that widens the landing of the TopVia1
+# cuts. The strap via is a column's own crossing with a TopMetal2 strap.
+set stack {}
+set strap_via ""
+set filler_height 0
+foreach wire [[$block findNet VDD] getSWires] {
+  foreach box [$wire getWires] {
+    if {[$box isVia] && [$box getBlockVia] ne "NULL"} {
+      set via [$box getBlockVia]
+      set cut [[[$via getViaParams] getCutLayer] getName]
+      if {$cut eq "TopVia2"} {
+        if {$strap_via eq "" && [$box getDX] == $column_width} {
+          set strap_via $via
+        }
+      } elseif {![dict exists $stack $cut] && [regexp {_4000_440_} [$via getName]]} {
+        dict set stack $cut $via
+      }
+    } elseif {!$filler_height && [$box getTechLayer] eq $metal5 && [$box getWireShapeType] eq "DRCFILL"} {
+      set filler_height [$box getDY]
+    }
+  }
+}
+set cuts {Via1 Via2 Via3 Via4 TopVia1}
+if {[llength [dict keys $stack]] != [llength $cuts] || !$filler_height || $strap_via eq ""} {
+  error "pdn_channel: found no core grid via stack from Metal1 to TopMetal1 or no column via to TopMetal2"
+}
+set column_stack [lmap cut $cuts {column_via [dict get $stack $cut] $column_width}]
+
+# Collect the supply shapes of both nets
+set shapes {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        dict lappend shapes $net_name,[[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Draw a column segment with its vias, unless it comes too near a stripe
+# A stripe of the other net must keep the spacing, and one of the same net
+# must overlap the segment or keep the spacing too.
+proc extend_column {net_name x bottom top} {
+  upvar shapes shapes column_width column_width clearance clearance column_stack column_stack \
+    strap_via strap_via filler_height filler_height metal1 metal1 metal5 metal5 top_metal1 top_metal1
+  set right [expr {$x + $column_width}]
+  foreach owner {VDD VSS} {
+    foreach box [dict get $shapes $owner,TopMetal1] {
+      lassign $box x0 y0 x1 y1
+      if {$y0 >= $top || $y1 <= $bottom || $x0 >= $right + $clearance || $x1 <= $x - $clearance} {
+        continue
+      }
+      if {$owner ne $net_name || ($x0 >= $right || $x1 <= $x)} {
+        return {0 0}
+      }
+    }
+  }
+  set wire [odb::dbSWire_create [[ord::get_db_block] findNet $net_name] ROUTED]
+  odb::dbSBox_create $wire $top_metal1 $x $bottom $right $top STRIPE
+  set center [expr {$x + $column_width / 2}]
+  set drops 0
+  foreach rail [dict get $shapes $net_name,Metal1] {
+    lassign $rail x0 y0 x1 y1
+    if {$y0 >= $bottom && $y1 <= $top && $x0 <= $x && $x1 >= $right} {
+      set middle [expr {($y0 + $y1) / 2}]
+      foreach via $column_stack {
+        odb::dbSBox_create $wire $via $center $middle STRIPE
+      }
+      odb::dbSBox_create $wire $metal5 $x [expr {$middle - $filler_height / 2}] $right \
+        [expr {$middle + $filler_height / 2}] DRCFILL
+      incr drops
+    }
+  }
+  foreach strap [dict get $shapes $net_name,TopMetal2] {
+    lassign $strap x0 y0 x1 y1
+    if {$y0 >= $bottom && $y1 <= $top && $x0 <= $x && $x1 >= $right} {
+      odb::dbSBox_create $wire $strap_via $center [expr {($y0 + $y1) / 2}] STRIPE
+    }
+  }
+  return [list 1 $drops]
+}
+
+# Cross both channels
+set crossings 0
+set feet 0
+set drops 0
+foreach net_name {VDD VSS} {
+  set south_top {}
+  set south_bottom {}
+  set north_bottom {}
+  foreach box [dict get $shapes $net_name,TopMetal1] {
+    lassign $box x0 y0 x1 y1
+    if {$x1 - $x0 != $column_width} {
+      continue
+    }
+    if {$y0 >= $foot && $y1 > $south_edge && $y1 <= $channel_bottom} {
+      if {![dict exists $south_top $x0] || $y1 > [dict get $south_top $x0]} {
+        dict set south_top $x0 $y1
+      }
+      if {![dict exists $south_bottom $x0] || $y0 < [dict get $south_bottom $x0]} {
+        dict set south_bottom $x0 $y0
+      }
+    }
+    if {$y0 >= $channel_top && (![dict exists $north_bottom $x0] || $y0 < [dict get $north_bottom $x0])} {
+      dict set north_bottom $x0 $y0
+    }
+  }
+  dict for {x top} $south_top {
+    if {[dict exists $north_bottom $x]} {
+      lassign [extend_column $net_name $x $top [dict get $north_bottom $x]] drawn dropped
+      incr crossings $drawn
+      incr drops $dropped
+    }
+    lassign [extend_column $net_name $x $foot [dict get $south_bottom $x]] drawn dropped
+    incr feet $drawn
+    incr drops $dropped
+  }
+}
+puts [format "pdn_channel: %d columns cross the channel between the slice rows and %d the one under the south\
+  slices, with %d rail drops" $crossings $feet $drops]
+if {!$crossings || !$drops} {
+  error "pdn_channel: no supply column crosses the channel"
+}
