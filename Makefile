@@ -52,6 +52,8 @@ help:
 	@echo "scan-shift-slice              shift through every chain of the placed slice"
 	@echo "test-scan-shift-fails         show the scan shift failing on its bad cases"
 	@echo "check-lanes, lane-loads       north lane columns and loads of the top (LANES_DB)"
+	@echo "strict-antenna                strict antenna deck on the top's GDS (STRICT_ANTENNA_GDS)"
+	@echo "test-strict-antenna-fails     show the strict antenna deck failing on a bare gate"
 
 # Mirror the sources by content
 # rsync copies a file only when its checksum differs, so ORFS sees a newer
@@ -200,7 +202,9 @@ pictures:
 
 # Slice abstract for the top
 # The LEF and one Liberty view a corner are written from the routed slice,
-# each view in an OpenROAD session of its own. SLICE_ABSTRACT_STAGE=cts
+# each view in an OpenROAD session of its own. Each pin of the LEF gets the
+# gate and diffusion area that its net reaches inside the slice, which the
+# abstract writer leaves out. SLICE_ABSTRACT_STAGE=cts
 # writes them from the slice's clock tree database instead, with estimated
 # wires, so that the top can start before the slice is routed.
 SLICE_ABSTRACT_STAGE ?= final
@@ -229,6 +233,8 @@ slice-abstract-db:
 slice-abstract-lef: slice-abstract-db
 	@echo "== pua_slice: abstract LEF from $(SLICE_ABSTRACT_STAGE) =="
 	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
+	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.lef openroad -python -no_init -exit \
+	  -threads $(NUM_CORES) flow/pua_slice/abstract_antenna.py
 
 $(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-abstract-db
 	@echo "== pua_slice: abstract timing from $(SLICE_ABSTRACT_STAGE), $* corner =="
@@ -637,7 +643,7 @@ test-power-scripts-fail:
 SIGNOFF_SCRIPTS := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails flat-timing test-flat-timing-fails \
   handoff-views test-handoff-views-fails test-handoff-sources-fails \
   check-trunks test-check-trunks-fails check-lanes test-check-lanes-fails bist-gate-slice bist-gate-top test-bist-gate-fails \
-  current-density ir-sum test-power-scripts-fail
+  current-density ir-sum test-power-scripts-fail strict-antenna test-strict-antenna-fails
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \

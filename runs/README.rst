@@ -44,6 +44,7 @@ top_lane_stage                 global rt   -0.273    -0.9      +0.030     0     
 slice_eco, routed              sign-off    +0.100    0.0       +0.051     --        0    454,805 um2 cells, ECO
 top_supply, before             clock tree  -0.02     -0.06     +0.01      --        --   724,728 um2 cells
 top_supply, after              clock tree  -0.09     -0.29     +0.03      --        --   719,058 um2 cells
+top_antenna, routed            global rt   -0.025    -0.0      -0.078     9         0    1,173 diodes, 66 antenna nets
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
@@ -54,7 +55,9 @@ and hold is after repair. Rows marked sign-off come from ``signoff run`` on the
 routed slice, with hold at the fast corner, and their DRC column is sign-off's
 count; the top's DRC runs the kit's main rules only. The row of
 slice_route_eco and slice_lane_load are from an extraction in the same way
-as sign-off's, not from a sign-off run. The top runs before
+as sign-off's, not from a sign-off run. The top_antenna row gives the flow's
+own slack after repair on global routes, and the DRC count of its detailed
+route. The top runs before
 ``top_lane_buffers`` use slice views written from
 the placed slice, or from the slice's clock-tree database, and are estimates.
 

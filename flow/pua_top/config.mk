@@ -112,7 +112,8 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/release_lanes.tcl
 export TOP_LANE_SOURCES = $(TOP_FLOW)/lane_wires.tcl
 export TOP_TRUNK_SOURCES = $(TOP_FLOW)/trunks.tcl
 export TOP_ROUTE_SOURCES = $(TOP_SOURCE)/flow/common/incremental_route.tcl
-BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES TOP_ROUTE_SOURCES TOP_LANE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
+export TOP_DIODE_SOURCES = $(TOP_FLOW)/diodes.tcl
+BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES TOP_ROUTE_SOURCES TOP_LANE_SOURCES TOP_DIODE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
 BLOCK_STAGE_EXTRA_route = TOP_TRUNK_SOURCES TOP_LANE_SOURCES
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Repair design and timing again on global-route parasitics
@@ -120,19 +121,23 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # top_lane_buffers), so the incremental rounds after repair are short.
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# Repair antennas after detailed routing only
-# Repair after global routing reroutes each round of diodes incrementally,
-# which with overflow left ran for over half an hour without ending. Without
-# overflow it cleared every violation, but 312 of its 478 diodes sat on the
-# north lanes, and detailed routing then stalled at over 500 shorts between
-# lanes on TopMetal1 (run top_layer_rc).
-export SKIP_ANTENNA_REPAIR = 1
+# Repair antennas after global routing
+# The slice pins get their diodes before global routing (diodes.tcl), and the
+# lanes stay dont_touch through repair, so repair works on the top's own nets.
+# With the lanes opened to it, repair put 312 of its 478 diodes on them, and
+# detailed routing then stalled at over 500 shorts between lanes on TopMetal1
+# (run top_layer_rc).
+export SKIP_ANTENNA_REPAIR = 0
 
-# Leave antennas to an ECO
-# After detailed routing reached no violation, the first round of antenna
-# repair put 867 diodes in, and the next detailed route still had 2,376
-# violations after nine iterations.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Repair antennas again after detailed routing
+# Detailed routes run longer than their guides on some strip nets, so 66 of
+# the top's own nets broke the rule after repair on the global routes. One
+# round put 77 diodes in, detailed routing was clean again in 6 passes, and
+# 2 nets were left (run top_antenna). Before the slice pin diodes and the
+# repair after global routing, a first round put 867 diodes in, and the next
+# detailed route still had 2,376 violations after nine iterations.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Filler
 # Decap cells break the kit's Metal1 spacing rule beside some cells.

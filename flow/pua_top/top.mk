@@ -74,3 +74,47 @@ test-top-ir-fails:
 	  echo "test-top-ir-fails: FAIL, one tap per rail passed"; exit 1; fi
 	@grep "top_ir: FAIL" build/top_ir_one_tap/top_ir.log
 	@echo "test-top-ir-fails: PASS, the drop at one tap per rail was caught"
+
+# Strict antenna check of a GDS
+# The kit's deck counts a driver that only a higher metal joins as a diode,
+# so it passes most gates behind a slice pin. This copy of the deck counts
+# only a diode that the net reaches by the layer being judged. It runs for
+# over half an hour on the top. Ratios up to 220 against the limit of 200,
+# and 22 against 20 on vias, are allowed.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_ANTENNA_GDS ?= $(TOP_RESULTS)/6_final.gds
+STRICT_ANTENNA_CELL ?= pua_top
+STRICT_ANTENNA_OUT ?= $(CURDIR)/build/strict_antenna
+STRICT_ANTENNA_THREADS ?= 2
+
+.PHONY: strict-antenna strict-antenna-deck test-strict-antenna-fails
+
+strict-antenna-deck:
+	@mkdir -p $(STRICT_ANTENNA_OUT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(STRICT_ANTENNA_OUT)/strict.drc
+	@grep -q '"d" => diode' $(STRICT_ANTENNA_OUT)/strict.drc
+
+strict-antenna: strict-antenna-deck
+	@echo "== strict antenna deck on $(STRICT_ANTENNA_GDS) =="
+	@rm -f $(STRICT_ANTENNA_OUT)/antenna.lyrdb
+	klayout -b -r $(STRICT_ANTENNA_OUT)/strict.drc -rd input=$(STRICT_ANTENNA_GDS) -rd topcell=$(STRICT_ANTENNA_CELL) \
+	  -rd report=$(STRICT_ANTENNA_OUT)/antenna.lyrdb -rd threads=$(STRICT_ANTENNA_THREADS) \
+	  > $(STRICT_ANTENNA_OUT)/klayout.log 2>&1
+	$(PYTHON_EXE) scripts/antenna_markers.py $(STRICT_ANTENNA_OUT)/antenna.lyrdb | tee $(STRICT_ANTENNA_OUT)/summary.txt
+
+# Show the strict check passing a diode and failing a bare gate
+ANTENNA_CASES := $(CURDIR)/build/antenna_cases
+STDCELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+test-strict-antenna-fails:
+	@mkdir -p $(ANTENNA_CASES)
+	$(PYTHON_EXE) tests/cases/antenna_bare_gate.py $(STDCELL_GDS) $(ANTENNA_CASES)/protected.gds --diode
+	$(MAKE) --no-print-directory strict-antenna STRICT_ANTENNA_GDS=$(ANTENNA_CASES)/protected.gds \
+	  STRICT_ANTENNA_CELL=antenna_case STRICT_ANTENNA_OUT=$(ANTENNA_CASES)/protected
+	$(PYTHON_EXE) tests/cases/antenna_bare_gate.py $(STDCELL_GDS) $(ANTENNA_CASES)/bare.gds
+	@if $(MAKE) --no-print-directory strict-antenna STRICT_ANTENNA_GDS=$(ANTENNA_CASES)/bare.gds \
+	  STRICT_ANTENNA_CELL=antenna_case STRICT_ANTENNA_OUT=$(ANTENNA_CASES)/bare; then \
+	  echo "test-strict-antenna-fails: FAIL, the check passed a bare gate"; exit 1; fi
+	@grep -q "metal, 2 gates marked, 2 over 220" $(ANTENNA_CASES)/bare/summary.txt
+	@echo "test-strict-antenna-fails: PASS, the bare gate was caught and the protected one passed"

@@ -120,9 +120,12 @@ Open:
 * the top misses setup by 0.093 ns on 2 endpoints and output hold by
   0.014 ns on 2 ports, 65 lane-buffer inputs break the slew limit behind the
   slice's small output drivers, its clock misses its port skew and slew
-  limits, its drop exceeds its 0.8% share, 695 nets break antenna rules
-  (antenna repair is skipped), and three lanes touch TopMetal2
-  (`top_layer_rc`);
+  limits, its drop exceeds its 0.8% share, 695 nets break antenna rules,
+  and three lanes touch TopMetal2 (`top_layer_rc`);
+* the flow now puts a diode at every slice pin and repairs antennas after
+  global and detailed routing, which left 2 nets over the rule in a trial
+  (`top_antenna`), but that layout is not signed off, and the strict antenna
+  deck still marks 4 gates over its allowance there;
 * flat timing fails on the slice's own miss and on hold at the top's output
   ports, and the trunk-width check finds trunk nets on Metal2 and Metal3,
   whose cause is in `top_trunk_layers`.
@@ -145,6 +148,7 @@ project's own scripts:
 | `scripts/current_density.py` | every supply segment at half the LEF limit, per level and on the merged grid |
 | `scripts/ir_sum.py` | the two levels' static drops summed against 1.6% |
 | `scripts/bist_gate.sh` | BIST passes on the final netlists at both levels |
+| `scripts/antenna_markers.py` | the top's GDS under the kit's antenna deck made strict, which counts a diode only where the judged layer reaches it (`make strict-antenna`) |
 | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, bank orientation, chains, layers |
 
 Each script has a bad case under `tests/cases/` and a make target that shows
