@@ -499,7 +499,8 @@ pin-table:
 	python3 scripts/pin_table.py $(HANDOFF)/pua_top/pua_top.lef doc/pins.rst
 
 # Sign-off
-# The slice is signed off first, since the top's levels check reads its run.
+# The slice is signed off first, since the top's levels check reads its run
+# and its row in runs/signoff.csv.
 # Each level's run lands in build/signoff/NAME. The project's own scripts
 # then read those runs' netlists, parasitics and current files.
 SIGNOFF_JOBS := 8
@@ -514,11 +515,11 @@ SIGNOFF_TOP_OUT := build/signoff/pua_top
 
 signoff-slice: slice-abstract
 	@echo "== pua_slice: sign-off of $(SLICE_SIGNOFF_CONFIG) =="
-	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
 
 signoff-top: top-finish
 	@echo "== pua_top: sign-off =="
-	signoff run signoff/pua_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/pua_top.toml -j $(SIGNOFF_JOBS) --record
 
 # Time both levels flat, from the sign-off runs' netlists and parasitics
 flat-timing:
