@@ -88,19 +88,28 @@ BLOCK_STAGE_EXTRA_place = TOP_PLACE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CA
 # from the registers' mean clock arrival.
 export TOP_SDC = $(SDC_FILE)
 
-# Build the tree without insertion delay
-# Otherwise the tree builder delays the whole register tree by a chain of
-# about a hundred buffers to match the macro sinks, for about 19 ns of
-# latency.
-# The trunks get their own rule after the tree (clock.tcl) and the other
-# clock nets none, since global routing drops such rules one net at a time
-# when it cannot clear overflow, and runs all its iterations again after each.
-export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+# Build the top's own tree below the trunk
+# clock_sinks.tcl places the trunk cells (trunk_cells.tcl), moves the top's
+# sinks from the port net to the tap beside the root and adds -clk_nets,
+# so that the tree builder buffers only the tap's net, the nets behind the
+# clock gates and the ring clock, and never the trunk. CTS_ARGS replaces
+# the flow's cluster and distance settings, so they are given here. The
+# kit's fanout limit of 8 binds the clock buffers too.
+# The tree is built without insertion delay, since otherwise the tree
+# builder delays the whole register tree by a chain of about a hundred
+# buffers to match the macro sinks, for about 19 ns of latency. clock.tcl
+# then delays it behind the tap to the slices' own latency.
+# No clock net gets a non-default rule, since global routing drops such
+# rules one net at a time when it cannot clear overflow, and runs all its
+# iterations again after each. The trunk is drawn at double width instead.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 250 \
   -repair_clock_nets -no_insertion_delay -apply_ndr none
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_sinks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
-BLOCK_STAGE_EXTRA_cts = TOP_SDC TOP_TRUNK_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
+BLOCK_STAGE_EXTRA_cts = TOP_SDC TOP_TRUNK_SOURCES TOP_LANE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN \
+  SKIP_BUFFER_REMOVAL
 
 # Routing
 # The overflow left after the default iterations, a few dozen global cells
@@ -108,18 +117,26 @@ BLOCK_STAGE_EXTRA_cts = TOP_SDC TOP_TRUNK_SOURCES LAYER_PARASITICS_FILE SLEW_MAR
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/release_lanes.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
 export TOP_LANE_SOURCES = $(TOP_FLOW)/lane_wires.tcl
-export TOP_TRUNK_SOURCES = $(TOP_FLOW)/trunks.tcl
+export TOP_TRUNK_SOURCES = $(addprefix $(TOP_FLOW)/,trunks.tcl clock_sinks.tcl trunk_cells.tcl trunk_wires.tcl \
+  trunk_release.tcl)
 export TOP_ROUTE_SOURCES = $(TOP_SOURCE)/flow/common/incremental_route.tcl
 export TOP_DIODE_SOURCES = $(TOP_FLOW)/diodes.tcl
-BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES TOP_ROUTE_SOURCES TOP_LANE_SOURCES TOP_DIODE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
+BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES TOP_ROUTE_SOURCES TOP_LANE_SOURCES TOP_DIODE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN \
+  SKIP_BUFFER_REMOVAL
 BLOCK_STAGE_EXTRA_route = TOP_TRUNK_SOURCES TOP_LANE_SOURCES
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Repair design and timing again on global-route parasitics
 # Global routing leaves no overflow since the lane buffers (run
 # top_lane_buffers), so the incremental rounds after repair are short.
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# Remove no buffers in that repair
+# Buffer removal crashed the flow there (signal 11 in
+# grt::GlobalRouter::getPinGridPositions, from UnbufferMove), on a path
+# through a held net, which global routing leaves unrouted.
+export SKIP_BUFFER_REMOVAL = 1
 
 # Repair antennas after global routing
 # The slice pins get their diodes before global routing (diodes.tcl), and the

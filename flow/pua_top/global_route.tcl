@@ -1,20 +1,14 @@
 # Top global routing set-up
 
-# Route the trunks globally without their rule
-# Global routing that cannot clear its overflow drops a net's non-default
-# rule and starts all its congestion iterations again, once for each such
-# net. The trunks get their rule back before detailed routing
-# (detail_route.tcl).
-source [file join [file dirname [info script]] trunks.tcl]
-foreach net [trunk_nets] {
-  $net setNonDefaultRule NULL
-}
-
 source [file join [file dirname [info script]] .. common incremental_route.tcl]
 
 # Draw the north lanes and hold them while the rest routes
 source [file join [file dirname [info script]] lane_wires.tcl]
 lane_wires::hold [ord::get_db_block]
+
+# Draw the clock trunk and hold it while the rest routes
+source [file join [file dirname [info script]] trunk_wires.tcl]
+trunk_wires::hold [ord::get_db_block]
 
 # Count three TopMetal1 tracks in each global cell
 # Global routing gives a layer floor(7.2 / pitch) tracks in each 7.2 um

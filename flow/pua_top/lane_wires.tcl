@@ -109,8 +109,12 @@ namespace eval lane_wires {
     return $steps
   }
 
-  # Lay the steps down as special wires
-  proc draw_special {net steps} {
+  # Lay the steps down as special wires, the pin ends or the rest
+  # The placement check takes a cell under special Metal1 or Metal2 as
+  # placed on a blocked layer (DPL-0010), and global routing checks the
+  # placement twice. So the Via1, the Metal2 patch and the Via2 at each
+  # buffer pin are held only for detailed routing (pin_ends).
+  proc draw_special {net steps part} {
     set tech [[$net getBlock] getTech]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach step $steps {
@@ -121,19 +125,26 @@ namespace eval lane_wires {
         }
         via {
           set via [$tech findVia [lindex $step 1]]
-          odb::dbSBox_create $swire $via $x $y NONE
+          set lower [expr {[[$via getBottomLayer] getName] in {Metal1 Metal2}}]
+          if {$lower == ($part eq "pin_ends")} {
+            odb::dbSBox_create $swire $via $x $y NONE
+          }
           set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
         }
         rect {
           lassign $step - x1 y1 x2 y2
-          odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] \
-            [expr {$x + $x2}] [expr {$y + $y2}] NONE
+          if {([$layer getName] eq "Metal2") == ($part eq "pin_ends")} {
+            odb::dbSBox_create $swire $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+              [expr {$x + $x2}] [expr {$y + $y2}] NONE
+          }
         }
         point {
           lassign $step - next_x next_y
           set half [expr {[$layer getWidth] / 2}]
-          odb::dbSBox_create $swire $layer [expr {min($x, $next_x) - $half}] [expr {min($y, $next_y) - $half}] \
-            [expr {max($x, $next_x) + $half}] [expr {max($y, $next_y) + $half}] NONE
+          if {$part ne "pin_ends"} {
+            odb::dbSBox_create $swire $layer [expr {min($x, $next_x) - $half}] [expr {min($y, $next_y) - $half}] \
+              [expr {max($x, $next_x) + $half}] [expr {max($y, $next_y) + $half}] NONE
+          }
           set x $next_x
           set y $next_y
         }
@@ -202,11 +213,22 @@ namespace eval lane_wires {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
-      draw_special $net [steps $net]
+      draw_special $net [steps $net] rest
       $net setSpecial
       incr count
     }
     puts "lane wires: $count lanes held as special nets"
+    return $count
+  }
+
+  # Hold the pin ends of every held lane too, for detailed routing
+  proc hold_pin_ends {block} {
+    set count 0
+    foreach net [lanes $block] {
+      draw_special $net [steps $net] pin_ends
+      incr count
+    }
+    puts "lane wires: pin ends of $count lanes held"
     return $count
   }
 

@@ -1,6 +1,8 @@
 # Clock trunk nets of the top
 
-# Follow each slice's clock pin back through the tree's buffers to the port
+# Follow each slice's clock pin back through the trunk buffers to the port
+# The trunk is the port net, the root's net up the channel and the stub
+# from each slice buffer to its slice pin (trunk_cells.tcl).
 proc trunk_nets {} {
   set block [ord::get_db_block]
   set trunks {}
@@ -16,6 +18,9 @@ proc trunk_nets {} {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
         }
+      }
+      if {$driver eq ""} {
+        error "trunks: net [$net getName] has no driver"
       }
       set net [[$driver findITerm A] getNet]
     }
