@@ -5,6 +5,63 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
 
+# Split the loads of clock buffers that drive more than 8
+# The tree builder buffers no branch of a short H-tree, so the first buffer
+# of a compact tree drove all of its 16 or 32 leaf buffers, over the kit's
+# fanout limit of 8. Each group of at most 8 loads, taken in order of angle
+# around the driver, gets a buffer of the driver's size at its centre.
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8 || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set ordered {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ordered [list [expr {atan2($y - $driver_y, $x - $driver_x)}] $iterm $x $y]
+  }
+  set ordered [lsort -real -index 0 $ordered]
+  set groups [expr {([llength $ordered] + 7) / 8}]
+  set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    incr split_count
+    set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_buffer_$split_count]
+    set split [odb::dbNet_create $block clock_split_$split_count]
+    $split setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member - iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $split
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "clock: $split_count buffers added under clock buffers that drove more than 8"
+
 # Read the slices' clock latency from their timing views
 # Each view gives the latency from its clock pin to its registers as the
 # min_clock_tree_path and max_clock_tree_path arcs of core_clk. The middle
@@ -75,7 +132,7 @@ report_balance "after the tree" $result
 set count 0
 while {$count < 20} {
   set output [[$tap findITerm X] getNet]
-  set delay [odb::dbInst_create $block $delay_master clock_delay_[expr {$count + 1}]]
+  set delay [odb::dbInst_create $block $delay_master clock_delay_buffer_[expr {$count + 1}]]
   set delayed [odb::dbNet_create $block clock_delay_[expr {$count + 1}]]
   $delayed setSigType CLOCK
   foreach iterm [$output getITerms] {

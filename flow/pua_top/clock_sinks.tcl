@@ -45,7 +45,7 @@ set plain_nets {}
 for {set group 0} {$group < $group_count} {incr group} {
   set plain_net [odb::dbNet_create $block clock_plain_$group]
   $plain_net setSigType CLOCK
-  set plain [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_plain_$group]
+  set plain [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_plain_buffer_$group]
   set sum_x 0
   set sum_y 0
   set members [lrange $plain_sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
