@@ -99,10 +99,11 @@ Clocks
 ``core_clk`` (8.333 ns) and ``ring_clk`` (25 ns) are asynchronous to each
 other, and both run at 40 ns in scan shift. The top's own tree is balanced to
 the slices' insertion delay. The trunk from the ``core_clk`` pin to the four
-slice clock pins is the top's own net, drawn for Metal4 and Metal5, although
-the routed top of run top_layer_rc still has trunk nets on Metal2 and Metal3.
-The latencies are measured from the clock pin with propagated clocks and no
-source latency.
+slice clock pins is the top's own net, drawn on Metal4 and Metal5 at twice
+the minimum width and spacing and ending in a ``sg13g2_buf_16`` right under
+each slice clock pin (run top_clock_trunks). Each slice's clock pin sees
+only that buffer's straight Metal4 stub. The latencies are measured from
+the clock pin with propagated clocks and no source latency.
 
 Latency in ns, runs top_layer_rc and slice_layer_rc:
 

@@ -304,6 +304,31 @@ The slices see only ``core_clk``. The ring domain is small and stays at the
 top. Each reset is synchronized in its own domain. ``test_mode`` turns every
 clock gate on and takes every reset from its pin.
 
+``core_clk`` reaches the slices on a trunk of the top's own, not on a branch
+of the top's tree. A buffer over the clock pin drives a wire along the bottom
+margin to the root buffer, which stands in the strip under the vertical
+channel. The root's output climbs the channel on Metal4 to a Metal5 bar in
+the channel between the slice rows, and a second Metal5 bar runs through the
+root's row. Each bar feeds a ``sg13g2_buf_16`` right under a slice clock pin,
+which drives a straight Metal4 stub into the pin. The slice pin is 166 fF, so
+a smaller buffer would give it too much slew. Every trunk wire is 0.4 um wide,
+twice the minimum, and keeps at least 0.42 um from other metal. The trunk is
+drawn as fixed wires before global routing, because the global router takes
+any net that reaches a slice clock pin as a leaf and routes it on the signal
+layers, and it is released as ordinary wires after detailed routing.
+
+A tap beside the root feeds the top's own tree, which is built for the top's
+registers, clock gates and header SRAMs only. The tree builder balances no
+listed net against another, so the ungated registers hang in groups of at
+most 128 behind buffers of their own, like the groups behind the clock
+gates, and all of them get trees of one depth. The slices' views give their
+own latency, clock pin to registers, as about 1.58 ns at the slow corner and
+0.85 ns at the fast one. Buffers behind the tap delay the top's tree toward
+that latency, so that the registers of both levels sit near one mean
+arrival. The top's tree has more cells and less wire than a slice's, so it
+speeds up more at the fast corner, and the buffers are chosen to make the
+larger of the two corners' gaps smallest.
+
 Scan is mux-D with ``sg13g2_sdfrbp`` flops, stitched by location. Chains stay
 within one clock domain, and none ends on a synchronizer's first stage. Each
 slice has four chains on its own scan ports, which reach block ports without

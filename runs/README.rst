@@ -45,6 +45,7 @@ slice_eco, routed              sign-off    +0.100    0.0       +0.051     --    
 top_supply, before             clock tree  -0.02     -0.06     +0.01      --        --   724,728 um2 cells
 top_supply, after              clock tree  -0.09     -0.29     +0.03      --        --   719,058 um2 cells
 top_antenna, routed            global rt   -0.025    -0.0      -0.078     9         0    1,173 diodes, 66 antenna nets
+top_clock_trunks, first        sign-off    +0.122    0.0       -0.056     0         --   drawn trunk, 30 fanouts over 8
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
