@@ -46,6 +46,7 @@ top_supply, before             clock tree  -0.02     -0.06     +0.01      --    
 top_supply, after              clock tree  -0.09     -0.29     +0.03      --        --   719,058 um2 cells
 top_antenna, routed            global rt   -0.025    -0.0      -0.078     9         0    1,173 diodes, 66 antenna nets
 top_clock_trunks, first        sign-off    +0.122    0.0       -0.056     0         --   drawn trunk, 30 fanouts over 8
+top_clock_trunks, second       sign-off    +0.227    0.0       +0.003     0         --   clock fanouts split to 8
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss

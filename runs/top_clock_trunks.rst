@@ -110,32 +110,41 @@ same names as their nets, which the extraction confused. The second run
 adds the fanout split and new names.
 
 ==========================================  ==============  ================  ================
-Figure                                      top_lane_stage  routed, 8f59c94   routed, this run
+Figure                                      top_lane_stage  routed, 8f59c94   routed, f09983d
 ==========================================  ==============  ================  ================
-Trunk check (``make check-trunks``)         109 failures    pass, 7 nets      see below
+Trunk check (``make check-trunks``)         109 failures    pass, 7 nets      pass, 7 nets
 Global-route overflow                       0               0                 0
-Setup, slow corner (sign-off)               +0.089 ns       +0.122 ns         see below
-Hold, fast corner (sign-off)                -0.017 ns       -0.056 ns (7)     see below
-Port skew, ``core_clk``, slow corner        0.786 ns        0.185 ns          see below
-Clock pin slew, typical                     422 ps          93.7 ps           see below
-Clock buffers over a fanout of 8            1               30                see below
-Nets without parasitics                     0               13                see below
+Setup, slow corner (sign-off)               +0.089 ns       +0.122 ns         +0.227 ns
+Hold, fast corner (sign-off)                -0.017 ns       -0.056 ns (7)     +0.003 ns
+Port skew, ``core_clk``, slow corner        0.786 ns        0.185 ns          0.162 ns
+Port skew, ``ring_clk``, slow corner        --              0.401 ns          0.407 ns
+Clock pin slew, typical                     422 ps          93.7 ps           79.7 ps
+Clock buffers over a fanout of 8            1               30                0
+Nets without parasitics                     0               13                0
 ==========================================  ==============  ================  ================
 
-The trunk check on the first routed run::
+The top_lane_stage column holds the clock figures of top_layer_rc, where
+that run has none of its own. In the second run the slack, clocks and
+electrical checks pass, with only their ``signoff/pending`` rows left to
+remove, and the parasitics check passes. At the typical corner the slice
+clock pins see 65 ps of slew, and ``core_clk`` reaches the south slices'
+pins at 0.393 ns and the north ones at 0.460 ns (first routed run).
+
+The trunk check on the second routed run::
 
    check_trunks: PASS (7 nets, 2186.8 um)
    net clock_trunk: rule clock_trunk, Metal4 1239.8 um, Metal5 82.1 um, narrowest segment 0.400 um, ...
-      smallest spacing 0.540 um to net hard_limit\[9\] on Metal5 at (1445.76, 463.26)
+      smallest spacing 0.540 um to net hard_limit\[7\] on Metal5 at (1445.76, 463.26)
 
-Detailed routing ended with no violation, and antenna repair after it left
-no net (36, then 1, then 0). The 7 hold misses of the first routed run lie
-under one group's tree, whose first buffer drove 32 loads over 714 fF.
+In both runs detailed routing ended with no violation, and antenna repair
+after it left no net (47, then 1, then 0 in the second). The 7 hold misses
+of the first routed run lay under one group's tree, whose first buffer drove
+32 loads over 714 fF.
 
 What was run
 ------------
 
-The top flow through ``make top-finish`` at the Makefile's thread counts,
+Both runs took the top flow through ``make top-finish`` at the Makefile's thread counts,
 with slice views written from the slice's clock-tree database of the base
 flow (``SLICE_ABSTRACT_STAGE=cts``) and the base slice's GDS, then ``make
 check-trunks test-check-trunks-fails`` and ``signoff run
