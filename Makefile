@@ -613,9 +613,12 @@ test-bist-gate-fails:
 	@echo "test-bist-gate-fails: PASS, the stuck bit was caught"
 
 # Current density of every supply segment, per level and on the merged grid
+# The ECO'd slice's sign-off also reads the base database for its frozen
+# check, so the slice's database is named.
 current-density:
 	@echo "== current density of both levels and the merged grid =="
-	python3 scripts/current_density.py --level pua_slice=$(SIGNOFF_SLICE_OUT) --level pua_top=$(SIGNOFF_TOP_OUT)
+	python3 scripts/current_density.py --level pua_slice=$(SIGNOFF_SLICE_OUT) --level pua_top=$(SIGNOFF_TOP_OUT) \
+	  --odb pua_slice=$(SLICE_FINAL_RESULTS)/6_final.odb
 
 # The two levels' static drops summed against 1.6%
 ir-sum:

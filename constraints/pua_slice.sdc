@@ -45,10 +45,11 @@ if {$sdc_mode eq "func"} {
 # Drivers and loads
 # write_timing_model would add the driving cell's delay to every arc of the
 # abstract, so its views are written without one.
-# The north slices' outputs drive lanes of about 1.2 mm over the south
-# slices to the buffers in the south strip: 121 to 788 fF, median 234 fF, in
-# run top_lane_buffers. The load is that median, so that repair sizes the
-# output drivers for it; the abstract takes the load as a table index.
+# Each output drives only a stub at the top, to a lane repeater a few rows
+# away in the channel or to the strip, at most 14.3 fF (run top_lane_stage).
+# The load budget stays 234 fF, the median lane before the lane stage, so
+# that the drivers sized for it keep margin wherever the slice is placed.
+# The abstract takes the load as a table index.
 if {$sdc_mode ne "abstract"} {
   set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
   set_load 0.234 [all_outputs]
