@@ -230,16 +230,18 @@ a row without a run is still open, and its miss stands in
      - A repeater for each north-slice pin in the horizontal channel, and
        each lane drawn on its own TopMetal1 column to a receiver in the strip
        under it, before the rest of the top is routed.
-     - ``top_lane_stage``
-     - open
+     - ``top_lane_stage``, ``release_1_0``
+     - fixed: all 562 lanes on their columns after routing
+       (``check_lanes``), no slew miss at sign-off
    * - C2
      - The slice ECO rerouted far more than it changed: first 1,396 nets
        after cells moved, then the whole slice, which lost the bank-to-drain
        nets to new detours (-1.211 ns).
      - The ECO round on sign-off's parasitics, with unchanged cells locked
        and only changed nets rerouted incrementally (``make slice-eco``).
-     - ``slice_eco``
-     - open
+     - ``slice_eco``, ``release_1_0``
+     - fixed: SIGNOFF PASS of the ECO'd slice, setup +0.100 ns, hold
+       +0.051 ns, no slew miss
    * - C3
      - The top's clock is a stock tree: trunks are its branches (109 trunk
        check failures), port registers spread 0.764 ns from the mean, 422 ps
@@ -249,36 +251,40 @@ a row without a run is still open, and its miss stands in
        foot of the vertical channel to a buffer beside each slice clock
        port, and the top's tree built below the root for its own registers,
        balanced to the slices' latency.
-     - ``top_clock_trunks``
-     - open
+     - ``top_clock_trunks``, ``release_1_0``
+     - fixed: ``check_trunks`` passes (7 nets, 2,186.8 um), the clocks
+       check passes, flat timing meets setup (+0.085 ns) and hold
+       (+0.009 ns) at both corners and in both modes
    * - C4
      - Antenna repair is skipped at the top (695 nets, ratios 290 to 431
        against 200), and the slice's abstract states no antenna area.
      - A diode at every slice pin, each pin's gate and diffusion area in the
        slice's abstract, repair of the top's own nets after global routing,
        and the stricter antenna deck as an own check.
-     - ``top_antenna``
-     - open
+     - ``top_antenna``, ``release_1_0``
+     - fixed: sign-off's antenna check finds no net, and the strict deck
+       marks no gate over 220 (18 marked, worst 217.4)
    * - C5
      - Three lanes run on TopMetal2, because detailed routing takes the
        global router's signal range.
      - Both routers' signal range ends at TopMetal1.
-     - ``top_lane_stage``
-     - open
+     - ``top_lane_stage``, ``release_1_0``
+     - fixed: sign-off's routing check finds nothing above TopMetal1
    * - C6
      - The top's drop (0.819% VDD, 0.944% VSS) is over its 0.8% share, worst
        at the bottom of the strip.
      - Wider TopMetal2 straps and the lower row of taps moved toward the
        strip.
-     - ``top_supply``
-     - open
+     - ``top_supply``, ``release_1_0``
+     - open: 0.839% (VDD) and 0.898% (VSS) against 0.8%, worst in the
+       strip's top two rows under the vertical channel
    * - C7
      - Setup misses by 0.093 ns from ``in0_desc[47]`` into an intake entry,
        and output hold by 0.014 ns on ``scan_out[18]``.
-     - Intake logic placed by its pins, and hold repair against the port
-       budgets.
-     - ``top_supply``
-     - open
+     - Hold repair against the port budgets, and the drawn trunk. Placing
+       the intake logic by its pins gave no gain and was dropped.
+     - ``top_supply``, ``release_1_0``
+     - fixed: the slack check passes in both modes at every corner
    * - V1
      - The channel between the slice rows has no TopMetal1 supply, so its
        rails are fed from ends 1,240 um apart; the lane repeaters would drop
@@ -286,12 +292,13 @@ a row without a run is still open, and its miss stands in
      - The top's TopMetal1 supply columns cross the channel and drop to its
        Metal1 rails by via stacks, and the repeaters are spread over all its
        rows.
-     - ``top_supply``
-     - open
+     - ``top_supply``, ``release_1_0``
+     - the channel rails pass; 33 Metal1 rail segments in the strip's top
+       rows break the current limit (worst 1.692), listed
    * - V2
      - A trunk net that reaches a slice clock pin is a leaf to the global
        router, which routes it on the signal layers whatever its rule.
      - The whole trunk, stubs included, drawn as fixed wires before global
        routing.
-     - ``top_clock_trunks``
-     - open
+     - ``top_clock_trunks``, ``release_1_0``
+     - fixed with C3

@@ -10,11 +10,11 @@ its neighbours: the write-buffer manager on the intake lanes, the flash channel
 sequencer on the credit port, the drain receivers and the register ring. Port
 timing and behaviour are defined in the interface document.
 
-The design is not signed off. Figures below come from the sign-off runs of the
-slice of run ``slice_layer_rc`` and the top of run ``top_layer_rc``, and each
-table names its source. The lanes, the clock trunks, the supply taps and the
-antenna protection are being changed, so their tables are marked with the run
-that made them and must be refreshed from the next sign-off run.
+The design is not signed off: the slice is, and the top's sign-off still
+fails (see the open items). Each table names the run that made it. Tables
+from the first full pass (runs ``slice_layer_rc`` and ``top_layer_rc``) are
+refreshed when the hand-off views are written from the databases of run
+``release_1_0``.
 
 Hand-off views
 --------------
@@ -97,8 +97,9 @@ Clocks
 ------
 
 ``core_clk`` (8.333 ns) and ``ring_clk`` (25 ns) are asynchronous to each
-other, and both run at 40 ns in scan shift. The top's own tree is balanced to
-the slices' insertion delay. The trunk from the ``core_clk`` pin to the four
+other, and both run at 40 ns in scan shift. The top's own tree is built
+below a tap beside the trunk's root, for the top's registers only. The
+trunk from the ``core_clk`` pin to the four
 slice clock pins is the top's own net, drawn on Metal4 and Metal5 at twice
 the minimum width and spacing and ending in a ``sg13g2_buf_16`` right under
 each slice clock pin (run top_clock_trunks). Each slice's clock pin sees
@@ -128,8 +129,13 @@ u_slice2   2.988 / 2.704       1.326 / 1.200
 u_slice3   2.856 / 2.584       1.217 / 1.101
 =========  ==================  ==================
 
-The top's port registers spread 0.764 ns around their mean at the slow corner
-(limit 0.5 ns), which is an open item.
+The two tables above come from the first full pass and are refreshed
+with the hand-off views. In run release_1_0 the top's registers arrive
+0.423 ns after the slices' registers at the slow corner and 0.137 ns after
+them at the fast corner, at the clock tree stage, and the top's port
+registers lie within sign-off's 0.5 ns window of their mean arrival at
+every corner. Flat timing of both levels meets setup (+0.085 ns) and hold
+(+0.009 ns) with that skew.
 
 Port budgets
 ------------
@@ -162,19 +168,34 @@ Slice boundary
 Inside the top, each slice boundary is registered on both sides. The slice's
 own constraints give the outside part of each port path, the top's register
 and the channel wire, 70% of the period (5.833 ns). The slice drives each
-output through a buffer (85 ``sg13g2_buf_8``, 7 ``sg13g2_buf_2`` and 72
-``sg13g2_buf_1`` in run ``slice_layer_rc``), and 12 spare bits are tied. Its
-flow sizes the drivers for a load of 234 fF, the median north lane before the
-lane repeaters. Each north-slice pin now gets a top repeater within a few rows
-of the pin, and the stub to that repeater, or for a south slice to the strip,
-is the slice's output load budget.
+output through a buffer, and 12 spare bits are tied. Each north-slice pin
+gets a top repeater (``sg13g2_buf_4``) within a few rows of the pin in the
+channel, and each lane then runs on its own TopMetal1 column over the south
+slice to a receiver in the strip. A slice output therefore drives only a
+stub, to its repeater or for a south slice to the strip.
 
-Antenna protection, run slice_layer_rc and top_layer_rc: the slice contains 385
-``sg13g2_antennanp`` diodes from its own repair, and its LEF states no antenna
-areas yet, so sign-off at the top does not judge the nets into the slices.
-The top skips antenna repair, and 695 of its nets break an antenna rule. Both
-are being changed. When the slice's LEF carries ``ANTENNAGATEAREA`` and
-``ANTENNADIFFAREA`` for every pin, the top's check covers those nets too.
+=============================  ==========================================
+Slice output                   Value
+=============================  ==========================================
+Load budget (slice SDC)        234 fF on every output
+Stub at the top, estimated     5.9 to 14.3 fF (run top_lane_stage)
+Stub wire, extracted           0.4 to 3.3 fF (run top_lane_stage)
+Input drive (slice SDC)        ``sg13g2_buf_2``
+=============================  ==========================================
+
+The load budget is the median lane load before the lane stage, and the
+slice's drivers are sized for it, so they keep margin for the stub.
+
+Each slice pin's antenna areas are stated in the slice's LEF: the gate area
+that its net reaches inside the slice (``ANTENNAGATEAREA``) and the
+diffusion of its drivers and diodes (``ANTENNADIFFAREA``), read from the
+slice's routed database. The slice contains 387 ``sg13g2_antennanp`` diodes
+from its own repair. At the top, each slice input has a diode in the row
+under its pin, and each top gate that a slice output drives has one beside
+it (1,100 in all), and antenna repair runs on the top's own nets after
+global and after detailed routing (run release_1_0). If you place the slice
+elsewhere, protect its pins in the same way, because most slice inputs have
+no diode inside.
 
 Resets
 ------
@@ -307,23 +328,19 @@ Neighbour duties
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure.
+Each item stands in ``signoff/pending`` with its figure. The slice is signed
+off (run release_1_0).
 
-* The slice misses setup by 0.947 ns on 6 endpoints and the slew limit on 4
-  pins (run ``slice_layer_rc``).
-* The top misses setup by 0.093 ns on 2 endpoints and output hold by 0.014 ns
-  on 2 ports, 65 lane-buffer inputs break the slew limit, one crossbar clock
-  buffer drives a fanout of 16, and its port registers spread 0.764 ns at the
-  slow corner (run ``top_layer_rc``).
-* The top's drop is over its 0.8% share (0.819% and 0.944%), though the sum of
-  both levels stays within 1.6%.
-* 695 of the top's nets break an antenna rule, and the slice's LEF has no
-  antenna areas.
-* Three lane nets touch TopMetal2 above the south strip.
-* The trunk-width check finds trunk nets on Metal2 and Metal3.
-* Flat timing fails on the slice's own setup miss and on hold at the top's
-  output ports, and finds paths out of the slices that the views time
-  differently (see ``runs/handoff_views.rst``).
+* The top's DRC marks 421 places in 13 via and TopMetal1 rules where its
+  TopMetal1 supply columns over the south slices meet the strip's stripes.
+* One delay cell on a BIST address line drives 307.5 fF to header SRAM 1,
+  over the 300 fF limit.
+* The top's drop is 0.839% (VDD) and 0.898% (VSS) against its 0.8% share,
+  worst in the strip's top rows under the vertical channel. The sum with
+  the slice's drop stays within 1.6%.
+* The hand-off views were not yet written from the databases of run
+  release_1_0. On the views of the first full pass, paths out of the slices
+  read better than in flat timing (see ``runs/handoff_views.rst``).
 * The Liberty views rest on the flow's nominal extraction, not on the
   corner-scaled extraction of the SPEF.
 * The top's LEF states no antenna areas for its pins.

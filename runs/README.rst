@@ -47,10 +47,16 @@ top_supply, after              clock tree  -0.09     -0.29     +0.03      --    
 top_antenna, routed            global rt   -0.025    -0.0      -0.078     9         0    1,173 diodes, 66 antenna nets
 top_clock_trunks, first        sign-off    +0.122    0.0       -0.056     0         --   drawn trunk, 30 fanouts over 8
 top_clock_trunks, second       sign-off    +0.227    0.0       +0.003     0         --   clock fanouts split to 8
+release_1_0, slice             sign-off    +0.100    0.0       +0.051     270       0    454,805 um2 cells, ECO
+release_1_0, top first         sign-off    +0.078    --        -0.065 (b) 0         421  27,685 cells of its own
+release_1_0, top second        sign-off    +0.093    0.0       +0.009     0         421  27,623 cells of its own
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
 their hold budget by 0.014 ns.
+
+(b) Twelve clock nets of the first build had no parasitics, since buffers
+carried their names (run release_1_0).
 
 Slack after the clock tree is on placement parasitics with propagated clocks,
 and hold is after repair. Rows marked sign-off come from ``signoff run`` on the

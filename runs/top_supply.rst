@@ -145,10 +145,12 @@ a register at each corner on the extraction.
 
 Changes:
 
-* ``flow/pua_top/intake.tcl``, after global placement: each lane's queue
-  registers and every gate whose loads all lie in the lane (about 960 cells
-  a lane, the entry muxes and the parity tree among them) keep their height
-  and order but are spread over the lane's pins, then legalized.
+* ``flow/pua_top/intake.tcl``, after global placement, in the trial only:
+  each lane's queue registers and every gate whose loads all lie in the lane
+  (about 960 cells a lane, the entry muxes and the parity tree among them)
+  keep their height and order but are spread over the lane's pins, then
+  legalized. The script was not taken into the flow, since the table below
+  shows no gain in worst slack, and it is not in the repository.
 * ``constraints/pua_top.sdc``: in the flow's own mode only, every output
   keeps 0.1 ns more hold. The sign-off modes are unchanged.
 

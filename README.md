@@ -8,10 +8,10 @@ lanes. It is built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V,
 125 C): a top level `pua_top` and a hardened partition `pua_slice` placed four
 times, with 18 SRAMs.
 
-![pua_top routed, Metal2 to Metal5](runs/pictures/top_route.png)
+![pua_top routed, Metal2 to Metal5 (run release_1_0)](runs/pictures/top_route.png)
 
 The specification is in `doc/plan.rst`, the ports and registers in
-`doc/interface.rst`, the pin order and neighbour duties in
+`doc/interface.rst`, the pin order, views and neighbour duties in
 `doc/integration.rst`, and the review findings in `doc/design_review.rst`.
 
 ## Targets and results
@@ -19,27 +19,31 @@ The specification is in `doc/plan.rst`, the ports and registers in
 Figures name the run record in `runs/` or the check that made them, and the
 commit of the sources. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 250 ps of setup uncertainty, from `signoff run` on the routed layout
-unless the row says otherwise.
+unless the row says otherwise. Run `release_1_0` is the build of this
+release from an empty `build/`: the slice at commit 780749c, the top's first
+build at 491db74 and its second at 039051c.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, dce24c4 |
 | Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, dce24c4 |
-| Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 23,534 routed besides fill | `slice_layer_rc`, 0fbe005 |
-| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 27,408 routed besides fill, 562 of them lane buffers | `top_layer_rc`, 3c1c688 |
+| Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 23,558 routed besides fill, 387 of them diodes | `release_1_0` |
+| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 27,623 routed besides fill, 1,229 of them diodes | `release_1_0`, second build |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16, the lowest allowed value | sizing below |
 | Partition utilization | 53% | 53.1% at the floorplan, 55.4% placed | `slice_channels_wide`, f489007 |
+| Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | `release_1_0`, sign-off goals |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Slice slack | not negative | setup -0.947 ns (6 endpoints), hold +0.037 ns (fast corner) | `slice_layer_rc`, full sign-off, 0fbe005 |
-| Global-route overflow | none | slice 0 at placement and 270 after repair on global routes (186 in `slice_channels_wide`), top 0 after its clock tree | `slice_layer_rc`, `top_lane_buffers` |
-| Slice DRC, LVS, antennas | clean | clean: sign-off drc with the kit's main and extra rules, lvs, antenna and routing | `slice_layer_rc`, full sign-off, 0fbe005 |
-| Slice power, IR drop | 0.8% a level at workload power | 55.7 mW, drop 0.37% (VDD) and 0.45% (VSS) | `slice_layer_rc`, full sign-off, 0fbe005 |
-| Top slack | not negative | setup -0.093 ns (2 endpoints); hold met inside the top, output hold -0.014 ns on 2 ports (fast corner) | `top_layer_rc`, full sign-off, 3c1c688 |
-| Top DRC, LVS | clean | clean: sign-off drc with the kit's main rules (the extra rules are not run at the top), lvs | `top_layer_rc`, full sign-off, 3c1c688 |
-| Top power, IR drop | 0.8% a level, 1.6% summed | 271 mW; VDD 0.82%, VSS 0.94%; summed with the slice 1.19% and 1.39% (`make ir-sum`) | `top_layer_rc`, full sign-off, 3c1c688 |
-| Current density | half the LEF limit at 1.25 times the workload's current | worst 0.968 of it (slice VDD Metal1 rail); merged grid 0.771, its drop 1.02% (VDD) and 1.09% (VSS) | `make current-density` on `slice_layer_rc` and `top_layer_rc` |
-| Scan shift, gate-level BIST | pass on the final netlists | pass at both levels (4 slice chains of 925 flops, 21 top chains) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh` on `slice_layer_rc` and `top_layer_rc` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF OPEN, 26 checks pass (slack and electrical open); top SIGNOFF OPEN, 23 checks pass (slack, electrical, clocks, IR drop, antenna, routing and levels open) | `slice_layer_rc` and `top_layer_rc`, full sign-off |
+| Slice slack | not negative | setup +0.100 ns, hold +0.051 ns (fast corner) | `release_1_0`, SIGNOFF PASS |
+| Global-route overflow | none | slice 270 after repair on global routes (detailed routing clean), top none | `release_1_0` |
+| Slice DRC, LVS, antennas | clean | clean: DRC with the kit's main and extra rules, LVS, antenna, routing | `release_1_0`, SIGNOFF PASS |
+| Slice power, IR drop | 0.8% a level at workload power | 55.66 mW, drop 0.372% (VDD) and 0.448% (VSS) | `release_1_0`, SIGNOFF PASS |
+| Top slack | not negative | setup +0.093 ns, hold +0.009 ns (fast corner), in both modes | `release_1_0`, second build |
+| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew or fanout miss; one load miss, 307.5 fF on a delay cell (limit 300 fF); the clocks check passes | `release_1_0`, second build |
+| Top DRC, LVS, antennas, routing | clean | DRC (main rules) 421 markers in 13 via and TopMetal1 rules at the supply grid (second build, the same in the first), LVS clean, no antenna net, nothing above TopMetal1 | `release_1_0`, first build |
+| Top power, IR drop | 0.8% a level, 1.6% summed | VDD 0.839%, VSS 0.898% (over the share); summed with the slice 1.211% and 1.346% (`make ir-sum`) | `release_1_0`, second build |
+| Current density | half the LEF limit at 1.25 times the workload's current | slice within (worst 0.973); top over on 33 Metal1 rail segments in the strip's top rows (worst 1.692), merged grid 1.311, its drop 1.192% (VDD) | `make current-density`, `release_1_0` |
+| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `release_1_0` |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF FAIL on its DRC and on five pending rows under which nothing failed any more (now removed); open on IR drop and one load | `release_1_0` |
 
 ## Sizing
 
@@ -68,67 +72,68 @@ square.
 
 ## Status
 
-The design is not signed off. Both levels are routed to GDS, and `signoff
-run` has run at both levels with every check, on the slice of
-`slice_layer_rc` and the top of `top_layer_rc`. Each run ends in SIGNOFF
-OPEN, and every miss stands in `signoff/pending` with its figure. The top's
-DRC runs the kit's main rules only (`decks.extra_rules = false` in
+The design is not signed off. The slice is: `signoff run
+signoff/pua_slice_eco.toml` gives SIGNOFF PASS on the slice that `make
+slice-final` rebuilds, timing ECO included. The top is routed to GDS on that
+slice, and its sign-off fails on its DRC and stays open on one load limit and
+on its IR drop. Every miss stands in `signoff/pending` with its figure and cause.
+The top's DRC runs the kit's main rules only (`decks.extra_rules = false` in
 `signoff/pua_top.toml`), as a release of over 10,000 cells does: two of the
 extra rule decks were still running after four hours on the 2.9 mm die in
-three earlier runs. The slice's DRC runs every rule, extra ones included.
+three earlier runs. The slice's DRC runs every rule.
 
-The release run, `make signoff` from a clean checkout of commit d9c3ee5,
-rebuilt the slice to the same figures as its earlier run, to the last digit,
-so the flow repeats at its pinned thread counts.
+The release run `release_1_0` rebuilt both levels from an empty `build/`.
+The slice repeated its earlier figures to the last digit, so the flows
+repeat at their pinned thread counts. The top was routed twice. The first
+build (491db74) named some clock buffers like their nets, which took those
+nets' parasitics away, and its tree had buffers driving 32; the second
+build takes the fix (039051c) and is the one handed on.
 
 The RTL is frozen at commit `dce24c4` (see the plan's RTL freeze section).
-From here on an RTL change needs a reason from a report, a review finding or
-a failing test.
+No report of the closure work called for an RTL change.
 
-Closed:
+Closure of the first full pass, class by class (see `doc/design_review.rst`):
 
-* every testbench run passes on the RTL, with coverage of all the slice's
-  lines and branches (99.8% and 99.0% at the top); the top's mutant draw
-  catches 30 of 30 and 20 of 20, the slice's 28 of 30 and 19 of 20, and the
-  three slice survivors that remain are argued in `signoff/pending`
-  (`slice_bist_fault`);
-* the slice's layout passes sign-off's DRC (main and extra rules), LVS,
-  antenna, routing, grid, IR drop, gate-level and equivalence checks, and the
-  top's passes DRC (main rules), LVS, structure, crossings, grid and
-  gate-level checks;
-* the flows' estimates use layer parasitics fitted to the routed extraction
-  (`make slice-layer-rc`, `make top-layer-rc`), which took the slice's routed
-  setup from -2.608 to -0.947 ns and its slew misses from 101 to 4
-  (`slice_layer_rc`);
-* the top's global route has no overflow after its clock tree, so R10 is met
-  (`top_lane_buffers`); the hand-off views of both levels are built by
-  `make handoff`;
-* the scan shift through every chain and the gate-level BIST run pass on the
-  final netlists of both levels, the two levels' drops sum to 1.39% at most,
-  within 1.6%, and every supply segment of both levels and of the merged grid
-  is within the current-density limit (worst 0.968 of it).
+| Class | What it was | End state |
+|---|---|---|
+| C1 | north lanes off their columns, 65 slew misses | fixed: every lane on its own TopMetal1 column (`check_lanes`), no slew miss at sign-off |
+| C2 | slice ECO rerouted the whole slice | fixed: the ECO reroutes 81 changed nets, slice SIGNOFF PASS |
+| C3 | the top's clock a stock tree | fixed: drawn trunk passes `check_trunks`, the clocks check passes, flat timing meets setup (+0.085 ns) and hold (+0.009 ns) |
+| C4 | no antenna repair at the top | fixed: sign-off's antenna check finds no net, and the strict deck passes (18 gates marked, none over 220, worst 217.4) |
+| C5 | lanes on TopMetal2 | fixed: nothing above TopMetal1 |
+| C6 | the top's drop over its share | open: 0.839% (VDD) and 0.898% (VSS) against 0.8%, worst in the strip's top rows under the vertical channel (one attempt, straps and taps) |
+| C7 | input setup and output hold at the top | fixed: the slack check passes in both modes at every corner |
+| V1 | channel rails fed from their ends | channel rails fed by the crossing columns (top_supply); the current-density misses are in the strip's top rows, not in the channel |
+| V2 | trunk nets routed as leaves | fixed with C3 |
+
+Also closed: every testbench run passes on the RTL and on both levels'
+netlists, the slice's coverage is 100% of lines and branches, its mutant
+draw catches 28 of 30 and 19 of 20 with three survivors argued in
+`signoff/pending`, and the top's catches 30 of 30 and 20 of 20.
 
 Open:
 
-* the slice misses setup by 0.947 ns on 6 endpoints and the slew limit on 4
-  pins (`slice_layer_rc`). The timing ECO `make slice-eco` reroutes only the
-  nets that repair changed, and its layout passes sign-off's timing,
-  frozen, layout, DRC, LVS and equivalence checks at +0.100 ns setup and
-  +0.051 ns hold (`slice_eco`, `signoff/pua_slice_eco.toml`). IR drop and
-  gate-level simulation were not run on it, and the hand-off views and the
-  top still use the base slice;
-* the top misses setup by 0.093 ns on 2 endpoints and output hold by
-  0.014 ns on 2 ports, 65 lane-buffer inputs break the slew limit behind the
-  slice's small output drivers, its clock misses its port skew and slew
-  limits, its drop exceeds its 0.8% share, 695 nets break antenna rules,
-  and three lanes touch TopMetal2 (`top_layer_rc`);
-* the flow now puts a diode at every slice pin and repairs antennas after
-  global and detailed routing, which left 2 nets over the rule in a trial
-  (`top_antenna`), but that layout is not signed off, and the strict antenna
-  deck still marks 4 gates over its allowance there;
-* flat timing fails on the slice's own miss and on hold at the top's output
-  ports, and the trunk-width check finds trunk nets on Metal2 and Metal3,
-  whose cause is in `top_trunk_layers`.
+* the top's DRC marks 421 places in 13 rules where the top's TopMetal1
+  supply columns over the south slices meet the strip's stripes and both
+  drop via stacks onto the same Metal1 rail; the grid must end one of them
+  there, and the top must be routed again;
+* one delay cell that hold repair put on a BIST address line drives
+  307.5 fF to a header SRAM, over the 300 fF limit, which an ECO on the
+  routed top can mend;
+* the top's drop is 0.839% (VDD) and 0.898% (VSS) against its 0.8% share,
+  worst in the strip's top two rows under the vertical channel, which the
+  strip's stripes no longer reach since the lane stage; with the slice's
+  drop the sum is 1.211% and 1.346%, within 1.6%;
+* 33 Metal1 rail segments in the strip's top two rows break half the
+  LEF's current limit at 1.25 times the workload's current (worst 1.692 of
+  it at (1457.61, 464.94) um, VSS), the same rows where the drop peaks
+  (`make current-density`);
+* the slice's global route leaves an overflow of 270 after repair on global
+  routes, which detailed routing clears (no violation, DRC clean);
+* the hand-off views (`make handoff`) were not written from the
+  databases of `release_1_0`, so `make handoff-views`, the pin table and the
+  integration notes' clock and supply tables still come from the first full
+  pass (`slice_layer_rc`, `top_layer_rc`).
 
 ## Sign-off flow
 
@@ -145,6 +150,7 @@ project's own scripts:
 | `scripts/flat_timing.sh` | setup and hold of both netlists and SPEFs flat, both corners and modes |
 | `scripts/handoff_views.sh` | the top on the slice's hand-off LEF and Liberty, against flat timing |
 | `scripts/check_trunks.tcl` | every clock trunk segment of the routed top at twice minimum width and spacing |
+| `scripts/check_lanes.tcl` | every north lane of the routed top on its own TopMetal1 column |
 | `scripts/current_density.py` | every supply segment at half the LEF limit, per level and on the merged grid |
 | `scripts/ir_sum.py` | the two levels' static drops summed against 1.6% |
 | `scripts/bist_gate.sh` | BIST passes on the final netlists at both levels |
