@@ -81,6 +81,9 @@ if {"NULL" in $slices} {
 }
 set channel_bottom [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] yMax}]]
 set channel_top [tcl::mathfunc::max {*}[lmap slice $slices {[$slice getBBox] yMin}]]
+# The strip's top rows lie under the south slices' 14 um halos
+set south_edge [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] yMin}]]
+set strip_rows [expr {round(16 * $dbu)}]
 set channel_west [tcl::mathfunc::min {*}[lmap slice $slices {[$slice getBBox] xMin}]]
 set channel_east [tcl::mathfunc::max {*}[lmap slice $slices {[$slice getBBox] xMax}]]
 
@@ -101,6 +104,18 @@ if {$grid_scripts ne ""} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # The slices' grids name their instances, which pdngen matches as a pattern:
+  # the trunk's buffers beside the slices' clock pins, added after the flow
+  # drew the grid, would take such a grid too.
+  # They get their names back once the grid stands.
+  set renamed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {u_slice\d} $name] && ![regexp {^u_slice\d$} $name]} {
+      $inst rename "grid_hidden_[llength $renamed]"
+      lappend renamed $inst $name
+    }
+  }
   if {![info exists ::env(TOP_CHANNEL)]} {
     set ::env(TOP_CHANNEL) 40
   }
@@ -109,6 +124,9 @@ if {$grid_scripts ne ""} {
     if {[file tail $script] eq "pdn.tcl"} {
       pdngen
     }
+  }
+  foreach {inst name} $renamed {
+    $inst rename $name
   }
   puts "top_ir: grid drawn again by [join $grid_scripts {, }]"
 }
@@ -228,6 +246,52 @@ foreach net_name {VDD VSS} {
 }
 
 
+# The busiest Metal1 rail segment of a net inside a box
+# Returns the ratio to the derated limit at 1.25 times the current, the
+# current in mA and the place, or nothing when no rail lies in the box.
+proc busiest_rail {net current_file west east bottom top} {
+  global dbu load_scale bound
+  set rails {}
+  foreach supply_wire [$net getSWires] {
+    foreach box [$supply_wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal1" \
+          && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+        lappend rails [list [$box yMin] [$box yMax] [$box getDY]]
+      }
+    }
+  }
+  if {![llength $rails]} {
+    return ""
+  }
+  set busiest {0.0 0.0 {}}
+  set stream [open $current_file]
+  gets $stream
+  while {[gets $stream line] >= 0} {
+    lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amps
+    if {$layer0 ne "Metal1" || $layer1 ne "Metal1"} {
+      continue
+    }
+    set y [expr {round(($y0 + $y1) / 2 * $dbu)}]
+    set x [expr {($x0 + $x1) / 2 * $dbu}]
+    if {$x < $west || $x > $east || $y < $bottom || $y > $top} {
+      continue
+    }
+    foreach rail $rails {
+      lassign $rail rail_y0 rail_y1 width
+      if {$y >= $rail_y0 && $y <= $rail_y1} {
+        set milliamps [expr {abs($amps) * 1e3 * $load_scale}]
+        set ratio [expr {$milliamps / ($width / double($dbu)) / $bound}]
+        if {$ratio > [lindex $busiest 0]} {
+          set busiest [list $ratio $milliamps "([format %.2f [expr {$x / $dbu}]], [format %.2f [expr {$y / $dbu}]])"]
+        }
+        break
+      }
+    }
+  }
+  close $stream
+  return $busiest
+}
+
 # Solve each rail fed at its taps alone
 # The strap pins become plain wires, and each tap becomes a pin as wide and
 # high as the strap under it.
@@ -297,44 +361,13 @@ foreach net_name {VDD VSS} {
   }
   close $stream
 
-  # Find the busiest Metal1 segment in the channel rows
-  set rails {}
-  foreach supply_wire [$net getSWires] {
-    foreach box [$supply_wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal1" \
-          && [$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top} {
-        lappend rails [list [$box yMin] [$box yMax] [$box getDY]]
-      }
-    }
-  }
-  set busiest {0.0 0.0 {}}
-  set stream [open $current_file]
-  gets $stream
-  while {[gets $stream line] >= 0} {
-    lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amps
-    if {$layer0 ne "Metal1" || $layer1 ne "Metal1"} {
-      continue
-    }
-    set y [expr {round(($y0 + $y1) / 2 * $dbu)}]
-    set x [expr {($x0 + $x1) / 2 * $dbu}]
-    if {$x < $channel_west || $x > $channel_east} {
-      continue
-    }
-    foreach rail $rails {
-      lassign $rail rail_y0 rail_y1 width
-      if {$y >= $rail_y0 && $y <= $rail_y1} {
-        set milliamps [expr {abs($amps) * 1e3 * $load_scale}]
-        set ratio [expr {$milliamps / ($width / double($dbu)) / $bound}]
-        if {$ratio > [lindex $busiest 0]} {
-          set busiest [list $ratio $milliamps "([format %.2f [expr {$x / $dbu}]], [format %.2f [expr {$y / $dbu}]])"]
-        }
-        break
-      }
-    }
-  }
-  close $stream
-  if {![llength $rails]} {
-    fail "$net_name has no Metal1 rail in the channel"
+  # Find the busiest Metal1 segment in the channel rows and in the strip's
+  # top rows, which the south slices' halos keep free of the strip's stripes
+  set channel_busiest [busiest_rail $net $current_file $channel_west $channel_east $channel_bottom $channel_top]
+  set strip_busiest [busiest_rail $net $current_file [[$block getCoreArea] xMin] [[$block getCoreArea] xMax] \
+    [expr {$south_edge - $strip_rows}] $south_edge]
+  if {$channel_busiest eq "" || $strip_busiest eq ""} {
+    fail "$net_name has no Metal1 rail in the channel or in the strip's top rows"
   }
 
   set percent [expr {[lindex $worst 0] / $volts * 100}]
@@ -343,13 +376,17 @@ foreach net_name {VDD VSS} {
     $percent [lindex $worst 1]]
   puts [format "top_ir: %s channel rows: worst drop %.2f mV (%.3f%%) at %s" $net_name \
     [expr {[lindex $channel_worst 0] * 1e3}] $channel_percent [lindex $channel_worst 1]]
-  puts [format "top_ir: %s channel rows: busiest Metal1 segment %.4f mA at 1.25 times, %.3f of the limit, at %s" \
-    $net_name [lindex $busiest 1] [lindex $busiest 0] [lindex $busiest 2]]
+  foreach {place busiest} [list "channel rows" $channel_busiest "strip's top rows" $strip_busiest] {
+    puts [format "top_ir: %s %s: busiest Metal1 segment %.4f mA at 1.25 times, %.3f of the limit, at %s" \
+      $net_name $place [lindex $busiest 1] [lindex $busiest 0] [lindex $busiest 2]]
+  }
   if {$percent > $share} {
     lappend verdicts [format "%s drop %.3f%% over the %.1f%% share" $net_name $percent $share]
   }
-  if {[lindex $busiest 0] > 1.0} {
-    lappend verdicts [format "%s channel rail at %.3f of its limit" $net_name [lindex $busiest 0]]
+  foreach {place busiest} [list channel $channel_busiest strip $strip_busiest] {
+    if {[lindex $busiest 0] > 1.0} {
+      lappend verdicts [format "%s %s rail at %.3f of its limit" $net_name $place [lindex $busiest 0]]
+    }
   }
 }
 

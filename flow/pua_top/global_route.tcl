@@ -42,3 +42,42 @@ if {[info commands ::repair_antennas_stock] eq ""} {
 
 # Put diodes at the slice pins
 source [file join [file dirname [info script]] diodes.tcl]
+
+# Buffer the long nets that hold repair gives to a delay cell
+# Hold repair after global routing puts delay cells where a path is short in
+# time, not in length: one (sg13g2_dlygate4sd3_1 on bist_address[4]) drove
+# 1.13 mm to two repeaters, 307.5 fF at sign-off against its 300 fF limit
+# (run release_1_0), and repair_design, which runs before hold repair, never
+# saw it. After hold repair each delay cell whose net spans more than
+# 400 um, about 100 fF of wire, drives it through a sg13g2_buf_4 beside
+# itself, which only adds delay to a path that hold repair lengthened.
+if {[info commands ::repair_timing_helper_stock] eq ""} {
+  rename ::repair_timing_helper ::repair_timing_helper_stock
+  proc ::repair_timing_helper {args} {
+    ::repair_timing_helper_stock {*}$args
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffered 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        set box [$net getTermBBox]
+        if {[$box dx] + [$box dy] <= 400 * $dbu} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name [$inst getName]_drive -net_name [$net getName]_drive
+        incr buffered
+      }
+    }
+    puts "global_route: $buffered delay cells drive their long nets through a buffer"
+  }
+}

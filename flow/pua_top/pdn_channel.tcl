@@ -95,32 +95,102 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Size a copy of the strap via to a shorter overlap with a strap
+# A foot that ends at the south slice's edge crosses only the lower part of
+# the strap there. The copy keeps the cut, spacing and enclosures and takes
+# as many cut rows as fit.
+proc strap_via_rows {template height} {
+  set block [ord::get_db_block]
+  set params [$template getViaParams]
+  set cut [$params getYCutSize]
+  set spacing [$params getYCutSpacing]
+  set enclosure [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+  set count [expr {($height - 2 * $enclosure + $spacing) / ($cut + $spacing)}]
+  if {$count < 1} {
+    return ""
+  }
+  set name "[$template getName]_rows_$count"
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    $params setNumCutRows $count
+    set via [odb::dbVia_create $block $name]
+    $via setViaGenerateRule [$template getViaGenerateRule]
+    $via setViaParams $params
+  }
+  return [list $via [expr {$count * ($cut + $spacing) - $spacing + 2 * $enclosure}]]
+}
+
 # Draw a column segment with its vias, unless it comes too near a stripe
-# A stripe of the other net must keep the spacing, and one of the same net
-# must overlap the segment or keep the spacing too.
-proc extend_column {net_name x bottom top} {
+# A stripe of the other net, or one of the same net that does not overlap the
+# segment, must keep the spacing, corners included. A segment whose bottom
+# may move (a foot) is shortened from below until it does. A stripe of the
+# same net that overlaps the segment already drops its own via stacks and
+# strap vias there, so the segment drops none where the two meet: two stacks
+# on one rail 2 um apart would merge their cuts. A foot that must reach a
+# strap (need_strap) is drawn only if it crosses one, in full or, at its top,
+# in part.
+proc extend_column {net_name x bottom top {movable 0} {need_strap 0}} {
   upvar shapes shapes column_width column_width clearance clearance column_stack column_stack \
     strap_via strap_via filler_height filler_height metal1 metal1 metal5 metal5 top_metal1 top_metal1
   set right [expr {$x + $column_width}]
-  foreach owner {VDD VSS} {
-    foreach box [dict get $shapes $owner,TopMetal1] {
-      lassign $box x0 y0 x1 y1
-      if {$y0 >= $top || $y1 <= $bottom || $x0 >= $right + $clearance || $x1 <= $x - $clearance} {
-        continue
-      }
-      if {$owner ne $net_name || ($x0 >= $right || $x1 <= $x)} {
+  set covered {}
+  set moved 1
+  while {$moved} {
+    set moved 0
+    set covered {}
+    foreach owner {VDD VSS} {
+      foreach box [dict get $shapes $owner,TopMetal1] {
+        lassign $box x0 y0 x1 y1
+        if {$x0 >= $right + $clearance || $x1 <= $x - $clearance} {
+          continue
+        }
+        if {$owner eq $net_name && $x0 < $right && $x1 > $x} {
+          if {$y0 < $top && $y1 > $bottom} {
+            lappend covered [list $y0 $y1]
+          }
+          continue
+        }
+        if {$y0 >= $top + $clearance || $y1 <= $bottom - $clearance} {
+          continue
+        }
+        if {$movable && $y1 + $clearance < $top} {
+          set bottom [expr {$y1 + $clearance}]
+          set moved 1
+          break
+        }
         return {0 0}
+      }
+      if {$moved} {
+        break
       }
     }
   }
+  set vias {}
+  set center [expr {$x + $column_width / 2}]
+  foreach strap [dict get $shapes $net_name,TopMetal2] {
+    lassign $strap x0 y0 x1 y1
+    if {$x0 > $x || $x1 < $right || [covers $covered [expr {($y0 + $y1) / 2}]]} {
+      continue
+    }
+    if {$y0 >= $bottom && $y1 <= $top} {
+      lappend vias [list $strap_via [expr {($y0 + $y1) / 2}]]
+    } elseif {$need_strap && $y0 >= $bottom && $y0 < $top && $y1 > $top} {
+      set partial [strap_via_rows $strap_via [expr {$top - $y0}]]
+      if {$partial ne ""} {
+        lappend vias [list [lindex $partial 0] [expr {$y0 + [lindex $partial 1] / 2}]]
+      }
+    }
+  }
+  if {$need_strap && ![llength $vias]} {
+    return {0 0}
+  }
   set wire [odb::dbSWire_create [[ord::get_db_block] findNet $net_name] ROUTED]
   odb::dbSBox_create $wire $top_metal1 $x $bottom $right $top STRIPE
-  set center [expr {$x + $column_width / 2}]
   set drops 0
   foreach rail [dict get $shapes $net_name,Metal1] {
     lassign $rail x0 y0 x1 y1
-    if {$y0 >= $bottom && $y1 <= $top && $x0 <= $x && $x1 >= $right} {
-      set middle [expr {($y0 + $y1) / 2}]
+    set middle [expr {($y0 + $y1) / 2}]
+    if {$y0 >= $bottom && $y1 <= $top && $x0 <= $x && $x1 >= $right && ![covers $covered $middle]} {
       foreach via $column_stack {
         odb::dbSBox_create $wire $via $center $middle STRIPE
       }
@@ -129,13 +199,20 @@ proc extend_column {net_name x bottom top} {
       incr drops
     }
   }
-  foreach strap [dict get $shapes $net_name,TopMetal2] {
-    lassign $strap x0 y0 x1 y1
-    if {$y0 >= $bottom && $y1 <= $top && $x0 <= $x && $x1 >= $right} {
-      odb::dbSBox_create $wire $strap_via $center [expr {($y0 + $y1) / 2}] STRIPE
-    }
+  foreach via $vias {
+    odb::dbSBox_create $wire [lindex $via 0] $center [lindex $via 1] STRIPE
   }
   return [list 1 $drops]
+}
+
+# Whether a height lies inside one of the spans
+proc covers {spans y} {
+  foreach span $spans {
+    if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Cross both channels
@@ -169,13 +246,55 @@ foreach net_name {VDD VSS} {
       incr crossings $drawn
       incr drops $dropped
     }
-    lassign [extend_column $net_name $x $foot [dict get $south_bottom $x]] drawn dropped
+    lassign [extend_column $net_name $x $foot [dict get $south_bottom $x] 1] drawn dropped
     incr feet $drawn
     incr drops $dropped
   }
 }
+# Feed the strip's top rows from under the slices' own supply columns
+# The south slices' halos keep the strip's stripes out of its top two rows,
+# where the north lanes turn down to their strip buffers, so the top's feet
+# alone, one a net every 150.88 um, fed those rows' rails. The slices' own
+# supply columns are kept free of lanes too, so a foot under each of them
+# halves that span. It ends a spacing short of the slice and joins the
+# strap that it crosses: a VDD foot the lower part of the strap over the
+# slice's edge, a VSS foot the strap under the top rows, where no VDD
+# stripe of the strip stands in its way.
+set slice_feet 0
+set slice_top [expr {$south_edge - $clearance}]
+foreach slice $slices {
+  set box [$slice getBBox]
+  if {[$box yMin] != $south_edge} {
+    continue
+  }
+  set width [[$slice getMaster] getWidth]
+  foreach mterm [[$slice getMaster] getMTerms] {
+    set net_name [$mterm getName]
+    if {$net_name ni {VDD VSS}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $top_metal1 || [$shape getDX] != $column_width} {
+          continue
+        }
+        if {[$slice getOrient] eq "R0"} {
+          set x [expr {[$box xMin] + [$shape xMin]}]
+        } elseif {[$slice getOrient] eq "MY"} {
+          set x [expr {[$box xMin] + $width - [$shape xMax]}]
+        } else {
+          error "pdn_channel: [$slice getName] stands in [$slice getOrient], neither R0 nor MY"
+        }
+        lassign [extend_column $net_name $x $foot $slice_top 1 1] drawn dropped
+        incr slice_feet $drawn
+        incr drops $dropped
+      }
+    }
+  }
+}
+
 puts [format "pdn_channel: %d columns cross the channel between the slice rows and %d the one under the south\
-  slices, with %d rail drops" $crossings $feet $drops]
+  slices, %d feet stand under the slices' own columns, with %d rail drops" $crossings $feet $slice_feet $drops]
 if {!$crossings || !$drops} {
   error "pdn_channel: no supply column crosses the channel"
 }

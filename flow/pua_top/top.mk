@@ -57,11 +57,12 @@ top-taps: top-place
 	TOP_SLICE_MW=$(TOP_SLICE_MW) openroad -no_init -threads 4 -exit scripts/top_taps.tcl
 
 # Static drop of the top's grid at the sign-off taps
-# The grid is drawn again by the flow's own scripts on the signed-off top,
-# loaded with both levels' sign-off power and a repeater under every north
-# lane in the channel between the slice rows.
+# The grid is drawn again by the flow's own scripts on the signed-off top and
+# loaded with both levels' sign-off power. The routed top holds its channel
+# repeaters, so none is added (TOP_IR_REPEATER_ROWS=all adds one under every
+# north lane, for a top placed before its lane stage).
 top-ir:
-	TOP_IR_GRID="flow/pua_top/pdn.tcl flow/pua_top/pdn_channel.tcl" TOP_IR_REPEATER_ROWS=all \
+	TOP_IR_SLICE_REPORT=$(SIGNOFF_SLICE_OUT)/report.json TOP_IR_GRID="flow/pua_top/pdn.tcl flow/pua_top/pdn_channel.tcl" TOP_IR_REPEATER_ROWS=0 \
 	  openroad -no_init -threads 1 -exit scripts/top_ir.tcl
 
 # The drop check must fail when the top is fed at one tap per rail
