@@ -193,7 +193,7 @@ slice-place-report: slice-place
 pictures:
 	@mkdir -p runs/pictures
 	$(PYTHON_EXE) scripts/gds_picture.py $(SLICE_FINAL_RESULTS)/6_final.gds runs/pictures/slice_route.png
-	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_RESULTS)/6_final.gds runs/pictures/top_route.png --top-layer Metal5
+	$(PYTHON_EXE) scripts/gds_picture.py $(TOP_RESULTS)/6_final.gds runs/pictures/top_route.png --top-layer TopMetal1
 	$(PYTHON_EXE) scripts/floorplan_picture.py $(TOP_RESULTS)/6_final.def $(SLICE_FINAL_RESULTS)/6_final.def \
 	  runs/pictures/top_floorplan.png --lef $(SLICE_FINAL_RESULTS)/pua_slice.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -234,7 +234,7 @@ slice-abstract-lef: slice-abstract-db
 	@echo "== pua_slice: abstract LEF from $(SLICE_ABSTRACT_STAGE) =="
 	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
 	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.lef openroad -python -no_init -exit \
-	  -threads $(NUM_CORES) flow/pua_slice/abstract_antenna.py
+	  -threads $(NUM_CORES) flow/common/abstract_antenna.py
 
 $(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-abstract-db
 	@echo "== pua_slice: abstract timing from $(SLICE_ABSTRACT_STAGE), $* corner =="
@@ -426,6 +426,8 @@ handoff-slice: handoff-sources $(HANDOFF_SLICE_LIBS)
 	@echo "== pua_slice: hand-off views from $(SLICE_FINAL_RESULTS) =="
 	@mkdir -p $(HANDOFF)/pua_slice
 	@$(SLICE_HANDOFF_ENV) ABSTRACT_LEF=$(HANDOFF)/pua_slice/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
+	@$(SLICE_HANDOFF_ENV) ABSTRACT_LEF=$(HANDOFF)/pua_slice/pua_slice.lef openroad -python -no_init -exit \
+	  -threads $(NUM_CORES) flow/common/abstract_antenna.py
 	cp $(SLICE_FINAL_RESULTS)/6_final.gds $(HANDOFF)/pua_slice/pua_slice.gds
 	cp $(SIGNOFF_SLICE_OUT)/layout/final.v $(HANDOFF)/pua_slice/pua_slice.v
 	@for view in $(HANDOFF_EXTRACTIONS); do \
@@ -447,6 +449,8 @@ handoff-top: handoff-sources $(HANDOFF_TOP_LIBS)
 	@mkdir -p $(HANDOFF)/pua_top
 	@echo 'read_db $(TOP_RESULTS)/6_final.odb; write_abstract_lef -bloat_occupied_layers $(HANDOFF)/pua_top/pua_top.lef' \
 	  | $(OPENROAD)
+	@$(TOP_HANDOFF_ENV) ABSTRACT_LEF=$(HANDOFF)/pua_top/pua_top.lef openroad -python -no_init -exit \
+	  -threads $(NUM_CORES) flow/common/abstract_antenna.py
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pua_top/pua_top.gds
 	cp $(SIGNOFF_TOP_OUT)/layout/final.v $(HANDOFF)/pua_top/pua_top.v
 	@for view in $(HANDOFF_EXTRACTIONS); do \

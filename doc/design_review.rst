@@ -274,10 +274,14 @@ a row without a run is still open, and its miss stands in
      - The top's drop (0.819% VDD, 0.944% VSS) is over its 0.8% share, worst
        at the bottom of the strip.
      - Wider TopMetal2 straps and the lower row of taps moved toward the
-       strip.
-     - ``top_supply``, ``release_1_0``
-     - open: 0.839% (VDD) and 0.898% (VSS) against 0.8%, worst in the
-       strip's top two rows under the vertical channel
+       strip; then a TopMetal1 foot under each of the south slices' own
+       supply columns, down to the strip's straps, since the slices' halos
+       keep the strip's stripes out of its top two rows.
+     - ``top_supply``, ``release_1_0``, ``top_grid_feet``
+     - fixed: 0.762% (VDD) and 0.697% (VSS) in sign-off's IR check, after
+       a foot under each south slice's own supply columns fed the strip's
+       top two rows (0.839% and 0.898% in release_1_0); summed with the
+       slice 1.134% and 1.145% (``make ir-sum``)
    * - C7
      - Setup misses by 0.093 ns from ``in0_desc[47]`` into an intake entry,
        and output hold by 0.014 ns on ``scan_out[18]``.
@@ -292,9 +296,10 @@ a row without a run is still open, and its miss stands in
      - The top's TopMetal1 supply columns cross the channel and drop to its
        Metal1 rails by via stacks, and the repeaters are spread over all its
        rows.
-     - ``top_supply``, ``release_1_0``
-     - the channel rails pass; 33 Metal1 rail segments in the strip's top
-       rows break the current limit (worst 1.692), listed
+     - ``top_supply``, ``release_1_0``, ``top_grid_feet``
+     - the channel rails pass (0.134 of the limit in the design loop);
+       the strip's top rows, which broke it in release_1_0 (33 segments,
+       worst 1.692), are fed by the new feet: CURRENT_DENSITY
    * - V2
      - A trunk net that reaches a slice clock pin is a leaf to the global
        router, which routes it on the signal layers whatever its rule.

@@ -358,7 +358,18 @@ rows and the channel under the south slices. There they drop to every Metal1
 rail of their net and join every TopMetal2 strap of their net, so the rails
 under the north lanes' repeaters are fed every 150.88 um rather than only
 from the ends of the channel, 1,240 um apart. Under the south slices a
-column is left out where it would come within 1.64 um of a strip stripe.
+column's foot is shortened from below until it stands 1.64 um from every
+shape of the other net, corners included, and where it overlaps a strip
+stripe of its own net it drops no via of its own, since two via stacks on
+one rail 2 um apart merge their cuts.
+
+The south slices' halos keep the strip's stripes out of its top two rows,
+where the north lanes turn down to their strip buffers. Those rows are fed
+by feet alone: the top's columns and, since run top_grid_feet, a foot under
+each of the south slices' own supply columns too, which the lanes also keep
+free. Such a foot ends 1.64 um short of the slice and joins the TopMetal2
+strap that it crosses (a VDD foot the lower part of the strap over the
+slice's edge), so the rails of those rows are fed about every 75 um a net.
 
 Static IR drop must stay within 2% per rail at 1.25 times peak power. Drop is
 linear in current, so at the workload's power the limit is 1.6%, shared as

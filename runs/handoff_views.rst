@@ -101,3 +101,13 @@ A first run of ``make handoff`` started the slice's flow again from synthesis,
 because rewriting the stage stamps' paths had made them newer than the
 results. It was stopped within a minute, the files it had touched were
 restored from the source build, and the hand-off now starts no flow.
+
+Release 1.0
+-----------
+
+The views of release 1.0 (the slice of release_1_0, the top of
+top_grid_feet) were checked in the same way; their table is in
+``runs/top_grid_feet.rst``. The differences across the slice boundary fell
+to 0.752 ns (setup out of the slices) and 0.190 ns (hold into them) at the
+slow corner, still outside the check's allowance, and flat timing finds no
+failing path there.

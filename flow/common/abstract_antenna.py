@@ -1,4 +1,4 @@
-# Slice pin antenna areas
+# Block pin antenna areas
 import os
 import re
 
