@@ -299,7 +299,8 @@ a row without a run is still open, and its miss stands in
      - ``top_supply``, ``release_1_0``, ``top_grid_feet``
      - the channel rails pass (0.134 of the limit in the design loop);
        the strip's top rows, which broke it in release_1_0 (33 segments,
-       worst 1.692), are fed by the new feet: CURRENT_DENSITY
+       worst 1.692), are within it since the new feet (top worst 0.947,
+       merged 0.784, ``make current-density`` on top_grid_feet)
    * - V2
      - A trunk net that reaches a slice clock pin is a leaf to the global
        router, which routes it on the signal layers whatever its rule.
