@@ -10,11 +10,9 @@ its neighbours: the write-buffer manager on the intake lanes, the flash channel
 sequencer on the credit port, the drain receivers and the register ring. Port
 timing and behaviour are defined in the interface document.
 
-The design is not signed off: the slice is, and the top's sign-off still
-fails (see the open items). Each table names the run that made it. Tables
-from the first full pass (runs ``slice_layer_rc`` and ``top_layer_rc``) are
-refreshed when the hand-off views are written from the databases of run
-``release_1_0``.
+Both levels are signed off: release 1.0 is the slice of run release_1_0 and
+the top of run top_grid_feet, built on that slice. Each table names the run
+that made it.
 
 Hand-off views
 --------------
@@ -28,7 +26,8 @@ read the database that is handed on.
 File                        Contents and source
 ==========================  ===============================================================
 ``NAME.gds``                layout of the final database (the top's merges the slice's)
-``NAME.lef``                abstract LEF, with every pin and obstructions on each used layer
+``NAME.lef``                abstract LEF: every pin, each signal pin's antenna gate and
+                            diffusion areas, and obstructions on each used layer
 ``NAME_slow.lib``           timing view at 1.08 V and 125 C
 ``NAME_typ.lib``            timing view at 1.20 V and 25 C
 ``NAME_fast.lib``           timing view at 1.32 V and -40 C
@@ -106,36 +105,39 @@ each slice clock pin (run top_clock_trunks). Each slice's clock pin sees
 only that buffer's straight Metal4 stub. The latencies are measured from
 the clock pin with propagated clocks and no source latency.
 
-Latency in ns, runs top_layer_rc and slice_layer_rc:
+Latency in ns, from the sign-off runs of top_grid_feet (top) and
+release_1_0 (slice):
 
 =============================================  ======  =======  ======
 Clock and point                                Slow    Typical  Fast
 =============================================  ======  =======  ======
-``core_clk``, mean at the top's registers      3.319   2.117    1.452
-``ring_clk``, mean at the top's registers      0.935   0.598    0.400
-Slice insertion, clock pin to mean register    1.978   1.249    0.840
+``core_clk``, mean at the top's registers      2.085   1.339    0.920
+``ring_clk``, mean at the top's registers      0.987   0.630    0.422
+Slice insertion, clock pin to mean register    1.978   1.250    0.840
 =============================================  ======  =======  ======
 
 The trunk delivers ``core_clk`` to the slices' clock pins at the times below,
 late and early with the 5% derates, as timed on the hand-off views (``make
-handoff-views``, on the databases of runs top_layer_rc and slice_layer_rc).
+handoff-views``, on the databases of runs top_grid_feet and release_1_0).
 
 =========  ==================  ==================
 Slice      Slow, late/early    Fast, late/early
 =========  ==================  ==================
-u_slice0   2.690 / 2.434       1.161 / 1.050
-u_slice1   2.989 / 2.704       1.326 / 1.200
-u_slice2   2.988 / 2.704       1.326 / 1.200
-u_slice3   2.856 / 2.584       1.217 / 1.101
+u_slice0   0.565 / 0.511       0.243 / 0.220
+u_slice1   0.632 / 0.572       0.303 / 0.275
+u_slice2   0.633 / 0.572       0.304 / 0.275
+u_slice3   0.565 / 0.511       0.243 / 0.220
 =========  ==================  ==================
 
-The two tables above come from the first full pass and are refreshed
-with the hand-off views. In run release_1_0 the top's registers arrive
-0.423 ns after the slices' registers at the slow corner and 0.137 ns after
-them at the fast corner, at the clock tree stage, and the top's port
-registers lie within sign-off's 0.5 ns window of their mean arrival at
-every corner. Flat timing of both levels meets setup (+0.085 ns) and hold
-(+0.009 ns) with that skew.
+The registers of u_slice0 therefore see ``core_clk`` about 2.54 ns (slow)
+and 1.08 ns (fast) after the block's clock pin, the trunk's late arrival
+plus the slice's insertion, and the top's registers 2.085 ns and 0.920 ns
+after it: the top's own tree, built below a tap beside the trunk's root, is
+not balanced to the slices. The top's port registers lie
+within sign-off's 0.5 ns window of their mean arrival at every corner
+(0.166 ns at the slow corner), and flat timing of both levels meets setup
+(+0.062 ns) and hold (+0.014 ns) at both corners and in both modes with
+that skew (run top_grid_feet).
 
 Port budgets
 ------------
@@ -193,7 +195,7 @@ slice's routed database. The slice contains 387 ``sg13g2_antennanp`` diodes
 from its own repair. At the top, each slice input has a diode in the row
 under its pin, and each top gate that a slice output drives has one beside
 it (1,100 in all), and antenna repair runs on the top's own nets after
-global and after detailed routing (run release_1_0). If you place the slice
+global and after detailed routing (runs release_1_0 and top_grid_feet). If you place the slice
 elsewhere, protect its pins in the same way, because most slice inputs have
 no diode inside.
 
@@ -227,7 +229,7 @@ Chains    Scan ports           Clock         Flops per chain
 ========  ===================  ============  ==============================
 
 Chain ``n`` leaves on ``scan_out[n]``. The chain lengths were traced on the
-final netlists of runs ``slice_layer_rc`` and ``top_layer_rc`` by
+final netlists of runs ``release_1_0`` (slice) and ``top_grid_feet`` (top) by
 ``scripts/scan_shift.tcl``, which shifted a pattern through every chain
 (3,348 shifts at 40 ns).
 
@@ -249,62 +251,65 @@ Supply
 The chip feeds the block's TopMetal2 straps at six taps per rail, three across
 and two up. The taps are given to sign-off as the top's power sources. The
 current at each tap is solved on the merged grid of the top and its four slices
-at the workload's power (271.4 mW at 1.2 V, every slice filling and draining),
+at the workload's power (271.9 mW at 1.2 V, every slice filling and draining,
+226.5 mA a rail),
 and is given at 1.25 times that as well.
 
-Taps and currents, runs top_layer_rc and slice_layer_rc (``make
+Taps and currents, runs top_grid_feet and release_1_0 (``make
 current-density``):
 
 ====  ============  ============  ===============  =================
 Rail  x (um)        y (um)        Workload (mA)    1.25 times (mA)
 ====  ============  ============  ===============  =================
-VDD   349.56        876.34        41.79            52.23
-VDD   1456.50       876.34        46.88            58.60
-VDD   2563.44       876.34        41.61            52.02
-VDD   349.56        2316.34       30.76            38.45
-VDD   1456.50       2316.34       34.52            43.15
-VDD   2563.44       2316.34       30.63            38.29
-VSS   349.56        856.34        40.76            50.94
-VSS   1456.50       856.34        48.69            60.87
-VSS   2563.44       856.34        40.77            50.97
-VSS   349.56        2336.34       29.99            37.49
-VSS   1456.50       2336.34       36.10            45.12
-VSS   2563.44       2336.34       29.88            37.35
+VDD   349.56        836.34        41.91            52.39
+VDD   1456.50       836.34        45.92            57.40
+VDD   2563.44       836.34        41.79            52.24
+VDD   349.56        2316.34       31.34            39.18
+VDD   1456.50       2316.34       34.38            42.97
+VDD   2563.44       2316.34       31.21            39.01
+VSS   349.56        816.34        40.70            50.87
+VSS   1456.50       816.34        48.31            60.38
+VSS   2563.44       816.34        40.65            50.82
+VSS   349.56        2336.34       30.58            38.22
+VSS   1456.50       2336.34       35.84            44.81
+VSS   2563.44       2336.34       30.47            38.09
 ====  ============  ============  ===============  =================
 
 Static IR drop must stay within 2% per rail at 1.25 times the workload's
 power. Drop is linear in current, so the limit at the workload's power is 1.6%,
 shared as 0.8% in the slice and 0.8% at the top, because the levels' drops add.
 
-Drops at the workload's power, runs slice_layer_rc and top_layer_rc:
+Drops at the workload's power, runs release_1_0 (slice) and top_grid_feet
+(top):
 
 =====================================  =======  =======
 Analysis                               VDD (%)  VSS (%)
 =====================================  =======  =======
 Slice, its own sign-off                0.372    0.448
-Top, its own sign-off                  0.819    0.944
-Sum of the levels (``make ir-sum``)    1.192    1.392
-Merged grid, one solution              1.018    1.091
+Top, its own sign-off                  0.762    0.697
+Sum of the levels (``make ir-sum``)    1.134    1.145
+Merged grid, one solution              0.965    1.027
 =====================================  =======  =======
 
 Every supply stripe, strap and via must carry less than half the DC current
 limit of the technology LEF at 1.25 times the workload's current. The worst
-segment of each grid, runs slice_layer_rc and top_layer_rc (``make
+segment of each grid, runs release_1_0 and top_grid_feet (``make
 current-density``):
 
 ==========  ====  ======  ==================  ============  ==========
 Grid        Rail  Layer   Location (um)       Current (mA)  Of limit
 ==========  ====  ======  ==================  ============  ==========
-Slice       VDD   Metal1  943.09, 385.56      0.213         0.968
+Slice       VDD   Metal1  943.09, 385.56      0.214         0.973
 Slice       VSS   Metal1  345.27, 616.14      0.197         0.897
-Top         VDD   Metal1  603.42, 453.60      0.170         0.771
-Top         VSS   Metal1  2394.78, 457.38     0.168         0.763
-Merged      VDD   Metal1  1189.70, 931.58     0.170         0.771
-Merged      VSS   Metal1  2317.82, 950.48     0.167         0.759
+Top         VDD   Metal1  2665.53, 461.16     0.208         0.947
+Top         VSS   Metal1  1411.77, 464.94     0.204         0.926
+Merged      VDD   Metal1  1500.70, 468.72     0.172         0.784
+Merged      VSS   Metal1  1421.22, 464.94     0.170         0.772
 ==========  ====  ======  ==================  ============  ==========
 
 The limit is 0.5 mA per um of width for these 0.44 um rails. The merged grid
-runs at the top's coordinates, and its worst segments lie in the slices.
+runs at the top's coordinates, and its worst segments lie in the strip's top
+rows, which the TopMetal1 feet under the south slices' supply columns feed.
 
 Neighbour duties
 ----------------
@@ -328,19 +333,19 @@ Neighbour duties
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure. The slice is signed
-off (run release_1_0).
+Both levels pass sign-off (release 1.0: the slice of run release_1_0, the
+top of run top_grid_feet). What stays open:
 
-* The top's DRC marks 421 places in 13 via and TopMetal1 rules where its
-  TopMetal1 supply columns over the south slices meet the strip's stripes.
-* One delay cell on a BIST address line drives 307.5 fF to header SRAM 1,
-  over the 300 fF limit.
-* The top's drop is 0.839% (VDD) and 0.898% (VSS) against its 0.8% share,
-  worst in the strip's top rows under the vertical channel. The sum with
-  the slice's drop stays within 1.6%.
-* The hand-off views were not yet written from the databases of run
-  release_1_0. On the views of the first full pass, paths out of the slices
-  read better than in flat timing (see ``runs/handoff_views.rst``).
+* The hand-off views misstate paths across the slice boundary: timed on the
+  slice's LEF and Liberty, paths out of the slices read 0.752 ns better for
+  setup and 0.369 ns worse for hold, and hold into the slices 0.190 ns
+  better, than in flat timing at the slow corner (``handoff_views`` in
+  ``signoff/pending``, table in ``runs/top_grid_feet.rst``). No such path
+  fails in flat timing (worst 0.159 ns). Time paths across the slice
+  boundary flat, from the netlists and SPEFs of both levels, not on the
+  slice's Liberty view.
 * The Liberty views rest on the flow's nominal extraction, not on the
   corner-scaled extraction of the SPEF.
-* The top's LEF states no antenna areas for its pins.
+* 313 of the top's 341 inputs reach no diffusion inside the block (its LEF
+  states each pin's gate and diffusion areas): protect them at the chip's
+  level, as the chip's own antenna check will ask.

@@ -48,8 +48,10 @@ top_antenna, routed            global rt   -0.025    -0.0      -0.078     9     
 top_clock_trunks, first        sign-off    +0.122    0.0       -0.056     0         --   drawn trunk, 30 fanouts over 8
 top_clock_trunks, second       sign-off    +0.227    0.0       +0.003     0         --   clock fanouts split to 8
 release_1_0, slice             sign-off    +0.100    0.0       +0.051     270       0    454,805 um2 cells, ECO
-release_1_0, top first         sign-off    +0.078    --        -0.065 (b) 0         421  27,685 cells of its own
+release_1_0, top first         sign-off    +0.078    --        -0.065(b)  0         421  27,685 cells of its own
 release_1_0, top second        sign-off    +0.093    0.0       +0.009     0         421  27,623 cells of its own
+top_grid_feet, grid model      drop model  --        --        --         --        --   drop 0.764% and 0.703%
+top_grid_feet, routed          sign-off    +0.076    0.0       +0.014     0         0    27,618 cells of its own
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
@@ -65,7 +67,9 @@ count; the top's DRC runs the kit's main rules only. The row of
 slice_route_eco and slice_lane_load are from an extraction in the same way
 as sign-off's, not from a sign-off run. The top_antenna row gives the flow's
 own slack after repair on global routes, and the DRC count of its detailed
-route. The top runs before
+route. The grid-model row of top_grid_feet is ``make top-ir``: the new grid
+drawn on the signed-off top of release_1_0 and solved at sign-off's powers
+and taps. The top runs before
 ``top_lane_buffers`` use slice views written from
 the placed slice, or from the slice's clock-tree database, and are estimates.
 

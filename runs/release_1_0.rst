@@ -110,7 +110,7 @@ which nothing failed any more, and those rows are removed.
 Figure, sign-off of the routed top          top_layer_rc        second build
 ==========================================  ==================  ==================
 Setup, slow corner                          -0.093 ns (2)       +0.093 ns
-Hold, fast corner                           -0.014 ns (2 ports) +0.009 ns
+Hold, fast corner                           -0.014 ns, 2 ports  +0.009 ns
 Pins over the slew limit                    65                  0
 Pins over the load limit                    0                   1 (307.5 fF)
 Clock buffer fanout over 8                  1                   0
@@ -183,3 +183,12 @@ databases. Its floorplan picture of the top (``scripts/floorplan_picture.py``)
 draws each slice's banks as bars across the whole slice row and finds only
 452 TopMetal1 segments in the routed DEF, none of them on the released
 lanes, so that picture is wrong and is not committed.
+
+Afterwards
+----------
+
+Run top_grid_feet mended the top's three misses in the flow (the grid's
+feet, a foot under each south slice's supply columns, and a buffer behind
+each delay cell on a long net) and routed the top again on this run's
+slice, which stays the slice of release 1.0. That run's top passed
+sign-off and is the top of release 1.0.

@@ -8,7 +8,14 @@ lanes. It is built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V,
 125 C): a top level `pua_top` and a hardened partition `pua_slice` placed four
 times, with 18 SRAMs.
 
-![pua_top routed, Metal2 to Metal5 (run release_1_0)](runs/pictures/top_route.png)
+![pua_top routed, Metal2 to TopMetal1 (run top_grid_feet)](runs/pictures/top_route.png)
+
+The four slices stand in two rows above the south strip, split by the
+40 um channels. In the north slices the SRAM banks show as the solid
+Metal5 areas (orange). Over the south slices the north slices' lanes run
+down on their own TopMetal1 columns (red) to their buffers in the strip,
+which holds the header SRAMs and the top's own logic. The red lines in the
+side margins are the top's TopMetal1 supply stripes.
 
 The specification is in `doc/plan.rst`, the ports and registers in
 `doc/interface.rst`, the pin order, views and neighbour duties in
@@ -19,31 +26,31 @@ The specification is in `doc/plan.rst`, the ports and registers in
 Figures name the run record in `runs/` or the check that made them, and the
 commit of the sources. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 250 ps of setup uncertainty, from `signoff run` on the routed layout
-unless the row says otherwise. Run `release_1_0` is the build of this
-release from an empty `build/`: the slice at commit 780749c, the top's first
-build at 491db74 and its second at 039051c.
+unless the row says otherwise. Release 1.0 is the slice of run `release_1_0`
+(built from an empty `build/` at commit 780749c, its flow unchanged since)
+and the top of run `top_grid_feet` (commit c86d671), built on that slice.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, dce24c4 |
 | Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, dce24c4 |
 | Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 23,558 routed besides fill, 387 of them diodes | `release_1_0` |
-| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 27,623 routed besides fill, 1,229 of them diodes | `release_1_0`, second build |
+| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 27,618 placed besides fill | `top_grid_feet`, c86d671 |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16, the lowest allowed value | sizing below |
 | Partition utilization | 53% | 53.1% at the floorplan, 55.4% placed | `slice_channels_wide`, f489007 |
-| Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | `release_1_0`, sign-off goals |
+| Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | sign-off goals, `release_1_0` and `top_grid_feet` |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
 | Slice slack | not negative | setup +0.100 ns, hold +0.051 ns (fast corner) | `release_1_0`, SIGNOFF PASS |
-| Global-route overflow | none | slice 270 after repair on global routes (detailed routing clean), top none | `release_1_0` |
+| Global-route overflow | none | slice 270 after repair on global routes (detailed routing clean), top none | `release_1_0`, `top_grid_feet` |
 | Slice DRC, LVS, antennas | clean | clean: DRC with the kit's main and extra rules, LVS, antenna, routing | `release_1_0`, SIGNOFF PASS |
 | Slice power, IR drop | 0.8% a level at workload power | 55.66 mW, drop 0.372% (VDD) and 0.448% (VSS) | `release_1_0`, SIGNOFF PASS |
-| Top slack | not negative | setup +0.093 ns, hold +0.009 ns (fast corner), in both modes | `release_1_0`, second build |
-| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew or fanout miss; one load miss, 307.5 fF on a delay cell (limit 300 fF); the clocks check passes | `release_1_0`, second build |
-| Top DRC, LVS, antennas, routing | clean | DRC (main rules) 421 markers in 13 via and TopMetal1 rules at the supply grid (second build, the same in the first), LVS clean, no antenna net, nothing above TopMetal1 | `release_1_0`, first build |
-| Top power, IR drop | 0.8% a level, 1.6% summed | VDD 0.839%, VSS 0.898% (over the share); summed with the slice 1.211% and 1.346% (`make ir-sum`) | `release_1_0`, second build |
-| Current density | half the LEF limit at 1.25 times the workload's current | slice within (worst 0.973); top over on 33 Metal1 rail segments in the strip's top rows (worst 1.692), merged grid 1.311, its drop 1.192% (VDD) | `make current-density`, `release_1_0` |
-| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `release_1_0` |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF FAIL on its DRC and on five pending rows under which nothing failed any more (now removed); open on IR drop and one load | `release_1_0` |
+| Top slack | not negative | setup +0.076 ns, hold +0.014 ns (fast corner), in both modes | `top_grid_feet` |
+| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew 0.166 ns (core_clk), 0.410 ns (ring_clk, at most 0.75), clock slew 94.9 ps | `top_grid_feet` |
+| Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1 | `top_grid_feet` |
+| Top power, IR drop | 0.8% a level, 1.6% summed | 271.86 mW, drop 0.762% (VDD) and 0.697% (VSS); summed with the slice 1.134% and 1.145% (`make ir-sum`) | `top_grid_feet` |
+| Current density | half the LEF limit at 1.25 times the workload's current | within at both levels and on the merged grid: worst 0.973 (slice), 0.947 (top), 0.784 (merged); merged drop 0.965% (VDD), 1.027% (VSS) | `make current-density`, `top_grid_feet` |
+| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `top_grid_feet` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, in release runs (`--release`): slice 31 checks, top 31 checks | `top_grid_feet` |
 
 ## Sizing
 
@@ -72,22 +79,26 @@ square.
 
 ## Status
 
-The design is not signed off. The slice is: `signoff run
-signoff/pua_slice_eco.toml` gives SIGNOFF PASS on the slice that `make
-slice-final` rebuilds, timing ECO included. The top is routed to GDS on that
-slice, and its sign-off fails on its DRC and stays open on one load limit and
-on its IR drop. Every miss stands in `signoff/pending` with its figure and cause.
-The top's DRC runs the kit's main rules only (`decks.extra_rules = false` in
-`signoff/pua_top.toml`), as a release of over 10,000 cells does: two of the
-extra rule decks were still running after four hours on the 2.9 mm die in
-three earlier runs. The slice's DRC runs every rule.
+Both levels are signed off. `signoff run --release` gives SIGNOFF PASS on
+the slice (`signoff/pua_slice_eco.toml`, 31 checks) and on the top
+(`signoff/pua_top.toml`, 31 checks, the slice's level check reading the
+slice's pass), on the databases that `make slice-final` and `make
+top-finish` rebuild. The own scripts pass on those layouts but for the
+hand-off views' check (see Open). What is open stands in `signoff/pending`.
 
-The release run `release_1_0` rebuilt both levels from an empty `build/`.
-The slice repeated its earlier figures to the last digit, so the flows
-repeat at their pinned thread counts. The top was routed twice. The first
-build (491db74) named some clock buffers like their nets, which took those
-nets' parasitics away, and its tree had buffers driving 32; the second
-build takes the fix (039051c) and is the one handed on.
+The slice of release 1.0 is that of run `release_1_0`, rebuilt from an
+empty `build/` on a new machine, where the slice repeated its earlier
+figures to the last digit, so the flows repeat at their pinned thread
+counts. The top of `release_1_0` was routed twice and its sign-off failed
+on 421 DRC markers at the supply grid, a drop over its share in the strip's
+top rows and one delay cell over its load limit. Run `top_grid_feet`
+mended all three in the flow (c86d671) and routed the top again on the same
+slice: its sign-off passed every check, and failed only on the three
+pending rows under which nothing failed any more, which were removed.
+The top's DRC runs the kit's main rules only (`decks.extra_rules = false`
+in `signoff/pua_top.toml`), as a release of over 10,000 cells does: two of
+the extra rule decks were still running after four hours on the 2.9 mm die
+in three earlier runs. The slice's DRC runs every rule.
 
 The RTL is frozen at commit `dce24c4` (see the plan's RTL freeze section).
 No report of the closure work called for an RTL change.
@@ -98,12 +109,12 @@ Closure of the first full pass, class by class (see `doc/design_review.rst`):
 |---|---|---|
 | C1 | north lanes off their columns, 65 slew misses | fixed: every lane on its own TopMetal1 column (`check_lanes`), no slew miss at sign-off |
 | C2 | slice ECO rerouted the whole slice | fixed: the ECO reroutes 81 changed nets, slice SIGNOFF PASS |
-| C3 | the top's clock a stock tree | fixed: drawn trunk passes `check_trunks`, the clocks check passes, flat timing meets setup (+0.085 ns) and hold (+0.009 ns) |
-| C4 | no antenna repair at the top | fixed: sign-off's antenna check finds no net, and the strict deck passes (18 gates marked, none over 220, worst 217.4) |
+| C3 | the top's clock a stock tree | fixed: drawn trunk passes `check_trunks`, the clocks check passes, flat timing meets setup (+0.062 ns) and hold (+0.014 ns) at both corners and in both modes |
+| C4 | no antenna repair at the top | fixed: sign-off's antenna check finds no net, and the strict deck passes (24 gates marked, none over 220, worst 217.4) |
 | C5 | lanes on TopMetal2 | fixed: nothing above TopMetal1 |
-| C6 | the top's drop over its share | open: 0.839% (VDD) and 0.898% (VSS) against 0.8%, worst in the strip's top rows under the vertical channel (one attempt, straps and taps) |
+| C6 | the top's drop over its share | fixed in `top_grid_feet`: 0.762% (VDD) and 0.697% (VSS), after a foot under each south slice's own supply columns fed the strip's top rows (0.839% and 0.898% before) |
 | C7 | input setup and output hold at the top | fixed: the slack check passes in both modes at every corner |
-| V1 | channel rails fed from their ends | channel rails fed by the crossing columns (top_supply); the current-density misses are in the strip's top rows, not in the channel |
+| V1 | channel rails fed from their ends | fixed: channel rails fed by the crossing columns (`top_supply`); the strip's top rows, over the limit in `release_1_0`, within it since `top_grid_feet` (worst 0.947 at the top) |
 | V2 | trunk nets routed as leaves | fixed with C3 |
 
 Also closed: every testbench run passes on the RTL and on both levels'
@@ -113,27 +124,73 @@ draw catches 28 of 30 and 19 of 20 with three survivors argued in
 
 Open:
 
-* the top's DRC marks 421 places in 13 rules where the top's TopMetal1
-  supply columns over the south slices meet the strip's stripes and both
-  drop via stacks onto the same Metal1 rail; the grid must end one of them
-  there, and the top must be routed again;
-* one delay cell that hold repair put on a BIST address line drives
-  307.5 fF to a header SRAM, over the 300 fF limit, which an ECO on the
-  routed top can mend;
-* the top's drop is 0.839% (VDD) and 0.898% (VSS) against its 0.8% share,
-  worst in the strip's top two rows under the vertical channel, which the
-  strip's stripes no longer reach since the lane stage; with the slice's
-  drop the sum is 1.211% and 1.346%, within 1.6%;
-* 33 Metal1 rail segments in the strip's top two rows break half the
-  LEF's current limit at 1.25 times the workload's current (worst 1.692 of
-  it at (1457.61, 464.94) um, VSS), the same rows where the drop peaks
-  (`make current-density`);
+* the hand-off views misstate paths across the slice boundary: timed on the
+  slice's LEF and Liberty, the top reads paths out of the slices up to
+  0.752 ns better for setup and 0.369 ns worse for hold, and hold into them
+  0.190 ns better, than flat timing does (slow corner; 0.321, 0.167 and
+  0.137 ns at the fast corner), against the 0.1 ns in the views' favour and
+  0.2 ns against that `make handoff-views` allows. Every such path meets
+  its constraints in flat timing by at least 0.159 ns, so flat timing stays
+  the reference across the boundary; the cause is not found
+  (`runs/top_grid_feet.rst`);
+* the slice's mutant draw leaves three survivors (11, 13 and 94), argued in
+  `signoff/pending`;
 * the slice's global route leaves an overflow of 270 after repair on global
   routes, which detailed routing clears (no violation, DRC clean);
-* the hand-off views (`make handoff`) were not written from the
-  databases of `release_1_0`, so `make handoff-views`, the pin table and the
-  integration notes' clock and supply tables still come from the first full
-  pass (`slice_layer_rc`, `top_layer_rc`).
+* the top's own tree is built below a tap beside the trunk's root and is
+  not balanced to the slices: its registers see the clock about 0.46 ns
+  (slow corner) before those of u_slice0 (see `doc/integration.rst`,
+  Clocks), which flat timing of both levels meets (setup +0.062 ns, hold
+  +0.014 ns);
+* the Liberty views rest on the flow's nominal extraction, while sign-off
+  scales its SPEF by 1.12 at the slow and 0.88 at the fast corner;
+* `scripts/floorplan_picture.py` draws the banks as bars across the slice
+  rows and misses the released lanes, so `make pictures` writes a floorplan
+  picture that is not committed;
+* some stage scripts repeat the shape of others (the trunk and the lane
+  stages' wire and cell scripts, the top's two clock scripts, and the two
+  via-sizing procedures of `flow/pua_top/pdn_channel.tcl`), as `duplicates`
+  lists.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README. Its databases are the
+slice of run `release_1_0` (`make slice-final` at commit 780749c; since then only a
+comment of the slice's SDC changed, in 21a1a2c) and
+the top of run `top_grid_feet` (`make top-finish`, commit c86d671), and
+its figures are those of the targets table above.
+
+* Sign-off: `SIGNOFF PASS pua_slice_eco: 31 passed; not applicable: rebuilt,
+  levels, faults` and `SIGNOFF PASS pua_top: 31 passed; not applicable:
+  frozen, rebuilt, faults`, both with `--release` (`runs/top_grid_feet.rst`).
+  The top's recorded run (`make signoff-top`) passed every check and failed
+  only on three pending rows under which nothing failed any more, which were
+  then removed.
+* Not run: one uninterrupted `make signoff` from a clean checkout of this
+  commit. The slice comes from `release_1_0`, built by make from an empty
+  `build/`, and the top from `top_grid_feet`, which make rebuilt from the
+  floorplan on, its synthesis unchanged, since stages are redone by their
+  inputs' content.
+* Own scripts on the final layouts: flat timing, scan shift through all 25
+  chains, gate-level BIST at both levels, current density, IR sum, the
+  trunk and lane checks, the strict antenna deck (`runs/top_grid_feet.rst`).
+* Hand-off views: `make handoff` wrote them from those two databases, after
+  `handoff_sources.py` had confirmed that each level's sign-off run read the
+  database handed on. The slice's LEF and Liberty views are byte for byte
+  those that the top was built and signed off with.
+
+| File | Contents |
+|---|---|
+| `build/handoff/pua_slice/pua_slice.gds`, `build/handoff/pua_top/pua_top.gds` | layout; the top's merges the slice's |
+| `build/handoff/NAME/NAME.lef` | abstract LEF with each signal pin's antenna gate and diffusion areas |
+| `build/handoff/NAME/NAME_slow.lib`, `_typ.lib`, `_fast.lib` | timing view of each corner, each written in a session of its own |
+| `build/handoff/NAME/NAME.v` | netlist exported by the level's sign-off run, antenna diodes included |
+| `build/handoff/NAME/NAME_slow.spef`, `_typ.spef`, `_fast.spef` | sign-off's extraction of each corner |
+| `build/handoff/NAME/NAME_func.sdc`, `NAME_shift.sdc`, `NAME.sdc` | constraints of each mode and the file that both source |
+
+`doc/integration.rst` tells the chip team how to place and connect the
+block, and `doc/pins.rst` gives every pin's layer and position. The items
+still open are listed under Status.
 
 ## Sign-off flow
 
