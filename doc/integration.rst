@@ -41,10 +41,8 @@ File                        Contents and source
 ==========================  ===============================================================
 
 Each Liberty view is written in an OpenROAD session of its own, with only that
-corner's libraries loaded, from the constraints without driving cells. Its
-parasitics are the flow's own extraction of the final database with the kit's
-nominal rules, which sign-off scales by 1.12 at the slow and 0.88 at the fast
-corner for its SPEF. The slice's SPEF uses ``/`` as its divider, with the
+corner's libraries loaded, from the constraints without driving cells, and
+with sign-off's SPEF of that corner (see the open items). The slice's SPEF uses ``/`` as its divider, with the
 slashes inside names escaped as in the netlist, so that it reads without name
 mismatches.
 
@@ -336,16 +334,17 @@ Open items
 Both levels pass sign-off (release 1.0: the slice of run release_1_0, the
 top of run top_grid_feet). What stays open:
 
-* The hand-off views misstate paths across the slice boundary: timed on the
-  slice's LEF and Liberty, paths out of the slices read 0.752 ns better for
-  setup and 0.369 ns worse for hold, and hold into the slices 0.190 ns
-  better, than in flat timing at the slow corner (``handoff_views`` in
-  ``signoff/pending``, table in ``runs/top_grid_feet.rst``). No such path
-  fails in flat timing (worst 0.159 ns). Time paths across the slice
-  boundary flat, from the netlists and SPEFs of both levels, not on the
-  slice's Liberty view.
-* The Liberty views rest on the flow's nominal extraction, not on the
-  corner-scaled extraction of the SPEF.
+* The slice's Liberty views that the top was built and signed off on
+  carry no wire parasitics (the view writer extracted the block, but the
+  timer never saw the extraction), so they read paths out of the slices up
+  to 0.752 ns faster than flat timing. The hand-off views read sign-off's
+  SPEF of their corner instead and agree with flat timing within 0.054 ns
+  at the fast corner; at the slow corner, setup into the slices reads
+  0.127 ns better than flat, over the 0.1 ns that the views' check allows
+  (``handoff_views`` in ``signoff/pending``, table in
+  ``runs/top_grid_feet.rst``). No path across the slice boundary fails in
+  flat timing (worst 0.159 ns). Time paths across the slice boundary flat,
+  from the netlists and SPEFs of both levels, or allow that margin.
 * 313 of the top's 341 inputs reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

@@ -110,4 +110,9 @@ top_grid_feet) were checked in the same way; their table is in
 ``runs/top_grid_feet.rst``. The differences across the slice boundary fell
 to 0.752 ns (setup out of the slices) and 0.190 ns (hold into them) at the
 slow corner, still outside the check's allowance, and flat timing finds no
-failing path there.
+failing path there. The cause is now known: the views' session extracted
+the block but never read the extraction into the timer, so every view
+carried pin loads only. Written again from sign-off's SPEF of each corner,
+the hand-off views agree with flat timing in every class but setup into the
+slices at the slow corner (0.127 ns in their favour, 0.1 ns allowed); see
+``runs/top_grid_feet.rst``.

@@ -155,7 +155,7 @@ Script                       Result
                              (merged); merged drop 0.965% (VDD), 1.027% (VSS)
 ``make ir-sum``              PASS: 1.134% (VDD) and 1.145% (VSS) against 1.6%
 ``make handoff``             views of both levels written; sources check PASS
-``make handoff-views``       FAIL: across the slice boundary, see below
+``make handoff-views``       FAIL by 0.027 ns, see below
 ===========================  ======================================================
 
 Each of these checks failed on its bad case again on these runs
@@ -189,8 +189,9 @@ lacked them)::
   abstract: antenna areas on 903 of 903 signal and clock pins of /work/main/build/handoff/pua_top/pua_top.lef
   abstract: 341 inputs, 313 of them with no diffusion inside, 28 diodes on pin nets
 
-The slice's hand-off LEF and three Liberty views equal, byte for byte, those
-that the top was built and signed off with.
+The slice's hand-off LEF equals, byte for byte, the one that the top was
+built and signed off with; its Liberty views were written again after the
+views' fault below was found, and differ.
 
 Hand-off views against flat timing
 ----------------------------------
@@ -221,8 +222,62 @@ from those of the first full pass (1.026 ns for setup out of the slices,
 0.389 ns for hold into them), since a slice output now drives only its stub,
 but three classes still lie outside the 0.1 ns allowed in the views' favour
 and 0.2 ns against, so the check fails and ``handoff_views`` stays in
-``signoff/pending``. No path across the boundary fails in flat timing. The
-setup difference out of the slices is 0.38 times the slice's clock insertion
-at both corners (0.752 of 1.978 ns, 0.321 of 0.840 ns), which points at the
-view's clock-to-output arcs; that was not traced further.
+``signoff/pending``. No path across the boundary fails in flat timing.
 
+The cause was traced after the runs. The worst flat path out of the slices,
+``u_slice3/u_drain/beat_data[107]`` to ``g_drain[3].u_lane.arrived_beat[107]``,
+takes 3.04 ns from the slice's clock pin to its output pin (insertion 1.567
+ns, clock-to-output 0.830 ns into 117 fF, output buffer 0.643 ns into
+130 fF), while the view's arc for that pin was about 1.7 ns. The view's
+session (``flow/common/abstract_timing.tcl``), run again by hand on the
+slice's database, extracts the block but leaves every driver without
+parasitics::
+
+  Found 23529 unannotated drivers.
+  Found 0 partially unannotated drivers.
+  0.030    0.000    1.248 ^ u_drain/beat_data[107]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_1)
+  0.005    0.058    0.325    1.573 v u_drain/beat_data[107]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+  0.000    0.023    0.115    1.687 v output645/X (sg13g2_buf_2)
+
+So every view, the slice's and the top's, was written with pin loads only.
+The top's flow and its sign-off's slack check read those slice views; flat
+timing of both netlists with sign-off's SPEFs is the reference across the
+boundary and passes.
+
+The view writer now reads a SPEF when it is given one (``ABSTRACT_SPEF``)
+and fails if a loaded driver is left without parasitics; given the
+hand-off's SPEF, whose divider is changed for netlist readers, it stopped as
+it should (``19484 loaded drivers have no parasitics``). ``make handoff``
+gives each view sign-off's SPEF of its corner, and the views were written
+again (the slice's arc for ``beat_data[107]`` went from 1.60 to 2.56 ns at
+1 fF)::
+
+  abstract: parasitics read from build/signoff/pua_slice_eco/parasitics/slow_1p08V_125C.spef, 279 drivers unannotated, 0 of them loaded
+  abstract: parasitics read from build/signoff/pua_top/parasitics/slow_1p08V_125C.spef, 349 drivers unannotated, 0 of them loaded
+
+``make handoff-views`` on the new views, worst slack in ns:
+
+======  =====  ===============  =======  =======  ==========
+Corner  Mode   Class and check  Views    Flat     Difference
+======  =====  ===============  =======  =======  ==========
+slow    func   internal setup   0.213    0.213    0.000
+slow    func   internal hold    0.188    0.188    0.000
+slow    func   out setup        5.090    5.070    0.020
+slow    func   out hold         0.600    0.617    -0.017
+slow    func   into setup       4.196    4.069    0.127
+slow    func   into hold        0.633    0.585    0.048
+fast    func   internal setup   5.330    5.330    0.000
+fast    func   internal hold    0.014    0.014    0.000
+fast    func   out setup        6.880    6.875    0.005
+fast    func   out hold         0.213    0.219    -0.006
+fast    func   into setup       6.712    6.658    0.054
+fast    func   into hold        0.188    0.159    0.029
+======  =====  ===============  =======  =======  ==========
+
+Every class now agrees within the allowance but setup into the slices at
+the slow corner, 0.127 ns in the views' favour against the 0.1 ns allowed,
+so the check still fails (func and shift alike) and ``handoff_views``
+stays in ``signoff/pending``; that remainder was not traced. The slice
+views that the top's flow reads (``make slice-abstract``) are still written
+without a SPEF: the top of release 1.0 was built and signed off on them,
+and changing them makes the top's flow run again.

@@ -84,7 +84,8 @@ the slice (`signoff/pua_slice_eco.toml`, 31 checks) and on the top
 (`signoff/pua_top.toml`, 31 checks, the slice's level check reading the
 slice's pass), on the databases that `make slice-final` and `make
 top-finish` rebuild. The own scripts pass on those layouts but for the
-hand-off views' check (see Open). What is open stands in `signoff/pending`.
+hand-off views' check, which misses by 0.027 ns (see Open); flat timing
+of both levels, which passes, is the reference across the slice boundary. What is open stands in `signoff/pending`.
 
 The slice of release 1.0 is that of run `release_1_0`, rebuilt from an
 empty `build/` on a new machine, where the slice repeated its earlier
@@ -124,15 +125,19 @@ draw catches 28 of 30 and 19 of 20 with three survivors argued in
 
 Open:
 
-* the hand-off views misstate paths across the slice boundary: timed on the
-  slice's LEF and Liberty, the top reads paths out of the slices up to
-  0.752 ns better for setup and 0.369 ns worse for hold, and hold into them
-  0.190 ns better, than flat timing does (slow corner; 0.321, 0.167 and
-  0.137 ns at the fast corner), against the 0.1 ns in the views' favour and
-  0.2 ns against that `make handoff-views` allows. Every such path meets
-  its constraints in flat timing by at least 0.159 ns, so flat timing stays
-  the reference across the boundary; the cause is not found
-  (`runs/top_grid_feet.rst`);
+* the slice views that the top's flow and its sign-off read carry no wire
+  parasitics: `flow/common/abstract_timing.tcl` extracted the block but the
+  timer never saw the extraction (every one of the slice's 23,529 drivers
+  unannotated), so a slice register's clock-to-output read 0.325 ns where
+  flat timing finds 0.830 ns, and paths out of the slices read up to
+  0.752 ns better for setup than flat. Flat timing of both netlists with
+  sign-off's SPEFs, the reference across the boundary, passes (setup
+  +0.062 ns, hold +0.014 ns). The hand-off views now read sign-off's SPEF of
+  their corner and agree with flat timing within 0.054 ns at the fast
+  corner, but setup into the slices at the slow corner reads 0.127 ns better
+  than flat, over the 0.1 ns that `make handoff-views` allows, so that check
+  still fails. Writing the top's slice views the same way changes its
+  inputs, so it takes a new top run (`runs/top_grid_feet.rst`);
 * the slice's mutant draw leaves three survivors (11, 13 and 94), argued in
   `signoff/pending`;
 * the slice's global route leaves an overflow of 270 after repair on global
@@ -142,8 +147,6 @@ Open:
   (slow corner) before those of u_slice0 (see `doc/integration.rst`,
   Clocks), which flat timing of both levels meets (setup +0.062 ns, hold
   +0.014 ns);
-* the Liberty views rest on the flow's nominal extraction, while sign-off
-  scales its SPEF by 1.12 at the slow and 0.88 at the fast corner;
 * `scripts/floorplan_picture.py` draws the banks as bars across the slice
   rows and misses the released lanes, so `make pictures` writes a floorplan
   picture that is not committed;
@@ -176,8 +179,9 @@ its figures are those of the targets table above.
   trunk and lane checks, the strict antenna deck (`runs/top_grid_feet.rst`).
 * Hand-off views: `make handoff` wrote them from those two databases, after
   `handoff_sources.py` had confirmed that each level's sign-off run read the
-  database handed on. The slice's LEF and Liberty views are byte for byte
-  those that the top was built and signed off with.
+  database handed on. The slice's hand-off LEF equals, byte for byte, the
+  one that the top was built on; its Liberty views, unlike those, read
+  sign-off's SPEF of their corner (see Open).
 
 | File | Contents |
 |---|---|
