@@ -669,16 +669,70 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts: all passed"
 
-# Rebuild both levels from a clean checkout to GDS, sign them off, write the
-# hand-off views and run the own scripts. Every step runs even after a
-# failure.
+# Release run: rebuild both levels from a clean checkout to GDS, sign them
+# off with the release bars, write the hand-off views and run the own scripts.
+# A failed step stops only the steps that need its result (make -k); each
+# step writes its log in build/signoff-logs. The steps share the 15 cores:
+#   1. the slice to its final database and the top's slice views (8 threads);
+#   2. the top's flow (8) beside the slice's release sign-off (6);
+#   3. the top's release sign-off (10) beside the own scripts that read only
+#      the layouts and netlists (4);
+#   4. the hand-off views and the own scripts that read the sign-off runs.
+# The release bars fail any open item, and their record check holds each
+# level's figures to its row in runs/signoff.csv, which make signoff-slice
+# and make signoff-top (--record) write.
+SIGNOFF_SCRIPTS_LAYOUT := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails \
+  check-trunks test-check-trunks-fails check-lanes test-check-lanes-fails bist-gate-slice bist-gate-top test-bist-gate-fails \
+  strict-antenna test-strict-antenna-fails
+SIGNOFF_SCRIPTS_RUNS := flat-timing test-flat-timing-fails handoff-views test-handoff-views-fails test-handoff-sources-fails \
+  current-density ir-sum test-power-scripts-fail
+RELEASE_SLICE_JOBS := 6
+RELEASE_TOP_JOBS := 10
+SIGNOFF_STEPS := slice top-flow slice-release top-release scripts-layout handoff scripts-runs
+.PHONY: release-slice release-top signoff-scripts-layout signoff-scripts-runs $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+release-slice:
+	@echo "== pua_slice: release sign-off of $(SLICE_SIGNOFF_CONFIG) =="
+	signoff run $(SLICE_SIGNOFF_CONFIG) -j $(RELEASE_SLICE_JOBS) --release --out $(SIGNOFF_SLICE_OUT)
+
+release-top:
+	@echo "== pua_top: release sign-off =="
+	signoff run signoff/pua_top.toml -j $(RELEASE_TOP_JOBS) --release --out $(SIGNOFF_TOP_OUT)
+
+signoff-scripts-layout:
+	@$(MAKE) --no-print-directory signoff-scripts SIGNOFF_SCRIPTS="$(SIGNOFF_SCRIPTS_LAYOUT)"
+
+signoff-scripts-runs:
+	@$(MAKE) --no-print-directory signoff-scripts SIGNOFF_SCRIPTS="$(SIGNOFF_SCRIPTS_RUNS)"
+
+# Each step runs its target serially, outside the job server, so that the
+# ORFS make below it stays serial
+signoff-step-slice: SIGNOFF_STEP_TARGET := slice-abstract
+signoff-step-top-flow: SIGNOFF_STEP_TARGET := top-finish
+signoff-step-slice-release: SIGNOFF_STEP_TARGET := release-slice
+signoff-step-top-release: SIGNOFF_STEP_TARGET := release-top
+signoff-step-scripts-layout: SIGNOFF_STEP_TARGET := signoff-scripts-layout
+signoff-step-handoff: SIGNOFF_STEP_TARGET := handoff
+signoff-step-scripts-runs: SIGNOFF_STEP_TARGET := signoff-scripts-runs
+signoff-step-top-flow signoff-step-slice-release: signoff-step-slice
+signoff-step-top-release: signoff-step-top-flow signoff-step-slice-release
+signoff-step-scripts-layout: signoff-step-top-flow
+signoff-step-handoff: signoff-step-top-release
+signoff-step-scripts-runs: signoff-step-handoff signoff-step-scripts-layout
+
+$(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: $* started $$(date -u +%H:%M:%S)"
+	@if $(MAKE) --no-print-directory -j1 $(SIGNOFF_STEP_TARGET) > $(SIGNOFF_LOGS)/$*.log 2>&1; then \
+	  echo "signoff: $* passed $$(date -u +%H:%M:%S)"; \
+	else echo "signoff: $* FAILED $$(date -u +%H:%M:%S) (log $(SIGNOFF_LOGS)/$*.log)"; tail -3 $(SIGNOFF_LOGS)/$*.log; exit 1; fi
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-step-slice-release signoff-step-top-release signoff-step-scripts-runs || status=1; \
+	for step in $(SIGNOFF_STEPS); do grep -h "SIGNOFF \|signoff-scripts: \|^PASS \|^FAIL " $(SIGNOFF_LOGS)/$$step.log 2>/dev/null || true; done; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status
 
 # Continuous integration
