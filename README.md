@@ -198,11 +198,20 @@ still open are listed under Status.
 
 ## Sign-off flow
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs
-`signoff run` on `pua_slice` and then on `pua_top`, writes the hand-off views
-into `build/handoff/` (GDS, abstract LEF, one Liberty view a corner, netlist,
-SPEF a corner and SDC a mode, see `doc/integration.rst`), and runs the
-project's own scripts:
+`make signoff` is the release run. From a clean checkout it rebuilds both
+levels to GDS, signs each off with `signoff run --release` (into
+`build/signoff/pua_slice_eco` and `build/signoff/pua_top`), writes the
+hand-off views into `build/handoff/` (GDS, abstract LEF, one Liberty view a
+corner, netlist, SPEF a corner and SDC a mode, see `doc/integration.rst`),
+and runs the project's own scripts. Its steps share the 15 cores: the slice
+flow first; then the top's flow beside the slice's sign-off; then the top's
+sign-off beside the scripts that read only layouts and netlists; then the
+hand-off and the scripts that read the sign-off runs. Each step logs to
+`build/signoff-logs/STEP.log`, and a failed step stops only the steps that
+need its result. The release bars fail on any open item, and their record
+check holds each level's figures to its row in `runs/signoff.csv`, which
+`make signoff-slice` and `make signoff-top` write (`signoff run --record`)
+during closure work.
 
 | Script | What it checks |
 |---|---|
