@@ -389,7 +389,8 @@ early-top: top-yosys
 # results would make the top's flow run again from synthesis.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_EXTRACTIONS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-# Each Liberty view reads sign-off's SPEF of its corner (abstract_timing.tcl)
+# Each Liberty view reads sign-off's SPEF of its corner and carries the
+# derates in its check arcs (abstract_timing.tcl)
 HANDOFF_EXTRACTION_slow := slow_1p08V_125C
 HANDOFF_EXTRACTION_typ := typ_1p20V_25C
 HANDOFF_EXTRACTION_fast := fast_1p32V_m40C
@@ -423,7 +424,7 @@ handoff-sources: $(SLICE_FINAL_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 $(HANDOFF_SLICE_LIBS): handoff-slice-lib-%: handoff-sources
 	@echo "== pua_slice: hand-off Liberty, $* corner =="
 	@mkdir -p $(HANDOFF)/pua_slice
-	@$(SLICE_HANDOFF_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" \
+	@$(SLICE_HANDOFF_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" ABSTRACT_OCV=1 \
 	  ABSTRACT_SPEF=$(SIGNOFF_SLICE_OUT)/parasitics/$(HANDOFF_EXTRACTION_$*).spef \
 	  ABSTRACT_LIB=$(HANDOFF)/pua_slice/pua_slice_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
 
@@ -446,7 +447,7 @@ handoff-slice: handoff-sources $(HANDOFF_SLICE_LIBS)
 $(HANDOFF_TOP_LIBS): handoff-top-lib-%: handoff-slice-lib-%
 	@echo "== pua_top: hand-off Liberty, $* corner =="
 	@mkdir -p $(HANDOFF)/pua_top
-	@$(TOP_HANDOFF_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(TOP_CORNER_LIBS_$*) $(HANDOFF)/pua_slice/pua_slice_$*.lib" \
+	@$(TOP_HANDOFF_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(TOP_CORNER_LIBS_$*) $(HANDOFF)/pua_slice/pua_slice_$*.lib" ABSTRACT_OCV=1 \
 	  ABSTRACT_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(HANDOFF_EXTRACTION_$*).spef \
 	  ABSTRACT_LIB=$(HANDOFF)/pua_top/pua_top_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
 
