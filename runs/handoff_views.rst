@@ -116,3 +116,58 @@ carried pin loads only. Written again from sign-off's SPEF of each corner,
 the hand-off views agree with flat timing in every class but setup into the
 slices at the slow corner (0.127 ns in their favour, 0.1 ns allowed); see
 ``runs/top_grid_feet.rst``.
+
+Derates in the check arcs
+-------------------------
+
+The last 0.127 ns was traced on the worst path of the class, from
+``u_config_core.idle_limit[6]`` into ``u_slice1/idle_limit_q[6]``. Flat
+timing derates the slice's own clock path early (1.404 ns from the slice's
+clock pin to the register) and its data path late (0.754 ns from the pin to
+D), while the view's setup arc (-0.432 ns) equals those paths without any
+derate (-0.426 ns). A slow view written by ``flow/common/abstract_timing.tcl``
+with the derates removed (``unset_timing_derate`` after the SDC) came out
+byte for byte equal to the one written with them: ``write_timing_model``
+leaves the derates out of every arc. The top derates a view's delay arcs
+again, which is why paths out of the slices agree, but not its setup and
+hold arcs.
+
+With ``ABSTRACT_OCV=1``, which ``make handoff`` now sets (commit fe7a13c),
+the writer times each input's worst path to a register with the derates and
+without them, and adds the difference of slack to that input's setup and
+recovery values (max paths) and hold and removal values (min paths)::
+
+  abstract: derates added to the check arcs of 105 inputs, setup by up to 0.387 ns, hold by up to 0.224 ns
+  abstract: derates added to the check arcs of 105 inputs, setup by up to 0.154 ns, hold by up to 0.097 ns
+
+(slice, slow and fast views), and 339 inputs of the top's slow view. The
+slice views so written from the databases of top_grid_feet were then checked
+with ``scripts/handoff_views.sh`` (``VIEWS_SLICE_LIB``, 2 threads a session)
+against the flat timing of the same runs. Worst slack in ns, func mode; the
+shift mode gives the same differences:
+
+======  ===============  =======  =======  ==========
+Corner  Class and check  Views    Flat     Difference
+======  ===============  =======  =======  ==========
+slow    internal setup   0.213    0.213    0.000
+slow    internal hold    0.188    0.188    0.000
+slow    out setup        5.090    5.070    0.020
+slow    out hold         0.600    0.617    -0.017
+slow    into setup       4.018    4.069    -0.051
+slow    into hold        0.483    0.585    -0.102
+fast    internal setup   5.330    5.330    0.000
+fast    internal hold    0.014    0.014    0.000
+fast    out setup        6.880    6.875    0.005
+fast    out hold         0.213    0.219    -0.006
+fast    into setup       6.631    6.658    -0.027
+fast    into hold        0.119    0.159    -0.040
+======  ===============  =======  =======  ==========
+
+Every class is within the allowance, and ``handoff_views: PASS`` at both
+corners. The views now read paths into the slices up to 0.102 ns worse than
+flat timing: the shift of each input is its worst internal path's, which
+the view then applies to every register that the input reaches. The views
+that the top's flow and sign-off read are written without ``ABSTRACT_OCV``
+and without SPEF; the fast one written at fe7a13c was byte for byte the one
+the top was built on. The release run (``runs/release_1_0_clean.rst``)
+writes and checks the hand-off views of the final databases.
