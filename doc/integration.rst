@@ -42,7 +42,14 @@ File                        Contents and source
 
 Each Liberty view is written in an OpenROAD session of its own, with only that
 corner's libraries loaded, from the constraints without driving cells, and
-with sign-off's SPEF of that corner (see the open items). The slice's SPEF uses ``/`` as its divider, with the
+with sign-off's SPEF of that corner. The view writer leaves the 5% timing
+derates out of every arc. A tool that reads the views derates their delay
+arcs (clock to output) with its own constraints, but not their setup and
+hold arcs, so each input's setup and hold values carry the derates' share of
+that input's worst path to a register inside the block, measured with and
+without the derates (``ABSTRACT_OCV`` in ``flow/common/abstract_timing.tcl``).
+Derate the views' delay arcs as the constraints here do, and leave their
+check arcs alone. The slice's SPEF uses ``/`` as its divider, with the
 slashes inside names escaped as in the netlist, so that it reads without name
 mismatches.
 
