@@ -10,9 +10,10 @@ its neighbours: the write-buffer manager on the intake lanes, the flash channel
 sequencer on the credit port, the drain receivers and the register ring. Port
 timing and behaviour are defined in the interface document.
 
-Both levels are signed off: release 1.0 is the slice of run release_1_0 and
-the top of run top_grid_feet, built on that slice. Each table names the run
-that made it.
+Both levels are signed off: release 1.0 is run release_1_0_clean, one
+``make signoff`` from a clean checkout, which rebuilt the slice of run
+release_1_0 and the top of run top_grid_feet byte for byte and repeated all
+their sign-off figures. Each table names the run that made it.
 
 Hand-off views
 --------------
@@ -123,26 +124,30 @@ Slice insertion, clock pin to mean register    1.978   1.250    0.840
 
 The trunk delivers ``core_clk`` to the slices' clock pins at the times below,
 late and early with the 5% derates, as timed on the hand-off views (``make
-handoff-views``, on the databases of runs top_grid_feet and release_1_0).
+handoff-views`` in run release_1_0_clean). The views lump the slice's clock
+net at its pin (0.163 pF at the slow corner), which makes the top's slice
+clock buffers about 0.02 ns slower than flat timing finds them (the worst
+setup path into u_slice1 at the slow corner); the views of earlier runs,
+which carried pin loads only, gave 0.05 ns less.
 
 =========  ==================  ==================
 Slice      Slow, late/early    Fast, late/early
 =========  ==================  ==================
-u_slice0   0.565 / 0.511       0.243 / 0.220
-u_slice1   0.632 / 0.572       0.303 / 0.275
-u_slice2   0.633 / 0.572       0.304 / 0.275
-u_slice3   0.565 / 0.511       0.243 / 0.220
+u_slice0   0.614 / 0.555       0.262 / 0.237
+u_slice1   0.681 / 0.617       0.323 / 0.292
+u_slice2   0.682 / 0.617       0.323 / 0.292
+u_slice3   0.614 / 0.556       0.262 / 0.237
 =========  ==================  ==================
 
-The registers of u_slice0 therefore see ``core_clk`` about 2.54 ns (slow)
-and 1.08 ns (fast) after the block's clock pin, the trunk's late arrival
+The registers of u_slice0 therefore see ``core_clk`` about 2.59 ns (slow)
+and 1.10 ns (fast) after the block's clock pin, the trunk's late arrival
 plus the slice's insertion, and the top's registers 2.085 ns and 0.920 ns
 after it: the top's own tree, built below a tap beside the trunk's root, is
 not balanced to the slices. The top's port registers lie
 within sign-off's 0.5 ns window of their mean arrival at every corner
 (0.166 ns at the slow corner), and flat timing of both levels meets setup
 (+0.062 ns) and hold (+0.014 ns) at both corners and in both modes with
-that skew (run top_grid_feet).
+that skew (run release_1_0_clean).
 
 Port budgets
 ------------
@@ -338,20 +343,19 @@ Neighbour duties
 Open items
 ----------
 
-Both levels pass sign-off (release 1.0: the slice of run release_1_0, the
-top of run top_grid_feet). What stays open:
+Both levels pass sign-off with the release bars (release 1.0, run
+release_1_0_clean). What stays open:
 
 * The slice's Liberty views that the top was built and signed off on
-  carry no wire parasitics (the view writer extracted the block, but the
-  timer never saw the extraction), so they read paths out of the slices up
-  to 0.752 ns faster than flat timing. The hand-off views read sign-off's
-  SPEF of their corner instead and agree with flat timing within 0.054 ns
-  at the fast corner; at the slow corner, setup into the slices reads
-  0.127 ns better than flat, over the 0.1 ns that the views' check allows
-  (``handoff_views`` in ``signoff/pending``, table in
-  ``runs/top_grid_feet.rst``). No path across the slice boundary fails in
-  flat timing (worst 0.159 ns). Time paths across the slice boundary flat,
-  from the netlists and SPEFs of both levels, or allow that margin.
+  carry no wire parasitics and no derates in their check arcs, so they
+  read paths out of the slices up to 0.752 ns faster than flat timing
+  (run top_grid_feet), and the top's own slack check is optimistic across
+  the slice boundary. The hand-off views are written from sign-off's SPEF
+  of each corner with derated check arcs, and agree with flat timing in
+  every class, within 0.102 ns and on the safe side where they differ
+  run release_1_0_clean. No path across the slice boundary fails in flat timing.
+  Read the hand-off views, or time paths across the boundary flat, from
+  the netlists and SPEFs of both levels.
 * 313 of the top's 341 inputs reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

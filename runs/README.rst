@@ -52,6 +52,8 @@ release_1_0, top first         sign-off    +0.078    --        -0.065(b)  0     
 release_1_0, top second        sign-off    +0.093    0.0       +0.009     0         421  27,623 cells of its own
 top_grid_feet, grid model      drop model  --        --        --         --        --   drop 0.764% and 0.703%
 top_grid_feet, routed          sign-off    +0.076    0.0       +0.014     0         0    27,618 cells of its own
+release_1_0_clean, slice       sign-off    +0.100    0.0       +0.051     270       0    release bars, clean checkout
+release_1_0_clean, top         sign-off    +0.076    0.0       +0.014     0         0    release bars, clean checkout
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
@@ -81,3 +83,12 @@ Routed slice of ``slice_layer_rc``, Metal2 to TopMetal1
 
 You can repeat the placement figures of the last run with
 ``make slice-place-report``, which also writes the picture above.
+
+.. image:: pictures/top_floorplan.png
+   :width: 45%
+
+Floorplan of the routed top of ``release_1_0_clean``
+(``scripts/floorplan_picture.py``, ``make pictures``): the slices (grey),
+their banks and the header SRAMs (gold), the top's own cells (blue) and the
+north lanes on TopMetal1 (red). The lanes are drawn wider than they are so
+that they show, and at this scale neighbouring lanes merge into bands.

@@ -26,9 +26,12 @@ The specification is in `doc/plan.rst`, the ports and registers in
 Figures name the run record in `runs/` or the check that made them, and the
 commit of the sources. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 250 ps of setup uncertainty, from `signoff run` on the routed layout
-unless the row says otherwise. Release 1.0 is the slice of run `release_1_0`
-(built from an empty `build/` at commit 780749c, its flow unchanged since)
-and the top of run `top_grid_feet` (commit c86d671), built on that slice.
+unless the row says otherwise. Release 1.0 is run `release_1_0_clean`: one
+`make signoff` from a clean checkout of commit fe7a13c, which rebuilt both
+levels from an empty `build/` and signed them off with the release bars. It
+repeated the slice of run `release_1_0` and the top of run `top_grid_feet`
+byte for byte (DEF and netlists; GDS but for its dates), and every sign-off
+figure of theirs, so rows that name those runs hold for the release.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -40,17 +43,17 @@ and the top of run `top_grid_feet` (commit c86d671), built on that slice.
 | Partition utilization | 53% | 53.1% at the floorplan, 55.4% placed | `slice_channels_wide`, f489007 |
 | Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | sign-off goals, `release_1_0` and `top_grid_feet` |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Slice slack | not negative | setup +0.100 ns, hold +0.051 ns (fast corner) | `release_1_0`, SIGNOFF PASS |
+| Slice slack | not negative | setup +0.100 ns, hold +0.051 ns (fast corner) | `release_1_0_clean`, fe7a13c, SIGNOFF PASS |
 | Global-route overflow | none | slice 270 after repair on global routes (detailed routing clean), top none | `release_1_0`, `top_grid_feet` |
 | Slice DRC, LVS, antennas | clean | clean: DRC with the kit's main and extra rules, LVS, antenna, routing | `release_1_0`, SIGNOFF PASS |
 | Slice power, IR drop | 0.8% a level at workload power | 55.66 mW, drop 0.372% (VDD) and 0.448% (VSS) | `release_1_0`, SIGNOFF PASS |
-| Top slack | not negative | setup +0.076 ns, hold +0.014 ns (fast corner), in both modes | `top_grid_feet` |
+| Top slack | not negative | setup +0.076 ns, hold +0.014 ns (fast corner), in both modes | `release_1_0_clean`, fe7a13c, SIGNOFF PASS |
 | Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew 0.166 ns (core_clk), 0.410 ns (ring_clk, at most 0.75), clock slew 94.9 ps | `top_grid_feet` |
 | Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1 | `top_grid_feet` |
 | Top power, IR drop | 0.8% a level, 1.6% summed | 271.86 mW, drop 0.762% (VDD) and 0.697% (VSS); summed with the slice 1.134% and 1.145% (`make ir-sum`) | `top_grid_feet` |
 | Current density | half the LEF limit at 1.25 times the workload's current | within at both levels and on the merged grid: worst 0.973 (slice), 0.947 (top), 0.784 (merged); merged drop 0.965% (VDD), 1.027% (VSS) | `make current-density`, `top_grid_feet` |
-| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `top_grid_feet` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, in release runs (`--release`): slice 31 checks, top 31 checks | `top_grid_feet` |
+| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `release_1_0_clean` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (`--release`): slice 31 checks, top 31 checks | `release_1_0_clean`, fe7a13c |
 
 ## Sizing
 
@@ -79,23 +82,20 @@ square.
 
 ## Status
 
-Both levels are signed off. `signoff run --release` gives SIGNOFF PASS on
-the slice (`signoff/pua_slice_eco.toml`, 31 checks) and on the top
-(`signoff/pua_top.toml`, 31 checks, the slice's level check reading the
-slice's pass), on the databases that `make slice-final` and `make
-top-finish` rebuild. The own scripts pass on those layouts but for the
-hand-off views' check, which misses by 0.027 ns (see Open); flat timing
-of both levels, which passes, is the reference across the slice boundary. What is open stands in `signoff/pending`.
+Both levels are signed off. Release 1.0, one `make signoff` from a clean
+checkout of commit fe7a13c (run `release_1_0_clean`), gave SIGNOFF PASS with
+the release bars on the slice (`signoff/pua_slice_eco.toml`, 31 checks) and
+on the top (`signoff/pua_top.toml`, 31 checks, the slice's level check
+reading the slice's pass), and every own script passed on its layouts,
+the hand-off views' check included. What is open stands in
+`signoff/pending`.
 
-The slice of release 1.0 is that of run `release_1_0`, rebuilt from an
-empty `build/` on a new machine, where the slice repeated its earlier
-figures to the last digit, so the flows repeat at their pinned thread
-counts. The top of `release_1_0` was routed twice and its sign-off failed
-on 421 DRC markers at the supply grid, a drop over its share in the strip's
-top rows and one delay cell over its load limit. Run `top_grid_feet`
-mended all three in the flow (c86d671) and routed the top again on the same
-slice: its sign-off passed every check, and failed only on the three
-pending rows under which nothing failed any more, which were removed.
+Both levels' flows repeat exactly at their pinned thread counts: the
+release run rebuilt the slice of run `release_1_0` and the top of run
+`top_grid_feet` byte for byte. The top of `release_1_0` had failed its
+sign-off on 421 DRC markers at the supply grid, a drop over its share in
+the strip's top rows and one delay cell over its load limit; run
+`top_grid_feet` mended all three in the flow (c86d671).
 The top's DRC runs the kit's main rules only (`decks.extra_rules = false`
 in `signoff/pua_top.toml`), as a release of over 10,000 cells does: two of
 the extra rule decks were still running after four hours on the 2.9 mm die
@@ -125,31 +125,26 @@ draw catches 28 of 30 and 19 of 20 with three survivors argued in
 
 Open:
 
-* the slice views that the top's flow and its sign-off read carry no wire
-  parasitics: `flow/common/abstract_timing.tcl` extracted the block but the
-  timer never saw the extraction (every one of the slice's 23,529 drivers
-  unannotated), so a slice register's clock-to-output read 0.325 ns where
-  flat timing finds 0.830 ns, and paths out of the slices read up to
-  0.752 ns better for setup than flat. Flat timing of both netlists with
-  sign-off's SPEFs, the reference across the boundary, passes (setup
-  +0.062 ns, hold +0.014 ns). The hand-off views now read sign-off's SPEF of
-  their corner and agree with flat timing within 0.054 ns at the fast
-  corner, but setup into the slices at the slow corner reads 0.127 ns better
-  than flat, over the 0.1 ns that `make handoff-views` allows, so that check
-  still fails. Writing the top's slice views the same way changes its
-  inputs, so it takes a new top run (`runs/top_grid_feet.rst`);
+* the slice views that the top's flow and its sign-off read (`make
+  slice-abstract`) are written without sign-off's SPEF and without the
+  derates in their check arcs, because the top of release 1.0 was built and
+  signed off on them; they read paths out of the slices up to 0.752 ns
+  better for setup than flat timing (`runs/top_grid_feet.rst`), so the
+  top's own slack check is optimistic across the slice boundary. Flat timing
+  of both netlists with sign-off's SPEFs is the reference there and passes
+  (setup +0.062 ns, hold +0.014 ns), and the hand-off views, written from
+  SPEF with derated check arcs, agree with it in every class. Writing the
+  top's views the same way changes the top's inputs and takes a new top run
+  (`top_slice_views` in `signoff/pending`);
 * the slice's mutant draw leaves three survivors (11, 13 and 94), argued in
   `signoff/pending`;
 * the slice's global route leaves an overflow of 270 after repair on global
   routes, which detailed routing clears (no violation, DRC clean);
 * the top's own tree is built below a tap beside the trunk's root and is
-  not balanced to the slices: its registers see the clock about 0.46 ns
+  not balanced to the slices: its registers see the clock about 0.5 ns
   (slow corner) before those of u_slice0 (see `doc/integration.rst`,
   Clocks), which flat timing of both levels meets (setup +0.062 ns, hold
   +0.014 ns);
-* `scripts/floorplan_picture.py` draws the banks as bars across the slice
-  rows and misses the released lanes, so `make pictures` writes a floorplan
-  picture that is not committed;
 * some stage scripts repeat the shape of others (the trunk and the lane
   stages' wire and cell scripts, the top's two clock scripts, and the two
   via-sizing procedures of `flow/pua_top/pdn_channel.tcl`), as `duplicates`
@@ -157,31 +152,29 @@ Open:
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README. Its databases are the
-slice of run `release_1_0` (`make slice-final` at commit 780749c; since then only a
-comment of the slice's SDC changed, in 21a1a2c) and
-the top of run `top_grid_feet` (`make top-finish`, commit c86d671), and
-its figures are those of the targets table above.
+Release 1.0 is run `release_1_0_clean` (`runs/release_1_0_clean.rst`):
+one `make signoff` from a clean checkout of commit fe7a13c, on an empty
+`build/`, from 22:46 to 02:54 UTC (4 hours 8 minutes). Every step passed, and the figures of
+the targets table are its figures.
 
-* Sign-off: `SIGNOFF PASS pua_slice_eco: 31 passed; not applicable: rebuilt,
-  levels, faults` and `SIGNOFF PASS pua_top: 31 passed; not applicable:
-  frozen, rebuilt, faults`, both with `--release` (`runs/top_grid_feet.rst`).
-  The top's recorded run (`make signoff-top`) passed every check and failed
-  only on three pending rows under which nothing failed any more, which were
-  then removed.
-* Not run: one uninterrupted `make signoff` from a clean checkout of this
-  commit. The slice comes from `release_1_0`, built by make from an empty
-  `build/`, and the top from `top_grid_feet`, which make rebuilt from the
-  floorplan on, its synthesis unchanged, since stages are redone by their
-  inputs' content.
-* Own scripts on the final layouts: flat timing, scan shift through all 25
-  chains, gate-level BIST at both levels, current density, IR sum, the
-  trunk and lane checks, the strict antenna deck (`runs/top_grid_feet.rst`).
-* Hand-off views: `make handoff` wrote them from those two databases, after
-  `handoff_sources.py` had confirmed that each level's sign-off run read the
-  database handed on. The slice's hand-off LEF equals, byte for byte, the
-  one that the top was built on; its Liberty views, unlike those, read
-  sign-off's SPEF of their corner (see Open).
+* Sign-off, with the release bars: `SIGNOFF PASS pua_slice_eco: 31 passed;
+  not applicable: rebuilt, levels, faults` and `SIGNOFF PASS pua_top: 31
+  passed; not applicable: frozen, rebuilt, faults`. Their DRC ran the kit's
+  main rules, as the release bars do above 10,000 cells; the slice's
+  recorded run of `release_1_0` also ran the extra rules, with no marker.
+* The databases are those of runs `release_1_0` (slice) and `top_grid_feet`
+  (top) to the byte, and so are all 185 sign-off figures.
+* Own scripts, all PASS: four-state reset, scan shift through all 25
+  chains, trunk and lane checks, gate-level BIST at both levels, the strict
+  antenna deck, flat timing, the hand-off views against flat timing,
+  current density, IR sum, and every bad case of these.
+* Hand-off views: `make handoff` wrote them from the release run's
+  databases, after `handoff_sources.py` had confirmed that each level's
+  sign-off run read the database handed on. Each Liberty view reads
+  sign-off's SPEF of its corner and carries the derates in its check arcs.
+* Open with their figures and causes: see Status (`top_slice_views`, the
+  slice's three mutant survivors, the slice's global-route overflow, the
+  top's tree against the slices', duplicates).
 
 | File | Contents |
 |---|---|
