@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] shared.tcl]
 
 # Split the loads of clock buffers that drive more than 8
 # The tree builder buffers no branch of a short H-tree, so the first buffer
@@ -31,7 +32,7 @@ foreach net [$block getNets] {
   set ordered {}
   foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] x y
-    lappend ordered [list [expr {atan2($y - $driver_y, $x - $driver_x)}] $iterm $x $y]
+    lappend ordered [list [expr {atan2($y - $driver_y, $x - $driver_x)}] $iterm]
   }
   set ordered [lsort -real -index 0 $ordered]
   set groups [expr {([llength $ordered] + 7) / 8}]
@@ -42,19 +43,7 @@ foreach net [$block getNets] {
     set buffer [odb::dbInst_create $block [$driver getMaster] clock_split_buffer_$split_count]
     set split [odb::dbNet_create $block clock_split_$split_count]
     $split setSigType CLOCK
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      lassign $member - iterm x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      $iterm disconnect
-      $iterm connect $split
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $split
-    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    $buffer setPlacementStatus PLACED
+    shared::buffer_sinks $buffer $split $net [lmap member $members {lindex $member 1}]
   }
 }
 global_connect

@@ -1,6 +1,7 @@
 # Top clock sinks
 
 source [file join [file dirname [info script]] trunk_cells.tcl]
+source [file join [file dirname [info script]] shared.tcl]
 
 # Move the top's own sinks from the port net to the tap
 # The port net then drives the port buffer alone. The tree is built below the tap
@@ -46,21 +47,8 @@ for {set group 0} {$group < $group_count} {incr group} {
   set plain_net [odb::dbNet_create $block clock_plain_$group]
   $plain_net setSigType CLOCK
   set plain [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clock_plain_buffer_$group]
-  set sum_x 0
-  set sum_y 0
   set members [lrange $plain_sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
-  foreach entry $members {
-    set iterm [lindex $entry 1]
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    $iterm disconnect
-    $iterm connect $plain_net
-  }
-  [$plain findITerm A] connect $top_net
-  [$plain findITerm X] connect $plain_net
-  $plain setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-  $plain setPlacementStatus PLACED
+  shared::buffer_sinks $plain $plain_net $top_net [lmap entry $members {lindex $entry 1}]
   lappend plain_nets [$plain_net getName]
 }
 global_connect

@@ -72,7 +72,7 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
-export TOP_PLACE_SOURCES = $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/lane_wires.tcl $(TOP_FLOW)/stitch.tcl
+export TOP_PLACE_SOURCES = $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/lane_wires.tcl $(TOP_FLOW)/shared.tcl $(TOP_FLOW)/stitch.tcl
 # Estimates with layer parasitics fitted to the routed extraction
 # The platform gives TopMetal1, which carries the north slices' lanes, no
 # value at all, and puts Metal5 at 0.086 fF/um where extraction gives 0.17
@@ -118,7 +118,7 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/detail_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
-export TOP_LANE_SOURCES = $(TOP_FLOW)/lane_wires.tcl
+export TOP_LANE_SOURCES = $(TOP_FLOW)/lane_wires.tcl $(TOP_FLOW)/shared.tcl
 export TOP_TRUNK_SOURCES = $(addprefix $(TOP_FLOW)/,trunks.tcl clock_sinks.tcl trunk_cells.tcl trunk_wires.tcl \
   trunk_release.tcl)
 export TOP_ROUTE_SOURCES = $(TOP_SOURCE)/flow/common/incremental_route.tcl

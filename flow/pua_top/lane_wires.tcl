@@ -7,6 +7,8 @@
 # nets with their shapes as special wires while the rest of the top routes,
 # and are then released as ordinary nets with ordinary wires, since
 # extraction skips special nets.
+source [file join [file dirname [info script]] shared.tcl]
+
 namespace eval lane_wires {
   # Via points on the buffer's pins, in nm from its origin
   # Each lies on the 0.48 by 0.42 um track grid and keeps the Via1 pad
@@ -206,28 +208,14 @@ namespace eval lane_wires {
   # Hold every lane as a special net
   proc hold {block} {
     restore $block
-    set count 0
-    foreach net [lanes $block] {
-      $net destroySWires
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      draw_special $net [steps $net] rest
-      $net setSpecial
-      incr count
-    }
+    set count [::shared::hold_wires [lanes $block] ::lane_wires::steps ::lane_wires::draw_special rest]
     puts "lane wires: $count lanes held as special nets"
     return $count
   }
 
   # Hold the pin ends of every held lane too, for detailed routing
   proc hold_pin_ends {block} {
-    set count 0
-    foreach net [lanes $block] {
-      draw_special $net [steps $net] pin_ends
-      incr count
-    }
+    set count [::shared::hold_wires [lanes $block] ::lane_wires::steps ::lane_wires::draw_special pin_ends]
     puts "lane wires: pin ends of $count lanes held"
     return $count
   }

@@ -7,6 +7,7 @@
 # the drawn lane ends on their pins.
 source [file join [file dirname [info script]] .. common columns.tcl]
 source [file join [file dirname [info script]] lane_wires.tcl]
+source [file join [file dirname [info script]] shared.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,22 +28,8 @@ set channel_top [tcl::mathfunc::min {*}[lmap slice $north {[$slice getBBox] yMin
 set strip_top [tcl::mathfunc::min {*}[lmap slice $south {[$slice getBBox] yMin}]]
 
 # Take every full row of the channel and the top two of the strip
-set channel_rows {}
-set strip_rows {}
-foreach row [$block getRows] {
-  if {[$row getSiteCount] < 1000} {
-    continue
-  }
-  lassign [$row getOrigin] x y
-  set top [expr {$y + [[$row getSite] getHeight]}]
-  if {$y >= $channel_bottom && $top <= $channel_top} {
-    lappend channel_rows [list $y $row]
-  } elseif {$top <= $strip_top} {
-    lappend strip_rows [list $y $row]
-  }
-}
-set channel_rows [lmap entry [lsort -integer -index 0 -decreasing $channel_rows] {lindex $entry 1}]
-set strip_rows [lmap entry [lrange [lsort -integer -index 0 -decreasing $strip_rows] 0 1] {lindex $entry 1}]
+set channel_rows [shared::rows_between $block $channel_bottom $channel_top]
+set strip_rows [lrange [shared::rows_between $block [[$block getCoreArea] yMin] $strip_top] 0 1]
 if {[llength $channel_rows] < 4 || [llength $strip_rows] != 2} {
   error "lanes: [llength $channel_rows] channel rows and [llength $strip_rows] strip rows found"
 }

@@ -31,25 +31,37 @@ if {$channel_top <= $channel_bottom} {
   error "pdn_channel: no channel between the slice rows"
 }
 
-# Size a copy of a rail via stack to the column width
-# The core grid's stacks are drawn for its 4.0 um stripes. Each copy keeps
-# the cut, spacing and enclosures and takes as many cut columns as fit.
-proc column_via {template width} {
+# Size a copy of a grid via to a length across its cut columns (X) or rows (Y)
+# The copy keeps the cut, spacing and enclosures and takes as many cuts as
+# fit, and at least the given number. It comes with its size along the axis,
+# or is empty when no cut fits.
+proc sized_via {template axis length {least 0}} {
   set block [ord::get_db_block]
   set params [$template getViaParams]
-  set cut [$params getXCutSize]
-  set spacing [$params getXCutSpacing]
-  set enclosure [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
-  set count [expr {max(1, ($width - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
-  set name [regsub {_\d+_(\d+)_1_\d+_} [$template getName] "_${width}_\\1_1_${count}_"]
+  set cut [$params get${axis}CutSize]
+  set spacing [$params get${axis}CutSpacing]
+  set enclosure [expr {max([$params get${axis}BottomEnclosure], [$params get${axis}TopEnclosure])}]
+  set count [expr {max($least, ($length - 2 * $enclosure + $spacing) / ($cut + $spacing))}]
+  if {$count < 1} {
+    return ""
+  }
+  if {$axis eq "X"} {
+    set name [regsub {_\d+_(\d+)_1_\d+_} [$template getName] "_${length}_\\1_1_${count}_"]
+  } else {
+    set name "[$template getName]_rows_$count"
+  }
   set via [$block findVia $name]
   if {$via eq "NULL"} {
-    $params setNumCutCols $count
+    if {$axis eq "X"} {
+      $params setNumCutCols $count
+    } else {
+      $params setNumCutRows $count
+    }
     set via [odb::dbVia_create $block $name]
     $via setViaGenerateRule [$template getViaGenerateRule]
     $via setViaParams $params
   }
-  return $via
+  return [list $via [expr {$count * ($cut + $spacing) - $spacing + 2 * $enclosure}]]
 }
 
 # Take the vias of the grid
@@ -80,7 +92,11 @@ set cuts {Via1 Via2 Via3 Via4 TopVia1}
 if {[llength [dict keys $stack]] != [llength $cuts] || !$filler_height || $strap_via eq ""} {
   error "pdn_channel: found no core grid via stack from Metal1 to TopMetal1 or no column via to TopMetal2"
 }
-set column_stack [lmap cut $cuts {column_via [dict get $stack $cut] $column_width}]
+
+# Size the rail stack to the column width
+# The core grid's stacks are drawn for its 4.0 um stripes. Each copy keeps at
+# least one cut column.
+set column_stack [lmap cut $cuts {lindex [sized_via [dict get $stack $cut] X $column_width 1] 0}]
 
 # Collect the supply shapes of both nets
 set shapes {}
@@ -93,31 +109,6 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-}
-
-# Size a copy of the strap via to a shorter overlap with a strap
-# A foot that ends at the south slice's edge crosses only the lower part of
-# the strap there. The copy keeps the cut, spacing and enclosures and takes
-# as many cut rows as fit.
-proc strap_via_rows {template height} {
-  set block [ord::get_db_block]
-  set params [$template getViaParams]
-  set cut [$params getYCutSize]
-  set spacing [$params getYCutSpacing]
-  set enclosure [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
-  set count [expr {($height - 2 * $enclosure + $spacing) / ($cut + $spacing)}]
-  if {$count < 1} {
-    return ""
-  }
-  set name "[$template getName]_rows_$count"
-  set via [$block findVia $name]
-  if {$via eq "NULL"} {
-    $params setNumCutRows $count
-    set via [odb::dbVia_create $block $name]
-    $via setViaGenerateRule [$template getViaGenerateRule]
-    $via setViaParams $params
-  }
-  return [list $via [expr {$count * ($cut + $spacing) - $spacing + 2 * $enclosure}]]
 }
 
 # Draw a column segment with its vias, unless it comes too near a stripe
@@ -175,7 +166,8 @@ proc extend_column {net_name x bottom top {movable 0} {need_strap 0}} {
     if {$y0 >= $bottom && $y1 <= $top} {
       lappend vias [list $strap_via [expr {($y0 + $y1) / 2}]]
     } elseif {$need_strap && $y0 >= $bottom && $y0 < $top && $y1 > $top} {
-      set partial [strap_via_rows $strap_via [expr {$top - $y0}]]
+      # Take as many cut rows as the crossed part holds
+      set partial [sized_via $strap_via Y [expr {$top - $y0}]]
       if {$partial ne ""} {
         lappend vias [list [lindex $partial 0] [expr {$y0 + [lindex $partial 1] / 2}]]
       }

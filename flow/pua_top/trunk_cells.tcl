@@ -15,6 +15,7 @@
 # the drawn trunk keeps twice the minimum spacing from them.
 source [file join [file dirname [info script]] trunk_wires.tcl]
 source [file join [file dirname [info script]] lane_wires.tcl]
+source [file join [file dirname [info script]] shared.tcl]
 
 # Hook scripts run inside a procedure, so the procedures below keep what
 # they share in this namespace.
@@ -239,24 +240,10 @@ set between_bottom [expr {max([[$slice(u_slice0) getBBox] yMax], [[$slice(u_slic
 set between_top [expr {min([[$slice(u_slice1) getBBox] yMin], [[$slice(u_slice2) getBBox] yMin])}]
 
 # Find the foot row and the rows between the slice rows
-set strip_rows {}
-set between_rows {}
-foreach row [$block getRows] {
-  if {[$row getSiteCount] < 1000} {
-    continue
-  }
-  lassign [$row getOrigin] x y
-  set top [expr {$y + [[$row getSite] getHeight]}]
-  if {$top <= $strip_top} {
-    lappend strip_rows [list $y $row]
-  } elseif {$y >= $between_bottom && $top <= $between_top} {
-    lappend between_rows [list $y $row]
-  }
-}
-set strip_rows [lsort -integer -index 0 -decreasing $strip_rows]
-set foot_row [lindex $strip_rows 2 1]
-set port_row [lindex $strip_rows end 1]
-set between_rows [lmap entry [lsort -integer -index 0 -decreasing $between_rows] {lindex $entry 1}]
+set strip_rows [shared::rows_between $block [[$block getCoreArea] yMin] $strip_top]
+set foot_row [lindex $strip_rows 2]
+set port_row [lindex $strip_rows end]
+set between_rows [shared::rows_between $block $between_bottom $between_top]
 
 # Collect the supply wires that the trunk must keep clear of
 # Only those near the slice columns' inner ends and in the bottom margin,

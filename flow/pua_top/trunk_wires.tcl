@@ -12,6 +12,7 @@
 # extraction skips special nets, and its wide segments then take their width
 # from the clock_trunk rule.
 source [file join [file dirname [info script]] trunks.tcl]
+source [file join [file dirname [info script]] shared.tcl]
 
 namespace eval trunk_wires {
   variable width 400
@@ -333,28 +334,14 @@ namespace eval trunk_wires {
 
   # Hold every trunk net as a special net
   proc hold {block} {
-    set count 0
-    foreach net [trunk_nets] {
-      $net destroySWires
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      draw_special $net [plan $net] rest
-      $net setSpecial
-      incr count
-    }
+    set count [::shared::hold_wires [trunk_nets] ::trunk_wires::plan ::trunk_wires::draw_special rest]
     puts "trunk wires: $count trunk nets held as special nets"
     return $count
   }
 
   # Hold the pin ends of the held trunk too, for detailed routing
   proc hold_pin_ends {block} {
-    set count 0
-    foreach net [trunk_nets] {
-      draw_special $net [plan $net] pin_ends
-      incr count
-    }
+    set count [::shared::hold_wires [trunk_nets] ::trunk_wires::plan ::trunk_wires::draw_special pin_ends]
     puts "trunk wires: pin ends of $count trunk nets held"
     return $count
   }
