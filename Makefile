@@ -52,6 +52,8 @@ help:
 	@echo "scan-shift-slice              shift through every chain of the placed slice"
 	@echo "test-scan-shift-fails         show the scan shift failing on its bad cases"
 	@echo "check-lanes, lane-loads       north lane columns and loads of the top (LANES_DB)"
+	@echo "check-spares                  spare clusters of the final slice and top"
+	@echo "test-check-spares-fails       show the spare check failing on its bad case"
 	@echo "strict-antenna                strict antenna deck on the top's GDS (STRICT_ANTENNA_GDS)"
 	@echo "test-strict-antenna-fails     show the strict antenna deck failing on a bare gate"
 
@@ -200,28 +202,37 @@ pictures:
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-# Slice abstract for the top
-# The LEF and one Liberty view a corner are written from the routed slice,
-# each view in an OpenROAD session of its own. Each pin of the LEF gets the
-# gate and diffusion area that its net reaches inside the slice, which the
-# abstract writer leaves out. SLICE_ABSTRACT_STAGE=cts
-# writes them from the slice's clock tree database instead, with estimated
+# Slice views for the top and the hand-off
+# The LEF and one Liberty view a corner are written from the slice's final
+# database, and the top's flow, the top's sign-off and the hand-off all read
+# these same files. Each Liberty view reads sign-off's own extraction of its
+# corner (signoff run --only parasitics) and carries the slice's derates in
+# its check arcs, each corner in an OpenROAD session of its own. Each pin of
+# the LEF gets the gate and diffusion area that its net reaches inside the
+# slice, which the abstract writer leaves out. SLICE_ABSTRACT_STAGE=cts
+# writes views from the slice's clock tree database instead, with estimated
 # wires, so that the top can start before the slice is routed.
 SLICE_ABSTRACT_STAGE ?= final
 SLICE_ABSTRACT_DB_final := $(SLICE_FINAL_RESULTS)/6_final.odb
 SLICE_ABSTRACT_DB_cts := $(SLICE_RESULTS)/4_cts.odb
 SLICE_ABSTRACT_DB_place := $(SLICE_PLACED)
-SLICE_ABSTRACT_RCX_final := ABSTRACT_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 SLICE_CORNER_LIBS_slow := $(CELL_LIB)_slow_1p08V_125C.lib $(SRAM_LIB)_slow_1p08V_125C.lib
 SLICE_CORNER_LIBS_typ := $(CELL_LIB)_typ_1p20V_25C.lib $(SRAM_LIB)_typ_1p20V_25C.lib
 SLICE_CORNER_LIBS_fast := $(CELL_LIB)_fast_1p32V_m40C.lib $(SRAM_LIB)_fast_1p32V_m55C.lib
 SLICE_ABSTRACT_ENV := ABSTRACT_DB=$(SLICE_ABSTRACT_DB_$(SLICE_ABSTRACT_STAGE)) \
-  ABSTRACT_SDC=$(CURDIR)/constraints/pua_slice.sdc $(SLICE_ABSTRACT_RCX_$(SLICE_ABSTRACT_STAGE)) \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+  ABSTRACT_SDC=$(CURDIR)/constraints/pua_slice.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 SLICE_CORNERS := slow typ fast
+EXTRACTIONS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+EXTRACTION_slow := slow_1p08V_125C
+EXTRACTION_typ := typ_1p20V_25C
+EXTRACTION_fast := fast_1p32V_m40C
+SLICE_VIEWS_SIGNOFF := build/signoff-runs/slice-views
+SLICE_VIEWS_SPEF := $(foreach view,$(EXTRACTIONS),$(SLICE_VIEWS_SIGNOFF)/parasitics/$(view).spef)
+SLICE_ABSTRACT_PARASITICS_final = ABSTRACT_OCV=1 ABSTRACT_SPEF=$(CURDIR)/$(SLICE_VIEWS_SIGNOFF)/parasitics/$(EXTRACTION_$*).spef
 
-.PHONY: slice-abstract slice-abstract-db slice-abstract-lef $(addprefix slice-abstract-,$(SLICE_CORNERS))
+.PHONY: slice-abstract slice-abstract-db slice-abstract-parasitics slice-abstract-lef \
+  $(addprefix slice-abstract-,$(SLICE_CORNERS))
 
 slice-abstract: slice-abstract-lef $(addprefix slice-abstract-,$(SLICE_CORNERS))
 
@@ -230,16 +241,25 @@ slice-abstract-db:
 	elif [ "$(SLICE_ABSTRACT_STAGE)" = cts ]; then $(MAKE) --no-print-directory slice-cts; \
 	else $(MAKE) --no-print-directory slice-place; fi
 
+slice-abstract-parasitics: slice-abstract-db
+	@if [ "$(SLICE_ABSTRACT_STAGE)" = final ]; then $(MAKE) --no-print-directory $(SLICE_VIEWS_SPEF); fi
+
+# Extract the final slice as sign-off does
+$(SLICE_VIEWS_SPEF) &: $(SLICE_ABSTRACT_DB_final)
+	@echo "== pua_slice: sign-off parasitics of the final slice =="
+	signoff run $(SLICE_SIGNOFF_CONFIG) --only parasitics -j $(NUM_CORES) --out $(SLICE_VIEWS_SIGNOFF)
+
 slice-abstract-lef: slice-abstract-db
 	@echo "== pua_slice: abstract LEF from $(SLICE_ABSTRACT_STAGE) =="
 	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
 	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.lef openroad -python -no_init -exit \
 	  -threads $(NUM_CORES) flow/common/abstract_antenna.py
 
-$(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-abstract-db
+$(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-abstract-parasitics
 	@echo "== pua_slice: abstract timing from $(SLICE_ABSTRACT_STAGE), $* corner =="
-	@$(SLICE_ABSTRACT_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" \
-	  ABSTRACT_LIB=$(TOP_SLICE_VIEWS)/pua_slice_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
+	@$(SLICE_ABSTRACT_ENV) $(SLICE_ABSTRACT_PARASITICS_$(SLICE_ABSTRACT_STAGE)) ABSTRACT_CORNER=$* \
+	  ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" ABSTRACT_LIB=$(TOP_SLICE_VIEWS)/pua_slice_$*.lib \
+	  $(OPENROAD) flow/common/abstract_timing.tcl
 
 # Layer parasitics for the flows' estimates
 # ORFS's write_net_rc tables each routed net's extracted resistance and
@@ -384,59 +404,44 @@ early-top: top-yosys
 # netlist, SPEF a corner and the SDC of each mode, in build/handoff/NAME.
 # The netlist and the SPEF come from the level's sign-off run, which exports
 # the final database and extracts it at every corner. Its netlist keeps the
-# antenna diodes that the flow's netlist leaves out, so the two match.
-# The views are written only here. A new slice LEF or Liberty in the slice's
-# results would make the top's flow run again from synthesis.
+# antenna diodes that the flow's netlist leaves out, so the two match. The
+# slice's LEF and Liberty are the views that the top was built and signed
+# off on (make slice-abstract), written from the same extraction.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_EXTRACTIONS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-# Each Liberty view reads sign-off's SPEF of its corner and carries the
-# derates in its check arcs (abstract_timing.tcl)
-HANDOFF_EXTRACTION_slow := slow_1p08V_125C
-HANDOFF_EXTRACTION_typ := typ_1p20V_25C
-HANDOFF_EXTRACTION_fast := fast_1p32V_m40C
 
-SLICE_HANDOFF_ENV := ABSTRACT_DB=$(SLICE_FINAL_RESULTS)/6_final.odb ABSTRACT_SDC=$(CURDIR)/constraints/pua_slice.sdc \
-  ABSTRACT_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_HANDOFF_ENV := ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb ABSTRACT_SDC=$(CURDIR)/constraints/pua_top.sdc \
-  ABSTRACT_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_CORNER_LIBS_slow := $(CELL_LIB)_slow_1p08V_125C.lib $(TOP_SRAM_LIB)_slow_1p08V_125C.lib
 TOP_CORNER_LIBS_typ := $(CELL_LIB)_typ_1p20V_25C.lib $(TOP_SRAM_LIB)_typ_1p20V_25C.lib
 TOP_CORNER_LIBS_fast := $(CELL_LIB)_fast_1p32V_m40C.lib $(TOP_SRAM_LIB)_fast_1p32V_m55C.lib
 
-HANDOFF_SLICE_LIBS := $(addprefix handoff-slice-lib-,$(SLICE_CORNERS))
 HANDOFF_TOP_LIBS := $(addprefix handoff-top-lib-,$(SLICE_CORNERS))
 
-.PHONY: handoff handoff-sources handoff-slice handoff-top $(HANDOFF_SLICE_LIBS) $(HANDOFF_TOP_LIBS) \
+.PHONY: handoff handoff-sources handoff-slice handoff-top $(HANDOFF_TOP_LIBS) \
   handoff-views test-handoff-views-fails test-handoff-sources-fails pin-table
 
 handoff: handoff-slice handoff-top
 
-# Check that sign-off read the databases handed on
+# Check that sign-off read the databases and the extraction handed on
 # The hand-off reads the final databases as they stand and never starts a
 # flow, so build and sign off both levels first. The top's GDS merges the
-# slice's GDS from its views folder, which must be the slice's final layout.
+# slice's GDS from its views folder, which must be the slice's final layout,
+# and the slice's views must come from the extraction that sign-off made.
 handoff-sources: $(SLICE_FINAL_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	@echo "== hand-off sources =="
 	python3 scripts/handoff_sources.py \
 	  --run $(SIGNOFF_SLICE_OUT)=$(SLICE_FINAL_RESULTS)/6_final.odb --run $(SIGNOFF_TOP_OUT)=$(TOP_RESULTS)/6_final.odb \
-	  --same $(TOP_SLICE_VIEWS)/6_final.gds $(SLICE_FINAL_RESULTS)/6_final.gds
+	  --same $(TOP_SLICE_VIEWS)/6_final.gds $(SLICE_FINAL_RESULTS)/6_final.gds \
+	  $(foreach view,$(EXTRACTIONS),--same $(SLICE_VIEWS_SIGNOFF)/parasitics/$(view).spef $(SIGNOFF_SLICE_OUT)/parasitics/$(view).spef)
 
-$(HANDOFF_SLICE_LIBS): handoff-slice-lib-%: handoff-sources
-	@echo "== pua_slice: hand-off Liberty, $* corner =="
-	@mkdir -p $(HANDOFF)/pua_slice
-	@$(SLICE_HANDOFF_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" ABSTRACT_OCV=1 \
-	  ABSTRACT_SPEF=$(SIGNOFF_SLICE_OUT)/parasitics/$(HANDOFF_EXTRACTION_$*).spef \
-	  ABSTRACT_LIB=$(HANDOFF)/pua_slice/pua_slice_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
-
-handoff-slice: handoff-sources $(HANDOFF_SLICE_LIBS)
+handoff-slice: handoff-sources
 	@echo "== pua_slice: hand-off views from $(SLICE_FINAL_RESULTS) =="
 	@mkdir -p $(HANDOFF)/pua_slice
-	@$(SLICE_HANDOFF_ENV) ABSTRACT_LEF=$(HANDOFF)/pua_slice/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
-	@$(SLICE_HANDOFF_ENV) ABSTRACT_LEF=$(HANDOFF)/pua_slice/pua_slice.lef openroad -python -no_init -exit \
-	  -threads $(NUM_CORES) flow/common/abstract_antenna.py
+	cp $(TOP_SLICE_VIEWS)/pua_slice.lef $(foreach corner,$(SLICE_CORNERS),$(TOP_SLICE_VIEWS)/pua_slice_$(corner).lib) \
+	  $(HANDOFF)/pua_slice/
 	cp $(SLICE_FINAL_RESULTS)/6_final.gds $(HANDOFF)/pua_slice/pua_slice.gds
 	cp $(SIGNOFF_SLICE_OUT)/layout/final.v $(HANDOFF)/pua_slice/pua_slice.v
-	@for view in $(HANDOFF_EXTRACTIONS); do \
+	@for view in $(EXTRACTIONS); do \
 	  echo "handoff: pua_slice_$${view%%_*}.spef from $(SIGNOFF_SLICE_OUT)/parasitics/$$view.spef"; \
 	  awk -f scripts/spef_divider.awk $(SIGNOFF_SLICE_OUT)/parasitics/$$view.spef > $(HANDOFF)/pua_slice/pua_slice_$${view%%_*}.spef; \
 	done
@@ -444,11 +449,11 @@ handoff-slice: handoff-sources $(HANDOFF_SLICE_LIBS)
 	@ls -l $(HANDOFF)/pua_slice
 
 # The top's views take the slice's hand-off Liberty of the same corner
-$(HANDOFF_TOP_LIBS): handoff-top-lib-%: handoff-slice-lib-%
+$(HANDOFF_TOP_LIBS): handoff-top-lib-%: handoff-slice
 	@echo "== pua_top: hand-off Liberty, $* corner =="
 	@mkdir -p $(HANDOFF)/pua_top
 	@$(TOP_HANDOFF_ENV) ABSTRACT_CORNER=$* ABSTRACT_LIBS="$(TOP_CORNER_LIBS_$*) $(HANDOFF)/pua_slice/pua_slice_$*.lib" ABSTRACT_OCV=1 \
-	  ABSTRACT_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(HANDOFF_EXTRACTION_$*).spef \
+	  ABSTRACT_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(EXTRACTION_$*).spef \
 	  ABSTRACT_LIB=$(HANDOFF)/pua_top/pua_top_$*.lib $(OPENROAD) flow/common/abstract_timing.tcl
 
 handoff-top: handoff-sources $(HANDOFF_TOP_LIBS)
@@ -460,7 +465,7 @@ handoff-top: handoff-sources $(HANDOFF_TOP_LIBS)
 	  -threads $(NUM_CORES) flow/common/abstract_antenna.py
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/pua_top/pua_top.gds
 	cp $(SIGNOFF_TOP_OUT)/layout/final.v $(HANDOFF)/pua_top/pua_top.v
-	@for view in $(HANDOFF_EXTRACTIONS); do \
+	@for view in $(EXTRACTIONS); do \
 	  echo "handoff: pua_top_$${view%%_*}.spef from $(SIGNOFF_TOP_OUT)/parasitics/$$view.spef"; \
 	  awk -f scripts/spef_divider.awk $(SIGNOFF_TOP_OUT)/parasitics/$$view.spef > $(HANDOFF)/pua_top/pua_top_$${view%%_*}.spef; \
 	done
@@ -521,7 +526,7 @@ SIGNOFF_SLICE_OUT := build/signoff/$(basename $(notdir $(SLICE_SIGNOFF_CONFIG)))
 SIGNOFF_TOP_OUT := build/signoff/pua_top
 
 .PHONY: signoff signoff-slice signoff-top signoff-scripts flat-timing test-flat-timing-fails check-trunks test-check-trunks-fails \
-  check-lanes test-check-lanes-fails lane-loads \
+  check-spares test-check-spares-fails check-lanes test-check-lanes-fails lane-loads \
   scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail
 
 signoff-slice: slice-abstract
@@ -570,6 +575,39 @@ test-check-trunks-fails:
 	  grep "check_trunks: FAIL" $(TRUNK_CASES)/$$case.log; \
 	done
 	@echo "test-check-trunks-fails: PASS, both bad trunks were caught"
+
+# Spare clusters of each level
+# The top's count is not known yet, so its check fails until it is set.
+SLICE_SPARE_CLUSTERS := 63
+TOP_SPARE_CLUSTERS := 102
+
+# Hold both levels' spares to their clusters, ties, clock tree and reach
+check-spares:
+	@status=0; \
+	echo "== pua_slice: spare cells =="; \
+	CHECK_DB=$(SLICE_FINAL_RESULTS)/6_final.odb CHECK_SPARE_CLUSTERS=$(SLICE_SPARE_CLUSTERS) \
+	  $(OPENROAD) scripts/check_spares.tcl || status=1; \
+	echo "== pua_top: spare cells =="; \
+	CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_SPARE_CLUSTERS=$(TOP_SPARE_CLUSTERS) \
+	  $(OPENROAD) scripts/check_spares.tcl || status=1; \
+	exit $$status
+
+# The spare check must fail on a slice with a cluster removed and a spare resized
+SPARE_CASES := $(BUILD)/scripts/spares
+SPARE_CASE_CLUSTER := 5
+SPARE_CASE_RESIZED := spare_12_nand0
+test-check-spares-fails:
+	@mkdir -p $(SPARE_CASES)
+	@echo "== check_spares on tests/cases/spares_broken.tcl, expected to fail =="
+	CHECK_DB=$(SLICE_FINAL_RESULTS)/6_final.odb CASE_DB=$(SPARE_CASES)/spares_broken.odb \
+	  CASE_CLUSTER=$(SPARE_CASE_CLUSTER) CASE_RESIZED=$(SPARE_CASE_RESIZED) $(OPENROAD) tests/cases/spares_broken.tcl
+	@if CHECK_DB=$(SPARE_CASES)/spares_broken.odb CHECK_SPARE_CLUSTERS=$(SLICE_SPARE_CLUSTERS) \
+	  $(OPENROAD) scripts/check_spares.tcl > $(SPARE_CASES)/spares_broken.log 2>&1; then \
+	  echo "test-check-spares-fails: FAIL, the check passed a missing cluster and a resized spare"; exit 1; fi
+	@grep "check_spares: FAIL" $(SPARE_CASES)/spares_broken.log
+	@grep "FAIL cluster $(SPARE_CASE_CLUSTER) is missing" $(SPARE_CASES)/spares_broken.log
+	@grep "FAIL $(SPARE_CASE_RESIZED) is " $(SPARE_CASES)/spares_broken.log
+	@echo "test-check-spares-fails: PASS, the missing cluster and the resized spare were caught"
 
 # Hold the north lanes to their TopMetal1 columns
 # LANES_DB may name the global-routed database, where the lanes are held as
@@ -657,8 +695,8 @@ test-power-scripts-fail:
 # Run every own script, then fail if any did
 SIGNOFF_SCRIPTS := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails flat-timing test-flat-timing-fails \
   handoff-views test-handoff-views-fails test-handoff-sources-fails \
-  check-trunks test-check-trunks-fails check-lanes test-check-lanes-fails bist-gate-slice bist-gate-top test-bist-gate-fails \
-  current-density ir-sum test-power-scripts-fail strict-antenna test-strict-antenna-fails
+  check-trunks test-check-trunks-fails check-spares test-check-spares-fails check-lanes test-check-lanes-fails \
+  bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail strict-antenna test-strict-antenna-fails
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
@@ -683,8 +721,8 @@ signoff-scripts:
 # level's figures to its row in runs/signoff.csv, which make signoff-slice
 # and make signoff-top (--record) write.
 SIGNOFF_SCRIPTS_LAYOUT := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails \
-  check-trunks test-check-trunks-fails check-lanes test-check-lanes-fails bist-gate-slice bist-gate-top test-bist-gate-fails \
-  strict-antenna test-strict-antenna-fails
+  check-trunks test-check-trunks-fails check-spares test-check-spares-fails check-lanes test-check-lanes-fails \
+  bist-gate-slice bist-gate-top test-bist-gate-fails strict-antenna test-strict-antenna-fails
 SIGNOFF_SCRIPTS_RUNS := flat-timing test-flat-timing-fails handoff-views test-handoff-views-fails test-handoff-sources-fails \
   current-density ir-sum test-power-scripts-fail
 RELEASE_SLICE_JOBS := 6

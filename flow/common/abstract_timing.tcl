@@ -20,10 +20,8 @@ source $::env(ABSTRACT_SDC)
 # wires of a placed one
 # extract_parasitics fills the database but not the timer, so a view written
 # after it alone has pin loads only (every driver unannotated, run
-# top_grid_feet). The hand-off therefore gives each view sign-off's SPEF of
-# its corner (ABSTRACT_SPEF). The views that the top's flow reads are still
-# written without it, because the top of release 1.0 was built and signed
-# off on them; mending them takes a new top run.
+# top_grid_feet). A view of the routed block therefore reads sign-off's
+# SPEF of its corner (ABSTRACT_SPEF).
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""} {
   read_spef $::env(ABSTRACT_SPEF)
@@ -83,8 +81,7 @@ puts "abstract: $corner view written to $::env(ABSTRACT_LIB)"
 # worst path to a register is timed with the derates and without them; the
 # difference of slack, which is the derates' share inside the block, is added
 # to every setup and recovery value of the input's arcs (for max paths) and
-# to every hold and removal value (for min paths). The views that the top's
-# flow reads are written without it, like those without SPEF.
+# to every hold and removal value (for min paths).
 proc abstract_worst_slack {port side} {
   # Paths to output ports are delay arcs, which the top derates itself
   foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 50 \

@@ -69,7 +69,7 @@ export LAYER_PARASITICS_FILE = $(SLICE_SOURCE)/flow/common/layer_rc_slice.tcl
 # Overfix slew and load by a fifth, the scatter of those estimates
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
-export SLICE_PLACE_SOURCES = $(SLICE_FLOW)/scan_stitch.tcl
+export SLICE_PLACE_SOURCES = $(SLICE_FLOW)/scan_stitch.tcl $(SLICE_FLOW)/spares.tcl $(SLICE_SOURCE)/flow/common/spares.tcl
 BLOCK_STAGE_EXTRA_place = SLICE_PLACE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN
 
 # Clock tree

@@ -90,3 +90,6 @@ foreach pair {0 1} {
 }
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Spare cells, after the chains so that no chain takes their flops
+source [file join [file dirname [info script]] spares.tcl]

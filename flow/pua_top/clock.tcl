@@ -72,91 +72,27 @@ foreach corner {slow fast} {
   set latency($corner) [slice_latency $::env(TOP_SLICE_VIEWS)/pua_slice_$corner.lib]
 }
 
-# Compare the top's registers with the slices' registers
-# The slice registers' arrival is the arrival at the slice pin plus the
-# slice's own latency. Times are in seconds.
-proc arrivals {} {
-  upvar latency latency
-  set top [lindex [::clock_arrival::measure core_clk] 2]
-  set result {}
-  foreach corner {slow fast} {
-    set sum 0.0
-    foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
-      set vertex [lindex [[sta::find_pin $name/core_clk] vertices] 0]
-      set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner] + $latency($corner)}]
-    }
-    dict set result $corner [list [dict get $top $corner] [expr {$sum / 4}]]
+# Report the top's registers against the slices' registers
+# The tree is not delayed to the slices' latency. Flat timing of release 1.0
+# gave the boundary its least margin in hold, 0.159 ns into the slices and
+# 0.219 ns out of them at the fast corner (0.585 and 0.617 ns at the slow
+# one), with setup over 4 ns in every boundary class. Moving the top's
+# registers later by a gap adds it to hold into the slices and takes it from
+# hold out of them, so balancing the fast corner's gap of about 0.2 ns would
+# leave about 0.02 ns out of the slices, where staying early keeps 0.159 ns.
+# A slice register's arrival is the arrival at its slice pin plus the view's
+# latency. Times are in seconds.
+set top [lindex [::clock_arrival::measure core_clk] 2]
+foreach corner {slow fast} {
+  set sum 0.0
+  foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set vertex [lindex [[sta::find_pin $name/core_clk] vertices] 0]
+    set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner] + $latency($corner)}]
   }
-  return $result
+  set slices [expr {$sum / 4}]
+  puts [format "clock: %s corner: top registers %.3f ns, slice registers %.3f ns, the top %.3f ns early" \
+    $corner [expr {[dict get $top $corner] * 1e9}] [expr {$slices * 1e9}] [expr {($slices - [dict get $top $corner]) * 1e9}]]
 }
-
-proc report_balance {label result} {
-  foreach corner {slow fast} {
-    lassign [dict get $result $corner] top slices
-    puts [format "clock: %s, %s corner: top registers %.3f ns, slice registers %.3f ns, gap %.3f ns" \
-      $label $corner [expr {$top * 1e9}] [expr {$slices * 1e9}] [expr {($slices - $top) * 1e9}]]
-  }
-}
-
-# Delay the top's tree by buffers behind the tap
-# The tree builder balances the tree below the tap but knows nothing of the
-# slices' own trees, which are about 1.6 ns deep at the slow corner and
-# 0.85 ns at the fast one. The top's tree is made of more cells and less
-# wire, so it scales more between corners than the slices' trees, and one
-# balance cannot hold at both corners. Buffers go in one at a time as long
-# as the larger of the two corners' gaps shrinks. They stand beside the tap
-# and are legalized with the repair below.
-proc worst_gap {result} {
-  set worst 0.0
-  foreach corner {slow fast} {
-    lassign [dict get $result $corner] top slices
-    set worst [expr {max($worst, abs($slices - $top))}]
-  }
-  return $worst
-}
-set tap [$block findInst clock_tap]
-set delay_master [[ord::get_db] findMaster sg13g2_buf_4]
-set result [arrivals]
-report_balance "after the tree" $result
-set count 0
-while {$count < 20} {
-  set output [[$tap findITerm X] getNet]
-  set delay [odb::dbInst_create $block $delay_master clock_delay_buffer_[expr {$count + 1}]]
-  set delayed [odb::dbNet_create $block clock_delay_[expr {$count + 1}]]
-  $delayed setSigType CLOCK
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $tap} {
-      $iterm disconnect
-      $iterm connect $delayed
-    }
-  }
-  [$delay findITerm A] connect $output
-  [$delay findITerm X] connect $delayed
-  lassign [$tap getLocation] x y
-  $delay setOrient [$tap getOrient]
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  estimate_parasitics -placement
-  set trial [arrivals]
-
-  # Take the buffer out again if the gap grew
-  if {[worst_gap $trial] >= [worst_gap $result]} {
-    foreach iterm [$delayed getITerms] {
-      if {[$iterm getInst] ne $delay} {
-        $iterm disconnect
-        $iterm connect $output
-      }
-    }
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delayed
-    estimate_parasitics -placement
-    break
-  }
-  set result $trial
-  incr count
-}
-global_connect
-report_balance "with $count delay buffers behind the tap" $result
 
 # Read the constraints again against the built tree
 # Port budgets count from the registers' mean clock arrival, which exists

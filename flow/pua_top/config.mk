@@ -72,7 +72,8 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
-export TOP_PLACE_SOURCES = $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/lane_wires.tcl $(TOP_FLOW)/shared.tcl $(TOP_FLOW)/stitch.tcl
+export TOP_PLACE_SOURCES = $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/lane_wires.tcl $(TOP_FLOW)/shared.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/spares.tcl \
+  $(TOP_SOURCE)/flow/common/spares.tcl
 # Estimates with layer parasitics fitted to the routed extraction
 # The platform gives TopMetal1, which carries the north slices' lanes, no
 # value at all, and puts Metal5 at 0.086 fF/um where extraction gives 0.17
