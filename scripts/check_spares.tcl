@@ -122,6 +122,7 @@ step "collecting cells" {
   set spare_area 0.0
   set spare_cells {}
   set logic {}
+  set clock_cells 0
   set instances 0
   foreach inst [$block getInsts] {
     incr instances
@@ -161,10 +162,33 @@ step "collecting cells" {
     if {[regexp {fill|tap|tie|decap|antenna|diode} $master_name]} {
       continue
     }
+
+    # Leave out the clock tree's cells and its dummy loads
+    # The tree builder puts buffers into the side margins and the vertical
+    # channel, where no logic stands and no cluster is meant to.
+    set drives_clock 0
+    set inputs 0
+    set clock_inputs 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set on_clock [expr {[[$iterm getNet] getSigType] eq "CLOCK"}]
+      if {[$iterm isOutputSignal]} {
+        set drives_clock [expr {$drives_clock || $on_clock}]
+      } else {
+        incr inputs
+        incr clock_inputs $on_clock
+      }
+    }
+    if {$drives_clock || ($inputs > 0 && $clock_inputs == $inputs)} {
+      incr clock_cells
+      continue
+    }
     lappend logic [list $name $master_name [expr {($xl + $xh) / 2.0}] [expr {($yl + $yh) / 2.0}]]
   }
-  puts [format "check_spares: %d instances, %d spare cells, %d logic cells, read in %.1f s" \
-    $instances [llength $spare_cells] [llength $logic] [expr {([clock milliseconds] - $start) / 1000.0}]]
+  puts [format "check_spares: %d instances, %d spare cells, %d logic cells, %d clock tree cells left out, read in %.1f s" \
+    $instances [llength $spare_cells] [llength $logic] $clock_cells [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
 # Check the cluster indices against the count
