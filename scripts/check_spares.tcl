@@ -320,16 +320,24 @@ proc tie_problem {net n} {
 }
 
 # Check ties, open outputs, dont_touch and placement
+# Spares that a metal-only fix has taken keep their place and master, but
+# not their ties, open outputs or dont_touch
+set used [expr {[info exists ::env(CHECK_SPARES_USED)] ? $::env(CHECK_SPARES_USED) : {}}]
 step "checking pins, dont_touch and placement" {
   set tied 0
   set open 0
   set untouchable 0
+  set taken 0
   foreach n $clusters {
     foreach inst $members($n) {
       set name [$inst getName]
       regexp {_([a-z0-9]+)$} $name -> part
       if {![$inst isPlaced]} {
         fail placement "$name is [$inst getPlacementStatus], not placed"
+      }
+      if {$name in $used} {
+        incr taken
+        continue
       }
       if {$part eq "flop"} {
         if {[$inst isDoNotTouch]} {
@@ -375,7 +383,12 @@ step "checking pins, dont_touch and placement" {
       }
     }
   }
-  puts "check_spares: $tied inputs tied in their clusters, $open outputs and diode pins open, $untouchable cells dont_touch"
+  puts "check_spares: $tied inputs tied in their clusters, $open outputs and diode pins open, $untouchable cells dont_touch, $taken taken by a fix"
+  foreach name $used {
+    if {[$block findInst $name] eq "NULL" || ![string match spare_* $name]} {
+      fail used "$name is listed as a taken spare but is no spare cell"
+    }
+  }
 }
 
 # Trace every spare flop's clock pin back to the port
