@@ -54,6 +54,7 @@ help:
 	@echo "check-lanes, lane-loads       north lane columns and loads of the top (LANES_DB)"
 	@echo "check-spares                  spare clusters of the final slice and top"
 	@echo "test-check-spares-fails       show the spare check failing on its bad case"
+	@echo "spare-table                   cluster tables of the integration notes from the final databases"
 	@echo "strict-antenna                strict antenna deck on the top's GDS (STRICT_ANTENNA_GDS)"
 	@echo "test-strict-antenna-fails     show the strict antenna deck failing on a bare gate"
 
@@ -188,7 +189,7 @@ slice-place-report: slice-place
 	@mkdir -p runs/pictures
 	$(PYTHON_EXE) scripts/layout_picture.py $(SLICE_REPORTS)/3_place.def runs/pictures/slice_place.png \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --mark 'spare_*'
 
 # Routed layout pictures of both levels
 .PHONY: pictures
@@ -591,6 +592,14 @@ check-spares:
 	CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_SPARE_CLUSTERS=$(TOP_SPARE_CLUSTERS) \
 	  $(OPENROAD) scripts/check_spares.tcl || status=1; \
 	exit $$status
+
+# Cluster tables of the integration notes, from the final databases
+.PHONY: spare-table
+spare-table:
+	CHECK_DB=$(SLICE_FINAL_RESULTS)/6_final.odb CHECK_SPARE_CLUSTERS=$(SLICE_SPARE_CLUSTERS) \
+	  CHECK_SPARES_TABLE=doc/spares_slice.rst $(OPENROAD) scripts/check_spares.tcl
+	CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_SPARE_CLUSTERS=$(TOP_SPARE_CLUSTERS) \
+	  CHECK_SPARES_TABLE=doc/spares_top.rst $(OPENROAD) scripts/check_spares.tcl
 
 # The spare check must fail on a slice with a cluster removed and a spare resized
 SPARE_CASES := $(BUILD)/scripts/spares

@@ -292,6 +292,35 @@ step "locating clusters" {
   puts "check_spares: centroids from x [um [tcl::mathfunc::min {*}$xs]] to [um [tcl::mathfunc::max {*}$xs]] um,\
     y [um [tcl::mathfunc::min {*}$ys]] to [um [tcl::mathfunc::max {*}$ys]] um"
   puts "check_spares: cells at most [um $spread_largest] um from their centroid (cluster $spread_cluster)"
+
+  # Write the cluster table of the integration notes
+  if {[info exists ::env(CHECK_SPARES_TABLE)]} {
+    set design [$block getName]
+    set table [open $::env(CHECK_SPARES_TABLE) w]
+    puts $table ".. Written by scripts/check_spares.tcl from the final database of $design (make spare-table). Do not edit.\n"
+    puts $table "[llength $clusters] clusters of ``$design``, by the centre of their cells in um from the block's lower left corner:\n"
+    set columns 4
+    set rule [string repeat "=======  =======  =======  " $columns]
+    puts $table [string trimright $rule]
+    puts $table [string trimright [string repeat "Cluster  x        y        " $columns]]
+    puts $table [string trimright $rule]
+    set rows [expr {([llength $clusters] + $columns - 1) / $columns}]
+    for {set row 0} {$row < $rows} {incr row} {
+      set line ""
+      for {set column 0} {$column < $columns} {incr column} {
+        set index [expr {$column * $rows + $row}]
+        if {$index < [llength $clusters]} {
+          set n [lindex $clusters $index]
+          lassign $centroid($n) cx cy
+          append line [format "%-7d  %-7.1f  %-7.1f  " $n [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+        }
+      }
+      puts $table [string trimright $line]
+    }
+    puts $table [string trimright $rule]
+    close $table
+    puts "check_spares: cluster table written to $::env(CHECK_SPARES_TABLE)"
+  }
 }
 
 # Name the problem of an input pin's net, or return nothing when it is tied

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Layout picture"""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -55,6 +56,7 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--mark", help="draw the instances of this name pattern in red, over the rest")
     args = parser.parse_args()
 
     # Read the instance places and the cell sizes
@@ -70,7 +72,9 @@ def main():
     cells = layout.layer(1, 0)
     macros = layout.layer(2, 0)
     outline = layout.layer(3, 0)
+    marked = layout.layer(4, 0)
     missing = set()
+    marks = 0
     for name, master, x, y, orient in components:
         if master not in sizes:
             missing.add(master)
@@ -81,8 +85,18 @@ def main():
         box = db.DBox(x, y, x + width, y + height)
         target = macros if width * height > 400.0 else cells
         top.shapes(target).insert(box)
+
+        # Draw marked cells at least 6 um square, so that they show
+        if args.mark and fnmatch.fnmatchcase(name, args.mark):
+            marks += 1
+            top.shapes(marked).insert(box.enlarged(max(0.0, 3.0 - box.width() / 2), max(0.0, 3.0 - box.height() / 2)))
     if missing:
         print(f"picture: no size for {len(missing)} cells, e.g. {sorted(missing)[:3]}")
+    if args.mark:
+        print(f"picture: {marks} instances marked by {args.mark}")
+        if not marks:
+            print(f"picture: FAIL, no instance matches {args.mark}")
+            return 1
     edge = (die[2] - die[0]) * 0.002
     top.shapes(outline).insert(db.DBox(die[0], die[1], die[2], die[1] + edge))
     top.shapes(outline).insert(db.DBox(die[0], die[3] - edge, die[2], die[3]))
@@ -97,7 +111,8 @@ def main():
     view.set_config("text-visible", "false")
     for source, fill, frame, dither in (("1/0", 0x6a8caf, 0x6a8caf, 0),
                                         ("2/0", 0xd9b44a, 0x7a5c00, 0),
-                                        ("3/0", 0x000000, 0x000000, 0)):
+                                        ("3/0", 0x000000, 0x000000, 0),
+                                        ("4/0", 0xd62728, 0x8b0000, 0)):
         node = lay.LayerPropertiesNode()
         node.source = source
         node.fill_color = fill
