@@ -90,7 +90,7 @@ foreach corner {slow fast} {
     set sum [expr {$sum + [dict get [::clock_arrival::at_vertex $vertex rise] core_clk $corner] + $latency($corner)}]
   }
   set slices [expr {$sum / 4}]
-  puts [format "clock: %s corner: top registers %.3f ns, slice registers %.3f ns, the top %.3f ns early" \
+  puts [format "clock: %s corner: top registers %.3f ns, slice registers %.3f ns, %.3f ns after the top's" \
     $corner [expr {[dict get $top $corner] * 1e9}] [expr {$slices * 1e9}] [expr {($slices - [dict get $top $corner]) * 1e9}]]
 }
 
