@@ -90,11 +90,12 @@ $(addprefix slice-,$(SLICE_STAGES)): slice-%: slice-sources
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/ihp-sg13g2/pua_slice/eco
 SLICE_ECO_START := $(SLICE_RESULTS)/6_final.odb
 SLICE_ECO_SIGNOFF := build/signoff-runs/slice-eco-start
+SLICE_ECO_START_DRC := $(SLICE_WORK)/reports/ihp-sg13g2/pua_slice/base/5_route_drc.rpt
 SLICE_ECO_SPEF := $(SLICE_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(SLICE_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
-SLICE_ECO_ENV = ECO_START_DB=$(SLICE_ECO_START) ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_ROUTE_CORES=6 \
+SLICE_ECO_ENV = ECO_START_DB=$(SLICE_ECO_START) ECO_START_DRC=$(SLICE_ECO_START_DRC) ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 ECO_ROUTE_CORES=6 \
   ECO_SPEF="slow $(CURDIR)/$(word 1,$(SLICE_ECO_SPEF)) fast $(CURDIR)/$(word 2,$(SLICE_ECO_SPEF))"
 SLICE_ECO_STAMP := $(SLICE_WORK)/stamps/eco
-SLICE_ECO_INPUTS := $(SLICE_ECO_START) $(SLICE_ECO_SPEF) $(SLICE_ECO_STAMP) \
+SLICE_ECO_INPUTS := $(SLICE_ECO_START) $(SLICE_ECO_START_DRC) $(SLICE_ECO_SPEF) $(SLICE_ECO_STAMP) \
   $(addprefix $(SLICE_WORK)/inputs/,flow/pua_slice/eco.tcl constraints/pua_slice.sdc flow/common/layer_rc_slice.tcl)
 .PHONY: slice-eco
 

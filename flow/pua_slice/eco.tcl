@@ -160,6 +160,44 @@ foreach net [$block getNets] {
 }
 puts "slice eco: $changed nets changed, the wires of $cleared of them removed here"
 
+# List the signal nets in a detailed router's violation report
+# The report names each violation's sources as net:NAME; supply nets are
+# special and keep their wires.
+proc violating_nets {report} {
+  if {![file exists $report]} {
+    error "slice eco: no violation report $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "slice eco: $report names net $name, which the slice does not have"
+    }
+    if {![$net isSpecial]} {
+      lappend nets $name
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Route the nets in the base route's violations again
+# The base flow's detailed router can leave a wire short to a supply stripe
+# that none of its repair passes clears (run slice_spares: 7 shorts of one
+# wire on Metal5). Those nets' wires go, and they are routed anew with the
+# changed ones.
+set base_violations [violating_nets $::env(ECO_START_DRC)]
+foreach name $base_violations {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "slice eco: [llength $base_violations] nets in the base route's violations, their wires removed: $base_violations"
+
 # Route the changed nets globally
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 report_eco "global-route estimate of the changed nets"
@@ -184,7 +222,12 @@ proc route_eco {args} {
     set failed [catch {detailed_route {*}$args} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
-      return
+      # The count of the router's last pass
+      set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+      if {$counts eq {}} {
+        error "slice eco: detailed routing gave no violation count"
+      }
+      return [lindex $counts end]
     }
     set nets {}
     foreach line [split $text "\n"] {
@@ -214,13 +257,45 @@ proc route_eco {args} {
   }
   error "slice eco: detailed routing still stopped after five rounds"
 }
-route_eco {*}$route_args
+
+# Route, then route the nets of any violation that the router leaves again
+# Each round opens the global routes, removes those nets' wires, routes them
+# globally and detailed-routes the slice.
+proc route_clean {args} {
+  set block [ord::get_db_block]
+  set count [route_eco {*}$args]
+  for {set round 1} {$round <= 3} {incr round} {
+    if {$count == 0} {
+      return
+    }
+    set nets [violating_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+    if {$nets eq {}} {
+      puts "slice eco: $count violations name no signal net"
+      return
+    }
+    puts "slice eco: violation round $round, wires of [llength $nets] nets removed: $nets"
+    global_route -start_incremental
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    set count [route_eco {*}$args]
+  }
+  if {$count > 0} {
+    puts "slice eco: $count violations remain after three rounds, on\
+      [join [violating_nets $::env(REPORTS_DIR)/5_route_drc.rpt] {, }]"
+  }
+}
+route_clean {*}$route_args
 
 # Repair antennas on the new wires
 if {[check_antennas]} {
   for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
     repair_antennas
-    route_eco {*}$route_args
+    route_clean {*}$route_args
     if {![check_antennas]} {
       break
     }
