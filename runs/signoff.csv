@@ -18,19 +18,19 @@ pua_slice,wire_length_um,2.16121e+06
 pua_slice_eco,bench_intake_sectors_per_kcycle,4000
 pua_slice_eco,bench_workload_end_ns,36929
 pua_slice_eco,bench_workload_start_ns,3593
-pua_slice_eco,cell_area_um2,454805
+pua_slice_eco,cell_area_um2,473388
 pua_slice_eco,core_area_um2,1.36686e+06
 pua_slice_eco,die_area_um2,1.41762e+06
 pua_slice_eco,excepted_endpoints,7418
 pua_slice_eco,exceptions,6
-pua_slice_eco,hold_slack_ns,0.050811
+pua_slice_eco,hold_slack_ns,0.046539
 pua_slice_eco,max_delays_ns,8
 pua_slice_eco,period_ns,8.333
-pua_slice_eco,power_mw,55.6616
-pua_slice_eco,setup_slack_ns,0.100482
+pua_slice_eco,power_mw,58.6101
+pua_slice_eco,setup_slack_ns,0.044919
 pua_slice_eco,synth_cells,17554
 pua_slice_eco,timed_endpoints,23765
-pua_slice_eco,wire_length_um,2.15519e+06
+pua_slice_eco,wire_length_um,2.2292e+06
 pua_top,bench_intake_sectors_per_kcycle,4000
 pua_top,bench_workload_end_ns,36929
 pua_top,bench_workload_start_ns,3593

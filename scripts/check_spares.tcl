@@ -1,24 +1,13 @@
 # Spare cell check
 
-set failures 0
-set first_failure ""
+source [file join [file dirname [info script]] check_common.tcl]
 set clusters {}
 set depths {}
 set farthest ""
 
 # Print at most 20 failures of one kind, but count them all
 proc fail {kind message} {
-  if {$::failures == 0} {
-    set ::first_failure $message
-  }
-  incr ::failures
-  if {[incr ::failures_of($kind)] == 21} {
-    puts "FAIL $kind: further failures counted, not printed"
-  }
-  if {$::failures_of($kind) > 20} {
-    return
-  }
-  puts "FAIL $message"
+  count_failure $kind $message
 }
 
 proc finish {} {
@@ -33,13 +22,8 @@ proc finish {} {
   exit 0
 }
 
-# Run one step, and fail on any error in it
 proc step {name body} {
-  puts "check_spares: $name"
-  if {[catch {uplevel #0 $body} message]} {
-    fail run "$name could not run: $message"
-    finish
-  }
+  run_step check_spares $name $body
 }
 
 proc um {value} {
@@ -332,12 +316,7 @@ proc tie_problem {net n} {
   if {![regexp "^spare_${n}_lo\[0-9\]+\$" $net_name]} {
     return "is on net $net_name, not a tie net of cluster $n"
   }
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
-    }
-  }
+  set drivers [net_drivers $net]
   if {[llength [$net getBTerms]] || [llength $drivers] != 1} {
     return "is on net $net_name, with [llength $drivers] drivers and [llength [$net getBTerms]] ports"
   }
@@ -463,12 +442,7 @@ step "tracing spare flops to port $root" {
           fail clock "$sink reaches port [[lindex [$net getBTerms] 0] getName] on net $net_name, not $root"
           break
         }
-        set drivers {}
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            lappend drivers $iterm
-          }
-        }
+        set drivers [net_drivers $net]
         if {[llength $drivers] != 1} {
           fail clock "$sink cannot be traced: net $net_name has [llength $drivers] drivers"
           break

@@ -1,25 +1,12 @@
 # Clock trunk check
 
-set failures 0
-set first_failure ""
+source [file join [file dirname [info script]] check_common.tcl]
 set trunks {}
 set total_length 0.0
 
 # Print at most 20 failures of one net, but count them all
 proc fail {message {net ""}} {
-  if {$::failures == 0} {
-    set ::first_failure $message
-  }
-  incr ::failures
-  if {$net ne ""} {
-    if {[incr ::failures_of($net)] == 21} {
-      puts "FAIL net $net: further failures counted, not printed"
-    }
-    if {$::failures_of($net) > 20} {
-      return
-    }
-  }
-  puts "FAIL $message"
+  count_failure [expr {$net eq "" ? "" : "net $net"}] $message
 }
 
 proc finish {} {
@@ -31,13 +18,8 @@ proc finish {} {
   exit 0
 }
 
-# Run one step, and fail on any error in it
 proc step {name body} {
-  puts "check_trunks: $name"
-  if {[catch {uplevel #0 $body} message]} {
-    fail "$name could not run: $message"
-    finish
-  }
+  run_step check_trunks $name $body
 }
 
 proc um {value} {
@@ -265,12 +247,7 @@ step "tracing [llength $sinks] sinks to port $root" {
         fail "sink $sink reaches port [[lindex [$net getBTerms] 0] getName] on net $name, not $root"
         break
       }
-      set drivers {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend drivers $iterm
-        }
-      }
+      set drivers [net_drivers $net]
       if {[llength $drivers] != 1} {
         fail "sink $sink cannot be traced: net $name has [llength $drivers] drivers"
         break
