@@ -308,3 +308,55 @@ a row without a run is still open, and its miss stands in
        routing.
      - ``top_clock_trunks``, ``release_1_0``
      - fixed with C3
+
+Review for release 1.1
+----------------------
+
+The plan's revision for release 1.1 adds spare cells to both levels' base
+layers and signs the top off on the slice views that the chip team gets. Its
+review found the three cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 25 15
+
+   * - Id
+     - Case and cause
+     - Fix
+     - Run
+     - State
+   * - E1
+     - Spare flops with tied clock pins are unclocked registers to the
+       timer's setup check, so sign-off's constrained check fails at both
+       levels (about 50 pins in the slice, 60 at the top). A tied flop also
+       could not later join a leaf buffer that already drives 8 without an
+       electrical miss.
+     - Spare flops stay free of ``dont_touch``, with D and RESET_B tied and
+       the clock pin on ``core_clk`` before the tree is built, so the tree
+       clusters them.
+     - ``slice_spares``, ``top_views``
+     - fixed at the slice (``slice_spares``: SIGNOFF PASS, constrained,
+       electrical and clocks checks passing); open at the top
+       (``top_views``): the flops are on the tree, but 9 channel-cluster
+       flops and one strip-cluster flop break the clock slew limit (490.8 ps
+       against 150 ps), so the top's sign-off fails its clocks check
+   * - E2
+     - A later fix that adds about 110 um of Metal2 to a spare flop input
+       breaks the antenna ratio of 200, and the only repair, a new diode
+       cell, is a base-layer change that the frozen check rejects.
+     - Two antenna diodes in each spare cluster.
+     - ``make check-spares``, integration notes (Spare cells)
+     - fixed: ``check_spares`` counts 2 diodes in each of the slice's 63 and
+       the top's 102 clusters, open and ``dont_touch`` (``slice_spares``,
+       ``top_views``), and the integration notes' procedure gives a new
+       wire one of them
+   * - E3
+     - A metal-only fix at the top reroutes neighbours, so the trunk stubs
+       can land on Metal2 or Metal3 and lanes leave their columns, which the
+       frozen check with base layers kept does not see.
+     - The top's ECO procedure routes only the changed nets with the trunk
+       and lanes held as special nets, and the ECO's sign-off runs
+       ``check_trunks`` and ``check_lanes`` again.
+     - the first metal-only fix at the top
+     - open until that fix: the procedure is written in the integration
+       notes (Spare cells), and no metal-only fix has been made yet

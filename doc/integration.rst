@@ -14,6 +14,9 @@ Both levels are signed off: release 1.0 is run release_1_0_clean, one
 ``make signoff`` from a clean checkout, which rebuilt the slice of run
 release_1_0 and the top of run top_grid_feet byte for byte and repeated all
 their sign-off figures. Each table names the run that made it.
+Release 1.1, which adds spare cells and signs the top off on the slice's
+extracted views, is in progress: its slice passes sign-off (run
+slice_spares) and its top does not yet (run top_views, see Open items).
 
 Hand-off views
 --------------
@@ -148,6 +151,34 @@ within sign-off's 0.5 ns window of their mean arrival at every corner
 (0.166 ns at the slow corner), and flat timing of both levels meets setup
 (+0.062 ns) and hold (+0.014 ns) at both corners and in both modes with
 that skew (run release_1_0_clean).
+
+The top's clock script keeps the top's tree early and adds no delay buffer
+(``flow/pua_top/clock.tcl``). It reports the slices' mean register arrival
+against the top's: on the slice views written from sign-off's extraction
+(run top_views), the slices' registers see ``core_clk`` 0.029 ns (slow) and
+0.112 ns (fast) after the top's. The decision comes from flat timing of
+release 1.0's boundary classes: at the fast corner hold into the slices was
++0.159 ns and out of them +0.219 ns, setup more than 4 ns either way, so
+delaying the top's tree by about 0.2 ns at the fast corner would leave about
+0.02 ns out of the slices, and staying early keeps the larger worst margin.
+Flat timing of the build of run top_views (``make flat-timing`` on its
+sign-off runs, whose top does not yet pass) gives the boundary classes
+below, worst slack in ns:
+
+=======  =====  ===============  ==============  =============  ============
+Corner   Mode   Into, setup      Into, hold      Out, setup     Out, hold
+=======  =====  ===============  ==============  =============  ============
+slow     func   +3.934           +0.667          +4.828         +0.238
+slow     shift  +35.601          +0.667          +36.495        +0.238
+fast     func   +6.617           +0.149          +6.771         +0.066
+fast     shift  +38.284          +0.149          +38.438        +0.066
+=======  =====  ===============  ==============  =============  ============
+
+The worst boundary margin is hold out of the slices at the fast corner,
++0.066 ns, where the slices' registers lag the top's by 0.112 ns. Delaying
+the top's tree toward the slices would take that margin below zero, so the
+top stays early. The same run's only failing path is inside the top (hold
+-0.012 ns, see Open items).
 
 Port budgets
 ------------
@@ -321,6 +352,87 @@ The limit is 0.5 mA per um of width for these 0.44 um rails. The merged grid
 runs at the top's coordinates, and its worst segments lie in the strip's top
 rows, which the TopMetal1 feet under the south slices' supply columns feed.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late
+functional fix can be made on the metal and via layers alone (Metal1 to
+TopMetal1). A cluster contains the cells below, 190.5 um2 in all, and its
+instances are named ``spare_N_PART``.
+
+====================  =====  =======================================
+Cell                  Count  Use
+====================  =====  =======================================
+``sg13g2_inv_1``      2      inverters
+``sg13g2_nand2_1``    2      NAND2
+``sg13g2_nor2_1``     2      NOR2
+``sg13g2_a21oi_1``    1      AOI21
+``sg13g2_o21ai_1``    1      OAI21
+``sg13g2_xor2_1``     1      XOR2
+``sg13g2_mux2_1``     1      MUX2
+``sg13g2_buf_4``      1      buffer of drive 4
+``sg13g2_dfrbp_1``    1      flop with asynchronous reset
+``sg13g2_antennanp``  2      antenna diodes for the fix's new wires
+``sg13g2_tielo``      3      ties of the cluster's 24 inputs, 8 each
+====================  =====  =======================================
+
+Every input is tied low by the cluster's own tie cells (nets
+``spare_N_lo0`` to ``spare_N_lo2``), and every output and diode pin is
+open. The gates, tie cells and diodes are ``dont_touch``, so the flows'
+repair and the slice's timing ECO leave them. The flop is not, because the
+tree builder stops on a ``dont_touch`` sink. Its D and RESET_B are tied low,
+and its clock pin was put on ``core_clk`` before the tree was built, so it
+hangs under a leaf buffer of the tree like every other register and a fix
+can use it without touching the tree. The spare flops are no scan flops and
+stand on no chain.
+
+The clusters stand on a grid of tiles of at most 140 um over the regions
+where each level's logic stands, one cluster a tile: in the slice, the two
+bank channels and the band south of the banks; at the top, the strip and the
+channel rows that hold the lane repeaters. None stands in a side margin, a
+macro halo, on the trunk's path or on a lane repeater's stub.
+On the final databases (``make check-spares``), no logic cell stands farther
+than 101.3 um from a cluster in the slice (run slice_spares) and 103.2 um at
+the top (run top_views), and the spare flops hang 11 to 12 cells (slice)
+and 13 to 15 cells (top) under ``core_clk``. At the top, the channel
+clusters' flops break the clock slew limit in that run, which stays open
+(see Open items). The tables below are generated from the final databases
+by ``make spare-table`` and give each cluster's centre.
+
+.. include:: spares_slice.rst
+
+.. include:: spares_top.rst
+
+A metal-only fix goes as follows. It adds no cell, moves none and changes
+no fill, so sign-off's frozen check can hold the base layers.
+
+1. Synthesize the changed RTL and copy the changed registers' fan-in cones
+   onto spares of the clusters nearest the logic they join. No tool
+   computes the patch, but register names match between the netlists.
+2. Open the level's final database in OpenROAD and start an incremental
+   global route (``global_route -start_incremental``). Clear ``dont_touch``
+   on each spare you take, because odb refuses to disconnect a
+   ``dont_touch`` cell, move its inputs from the tie nets to the fix's nets
+   and connect its outputs.
+3. Destroy the wires of every net whose pins changed
+   (``odb::dbWire_destroy``) and of no other, end the incremental route
+   (``global_route -end_incremental``) and run ``detailed_route``.
+   A new wire of about 110 um of Metal2 alone on a flop input breaks the
+   antenna ratio of 200, so give such a net one of the cluster's diodes.
+4. At the top, hold the trunk's 7 nets and the 562 lanes as special nets
+   while you route, as the top's routing stage does
+   (``flow/pua_top/detail_route.tcl``), and release them afterwards
+   (``flow/pua_top/post_route.tcl``). The router otherwise moves them
+   aside, and the frozen check does not look at them.
+5. Write the result as ``6_1_fill.odb`` of a new ``FLOW_VARIANT``, with its
+   ``.sdc``, and run ``make do-6_report do-gds`` for that variant.
+6. Sign the fix off with a ``[frozen]`` table whose ``start`` is the base
+   final database and whose ``keep`` holds ``base_layers``, ``ports``,
+   ``pins`` and ``outline``, with the new synthesized netlist as
+   ``files.synth``. Run ``scripts/check_spares.tcl`` with
+   ``CHECK_SPARES_USED`` naming the spares taken, and at the top run
+   ``make check-trunks check-lanes`` again.
+
 Neighbour duties
 ----------------
 
@@ -346,16 +458,14 @@ Open items
 Both levels pass sign-off with the release bars (release 1.0, run
 release_1_0_clean). What stays open:
 
-* The slice's Liberty views that the top was built and signed off on
-  carry no wire parasitics and no derates in their check arcs, so they
-  read paths out of the slices up to 0.752 ns faster than flat timing
-  (run top_grid_feet), and the top's own slack check is optimistic across
-  the slice boundary. The hand-off views are written from sign-off's SPEF
-  of each corner with derated check arcs, and agree with flat timing in
-  every class, within 0.102 ns and on the safe side where they differ
-  run release_1_0_clean. No path across the slice boundary fails in flat timing.
-  Read the hand-off views, or time paths across the boundary flat, from
-  the netlists and SPEFs of both levels.
+* The top rebuilt on the extracted slice views with its spares (run
+  top_views) does not pass sign-off yet: the channel clusters' spare flops
+  hang on leaf nets of the top's tree that reach from the strip into the
+  channel (clock slew 490.8 ps against 150 ps on 22 clock pins), and one
+  scan-data endpoint misses hold by 0.012 ns at the fast corner. Release
+  1.0's top, signed off on slice views without parasitics, is the last
+  passing top; across its slice boundary, read the hand-off views or time
+  flat from the netlists and SPEFs of both levels.
 * 313 of the top's 341 inputs reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

@@ -54,6 +54,10 @@ top_grid_feet, grid model      drop model  --        --        --         --    
 top_grid_feet, routed          sign-off    +0.076    0.0       +0.014     0         0    27,618 cells of its own
 release_1_0_clean, slice       sign-off    +0.100    0.0       +0.051     270       0    release bars, clean checkout
 release_1_0_clean, top         sign-off    +0.076    0.0       +0.014     0         0    release bars, clean checkout
+top_same_shape                 rerun       --        --        --         --        --   folded scripts, DEF identical
+slice_spares, base             global rt   --        --        --         373       7    63 spare clusters
+slice_spares, routed           sign-off    +0.045    0.0       +0.047     373       0    473,388 um2 cells, ECO
+top_views, routed              sign-off    +0.149    0.0       -0.012     0         0    102 clusters, extracted views
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
@@ -69,7 +73,7 @@ count; the top's DRC runs the kit's main rules only. The row of
 slice_route_eco and slice_lane_load are from an extraction in the same way
 as sign-off's, not from a sign-off run. The top_antenna row gives the flow's
 own slack after repair on global routes, and the DRC count of its detailed
-route. The grid-model row of top_grid_feet is ``make top-ir``: the new grid
+route; so does the slice_spares base row, whose 7 shorts the ECO cleared. The grid-model row of top_grid_feet is ``make top-ir``: the new grid
 drawn on the signed-off top of release_1_0 and solved at sign-off's powers
 and taps. The top runs before
 ``top_lane_buffers`` use slice views written from

@@ -5,7 +5,31 @@ Release 1.1 folds the top's same-shape stage scripts, which ``duplicates``
 listed as pairs, into one procedure each before the spares change any
 stage's output (commit c1e187c):
 
-======================================  ==================================================  =========
+=============================================  ==========================================
+Pair                                           Now
+=============================================  ==========================================
+``trunk_wires.tcl``, ``lane_wires.tcl``        ``shared::hold_wires``: the held wires of
+                                               the trunk and the lanes, drawn as special
+                                               wires, pin ends or the rest
+``trunk_cells.tcl``, ``lanes.tcl``             ``shared::rows_between``: the full rows
+                                               between two heights, from the top down
+``clock.tcl``, ``clock_sinks.tcl``             ``shared::buffer_sinks``: a group of sinks
+                                               moved behind a buffer at their centre
+``pdn_channel.tcl``, its two via sizers        ``sized_via``: one via-sizing procedure
+=============================================  ==========================================
+
+The shared procedures live in ``flow/pua_top/shared.tcl``.
+
+Check
+-----
+
+Each stage that sources a changed script was rerun on release 1.0's inputs
+(run top_grid_feet, sources 01a11cd with only the folded scripts changed),
+from that run's database of the stage before, at the stage's thread count
+of the flow (4 up to placement, 8 for the tree and routing). Each output DEF
+was compared with top_grid_feet's byte for byte (``cmp``):
+
+========================  ==================================================  =========
 Stage                     Changed scripts that it sources                     DEF
 ========================  ==================================================  =========
 2_4_floorplan_pdn         ``pdn_channel.tcl``                                 identical

@@ -90,6 +90,20 @@ reading the slice's pass), and every own script passed on its layouts,
 the hand-off views' check included. What is open stands in
 `signoff/pending`.
 
+Release 1.1 is in progress and not yet released. It adds spare cells to
+both levels' base layers and signs the top off on the slice views that the
+chip team gets (see the plan's revision for release 1.1). The slice with
+its 63 spare clusters passes sign-off (run `slice_spares`: SIGNOFF PASS on
+`pua_slice_eco`, 30 checks, setup +0.045 ns, hold +0.047 ns, DRC 0 on 862
+rules; `check_spares` passes, farthest logic cell 101.3 um from a cluster),
+and its figures are recorded in `runs/signoff.csv`. The top rebuilt on the
+extracted slice views with its 102 clusters (run `top_views`) fails its
+sign-off on two items: hold -0.012 ns at the fast corner on one scan-data
+endpoint, and clock slew of 490.8 ps (limit 150 ps) on 22 clock pins, 10
+of them spare flops, mostly in the channel clusters. Until a top passes,
+the figures below stay release 1.0's, and `runs/signoff.csv` keeps release
+1.0's top.
+
 Both levels' flows repeat exactly at their pinned thread counts: the
 release run rebuilt the slice of run `release_1_0` and the top of run
 `top_grid_feet` byte for byte. The top of `release_1_0` had failed its
@@ -117,6 +131,9 @@ Closure of the first full pass, class by class (see `doc/design_review.rst`):
 | C7 | input setup and output hold at the top | fixed: the slack check passes in both modes at every corner |
 | V1 | channel rails fed from their ends | fixed: channel rails fed by the crossing columns (`top_supply`); the strip's top rows, over the limit in `release_1_0`, within it since `top_grid_feet` (worst 0.947 at the top) |
 | V2 | trunk nets routed as leaves | fixed with C3 |
+| E1 | spare flops with tied clock pins | fixed at the slice: spare flops on `core_clk` before the tree, constrained, electrical and clocks checks pass (`slice_spares`); at the top the flops are on the tree, but the channel clusters' flops break the clock slew limit (`top_views`) |
+| E2 | no diode for a fix's new wire | two antenna diodes in each cluster, counted by `check_spares` (`slice_spares`, `top_views`) |
+| E3 | a metal-only fix at the top moves the trunk and lanes | open until the first such fix; procedure in the integration notes |
 
 Also closed: every testbench run passes on the RTL and on both levels'
 netlists, the slice's coverage is 100% of lines and branches, its mutant
@@ -125,30 +142,37 @@ draw catches 28 of 30 and 19 of 20 with three survivors argued in
 
 Open:
 
-* the slice views that the top's flow and its sign-off read (`make
-  slice-abstract`) are written without sign-off's SPEF and without the
-  derates in their check arcs, because the top of release 1.0 was built and
-  signed off on them; they read paths out of the slices up to 0.752 ns
-  better for setup than flat timing (`runs/top_grid_feet.rst`), so the
-  top's own slack check is optimistic across the slice boundary. Flat timing
-  of both netlists with sign-off's SPEFs is the reference there and passes
-  (setup +0.062 ns, hold +0.014 ns), and the hand-off views, written from
-  SPEF with derated check arcs, agree with it in every class. Writing the
-  top's views the same way changes the top's inputs and takes a new top run
-  (`top_slice_views` in `signoff/pending`);
+* the top rebuilt on the extracted slice views (run `top_views`) fails
+  sign-off: clock slew 490.8 ps at `spare_88_flop/CLK` against 150 ps, 22
+  of 6,907 clock pins over, because the channel clusters' spare flops hang
+  on leaf nets of the top's own tree, which is built over the strip
+  (`top_spare_clock`); and hold -0.012 ns at the fast corner on one
+  scan-data endpoint in a drain lane (`top_hold`). Both take a new top run.
+  Until then no top is signed off on the extracted views
+  (`top_slice_views`), and release 1.1's run is not made (`release_1_1`);
+* the top's tree against the slices is decided and built in: the top's
+  clock script keeps the top's tree early with no delay buffer. On the
+  extracted views the slices' registers lag the top's by 0.029 ns (slow)
+  and 0.112 ns (fast), and flat timing of that build gives the worst
+  boundary margin as hold out of the slices at the fast corner, +0.066 ns
+  (into the slices +0.149 ns; setup over 3.9 ns each way), which
+  balancing would take below zero (`doc/integration.rst`, Clocks; run
+  `top_views`). These figures come from a top that does not pass sign-off
+  yet;
+* design review E3 (the top's metal-only fix with the trunk and lanes held)
+  stays open until the first such fix; the procedure is in
+  `doc/integration.rst` (Spare cells);
 * the slice's mutant draw leaves three survivors (11, 13 and 94), argued in
   `signoff/pending`;
-* the slice's global route leaves an overflow of 270 after repair on global
-  routes, which detailed routing clears (no violation, DRC clean);
-* the top's own tree is built below a tap beside the trunk's root and is
-  not balanced to the slices: its registers see the clock about 0.5 ns
-  (slow corner) before those of u_slice0 (see `doc/integration.rst`,
-  Clocks), which flat timing of both levels meets (setup +0.062 ns, hold
-  +0.014 ns);
-* some stage scripts repeat the shape of others (the trunk and the lane
-  stages' wire and cell scripts, the top's two clock scripts, and the two
-  via-sizing procedures of `flow/pua_top/pdn_channel.tcl`), as `duplicates`
-  lists.
+* the slice's global route leaves an overflow after repair on global routes
+  (270 in release 1.0, 373 with the spares in run `slice_spares`), which
+  detailed routing and the ECO clear (DRC clean).
+
+The same-shape stage scripts that `duplicates` listed (the trunk and lane
+stages' wire and cell scripts, the top's two clock scripts, the two
+via-sizing procedures) are folded into one procedure each, with each
+stage's DEF shown byte-identical on release 1.0's inputs (run
+`top_same_shape`).
 
 ## Release 1.0
 
@@ -172,9 +196,14 @@ the targets table are its figures.
   databases, after `handoff_sources.py` had confirmed that each level's
   sign-off run read the database handed on. Each Liberty view reads
   sign-off's SPEF of its corner and carries the derates in its check arcs.
-* Open with their figures and causes: see Status (`top_slice_views`, the
-  slice's three mutant survivors, the slice's global-route overflow, the
-  top's tree against the slices', duplicates).
+* Open at release 1.0: the top's slice views without SPEF and derated
+  check arcs (`top_slice_views`), the slice's three mutant survivors, the
+  slice's global-route overflow, the top's tree against the slices', and
+  the same-shape stage scripts.
+
+To rebuild release 1.0, check out commit fe7a13c into an empty folder and
+run `make signoff` there; it rebuilds both levels to the byte from that
+commit's files.
 
 | File | Contents |
 |---|---|
@@ -214,6 +243,7 @@ during closure work.
 | `scripts/handoff_views.sh` | the top on the slice's hand-off LEF and Liberty, against flat timing |
 | `scripts/check_trunks.tcl` | every clock trunk segment of the routed top at twice minimum width and spacing |
 | `scripts/check_lanes.tcl` | every north lane of the routed top on its own TopMetal1 column |
+| `scripts/check_spares.tcl` | spare clusters of each level: count, kinds, ties, open outputs, flops on the tree, at most 110 um from any logic cell |
 | `scripts/current_density.py` | every supply segment at half the LEF limit, per level and on the merged grid |
 | `scripts/ir_sum.py` | the two levels' static drops summed against 1.6% |
 | `scripts/bist_gate.sh` | BIST passes on the final netlists at both levels |
