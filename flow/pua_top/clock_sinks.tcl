@@ -31,12 +31,23 @@ puts "clock sinks: $moved sinks moved from [$port_net getName] to [$top_net getN
 # go in groups of at most 128, about the size of a gated group, each group
 # behind a buffer at its centre. The strip is wide and low, so groups are
 # cut from the sinks in order of x.
+# The spare flops of the channel clusters stand between the slice rows, far
+# above the strip, and are left to the channel's feed below.
 set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set dbu [$block getDbUnitsPerMicron]
+set south_west [[$block findInst u_slice0] getBBox]
+set strip_top [$south_west yMin]
 set plain_sinks {}
+set channel_sinks {}
 foreach iterm [$top_net getITerms] {
   set inst [$iterm getInst]
   if {![$iterm isOutputSignal] && [[$inst getMaster] getName] ni $gate_masters} {
-    lappend plain_sinks [list [lindex [$inst getLocation] 0] $iterm]
+    lassign [$inst getLocation] x y
+    if {$y > $strip_top} {
+      lappend channel_sinks $iterm
+    } else {
+      lappend plain_sinks [list $x $iterm]
+    }
   }
 }
 set plain_sinks [lsort -integer -index 0 $plain_sinks]
@@ -50,6 +61,63 @@ for {set group 0} {$group < $group_count} {incr group} {
   set members [lrange $plain_sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
   shared::buffer_sinks $plain $plain_net $top_net [lmap entry $members {lindex $entry 1}]
   lappend plain_nets [$plain_net getName]
+}
+
+# Feed the channel's spare flops through a chain of buffers of their own
+# With the channel flops among the strip's groups, the tree builder hung
+# them on leaf nets shared with strip registers, which stretched those nets
+# over a south slice into the channel: 490.8 ps of clock slew against 150 ps
+# on 22 clock pins (run top_views). No cell can stand on a slice, so the
+# chain climbs the west side margin from the strip to the channel between
+# the slice rows, then runs along that channel to the flops' centre, with a
+# buffer every 250 um at most. There its last buffer drives the net on which
+# the tree builder builds the channel's own tree. The flops' D and reset
+# are tied and their Q is open, so their latency times no path.
+if {[llength $channel_sinks]} {
+  set feed_x [expr {[$south_west xMin] - 40 * $dbu}]
+  set channel_y [expr {[$south_west yMax] + round($::env(TOP_CHANNEL) * $dbu / 2)}]
+  set sum_x 0
+  foreach iterm $channel_sinks {
+    set sum_x [expr {$sum_x + [lindex [[$iterm getInst] getLocation] 0]}]
+  }
+  set centre_x [expr {$sum_x / [llength $channel_sinks]}]
+  set corners [list [list $feed_x [expr {$strip_top - 20 * $dbu}]] [list $feed_x $channel_y] [list $centre_x $channel_y]]
+  set length 0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+  }
+  set hops [expr {int(ceil(double($length) / (250 * $dbu)))}]
+  set source $top_net
+  for {set hop 0} {$hop <= $hops} {incr hop} {
+    # The point a fraction hop/hops along the polyline
+    set along [expr {$length * $hop / $hops}]
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+      set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+      if {$along <= $leg} {
+        set fraction [expr {$leg > 0 ? double($along) / $leg : 0.0}]
+        set x [expr {round([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}]
+        set y [expr {round([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]
+        break
+      }
+      set along [expr {$along - $leg}]
+    }
+    set name [expr {$hop < $hops ? "clock_feed_$hop" : "clock_channel"}]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${name}_buffer]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set source $net
+  }
+  foreach iterm $channel_sinks {
+    $iterm disconnect
+    $iterm connect $source
+  }
+  lappend plain_nets [$source getName]
+  puts [format "clock sinks: %d channel sinks fed through %d buffers over %.0f um" [llength $channel_sinks] \
+    [expr {$hops + 1}] [expr {double($length) / $dbu}]]
 }
 global_connect
 puts "clock sinks: [llength $plain_sinks] ungated sinks behind $group_count buffers"

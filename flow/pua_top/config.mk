@@ -108,7 +108,11 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_betw
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_sinks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN = 0.03
+# Repair hold to 0.08 ns on the estimates
+# With 0.03 ns, sign-off's extraction took one scan-data path in a drain lane
+# to -0.012 ns at the fast corner, 0.042 ns below what the flow had left
+# (run top_views), so the margin covers that scatter with about 0.01 ns more.
+export HOLD_SLACK_MARGIN = 0.08
 BLOCK_STAGE_EXTRA_cts = TOP_SDC TOP_TRUNK_SOURCES TOP_LANE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN \
   SKIP_BUFFER_REMOVAL
 
