@@ -474,17 +474,20 @@ handoff-top: handoff-sources $(HANDOFF_TOP_LIBS)
 	cp constraints/pua_top.sdc constraints/pua_top_func.sdc constraints/pua_top_shift.sdc $(HANDOFF)/pua_top/
 	@ls -l $(HANDOFF)/pua_top
 
-# The source check must fail on the top's database given for the slice's run
-# and on two different layouts
+# The source check must fail on the top's database given for the slice's run,
+# on two different layouts and on two extractions that differ past their
+# header's date (the slice's slow and fast corners)
 test-handoff-sources-fails:
 	@echo "== handoff_sources on swapped databases, expected to fail =="
 	@mkdir -p $(BUILD)/handoff_views
 	@if python3 scripts/handoff_sources.py --run $(SIGNOFF_SLICE_OUT)=$(TOP_RESULTS)/6_final.odb \
-	  --same $(TOP_RESULTS)/6_final.gds $(SLICE_FINAL_RESULTS)/6_final.gds > $(BUILD)/handoff_views/sources_swapped.log 2>&1; then \
+	  --same $(TOP_RESULTS)/6_final.gds $(SLICE_FINAL_RESULTS)/6_final.gds \
+	  --same $(SIGNOFF_SLICE_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_SLICE_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  > $(BUILD)/handoff_views/sources_swapped.log 2>&1; then \
 	  echo "test-handoff-sources-fails: FAIL, the check passed swapped databases"; exit 1; fi
 	@grep "handoff_sources: FAIL" $(BUILD)/handoff_views/sources_swapped.log
-	@test $$(grep -c "handoff_sources: FAIL" $(BUILD)/handoff_views/sources_swapped.log) -eq 2
-	@echo "test-handoff-sources-fails: PASS, both mismatches were caught"
+	@test $$(grep -c "handoff_sources: FAIL" $(BUILD)/handoff_views/sources_swapped.log) -eq 3
+	@echo "test-handoff-sources-fails: PASS, all three mismatches were caught"
 
 # Time the top on the slice's views and compare with flat timing
 # The top's netlist, SPEF and SDC and the slice's LEF and Liberty are read

@@ -334,12 +334,15 @@ review found the three cases below.
      - Spare flops stay free of ``dont_touch``, with D and RESET_B tied and
        the clock pin on ``core_clk`` before the tree is built, so the tree
        clusters them.
-     - ``slice_spares``, ``top_views``
-     - fixed at the slice (``slice_spares``: SIGNOFF PASS, constrained,
-       electrical and clocks checks passing); open at the top
-       (``top_views``): the flops are on the tree, but 9 channel-cluster
-       flops and one strip-cluster flop break the clock slew limit (490.8 ps
-       against 150 ps), so the top's sign-off fails its clocks check
+     - ``slice_spares``, ``top_views``, ``top_spare_feed``,
+       ``top_stripe_ends``
+     - fixed at both levels: SIGNOFF PASS with the constrained, electrical
+       and clocks checks passing in the slice (``slice_spares``) and at the
+       top (``top_stripe_ends``). At the top, ``top_views`` had 9
+       channel-cluster flops and one strip-cluster flop over the clock slew
+       limit (490.8 ps against 150 ps), on leaf nets that ran from the strip
+       over a south slice; since ``top_spare_feed`` the channel flops hang
+       on a buffered feed of their own (clock slew 85.1 ps)
    * - E2
      - A later fix that adds about 110 um of Metal2 to a spare flop input
        breaks the antenna ratio of 200, and the only repair, a new diode
@@ -348,7 +351,7 @@ review found the three cases below.
      - ``make check-spares``, integration notes (Spare cells)
      - fixed: ``check_spares`` counts 2 diodes in each of the slice's 63 and
        the top's 102 clusters, open and ``dont_touch`` (``slice_spares``,
-       ``top_views``), and the integration notes' procedure gives a new
+       ``top_stripe_ends``), and the integration notes' procedure gives a new
        wire one of them
    * - E3
      - A metal-only fix at the top reroutes neighbours, so the trunk stubs

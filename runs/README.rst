@@ -58,6 +58,8 @@ top_same_shape                 rerun       --        --        --         --    
 slice_spares, base             global rt   --        --        --         373       7    63 spare clusters
 slice_spares, routed           sign-off    +0.045    0.0       +0.047     373       0    473,388 um2 cells, ECO
 top_views, routed              sign-off    +0.149    0.0       -0.012     0         0    102 clusters, extracted views
+top_spare_feed, routed         sign-off    +0.031    0.0       +0.025     0         2    channel feed, hold margin
+top_stripe_ends, routed        sign-off    +0.118    0.0       +0.021     0         0    29,851 cells, SIGNOFF PASS
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
@@ -91,7 +93,7 @@ You can repeat the placement figures of the last run with
 .. image:: pictures/top_floorplan.png
    :width: 45%
 
-Floorplan of the routed top of ``release_1_0_clean``
+Floorplan of the routed top of ``top_stripe_ends``
 (``scripts/floorplan_picture.py``, ``make pictures``): the slices (grey),
 their banks and the header SRAMs (gold), the top's own cells (blue) and the
 north lanes on TopMetal1 (red). The lanes are drawn wider than they are so

@@ -16,6 +16,21 @@ def digest(path):
     return sha.hexdigest()
 
 
+def content(path):
+    """Digest of a file, leaving out a SPEF header's *DATE line
+
+    Two extractions of one database with the same rules differ only in the
+    time that their header gives."""
+    if not path.endswith(".spef"):
+        return digest(path)
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE "):
+                sha.update(line)
+    return sha.hexdigest()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", action="append", default=[], metavar="RUN=DATABASE",
@@ -49,10 +64,11 @@ def main():
         missing = [path for path in (first, second) if not os.path.isfile(path)]
         if missing:
             failures.append(f"no file {missing[0]}")
-        elif digest(first) != digest(second):
+        elif content(first) != content(second):
             failures.append(f"{first} differs from {second}")
         else:
-            print(f"handoff_sources: {first} equals {second}")
+            note = " (but for the SPEF header's date)" if first.endswith(".spef") else ""
+            print(f"handoff_sources: {first} equals {second}{note}")
 
     for failure in failures:
         print(f"handoff_sources: FAIL {failure}")

@@ -8,7 +8,7 @@ lanes. It is built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V,
 125 C): a top level `pua_top` and a hardened partition `pua_slice` placed four
 times, with 18 SRAMs.
 
-![pua_top routed, Metal2 to TopMetal1 (run top_grid_feet)](runs/pictures/top_route.png)
+![pua_top routed, Metal2 to TopMetal1 (run top_stripe_ends)](runs/pictures/top_route.png)
 
 The four slices stand in two rows above the south strip, split by the
 40 um channels. In the north slices the SRAM banks show as the solid
@@ -95,14 +95,17 @@ both levels' base layers and signs the top off on the slice views that the
 chip team gets (see the plan's revision for release 1.1). The slice with
 its 63 spare clusters passes sign-off (run `slice_spares`: SIGNOFF PASS on
 `pua_slice_eco`, 30 checks, setup +0.045 ns, hold +0.047 ns, DRC 0 on 862
-rules; `check_spares` passes, farthest logic cell 101.3 um from a cluster),
-and its figures are recorded in `runs/signoff.csv`. The top rebuilt on the
-extracted slice views with its 102 clusters (run `top_views`) fails its
-sign-off on two items: hold -0.012 ns at the fast corner on one scan-data
-endpoint, and clock slew of 490.8 ps (limit 150 ps) on 22 clock pins, 10
-of them spare flops, mostly in the channel clusters. Until a top passes,
-the figures below stay release 1.0's, and `runs/signoff.csv` keeps release
-1.0's top.
+rules; `check_spares` passes, farthest logic cell 101.3 um from a cluster).
+The top, rebuilt on the slice's extracted views with its 102 clusters,
+passes too (run `top_stripe_ends`: SIGNOFF PASS on `pua_top`, 30 checks,
+setup +0.118 ns, hold +0.021 ns, clock slew 85.1 ps, IR drop 0.792% VDD,
+285.96 mW), after three top runs: `top_views` failed on clock slew at the
+channel clusters' spare flops and on 0.012 ns of hold, `top_spare_feed`
+mended both and failed on one TopMetal1 spacing at a supply stripe's end,
+and `top_stripe_ends` mended that. Both levels' figures are recorded in
+`runs/signoff.csv`. The release run has not been made: `make
+current-density` fails on that top (worst ratio 1.089, see Open), and the
+targets table below still gives release 1.0's figures.
 
 Both levels' flows repeat exactly at their pinned thread counts: the
 release run rebuilt the slice of run `release_1_0` and the top of run
@@ -131,8 +134,8 @@ Closure of the first full pass, class by class (see `doc/design_review.rst`):
 | C7 | input setup and output hold at the top | fixed: the slack check passes in both modes at every corner |
 | V1 | channel rails fed from their ends | fixed: channel rails fed by the crossing columns (`top_supply`); the strip's top rows, over the limit in `release_1_0`, within it since `top_grid_feet` (worst 0.947 at the top) |
 | V2 | trunk nets routed as leaves | fixed with C3 |
-| E1 | spare flops with tied clock pins | fixed at the slice: spare flops on `core_clk` before the tree, constrained, electrical and clocks checks pass (`slice_spares`); at the top the flops are on the tree, but the channel clusters' flops break the clock slew limit (`top_views`) |
-| E2 | no diode for a fix's new wire | two antenna diodes in each cluster, counted by `check_spares` (`slice_spares`, `top_views`) |
+| E1 | spare flops with tied clock pins | fixed: spare flops on `core_clk` before the tree at both levels, constrained, electrical and clocks checks pass (`slice_spares`, `top_stripe_ends`); the top's channel clusters' flops hang on a buffered feed of their own (clock slew 85.1 ps) |
+| E2 | no diode for a fix's new wire | two antenna diodes in each cluster, counted by `check_spares` (`slice_spares`, `top_stripe_ends`) |
 | E3 | a metal-only fix at the top moves the trunk and lanes | open until the first such fix; procedure in the integration notes |
 
 Also closed: every testbench run passes on the RTL and on both levels'
@@ -142,23 +145,18 @@ draw catches 28 of 30 and 19 of 20 with three survivors argued in
 
 Open:
 
-* the top rebuilt on the extracted slice views (run `top_views`) fails
-  sign-off: clock slew 490.8 ps at `spare_88_flop/CLK` against 150 ps, 22
-  of 6,907 clock pins over, because the channel clusters' spare flops hang
-  on leaf nets of the top's own tree, which is built over the strip
-  (`top_spare_clock`); and hold -0.012 ns at the fast corner on one
-  scan-data endpoint in a drain lane (`top_hold`). Both take a new top run.
-  Until then no top is signed off on the extracted views
-  (`top_slice_views`), and release 1.1's run is not made (`release_1_1`);
-* the top's tree against the slices is decided and built in: the top's
-  clock script keeps the top's tree early with no delay buffer. On the
-  extracted views the slices' registers lag the top's by 0.029 ns (slow)
-  and 0.112 ns (fast), and flat timing of that build gives the worst
-  boundary margin as hold out of the slices at the fast corner, +0.066 ns
-  (into the slices +0.149 ns; setup over 3.9 ns each way), which
-  balancing would take below zero (`doc/integration.rst`, Clocks; run
-  `top_views`). These figures come from a top that does not pass sign-off
-  yet;
+* `make current-density` fails on the top of run `top_stripe_ends`: 2
+  segments over, worst ratio 1.089 on the VDD Metal1 rail at (1551.45,
+  461.16) um, in the strip row on whose rail the strip's stripes end
+  (release 1.0 had 0.947 in the same row). The IR solver's grid model,
+  whose current file the check reads, ties each cell's supply pin to
+  every rail node under the cell through 1 mOhm links, and the two
+  segments over are rail pieces between two such cells carrying 0.19 mA
+  of the rail's lateral current, while the strip stripes' via stacks
+  beside them carry under 10 uA each; where that current is fed from was
+  not traced, so whether the model overstates it or the row's feed is
+  short is not settled (`top_current_density`). Until it passes, release 1.1's run
+  is not made (`release_1_1`);
 * design review E3 (the top's metal-only fix with the trunk and lanes held)
   stays open until the first such fix; the procedure is in
   `doc/integration.rst` (Spare cells);
@@ -167,6 +165,14 @@ Open:
 * the slice's global route leaves an overflow after repair on global routes
   (270 in release 1.0, 373 with the spares in run `slice_spares`), which
   detailed routing and the ECO clear (DRC clean).
+
+The top's tree against the slices is decided and built in: the top's
+clock script keeps the top's tree early with no delay buffer. On the
+extracted views the slices' registers lag the top's by 0.073 ns (slow)
+and 0.129 ns (fast), and flat timing of run `top_stripe_ends` gives the
+worst boundary margin as hold out of the slices at the fast corner,
++0.163 ns (into the slices +0.175 ns; setup over 4.2 ns each way), which
+balancing would take to about +0.03 ns (`doc/integration.rst`, Clocks).
 
 The same-shape stage scripts that `duplicates` listed (the trunk and lane
 stages' wire and cell scripts, the top's two clock scripts, the two
