@@ -60,6 +60,7 @@ slice_spares, routed           sign-off    +0.045    0.0       +0.047     373   
 top_views, routed              sign-off    +0.149    0.0       -0.012     0         0    102 clusters, extracted views
 top_spare_feed, routed         sign-off    +0.031    0.0       +0.025     0         2    channel feed, hold margin
 top_stripe_ends, routed        sign-off    +0.118    0.0       +0.021     0         0    29,851 cells, SIGNOFF PASS
+top_clock_rows, routed         sign-off    -0.012    -0.012    +0.041     0         0    current density 0.935
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss

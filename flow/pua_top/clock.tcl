@@ -46,8 +46,48 @@ foreach net [$block getNets] {
     shared::buffer_sinks $buffer $split $net [lmap member $members {lindex $member 1}]
   }
 }
+
+# Keep the clock buffers off the strip's top rows
+# The strip's TopMetal1 stripes end 14 um below the south slices, under the
+# rows where the north lanes turn down, so the Metal1 rails of those rows
+# and of the row below them are fed only by the feet under the slices'
+# supply columns, about 75 um apart, and carry their cells' current along
+# the rail to them. Clock buffers draw most there: with three of the
+# crossbar's 16-drive clock buffers between two feet, the rail under them
+# carried 0.24 mA at 1.25 times the workload, 1.089 times the current
+# density limit (run top_stripe_ends). Every clock buffer of the top's own
+# trees goes down below those rows, and legalization finds it a site there.
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strip_rows_top [expr {[[[$block findInst u_slice0] getBBox] yMin] - 14 * $dbu - $row_height}]
+set lowered {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+  set box [$inst getBBox]
+  if {$drives_clock && [$box yMax] > $strip_rows_top && [$box yMin] < [[[$block findInst u_slice0] getBBox] yMin]} {
+    # Four rows down, so that legalization finds a site below the limit
+    # rather than the nearest one, which lay back in those rows
+    $inst setLocation [$box xMin] [expr {$strip_rows_top - 4 * $row_height - [$box getDY]}]
+    lappend lowered $inst
+  }
+}
 global_connect
 detailed_placement
+set still 0
+foreach inst $lowered {
+  if {[[$inst getBBox] yMax] > $strip_rows_top} {
+    incr still
+  }
+}
+puts "clock: [llength $lowered] clock buffers moved below the strip's top rows, $still of them back in those rows"
 estimate_parasitics -placement
 puts "clock: $split_count buffers added under clock buffers that drove more than 8"
 

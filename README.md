@@ -155,8 +155,14 @@ Open:
   of the rail's lateral current, while the strip stripes' via stacks
   beside them carry under 10 uA each; where that current is fed from was
   not traced, so whether the model overstates it or the row's feed is
-  short is not settled (`top_current_density`). Until it passes, release 1.1's run
-  is not made (`release_1_1`);
+  short is not settled (`top_current_density`). The rail is fed only by
+  the feet under the slices, and three 16-drive clock buffers stood on it
+  between two feet: with the top's clock buffers kept off those rows (run
+  `top_clock_rows`), the check passes (top 0.935), but that build misses
+  setup by 0.012 ns on one input port path, `dr1_ready` to a drain lane's
+  data register (`top_ready_setup`), so the last signed-off top stays
+  `top_stripe_ends`. Until both pass on one build, release 1.1's run is
+  not made (`release_1_1`);
 * design review E3 (the top's metal-only fix with the trunk and lanes held)
   stays open until the first such fix; the procedure is in
   `doc/integration.rst` (Spare cells);
