@@ -34,17 +34,17 @@ pua_slice_eco,wire_length_um,2.2292e+06
 pua_top,bench_intake_sectors_per_kcycle,4000
 pua_top,bench_workload_end_ns,36929
 pua_top,bench_workload_start_ns,3593
-pua_top,cell_area_um2,742922
+pua_top,cell_area_um2,743046
 pua_top,core_area_um2,8.35325e+06
 pua_top,die_area_um2,8.48557e+06
 pua_top,excepted_endpoints,14192
 pua_top,exceptions,12
-pua_top,hold_slack_ns,0.021339
+pua_top,hold_slack_ns,0.030881
 pua_top,max_delays_ns,8
 pua_top,multicycles,3
 pua_top,period_ns,8.333
-pua_top,power_mw,285.956
-pua_top,setup_slack_ns,0.117547
+pua_top,power_mw,285.998
+pua_top,setup_slack_ns,0.236775
 pua_top,synth_cells,18431
 pua_top,timed_endpoints,42950
-pua_top,wire_length_um,2.91401e+06
+pua_top,wire_length_um,2.91494e+06

@@ -113,6 +113,14 @@ export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 # to -0.012 ns at the fast corner, 0.042 ns below what the flow had left
 # (run top_views), so the margin covers that scatter with about 0.01 ns more.
 export HOLD_SLACK_MARGIN = 0.08
+# Repair setup to 0.15 ns on the estimates
+# Global-route estimates put input dr1_ready to g_drain[1].u_lane.dr_data[83]
+# at +0.078 ns, and sign-off's extraction at -0.012 ns (run top_clock_rows):
+# an a21oi_1 drives that register's D across 386 um, where the estimates'
+# capacitance and slew run low. The drain ready paths stood at +0.031,
+# +0.118 and -0.012 ns in three builds, so the flow leaves every setup path
+# 0.15 ns, the 0.09 ns scatter with 0.06 ns more.
+export SETUP_SLACK_MARGIN = 0.15
 BLOCK_STAGE_EXTRA_cts = TOP_SDC TOP_TRUNK_SOURCES TOP_LANE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN \
   SKIP_BUFFER_REMOVAL
 
