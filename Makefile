@@ -96,7 +96,7 @@ SLICE_ECO_ENV = ECO_START_DB=$(SLICE_ECO_START) ECO_START_DRC=$(SLICE_ECO_START_
   ECO_SPEF="slow $(CURDIR)/$(word 1,$(SLICE_ECO_SPEF)) fast $(CURDIR)/$(word 2,$(SLICE_ECO_SPEF))"
 SLICE_ECO_STAMP := $(SLICE_WORK)/stamps/eco
 SLICE_ECO_INPUTS := $(SLICE_ECO_START) $(SLICE_ECO_START_DRC) $(SLICE_ECO_SPEF) $(SLICE_ECO_STAMP) \
-  $(addprefix $(SLICE_WORK)/inputs/,flow/pua_slice/eco.tcl constraints/pua_slice.sdc flow/common/layer_rc_slice.tcl)
+  $(addprefix $(SLICE_WORK)/inputs/,flow/pua_slice/eco.tcl flow/common/macro_pin_diodes.tcl constraints/pua_slice.sdc flow/common/layer_rc_slice.tcl)
 .PHONY: slice-eco
 
 # The stamp holds the ECO's settings and is renewed only when they change

@@ -301,6 +301,37 @@ if {[check_antennas]} {
     }
   }
 }
+
+# Put diodes on the banks' inputs whose own metal the check leaves out
+# The bank's LEF gives up to 70 of the limit of 200 inside the macro, which
+# the check above does not count (run slice_antenna_macros: bank 3's
+# A_ADDR[5] at 184 outside and 255 under the kit's deck). The diodes are
+# legalized with every other cell locked, and their nets routed anew.
+source [file join [file dirname [info script]] .. common macro_pin_diodes.tcl]
+set macro_pins [macro_pin_diodes::find $::env(ADDITIONAL_LEFS)]
+if {$macro_pins ne {}} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set added [macro_pin_diodes::protect $macro_pins]
+  global_connect
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  puts "slice eco: $added diodes on bank inputs"
+  route_clean {*}$route_args
+  if {[macro_pin_diodes::find $::env(ADDITIONAL_LEFS)] ne {}} {
+    error "slice eco: bank inputs still reach the antenna limit after their diodes"
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
   error "slice eco: the design has unrouted nets"
