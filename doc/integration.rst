@@ -15,9 +15,9 @@ Both levels are signed off: release 1.0 is run release_1_0_clean, one
 release_1_0 and the top of run top_grid_feet byte for byte and repeated all
 their sign-off figures. Each table names the run that made it.
 Release 1.1, which adds spare cells and signs the top off on the slice's
-extracted views, is in progress: its slice (run slice_spares) and its top
-(run top_stripe_ends) pass sign-off, and its release run waits for the
-current density check (see Open items).
+extracted views, is in progress: its slice (run slice_antenna_macros) and
+its top (run top_antenna_macros) pass sign-off and every own script, and
+its release run is not made yet (see Open items).
 
 Hand-off views
 --------------
@@ -156,33 +156,35 @@ that skew (run release_1_0_clean).
 The top's clock script keeps the top's tree early and adds no delay buffer
 (``flow/pua_top/clock.tcl``). It reports the slices' mean register arrival
 against the top's: on the slice views written from sign-off's extraction
-(run top_stripe_ends), the slices' registers see ``core_clk`` 0.073 ns
+(runs top_stripe_ends to top_antenna_macros), the slices' registers see ``core_clk`` 0.073 ns
 (slow) and 0.129 ns (fast) after the top's. The decision comes from flat timing of
 release 1.0's boundary classes: at the fast corner hold into the slices was
 +0.159 ns and out of them +0.219 ns, setup more than 4 ns either way, so
 delaying the top's tree by about 0.2 ns at the fast corner would leave about
 0.02 ns out of the slices, and staying early keeps the larger worst margin.
-Flat timing of the build of run top_stripe_ends (``make flat-timing`` on
-the sign-off runs of slice_spares and top_stripe_ends, both passing) meets
-setup (+0.045 ns) and hold (+0.021 ns) at both corners and in both modes,
-and gives the boundary classes below, worst slack in ns:
+Flat timing of the build of run top_antenna_macros (``make flat-timing`` on
+the sign-off runs of slice_antenna_macros and top_antenna_macros, both
+passing) meets setup (+0.045 ns, inside the slices) and hold (+0.050 ns)
+at both corners and in both modes, and gives the boundary classes below,
+worst slack in ns:
 
 =======  =====  ===============  ==============  =============  ============
 Corner   Mode   Into, setup      Into, hold      Out, setup     Out, hold
 =======  =====  ===============  ==============  =============  ============
-slow     func   +4.248           +0.754          +4.662         +0.392
-slow     shift  +35.915          +0.754          +36.329        +0.392
-fast     func   +6.744           +0.175          +6.715         +0.163
-fast     shift  +38.411          +0.175          +38.382        +0.163
+slow     func   +4.240           +0.736          +4.682         +0.375
+slow     shift  +35.906          +0.736          +36.350        +0.375
+fast     func   +6.736           +0.186          +6.724         +0.151
+fast     shift  +38.403          +0.186          +38.391        +0.151
 =======  =====  ===============  ==============  =============  ============
 
 The worst boundary margin is hold out of the slices at the fast corner,
-+0.163 ns, where the slices' registers lag the top's by 0.129 ns. Delaying
++0.151 ns, where the slices' registers lag the top's by 0.129 ns. Delaying
 the top's tree by that lag would raise hold into the slices to about
-+0.30 ns and take hold out of them to about +0.03 ns, so the top stays
-early. An earlier build (run top_views, with the flow's hold margin at
-0.03 ns) gave +0.066 ns out of the slices and +0.149 ns into them, and
-the same decision.
++0.31 ns and take hold out of them to about +0.02 ns, so the top stays
+early. The earlier builds gave the same decision: run top_setup_margin
++0.155 ns out of the slices and +0.186 ns into them, run top_stripe_ends
++0.163 ns out of the slices and +0.175 ns into them, and run top_views
+(with the flow's hold margin at 0.03 ns) +0.066 ns and +0.149 ns.
 
 Port budgets
 ------------
@@ -397,14 +399,17 @@ channel rows that hold the lane repeaters. None stands in a side margin, a
 macro halo, on the trunk's path or on a lane repeater's stub.
 On the final databases (``make check-spares``), no logic cell stands farther
 than 101.3 um from a cluster in the slice (run slice_spares) and 102.7 um at
-the top (run top_stripe_ends), and the spare flops hang 11 to 12 cells
+the top (runs top_stripe_ends to top_antenna_macros), and the spare flops hang 11 to 12 cells
 (slice) and 13 to 24 cells (top) under ``core_clk``. At the top, the 18
 flops of the channel clusters hang on a feed of their own: a chain of 11
 buffers up the west side margin and along the channel between the slice
 rows, with the channel's own tree under its last buffer, since no cell can
-stand on a slice (``flow/pua_top/clock_sinks.tcl``; clock slew 85.1 ps at
-sign-off). The tables below are generated from the final databases
-by ``make spare-table`` and give each cluster's centre.
+stand on a slice (``flow/pua_top/clock_sinks.tcl``). Sign-off's clock slew, the worst
+clock pin of the whole tree, is 85.1 ps in run top_stripe_ends and
+101.3 ps in top_setup_margin and 100.3 ps in top_antenna_macros (at most
+150 ps). The tables below are generated from the final databases
+of runs slice_antenna_macros and top_antenna_macros by ``make spare-table`` and give
+each cluster's centre.
 
 .. include:: spares_slice.rst
 
@@ -465,16 +470,12 @@ Open items
 Both levels pass sign-off with the release bars (release 1.0, run
 release_1_0_clean). What stays open:
 
-* The top rebuilt on the extracted slice views with its spares passes
-  sign-off (run top_stripe_ends), but the project's current density check
-  fails on it: worst ratio 1.089 on the top's VDD Metal1 rail at (1551.45,
-  461.16) um, in the strip row on whose rail the strip's stripes end.
-  The two segments over are rail pieces between cells, which the IR
-  solver's grid model ties to the rail through 1 mOhm links, carrying
-  0.19 mA of the rail's lateral current; where it is fed from was not
-  traced, so whether the model overstates it or the row's feed is short
-  is not settled. Release 1.1 is therefore not released, and release 1.0
-  stays the released block.
+* Release 1.1 is not released: the build of runs slice_antenna_macros and
+  top_antenna_macros passes sign-off at both levels and every own script,
+  and the release run, one ``make signoff`` from a clean checkout, is still
+  to repeat it. Until then release 1.0 stays the released block.
+* The top's static drop on VDD is 0.7925% against its share of 0.8% (run
+  top_antenna_macros), at a clock buffer in the strip.
 * 313 of the top's 341 inputs reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

@@ -61,6 +61,9 @@ top_views, routed              sign-off    +0.149    0.0       -0.012     0     
 top_spare_feed, routed         sign-off    +0.031    0.0       +0.025     0         2    channel feed, hold margin
 top_stripe_ends, routed        sign-off    +0.118    0.0       +0.021     0         0    29,851 cells, SIGNOFF PASS
 top_clock_rows, routed         sign-off    -0.012    -0.012    +0.041     0         0    current density 0.935
+top_setup_margin, routed       sign-off    +0.237    0.0       +0.031     0         0    29,850 cells, strict antenna 255.1
+slice_antenna_macros, routed   sign-off    +0.045    0.0       +0.047     --        0    diode on one bank input
+top_antenna_macros, routed     sign-off    +0.207    0.0       +0.050     0         0    29,853 cells, SIGNOFF PASS
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
@@ -85,7 +88,7 @@ the placed slice, or from the slice's clock-tree database, and are estimates.
 .. image:: pictures/slice_route.png
    :width: 45%
 
-Routed slice of ``slice_layer_rc``, Metal2 to TopMetal1
+Routed slice of ``slice_antenna_macros``, Metal2 to TopMetal1
 (``scripts/gds_picture.py``).
 
 You can repeat the placement figures of the last run with
@@ -94,7 +97,7 @@ You can repeat the placement figures of the last run with
 .. image:: pictures/top_floorplan.png
    :width: 45%
 
-Floorplan of the routed top of ``top_stripe_ends``
+Floorplan of the routed top of ``top_antenna_macros``
 (``scripts/floorplan_picture.py``, ``make pictures``): the slices (grey),
 their banks and the header SRAMs (gold), the top's own cells (blue) and the
 north lanes on TopMetal1 (red). The lanes are drawn wider than they are so

@@ -18,7 +18,7 @@ pua_slice,wire_length_um,2.16121e+06
 pua_slice_eco,bench_intake_sectors_per_kcycle,4000
 pua_slice_eco,bench_workload_end_ns,36929
 pua_slice_eco,bench_workload_start_ns,3593
-pua_slice_eco,cell_area_um2,473388
+pua_slice_eco,cell_area_um2,473393
 pua_slice_eco,core_area_um2,1.36686e+06
 pua_slice_eco,die_area_um2,1.41762e+06
 pua_slice_eco,excepted_endpoints,7418
@@ -34,17 +34,17 @@ pua_slice_eco,wire_length_um,2.2292e+06
 pua_top,bench_intake_sectors_per_kcycle,4000
 pua_top,bench_workload_end_ns,36929
 pua_top,bench_workload_start_ns,3593
-pua_top,cell_area_um2,743046
+pua_top,cell_area_um2,743068
 pua_top,core_area_um2,8.35325e+06
 pua_top,die_area_um2,8.48557e+06
-pua_top,excepted_endpoints,14192
+pua_top,excepted_endpoints,14198
 pua_top,exceptions,12
-pua_top,hold_slack_ns,0.030881
+pua_top,hold_slack_ns,0.050451
 pua_top,max_delays_ns,8
 pua_top,multicycles,3
 pua_top,period_ns,8.333
-pua_top,power_mw,285.998
-pua_top,setup_slack_ns,0.236775
+pua_top,power_mw,285.995
+pua_top,setup_slack_ns,0.20655
 pua_top,synth_cells,18431
-pua_top,timed_endpoints,42950
-pua_top,wire_length_um,2.91494e+06
+pua_top,timed_endpoints,42953
+pua_top,wire_length_um,2.91347e+06

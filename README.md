@@ -8,7 +8,7 @@ lanes. It is built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V,
 125 C): a top level `pua_top` and a hardened partition `pua_slice` placed four
 times, with 18 SRAMs.
 
-![pua_top routed, Metal2 to TopMetal1 (run top_stripe_ends)](runs/pictures/top_route.png)
+![pua_top routed, Metal2 to TopMetal1 (run top_antenna_macros)](runs/pictures/top_route.png)
 
 The four slices stand in two rows above the south strip, split by the
 40 um channels. In the north slices the SRAM banks show as the solid
@@ -92,20 +92,29 @@ the hand-off views' check included. What is open stands in
 
 Release 1.1 is in progress and not yet released. It adds spare cells to
 both levels' base layers and signs the top off on the slice views that the
-chip team gets (see the plan's revision for release 1.1). The slice with
-its 63 spare clusters passes sign-off (run `slice_spares`: SIGNOFF PASS on
-`pua_slice_eco`, 30 checks, setup +0.045 ns, hold +0.047 ns, DRC 0 on 862
-rules; `check_spares` passes, farthest logic cell 101.3 um from a cluster).
-The top, rebuilt on the slice's extracted views with its 102 clusters,
-passes too (run `top_stripe_ends`: SIGNOFF PASS on `pua_top`, 30 checks,
-setup +0.118 ns, hold +0.021 ns, clock slew 85.1 ps, IR drop 0.792% VDD,
-285.96 mW), after three top runs: `top_views` failed on clock slew at the
-channel clusters' spare flops and on 0.012 ns of hold, `top_spare_feed`
-mended both and failed on one TopMetal1 spacing at a supply stripe's end,
-and `top_stripe_ends` mended that. Both levels' figures are recorded in
-`runs/signoff.csv`. The release run has not been made: `make
-current-density` fails on that top (worst ratio 1.089, see Open), and the
-targets table below still gives release 1.0's figures.
+chip team gets (see the plan's revision for release 1.1). Its candidate
+build passes sign-off at both levels and every own script. The slice,
+with its 63 spare clusters and a diode on one bank input, passes (run
+`slice_antenna_macros`: SIGNOFF PASS on `pua_slice_eco`, 30 checks, setup
++0.045 ns, hold +0.047 ns, DRC 0 on 862 rules; `check_spares` passes,
+farthest logic cell 101.3 um from a cluster). The top, rebuilt on that
+slice's extracted views with its 102 clusters, passes too (run `top_antenna_macros`:
+SIGNOFF PASS on `pua_top`, 30 checks, setup +0.207 ns, hold +0.050 ns,
+clock slew 100.3 ps, IR drop 0.7925% VDD, 285.99 mW; current density 0.941,
+strict antenna deck worst 203.5). Both levels' figures are recorded in
+`runs/signoff.csv`. The top runs that led there, each with its record:
+`top_views` failed on clock slew at the channel clusters' spare flops and
+on 0.012 ns of hold; `top_spare_feed` mended both and failed on one
+TopMetal1 spacing at a supply stripe's end; `top_stripe_ends` mended that
+and passed sign-off, but failed `make current-density` (1.089 on a strip
+rail); `top_clock_rows` mended that and missed setup by 0.012 ns on a
+drain ready input; `top_setup_margin` mended that (the flow repairs setup
+to 0.15 ns) and failed the strict antenna deck on one gate inside a slice
+bank, whose own metal the flow's antenna check does not count; the slice
+ECO now puts a diode on such bank inputs (`slice_antenna_macros`). The
+release run, one `make signoff` from a clean checkout of the release
+commit, has not been made yet, so the targets table below still gives
+release 1.0's figures.
 
 Both levels' flows repeat exactly at their pinned thread counts: the
 release run rebuilt the slice of run `release_1_0` and the top of run
@@ -128,14 +137,14 @@ Closure of the first full pass, class by class (see `doc/design_review.rst`):
 | C1 | north lanes off their columns, 65 slew misses | fixed: every lane on its own TopMetal1 column (`check_lanes`), no slew miss at sign-off |
 | C2 | slice ECO rerouted the whole slice | fixed: the ECO reroutes 81 changed nets, slice SIGNOFF PASS |
 | C3 | the top's clock a stock tree | fixed: drawn trunk passes `check_trunks`, the clocks check passes, flat timing meets setup (+0.062 ns) and hold (+0.014 ns) at both corners and in both modes |
-| C4 | no antenna repair at the top | fixed: sign-off's antenna check finds no net, and the strict deck passes (24 gates marked, none over 220, worst 217.4) |
+| C4 | no antenna repair at the top | fixed: sign-off's antenna check finds no net, and the strict deck passes (24 gates marked, none over 220, worst 217.4, in release 1.0; 22 marked, worst 203.5, in `top_antenna_macros`, after a diode on one slice bank input over 220 in `top_setup_margin`) |
 | C5 | lanes on TopMetal2 | fixed: nothing above TopMetal1 |
 | C6 | the top's drop over its share | fixed in `top_grid_feet`: 0.762% (VDD) and 0.697% (VSS), after a foot under each south slice's own supply columns fed the strip's top rows (0.839% and 0.898% before) |
 | C7 | input setup and output hold at the top | fixed: the slack check passes in both modes at every corner |
 | V1 | channel rails fed from their ends | fixed: channel rails fed by the crossing columns (`top_supply`); the strip's top rows, over the limit in `release_1_0`, within it since `top_grid_feet` (worst 0.947 at the top) |
 | V2 | trunk nets routed as leaves | fixed with C3 |
-| E1 | spare flops with tied clock pins | fixed: spare flops on `core_clk` before the tree at both levels, constrained, electrical and clocks checks pass (`slice_spares`, `top_stripe_ends`); the top's channel clusters' flops hang on a buffered feed of their own (clock slew 85.1 ps) |
-| E2 | no diode for a fix's new wire | two antenna diodes in each cluster, counted by `check_spares` (`slice_spares`, `top_stripe_ends`) |
+| E1 | spare flops with tied clock pins | fixed: spare flops on `core_clk` before the tree at both levels, constrained, electrical and clocks checks pass (`slice_antenna_macros`, `top_antenna_macros`); the top's channel clusters' flops hang on a buffered feed of their own (clock slew 100.3 ps) |
+| E2 | no diode for a fix's new wire | two antenna diodes in each cluster, counted by `check_spares` (`slice_antenna_macros`, `top_antenna_macros`) |
 | E3 | a metal-only fix at the top moves the trunk and lanes | open until the first such fix; procedure in the integration notes |
 
 Also closed: every testbench run passes on the RTL and on both levels'
@@ -145,24 +154,12 @@ draw catches 28 of 30 and 19 of 20 with three survivors argued in
 
 Open:
 
-* `make current-density` fails on the top of run `top_stripe_ends`: 2
-  segments over, worst ratio 1.089 on the VDD Metal1 rail at (1551.45,
-  461.16) um, in the strip row on whose rail the strip's stripes end
-  (release 1.0 had 0.947 in the same row). The IR solver's grid model,
-  whose current file the check reads, ties each cell's supply pin to
-  every rail node under the cell through 1 mOhm links, and the two
-  segments over are rail pieces between two such cells carrying 0.19 mA
-  of the rail's lateral current, while the strip stripes' via stacks
-  beside them carry under 10 uA each; where that current is fed from was
-  not traced, so whether the model overstates it or the row's feed is
-  short is not settled (`top_current_density`). The rail is fed only by
-  the feet under the slices, and three 16-drive clock buffers stood on it
-  between two feet: with the top's clock buffers kept off those rows (run
-  `top_clock_rows`), the check passes (top 0.935), but that build misses
-  setup by 0.012 ns on one input port path, `dr1_ready` to a drain lane's
-  data register (`top_ready_setup`), so the last signed-off top stays
-  `top_stripe_ends`. Until both pass on one build, release 1.1's run is
-  not made (`release_1_1`);
+* release 1.1's run, one `make signoff` from a clean checkout of the
+  release commit, is not made yet (`release_1_1`); the build that it must
+  repeat (runs `slice_antenna_macros` and `top_antenna_macros`) passes
+  sign-off at both levels and every own script;
+* the top's IR drop on VDD is 0.7925% against 0.8% (`top_antenna_macros`),
+  with the worst points under clock buffers of the strip;
 * design review E3 (the top's metal-only fix with the trunk and lanes held)
   stays open until the first such fix; the procedure is in
   `doc/integration.rst` (Spare cells);
@@ -175,10 +172,10 @@ Open:
 The top's tree against the slices is decided and built in: the top's
 clock script keeps the top's tree early with no delay buffer. On the
 extracted views the slices' registers lag the top's by 0.073 ns (slow)
-and 0.129 ns (fast), and flat timing of run `top_stripe_ends` gives the
-worst boundary margin as hold out of the slices at the fast corner,
-+0.163 ns (into the slices +0.175 ns; setup over 4.2 ns each way), which
-balancing would take to about +0.03 ns (`doc/integration.rst`, Clocks).
+and 0.129 ns (fast), and flat timing of run `top_antenna_macros` gives
+the worst boundary margin as hold out of the slices at the fast corner,
++0.151 ns (into the slices +0.186 ns; setup over 4.2 ns each way), which
+balancing would take to about +0.02 ns (`doc/integration.rst`, Clocks).
 
 The same-shape stage scripts that `duplicates` listed (the trunk and lane
 stages' wire and cell scripts, the top's two clock scripts, the two
