@@ -80,9 +80,9 @@ and the top's 21), ``check_trunks`` (7 nets, 2,186.8 um), ``check_spares``
 utilization 78.69% with spares at the top), ``check_lanes`` (562 lanes),
 gate-level BIST at both levels, ``make handoff``, the hand-off views
 against flat timing, the hand-off sources' bad case and IR sum
-(slice 0.445% plus top 0.792% is 1.237% on VDD against 1.6%). The
-other scripts' bad cases (``test-*-fails``) passed on the build of
-top_setup_margin earlier and were not run again on this one.
+(slice 0.445% plus top 0.792% is 1.237% on VDD against 1.6%). Every
+bad case (``test-*-fails``) of these scripts passes on this build too:
+each shows its check failing on its bad input.
 
 Decided
 -------
