@@ -264,7 +264,8 @@ a row without a run is still open, and its miss stands in
      - ``top_antenna``, ``release_1_0``
      - fixed: sign-off's antenna check finds no net, and the strict deck
        marks no gate over 220 (18 marked, worst 217.4, in release 1.0; 22
-       marked, worst 203.5, in ``top_antenna_macros``). Run
+       marked, worst 203.5, in ``top_antenna_macros`` and release 1.1,
+       ``release_1_1``). Run
        ``top_setup_margin`` had one gate at 255.1 inside a slice bank,
        whose own metal the flow's check leaves out; the slice ECO now puts a
        diode on such bank inputs (``slice_antenna_macros``)
@@ -339,16 +340,17 @@ review found the three cases below.
        the clock pin on ``core_clk`` before the tree is built, so the tree
        clusters them.
      - ``slice_spares``, ``top_views``, ``top_spare_feed``,
-       ``top_stripe_ends``, ``top_antenna_macros``
+       ``top_stripe_ends``, ``top_antenna_macros``, ``release_1_1``
      - fixed at both levels: SIGNOFF PASS with the constrained, electrical
        and clocks checks passing in the slice (``slice_spares``,
        ``slice_antenna_macros``) and at the top (``top_stripe_ends``,
-       ``top_antenna_macros``). At the top, ``top_views`` had 9
+       ``top_antenna_macros``), and with the release bars in release 1.1
+       (``release_1_1``). At the top, ``top_views`` had 9
        channel-cluster flops and one strip-cluster flop over the clock slew
        limit (490.8 ps against 150 ps), on leaf nets that ran from the strip
        over a south slice; since ``top_spare_feed`` the channel flops hang
        on a buffered feed of their own (clock slew 85.1 ps, 100.3 ps in
-       ``top_antenna_macros``)
+       ``top_antenna_macros`` and ``release_1_1``)
    * - E2
      - A later fix that adds about 110 um of Metal2 to a spare flop input
        breaks the antenna ratio of 200, and the only repair, a new diode
@@ -357,8 +359,9 @@ review found the three cases below.
      - ``make check-spares``, integration notes (Spare cells)
      - fixed: ``check_spares`` counts 2 diodes in each of the slice's 63 and
        the top's 102 clusters, open and ``dont_touch`` (``slice_spares``,
-       ``top_stripe_ends``, and again in ``slice_antenna_macros`` and
-       ``top_antenna_macros``), and the integration notes' procedure gives a new
+       ``top_stripe_ends``, and again in ``slice_antenna_macros``,
+       ``top_antenna_macros`` and ``release_1_1``), and the integration
+       notes' procedure gives a new
        wire one of them
    * - E3
      - A metal-only fix at the top reroutes neighbours, so the trunk stubs

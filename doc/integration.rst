@@ -10,14 +10,12 @@ its neighbours: the write-buffer manager on the intake lanes, the flash channel
 sequencer on the credit port, the drain receivers and the register ring. Port
 timing and behaviour are defined in the interface document.
 
-Both levels are signed off: release 1.0 is run release_1_0_clean, one
-``make signoff`` from a clean checkout, which rebuilt the slice of run
-release_1_0 and the top of run top_grid_feet byte for byte and repeated all
-their sign-off figures. Each table names the run that made it.
-Release 1.1, which adds spare cells and signs the top off on the slice's
-extracted views, is in progress: its slice (run slice_antenna_macros) and
-its top (run top_antenna_macros) pass sign-off and every own script, and
-its release run is not made yet (see Open items).
+Both levels are signed off. Release 1.1 is run release_1_1, one ``make
+signoff`` from a clean checkout of commit 4383274, which rebuilt the slice
+of run slice_antenna_macros and the top of run top_antenna_macros byte for
+byte and repeated every figure recorded for them. It adds spare cells to
+both levels' base layers, and its top is signed off on the slice views
+described below. Each table names the run that made it.
 
 Hand-off views
 --------------
@@ -115,58 +113,52 @@ each slice clock pin (run top_clock_trunks). Each slice's clock pin sees
 only that buffer's straight Metal4 stub. The latencies are measured from
 the clock pin with propagated clocks and no source latency.
 
-Latency in ns, from the sign-off runs of top_grid_feet (top) and
-release_1_0 (slice):
+Latency in ns, from the sign-off runs of release_1_1:
 
 =============================================  ======  =======  ======
 Clock and point                                Slow    Typical  Fast
 =============================================  ======  =======  ======
-``core_clk``, mean at the top's registers      2.085   1.339    0.920
-``ring_clk``, mean at the top's registers      0.987   0.630    0.422
-Slice insertion, clock pin to mean register    1.978   1.250    0.840
+``core_clk``, mean at the top's registers      2.097   1.345    0.924
+``ring_clk``, mean at the top's registers      1.022   0.651    0.436
+``core_clk``, mean at the slice's registers,   2.176   1.368    0.915
+slice alone
 =============================================  ======  =======  ======
 
-The trunk delivers ``core_clk`` to the slices' clock pins at the times below,
-late and early with the 5% derates, as timed on the hand-off views (``make
-handoff-views`` in run release_1_0_clean). The views lump the slice's clock
-net at its pin (0.163 pF at the slow corner), which makes the top's slice
-clock buffers about 0.02 ns slower than flat timing finds them (the worst
-setup path into u_slice1 at the slow corner); the views of earlier runs,
-which carried pin loads only, gave 0.05 ns less.
+The slice's own sign-off drives its clock pin with an ``sg13g2_buf_2``, as
+it does every input, and that driver alone takes 0.55 ns at the slow corner
+into the pin's 0.22 pF. Inside the top a ``sg13g2_buf_16`` drives the pin,
+so the slice's registers there see the clock earlier than the slice's own
+figure suggests.
+
+The trunk delivers ``core_clk`` to the slices' clock pins at the times
+below, late and early with the 5% derates, as timed on the hand-off views
+(``make handoff-views`` in run release_1_1):
 
 =========  ==================  ==================
 Slice      Slow, late/early    Fast, late/early
 =========  ==================  ==================
-u_slice0   0.614 / 0.555       0.262 / 0.237
-u_slice1   0.681 / 0.617       0.323 / 0.292
-u_slice2   0.682 / 0.617       0.323 / 0.292
-u_slice3   0.614 / 0.556       0.262 / 0.237
+u_slice0   0.633 / 0.572       0.269 / 0.243
+u_slice1   0.700 / 0.634       0.330 / 0.299
+u_slice2   0.701 / 0.634       0.330 / 0.299
+u_slice3   0.633 / 0.573       0.269 / 0.244
 =========  ==================  ==================
 
-The registers of u_slice0 therefore see ``core_clk`` about 2.59 ns (slow)
-and 1.10 ns (fast) after the block's clock pin, the trunk's late arrival
-plus the slice's insertion, and the top's registers 2.085 ns and 0.920 ns
-after it: the top's own tree, built below a tap beside the trunk's root, is
-not balanced to the slices. The top's port registers lie
-within sign-off's 0.5 ns window of their mean arrival at every corner
-(0.166 ns at the slow corner), and flat timing of both levels meets setup
-(+0.062 ns) and hold (+0.014 ns) at both corners and in both modes with
-that skew (run release_1_0_clean).
+The top's port registers lie within sign-off's 0.5 ns window of their mean
+arrival at every corner (0.161 ns at the slow corner), and flat timing of
+both levels meets setup (+0.045 ns, inside the slices) and hold
+(+0.050 ns) at both corners and in both modes (run release_1_1).
 
 The top's clock script keeps the top's tree early and adds no delay buffer
 (``flow/pua_top/clock.tcl``). It reports the slices' mean register arrival
 against the top's: on the slice views written from sign-off's extraction
-(runs top_stripe_ends to top_antenna_macros), the slices' registers see ``core_clk`` 0.073 ns
+(runs top_stripe_ends to release_1_1), the slices' registers see ``core_clk`` 0.073 ns
 (slow) and 0.129 ns (fast) after the top's. The decision comes from flat timing of
 release 1.0's boundary classes: at the fast corner hold into the slices was
 +0.159 ns and out of them +0.219 ns, setup more than 4 ns either way, so
 delaying the top's tree by about 0.2 ns at the fast corner would leave about
 0.02 ns out of the slices, and staying early keeps the larger worst margin.
-Flat timing of the build of run top_antenna_macros (``make flat-timing`` on
-the sign-off runs of slice_antenna_macros and top_antenna_macros, both
-passing) meets setup (+0.045 ns, inside the slices) and hold (+0.050 ns)
-at both corners and in both modes, and gives the boundary classes below,
-worst slack in ns:
+Flat timing of release 1.1 (``make flat-timing`` on the release run's
+sign-off runs of both levels) gives the boundary classes below, worst slack in ns:
 
 =======  =====  ===============  ==============  =============  ============
 Corner   Mode   Into, setup      Into, hold      Out, setup     Out, hold
@@ -238,11 +230,13 @@ slice's drivers are sized for it, so they keep margin for the stub.
 Each slice pin's antenna areas are stated in the slice's LEF: the gate area
 that its net reaches inside the slice (``ANTENNAGATEAREA``) and the
 diffusion of its drivers and diodes (``ANTENNADIFFAREA``), read from the
-slice's routed database. The slice contains 387 ``sg13g2_antennanp`` diodes
-from its own repair. At the top, each slice input has a diode in the row
+slice's routed database. The slice contains 507 ``sg13g2_antennanp`` diodes:
+380 from its own repair, two in each of its 63 spare clusters, and one on
+the bank input whose net reaches the antenna limit once the bank's own
+metal, which its LEF states, is counted. At the top, each slice input has a diode in the row
 under its pin, and each top gate that a slice output drives has one beside
 it (1,100 in all), and antenna repair runs on the top's own nets after
-global and after detailed routing (runs release_1_0 and top_grid_feet). If you place the slice
+global and after detailed routing (run release_1_1). If you place the slice
 elsewhere, protect its pins in the same way, because most slice inputs have
 no diode inside.
 
@@ -276,7 +270,7 @@ Chains    Scan ports           Clock         Flops per chain
 ========  ===================  ============  ==============================
 
 Chain ``n`` leaves on ``scan_out[n]``. The chain lengths were traced on the
-final netlists of runs ``release_1_0`` (slice) and ``top_grid_feet`` (top) by
+final netlists of run ``release_1_1`` by
 ``scripts/scan_shift.tcl``, which shifted a pattern through every chain
 (3,348 shifts at 40 ns).
 
@@ -298,65 +292,62 @@ Supply
 The chip feeds the block's TopMetal2 straps at six taps per rail, three across
 and two up. The taps are given to sign-off as the top's power sources. The
 current at each tap is solved on the merged grid of the top and its four slices
-at the workload's power (271.9 mW at 1.2 V, every slice filling and draining,
-226.5 mA a rail),
-and is given at 1.25 times that as well.
+at the workload's power (285.99 mW at 1.2 V, every slice filling and draining,
+238.3 mA a rail), and is given at 1.25 times that as well.
 
-Taps and currents, runs top_grid_feet and release_1_0 (``make
-current-density``):
+Taps and currents, run release_1_1 (``make current-density``):
 
 ====  ============  ============  ===============  =================
 Rail  x (um)        y (um)        Workload (mA)    1.25 times (mA)
 ====  ============  ============  ===============  =================
-VDD   349.56        836.34        41.91            52.39
-VDD   1456.50       836.34        45.92            57.40
-VDD   2563.44       836.34        41.79            52.24
-VDD   349.56        2316.34       31.34            39.18
-VDD   1456.50       2316.34       34.38            42.97
-VDD   2563.44       2316.34       31.21            39.01
-VSS   349.56        816.34        40.70            50.87
-VSS   1456.50       816.34        48.31            60.38
-VSS   2563.44       816.34        40.65            50.82
-VSS   349.56        2336.34       30.58            38.22
-VSS   1456.50       2336.34       35.84            44.81
-VSS   2563.44       2336.34       30.47            38.09
+VDD   349.56        836.34        43.98            54.98
+VDD   1456.50       836.34        48.11            60.13
+VDD   2563.44       836.34        43.82            54.78
+VDD   349.56        2316.34       33.14            41.43
+VDD   1456.50       2316.34       36.27            45.34
+VDD   2563.44       2316.34       33.00            41.25
+VSS   349.56        816.34        42.72            53.40
+VSS   1456.50       816.34        50.60            63.26
+VSS   2563.44       816.34        42.63            53.29
+VSS   349.56        2336.34       32.33            40.41
+VSS   1456.50       2336.34       37.84            47.30
+VSS   2563.44       2336.34       32.21            40.26
 ====  ============  ============  ===============  =================
 
 Static IR drop must stay within 2% per rail at 1.25 times the workload's
 power. Drop is linear in current, so the limit at the workload's power is 1.6%,
 shared as 0.8% in the slice and 0.8% at the top, because the levels' drops add.
 
-Drops at the workload's power, runs release_1_0 (slice) and top_grid_feet
-(top):
+Drops at the workload's power, run release_1_1:
 
 =====================================  =======  =======
 Analysis                               VDD (%)  VSS (%)
 =====================================  =======  =======
-Slice, its own sign-off                0.372    0.448
-Top, its own sign-off                  0.762    0.697
-Sum of the levels (``make ir-sum``)    1.134    1.145
-Merged grid, one solution              0.965    1.027
+Slice, its own sign-off                0.445    0.349
+Top, its own sign-off                  0.7925   0.742
+Sum of the levels (``make ir-sum``)    1.237    1.091
+Merged grid, one solution              1.060    1.069
 =====================================  =======  =======
 
 Every supply stripe, strap and via must carry less than half the DC current
 limit of the technology LEF at 1.25 times the workload's current. The worst
-segment of each grid, runs release_1_0 and top_grid_feet (``make
-current-density``):
+segment of each grid, run release_1_1 (``make current-density``):
 
 ==========  ====  ======  ==================  ============  ==========
 Grid        Rail  Layer   Location (um)       Current (mA)  Of limit
 ==========  ====  ======  ==================  ============  ==========
-Slice       VDD   Metal1  943.09, 385.56      0.214         0.973
-Slice       VSS   Metal1  345.27, 616.14      0.197         0.897
-Top         VDD   Metal1  2665.53, 461.16     0.208         0.947
-Top         VSS   Metal1  1411.77, 464.94     0.204         0.926
-Merged      VDD   Metal1  1500.70, 468.72     0.172         0.784
-Merged      VSS   Metal1  1421.22, 464.94     0.170         0.772
+Slice       VDD   Metal1  942.61, 385.56      0.207         0.941
+Slice       VSS   Metal1  361.93, 472.50      0.174         0.791
+Top         VDD   Metal1  1501.33, 468.72     0.205         0.931
+Top         VSS   Metal1  1457.61, 464.94     0.145         0.660
+Merged      VDD   Metal1  2325.42, 1082.78    0.199         0.906
+Merged      VSS   Metal1  2319.14, 980.72     0.189         0.857
 ==========  ====  ======  ==================  ============  ==========
 
 The limit is 0.5 mA per um of width for these 0.44 um rails. The merged grid
-runs at the top's coordinates, and its worst segments lie in the strip's top
-rows, which the TopMetal1 feet under the south slices' supply columns feed.
+runs at the top's coordinates. The top's worst segments lie in the strip's
+top rows, which the TopMetal1 feet under the south slices' supply columns
+feed, and the merged grid's inside the south-east slice ``u_slice3``.
 
 Spare cells
 -----------
@@ -398,18 +389,17 @@ bank channels and the band south of the banks; at the top, the strip and the
 channel rows that hold the lane repeaters. None stands in a side margin, a
 macro halo, on the trunk's path or on a lane repeater's stub.
 On the final databases (``make check-spares``), no logic cell stands farther
-than 101.3 um from a cluster in the slice (run slice_spares) and 102.7 um at
-the top (runs top_stripe_ends to top_antenna_macros), and the spare flops hang 11 to 12 cells
+than 101.3 um from a cluster in the slice and 102.7 um at the top (run
+release_1_1), and the spare flops hang 11 to 12 cells
 (slice) and 13 to 24 cells (top) under ``core_clk``. At the top, the 18
 flops of the channel clusters hang on a feed of their own: a chain of 11
 buffers up the west side margin and along the channel between the slice
 rows, with the channel's own tree under its last buffer, since no cell can
 stand on a slice (``flow/pua_top/clock_sinks.tcl``). Sign-off's clock slew, the worst
-clock pin of the whole tree, is 85.1 ps in run top_stripe_ends and
-101.3 ps in top_setup_margin and 100.3 ps in top_antenna_macros (at most
-150 ps). The tables below are generated from the final databases
-of runs slice_antenna_macros and top_antenna_macros by ``make spare-table`` and give
-each cluster's centre.
+clock pin of the whole tree, is 100.3 ps in run release_1_1 (at most
+150 ps). The tables below are generated from the final databases of runs
+slice_antenna_macros and top_antenna_macros, which release 1.1 repeated
+byte for byte, by ``make spare-table`` and give each cluster's centre.
 
 .. include:: spares_slice.rst
 
@@ -467,15 +457,14 @@ Neighbour duties
 Open items
 ----------
 
-Both levels pass sign-off with the release bars (release 1.0, run
-release_1_0_clean). What stays open:
+Both levels pass sign-off with the release bars (release 1.1, run
+release_1_1). What stays open:
 
-* Release 1.1 is not released: the build of runs slice_antenna_macros and
-  top_antenna_macros passes sign-off at both levels and every own script,
-  and the release run, one ``make signoff`` from a clean checkout, is still
-  to repeat it. Until then release 1.0 stays the released block.
 * The top's static drop on VDD is 0.7925% against its share of 0.8% (run
-  top_antenna_macros), at a clock buffer in the strip.
-* 313 of the top's 341 inputs reach no diffusion inside the block (its LEF
+  release_1_1), at a clock buffer in the strip.
+* No metal-only fix has been made at the top yet, so the procedure under
+  Spare cells, which holds the trunk and the lanes while it routes, is
+  untried there (design review E3).
+* 315 of the top's 341 inputs (run release_1_1) reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

@@ -64,6 +64,8 @@ top_clock_rows, routed         sign-off    -0.012    -0.012    +0.041     0     
 top_setup_margin, routed       sign-off    +0.237    0.0       +0.031     0         0    29,850 cells, strict antenna 255.1
 slice_antenna_macros, routed   sign-off    +0.045    0.0       +0.047     --        0    diode on one bank input
 top_antenna_macros, routed     sign-off    +0.207    0.0       +0.050     0         0    29,853 cells, SIGNOFF PASS
+release_1_1, slice             sign-off    +0.045    0.0       +0.047     373       0    release bars, clean checkout
+release_1_1, top               sign-off    +0.207    0.0       +0.050     0         0    release bars, clean checkout
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss

@@ -53,9 +53,12 @@ Own scripts
 220, worst 203.5 (Ant.b_Metal4); top_setup_margin had 2 markers of 255.1
 inside slice 0's bank 3.
 
-``make current-density``: PASS, top VDD worst 0.794 at (1,498.78, 468.72)
-um, top VSS 0.478, slice 0.941 (the worst overall), merged 0.906; merged
-grid drop 1.060% (VDD) and 1.069% (VSS).
+``make current-density``: PASS, top VDD worst 0.931 at (1,501.33, 468.72)
+um, top VSS 0.660, slice 0.941 (the worst overall), merged 0.906; merged
+grid drop 1.060% (VDD) and 1.069% (VSS). This record first gave the top's
+figures as 0.794 and 0.478, which are those of run top_setup_margin; the
+script run again on this build, and the release run release_1_1 on the
+same database, give 0.931 and 0.660.
 
 ``make flat-timing`` on the sign-off runs of slice_antenna_macros and this
 top passes at both corners in both modes: setup +0.045 ns (slow, func,

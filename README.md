@@ -8,7 +8,7 @@ lanes. It is built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V,
 125 C): a top level `pua_top` and a hardened partition `pua_slice` placed four
 times, with 18 SRAMs.
 
-![pua_top routed, Metal2 to TopMetal1 (run top_antenna_macros)](runs/pictures/top_route.png)
+![pua_top routed, Metal2 to TopMetal1 (run top_antenna_macros, which release 1.1 repeated byte for byte)](runs/pictures/top_route.png)
 
 The four slices stand in two rows above the south strip, split by the
 40 um channels. In the north slices the SRAM banks show as the solid
@@ -26,34 +26,36 @@ The specification is in `doc/plan.rst`, the ports and registers in
 Figures name the run record in `runs/` or the check that made them, and the
 commit of the sources. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 250 ps of setup uncertainty, from `signoff run` on the routed layout
-unless the row says otherwise. Release 1.0 is run `release_1_0_clean`: one
-`make signoff` from a clean checkout of commit fe7a13c, which rebuilt both
+unless the row says otherwise. Release 1.1 is run `release_1_1`: one
+`make signoff` from a clean checkout of commit 4383274, which rebuilt both
 levels from an empty `build/` and signed them off with the release bars. It
-repeated the slice of run `release_1_0` and the top of run `top_grid_feet`
-byte for byte (DEF and netlists; GDS but for its dates), and every sign-off
-figure of theirs, so rows that name those runs hold for the release.
+repeated the slice of run `slice_antenna_macros` and the top of run
+`top_antenna_macros` byte for byte (DEF, netlist and database), and every
+figure recorded for them, so rows that name those runs hold for the release.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, dce24c4 |
-| Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, dce24c4 |
-| Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 23,558 routed besides fill, 387 of them diodes | `release_1_0` |
-| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 27,618 placed besides fill | `top_grid_feet`, c86d671 |
+| Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, `release_1_1` (RTL dce24c4) |
+| Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, `release_1_1` |
+| Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 24,880 placed besides fill: 1,071 spare cells in 63 clusters and 23,809 others, 381 of them diodes | `release_1_1`, 4383274 |
+| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 29,853 placed besides fill: 1,734 spare cells in 102 clusters and 28,119 others, 1,187 of them diodes | `release_1_1`, 4383274 |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16, the lowest allowed value | sizing below |
-| Partition utilization | 53% | 53.1% at the floorplan, 55.4% placed | `slice_channels_wide`, f489007 |
-| Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | sign-off goals, `release_1_0` and `top_grid_feet` |
+| Partition utilization | 53% | 53.1% at the floorplan; 61.90% routed with spares and banks, 61.02% without spares (`check_spares`) | `slice_channels_wide` (f489007), `release_1_1` |
+| Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | sign-off goals, `release_1_1` |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Slice slack | not negative | setup +0.100 ns, hold +0.051 ns (fast corner) | `release_1_0_clean`, fe7a13c, SIGNOFF PASS |
-| Global-route overflow | none | slice 270 after repair on global routes (detailed routing clean), top none | `release_1_0`, `top_grid_feet` |
-| Slice DRC, LVS, antennas | clean | clean: DRC with the kit's main and extra rules, LVS, antenna, routing | `release_1_0`, SIGNOFF PASS |
-| Slice power, IR drop | 0.8% a level at workload power | 55.66 mW, drop 0.372% (VDD) and 0.448% (VSS) | `release_1_0`, SIGNOFF PASS |
-| Top slack | not negative | setup +0.076 ns, hold +0.014 ns (fast corner), in both modes | `release_1_0_clean`, fe7a13c, SIGNOFF PASS |
-| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew 0.166 ns (core_clk), 0.410 ns (ring_clk, at most 0.75), clock slew 94.9 ps | `top_grid_feet` |
-| Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1 | `top_grid_feet` |
-| Top power, IR drop | 0.8% a level, 1.6% summed | 271.86 mW, drop 0.762% (VDD) and 0.697% (VSS); summed with the slice 1.134% and 1.145% (`make ir-sum`) | `top_grid_feet` |
-| Current density | half the LEF limit at 1.25 times the workload's current | within at both levels and on the merged grid: worst 0.973 (slice), 0.947 (top), 0.784 (merged); merged drop 0.965% (VDD), 1.027% (VSS) | `make current-density`, `top_grid_feet` |
-| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `release_1_0_clean` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (`--release`): slice 31 checks, top 31 checks | `release_1_0_clean`, fe7a13c |
+| Spare cells | clusters at most 150 um apart, every logic cell within 110 um of one | slice 63 clusters, farthest logic cell 101.3 um; top 102 clusters, 102.7 um; every input tied, flops on the tree (`check_spares`) | `release_1_1` |
+| Slice slack | not negative | setup +0.045 ns, hold +0.047 ns (fast corner) | `release_1_1`, SIGNOFF PASS |
+| Global-route overflow | none | slice 373 after repair on global routes (detailed routing and the ECO clean), top none | `release_1_1` |
+| Slice DRC, LVS, antennas | clean | clean: DRC (main rules in the release run; main and extra rules, 862 in all, in `slice_antenna_macros`), LVS, antenna, routing | `release_1_1`, SIGNOFF PASS |
+| Slice power, IR drop | 0.8% a level at workload power | 58.61 mW, drop 0.445% (VDD) and 0.349% (VSS) | `release_1_1`, SIGNOFF PASS |
+| Top slack | not negative | setup +0.207 ns, hold +0.050 ns (fast corner), in both modes | `release_1_1`, SIGNOFF PASS |
+| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew 0.161 ns (core_clk), 0.411 ns (ring_clk, at most 0.75), clock slew 100.3 ps | `release_1_1` |
+| Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1; strict antenna deck worst 203.5 (at most 220) | `release_1_1` |
+| Top power, IR drop | 0.8% a level, 1.6% summed | 285.99 mW, drop 0.7925% (VDD) and 0.742% (VSS); summed with the slice 1.237% (VDD) and 1.091% (VSS) (`make ir-sum`) | `release_1_1` |
+| Current density | half the LEF limit at 1.25 times the workload's current | within at both levels and on the merged grid: worst 0.941 (slice), 0.931 (top), 0.906 (merged); merged drop 1.060% (VDD), 1.069% (VSS) | `make current-density`, `release_1_1` |
+| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `release_1_1` |
+| Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.045 ns (slow, inside the slices), hold +0.050 ns (fast); at the slice boundary hold +0.151 ns out of the slices and +0.186 ns into them, setup over 4.2 ns | `make flat-timing`, `release_1_1` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (`--release`): slice 31 checks, top 31 checks | `release_1_1`, 4383274 |
 
 ## Sizing
 
@@ -82,27 +84,17 @@ square.
 
 ## Status
 
-Both levels are signed off. Release 1.0, one `make signoff` from a clean
-checkout of commit fe7a13c (run `release_1_0_clean`), gave SIGNOFF PASS with
-the release bars on the slice (`signoff/pua_slice_eco.toml`, 31 checks) and
-on the top (`signoff/pua_top.toml`, 31 checks, the slice's level check
-reading the slice's pass), and every own script passed on its layouts,
-the hand-off views' check included. What is open stands in
+Both levels are signed off. Release 1.1, one `make signoff` from a clean
+checkout of commit 4383274 (run `release_1_1`), gave SIGNOFF PASS with the
+release bars on the slice (`signoff/pua_slice_eco.toml`, 31 checks) and on
+the top (`signoff/pua_top.toml`, 31 checks, the slice's level check reading
+the slice's pass), and every own script passed on its layouts, the spare
+check and the hand-off views' check included. What is open stands in
 `signoff/pending`.
 
-Release 1.1 is in progress and not yet released. It adds spare cells to
-both levels' base layers and signs the top off on the slice views that the
-chip team gets (see the plan's revision for release 1.1). Its candidate
-build passes sign-off at both levels and every own script. The slice,
-with its 63 spare clusters and a diode on one bank input, passes (run
-`slice_antenna_macros`: SIGNOFF PASS on `pua_slice_eco`, 30 checks, setup
-+0.045 ns, hold +0.047 ns, DRC 0 on 862 rules; `check_spares` passes,
-farthest logic cell 101.3 um from a cluster). The top, rebuilt on that
-slice's extracted views with its 102 clusters, passes too (run `top_antenna_macros`:
-SIGNOFF PASS on `pua_top`, 30 checks, setup +0.207 ns, hold +0.050 ns,
-clock slew 100.3 ps, IR drop 0.7925% VDD, 285.99 mW; current density 0.941,
-strict antenna deck worst 203.5). Both levels' figures are recorded in
-`runs/signoff.csv`. The top runs that led there, each with its record:
+Release 1.1 adds spare cells to both levels' base layers and signs the top
+off on the slice views that the chip team gets (see the plan's revision
+for release 1.1). The top runs that led there each have a record:
 `top_views` failed on clock slew at the channel clusters' spare flops and
 on 0.012 ns of hold; `top_spare_feed` mended both and failed on one
 TopMetal1 spacing at a supply stripe's end; `top_stripe_ends` mended that
@@ -110,22 +102,18 @@ and passed sign-off, but failed `make current-density` (1.089 on a strip
 rail); `top_clock_rows` mended that and missed setup by 0.012 ns on a
 drain ready input; `top_setup_margin` mended that (the flow repairs setup
 to 0.15 ns) and failed the strict antenna deck on one gate inside a slice
-bank, whose own metal the flow's antenna check does not count; the slice
-ECO now puts a diode on such bank inputs (`slice_antenna_macros`). The
-release run, one `make signoff` from a clean checkout of the release
-commit, has not been made yet, so the targets table below still gives
-release 1.0's figures.
+bank, whose own metal the flow's antenna check does not count. The slice
+ECO now puts a diode on such bank inputs (`slice_antenna_macros`), and the
+top rebuilt on those views (`top_antenna_macros`) passed everything. The
+release run repeated both builds.
 
-Both levels' flows repeat exactly at their pinned thread counts: the
-release run rebuilt the slice of run `release_1_0` and the top of run
-`top_grid_feet` byte for byte. The top of `release_1_0` had failed its
-sign-off on 421 DRC markers at the supply grid, a drop over its share in
-the strip's top rows and one delay cell over its load limit; run
-`top_grid_feet` mended all three in the flow (c86d671).
-The top's DRC runs the kit's main rules only (`decks.extra_rules = false`
-in `signoff/pua_top.toml`), as a release of over 10,000 cells does: two of
+Both levels' flows repeat exactly at their pinned thread counts: each
+release run rebuilt its candidate builds byte for byte. The top's DRC runs
+the kit's main rules only (`decks.extra_rules = false` in
+`signoff/pua_top.toml`), as a release of over 10,000 cells does: two of
 the extra rule decks were still running after four hours on the 2.9 mm die
-in three earlier runs. The slice's DRC runs every rule.
+in three earlier runs. The slice's DRC runs every rule in its recorded runs
+(`make signoff-slice`), and its main rules under the release bars.
 
 The RTL is frozen at commit `dce24c4` (see the plan's RTL freeze section).
 No report of the closure work called for an RTL change.
@@ -136,15 +124,15 @@ Closure of the first full pass, class by class (see `doc/design_review.rst`):
 |---|---|---|
 | C1 | north lanes off their columns, 65 slew misses | fixed: every lane on its own TopMetal1 column (`check_lanes`), no slew miss at sign-off |
 | C2 | slice ECO rerouted the whole slice | fixed: the ECO reroutes 81 changed nets, slice SIGNOFF PASS |
-| C3 | the top's clock a stock tree | fixed: drawn trunk passes `check_trunks`, the clocks check passes, flat timing meets setup (+0.062 ns) and hold (+0.014 ns) at both corners and in both modes |
-| C4 | no antenna repair at the top | fixed: sign-off's antenna check finds no net, and the strict deck passes (24 gates marked, none over 220, worst 217.4, in release 1.0; 22 marked, worst 203.5, in `top_antenna_macros`, after a diode on one slice bank input over 220 in `top_setup_margin`) |
+| C3 | the top's clock a stock tree | fixed: drawn trunk passes `check_trunks`, the clocks check passes, flat timing meets setup and hold at both corners and in both modes (+0.062/+0.014 ns in release 1.0, +0.045/+0.050 ns in release 1.1) |
+| C4 | no antenna repair at the top | fixed: sign-off's antenna check finds no net, and the strict deck passes (24 gates marked, none over 220, worst 217.4, in release 1.0; 22 marked, worst 203.5, in release 1.1, after a diode on one slice bank input over 220 in `top_setup_margin`) |
 | C5 | lanes on TopMetal2 | fixed: nothing above TopMetal1 |
-| C6 | the top's drop over its share | fixed in `top_grid_feet`: 0.762% (VDD) and 0.697% (VSS), after a foot under each south slice's own supply columns fed the strip's top rows (0.839% and 0.898% before) |
+| C6 | the top's drop over its share | fixed in `top_grid_feet`: 0.762% (VDD) and 0.697% (VSS), after a foot under each south slice's own supply columns fed the strip's top rows (0.839% and 0.898% before); 0.7925% and 0.742% in release 1.1, at 285.99 mW against 271.86 mW |
 | C7 | input setup and output hold at the top | fixed: the slack check passes in both modes at every corner |
-| V1 | channel rails fed from their ends | fixed: channel rails fed by the crossing columns (`top_supply`); the strip's top rows, over the limit in `release_1_0`, within it since `top_grid_feet` (worst 0.947 at the top) |
+| V1 | channel rails fed from their ends | fixed: channel rails fed by the crossing columns (`top_supply`); the strip's top rows, over the limit in `release_1_0`, within it since `top_grid_feet` (worst 0.947 at the top; 0.931 in release 1.1) |
 | V2 | trunk nets routed as leaves | fixed with C3 |
-| E1 | spare flops with tied clock pins | fixed: spare flops on `core_clk` before the tree at both levels, constrained, electrical and clocks checks pass (`slice_antenna_macros`, `top_antenna_macros`); the top's channel clusters' flops hang on a buffered feed of their own (clock slew 100.3 ps) |
-| E2 | no diode for a fix's new wire | two antenna diodes in each cluster, counted by `check_spares` (`slice_antenna_macros`, `top_antenna_macros`) |
+| E1 | spare flops with tied clock pins | fixed: spare flops on `core_clk` before the tree at both levels, constrained, electrical and clocks checks pass (`release_1_1`); the top's channel clusters' flops hang on a buffered feed of their own (clock slew 100.3 ps) |
+| E2 | no diode for a fix's new wire | two antenna diodes in each cluster, counted by `check_spares` (`release_1_1`) |
 | E3 | a metal-only fix at the top moves the trunk and lanes | open until the first such fix; procedure in the integration notes |
 
 Also closed: every testbench run passes on the RTL and on both levels'
@@ -154,25 +142,24 @@ draw catches 28 of 30 and 19 of 20 with three survivors argued in
 
 Open:
 
-* release 1.1's run, one `make signoff` from a clean checkout of the
-  release commit, is not made yet (`release_1_1`); the build that it must
-  repeat (runs `slice_antenna_macros` and `top_antenna_macros`) passes
-  sign-off at both levels and every own script;
-* the top's IR drop on VDD is 0.7925% against 0.8% (`top_antenna_macros`),
+* the top's IR drop on VDD is 0.7925% against 0.8% (`release_1_1`),
   with the worst points under clock buffers of the strip;
 * design review E3 (the top's metal-only fix with the trunk and lanes held)
   stays open until the first such fix; the procedure is in
   `doc/integration.rst` (Spare cells);
 * the slice's mutant draw leaves three survivors (11, 13 and 94), argued in
-  `signoff/pending`;
+  `signoff/pending`. A probe that watched the banks' pins and the slice's
+  `idle` port from the bank model caught 13 and 94, but it reached into the
+  design, which the sign-off's bench rule keeps out of the bench, so it was
+  not taken. Catching 94 needs a bench on the slice's own ports;
 * the slice's global route leaves an overflow after repair on global routes
-  (270 in release 1.0, 373 with the spares in run `slice_spares`), which
-  detailed routing and the ECO clear (DRC clean).
+  (270 in release 1.0, 373 with the spares), which detailed routing and the
+  ECO clear (DRC clean).
 
 The top's tree against the slices is decided and built in: the top's
 clock script keeps the top's tree early with no delay buffer. On the
 extracted views the slices' registers lag the top's by 0.073 ns (slow)
-and 0.129 ns (fast), and flat timing of run `top_antenna_macros` gives
+and 0.129 ns (fast), and flat timing of run `release_1_1` gives
 the worst boundary margin as hold out of the slices at the fast corner,
 +0.151 ns (into the slices +0.186 ns; setup over 4.2 ns each way), which
 balancing would take to about +0.02 ns (`doc/integration.rst`, Clocks).
@@ -183,12 +170,63 @@ via-sizing procedures) are folded into one procedure each, with each
 stage's DEF shown byte-identical on release 1.0's inputs (run
 `top_same_shape`).
 
-## Release 1.0
+## Releases
+
+### Release 1.1
+
+Release 1.1 is run `release_1_1` (`runs/release_1_1.rst`): one `make
+signoff` from a clean checkout of commit 4383274, on an empty `build/`,
+from 04:09 to 06:50 UTC (2 hours 41 minutes). Every step passed, and the figures of the
+targets table are its figures.
+
+* Sign-off, with the release bars: `SIGNOFF PASS pua_slice_eco: 31 passed;
+  not applicable: rebuilt, levels, faults` and `SIGNOFF PASS pua_top: 31
+  passed; not applicable: frozen, rebuilt, faults`. The record check held
+  each level's figures to its row in `runs/signoff.csv` (18 and 19 items).
+* The databases, DEF files and netlists are those of runs
+  `slice_antenna_macros` and `top_antenna_macros` to the byte.
+* Own scripts, all PASS, each with its bad case: four-state reset, scan
+  shift through all 25 chains, trunk, lane and spare checks, gate-level
+  BIST at both levels, the strict antenna deck, flat timing, the hand-off
+  views against flat timing, current density and IR sum.
+
+What changed from release 1.0, and why:
+
+* Spare cells in both levels' base layers (design review E1 and E2), so
+  that a late functional fix can be made on metal alone: 63 clusters in
+  the slice and 102 at the top, each with its flop on `core_clk` before
+  the tree and two antenna diodes, checked by `scripts/check_spares.tcl`.
+  The top's channel clusters' flops hang on a buffered clock feed of their
+  own, which keeps the clock slew at 100.3 ps.
+* The top's flow and its sign-off read the slice views that the hand-off
+  gives: LEF with antenna areas, and one Liberty view a corner from
+  sign-off's extraction, each corner in a session of its own, with the
+  derates in the check arcs (`top_slice_views` left `signoff/pending`).
+* The top's tree stays early against the slices, decided from flat timing
+  of the boundary classes (worst margin +0.151 ns, against about +0.02 ns
+  if balanced).
+* The top's clock buffers are kept off the strip's top rows, whose rails
+  only the feet under the slices feed, and TopMetal1 supply stripes end
+  with obstructions, which mended a current-density miss and a spacing
+  marker.
+* The top's flow repairs setup to 0.15 ns on the global-route estimates
+  and hold to 0.08 ns, because extraction took up to 0.09 ns off a path
+  that the estimates had passed.
+* The slice ECO puts a diode on each bank input whose net reaches the
+  antenna limit once the bank's own metal is counted, which the flow's
+  antenna check leaves out.
+* The same-shape stage scripts are folded into one procedure each, with
+  each stage's DEF unchanged on release 1.0's inputs (`top_same_shape`).
+
+To rebuild release 1.1, check out commit 4383274 into an empty folder and
+run `make signoff` there; it rebuilds both levels to the byte from that
+commit's files.
+
+### Release 1.0
 
 Release 1.0 is run `release_1_0_clean` (`runs/release_1_0_clean.rst`):
 one `make signoff` from a clean checkout of commit fe7a13c, on an empty
-`build/`, from 22:46 to 02:54 UTC (4 hours 8 minutes). Every step passed, and the figures of
-the targets table are its figures.
+`build/`, from 22:46 to 02:54 UTC (4 hours 8 minutes). Every step passed.
 
 * Sign-off, with the release bars: `SIGNOFF PASS pua_slice_eco: 31 passed;
   not applicable: rebuilt, levels, faults` and `SIGNOFF PASS pua_top: 31
@@ -213,6 +251,10 @@ the targets table are its figures.
 To rebuild release 1.0, check out commit fe7a13c into an empty folder and
 run `make signoff` there; it rebuilds both levels to the byte from that
 commit's files.
+
+### Hand-off
+
+`make signoff` writes the hand-off of each level into `build/handoff/`:
 
 | File | Contents |
 |---|---|
