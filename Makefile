@@ -13,6 +13,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 # Top-level targets
 include flow/pua_top/top.mk
+include flow/pua_top/eco.mk
 
 # Slice flow
 SLICE_WORK := $(BUILD)/pua_slice
@@ -36,7 +37,7 @@ help:
 	@echo "check-floorplan-slice         hold the placed slice to its floorplan and scan targets"
 	@echo "test-check-floorplan          show the floorplan check failing on its bad case"
 	@echo "slice-place-report            timing, global route and picture of the placed slice"
-	@echo "pictures                      pictures of the routed slice and top"
+	@echo "pictures                      pictures of the routed slice and top, and of the top's spare fix"
 	@echo "slice-eco                     timing ECO on the routed slice, rerouting only the changed nets"
 	@echo "slice-abstract                LEF and Liberty views of the routed slice for the top"
 	@echo "handoff                       hand-off views of both levels into build/handoff, after sign-off"
@@ -192,7 +193,7 @@ slice-place-report: slice-place
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --mark 'spare_*'
 
-# Routed layout pictures of both levels
+# Routed layout pictures of both levels, and the top's spares and fix
 .PHONY: pictures
 pictures:
 	@mkdir -p runs/pictures
@@ -202,6 +203,14 @@ pictures:
 	  runs/pictures/top_floorplan.png --lef $(SLICE_FINAL_RESULTS)/pua_slice.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_ECO_RESULTS)/6_final.def runs/pictures/top_spares.png \
+	  --lef $(SLICE_FINAL_RESULTS)/pua_slice.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+	  --mark 'spare_*' --cluster-frame 40 --width 1200
+	$(PYTHON_EXE) scripts/eco_picture.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_REPORTS)/eco_fix_used.txt \
+	  $(TOP_ECO_REPORTS)/eco_fix_nets.txt runs/pictures/top_eco_strip.png \
+	  --lef $(SLICE_FINAL_RESULTS)/pua_slice.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 # Slice views for the top and the hand-off
@@ -587,13 +596,15 @@ SLICE_SPARE_CLUSTERS := 63
 TOP_SPARE_CLUSTERS := 102
 
 # Hold both levels' spares to their clusters, ties, clock tree and reach
+# TOP_SPARES_USED names the top's spares that a metal-only fix took.
+TOP_SPARES_USED ?=
 check-spares:
 	@status=0; \
 	echo "== pua_slice: spare cells =="; \
 	CHECK_DB=$(SLICE_FINAL_RESULTS)/6_final.odb CHECK_SPARE_CLUSTERS=$(SLICE_SPARE_CLUSTERS) \
 	  $(OPENROAD) scripts/check_spares.tcl || status=1; \
 	echo "== pua_top: spare cells =="; \
-	CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_SPARE_CLUSTERS=$(TOP_SPARE_CLUSTERS) \
+	CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_SPARE_CLUSTERS=$(TOP_SPARE_CLUSTERS) CHECK_SPARES_USED="$(TOP_SPARES_USED)" \
 	  $(OPENROAD) scripts/check_spares.tcl || status=1; \
 	exit $$status
 
@@ -740,7 +751,17 @@ SIGNOFF_SCRIPTS_RUNS := flat-timing test-flat-timing-fails handoff-views test-ha
   current-density ir-sum test-power-scripts-fail
 RELEASE_SLICE_JOBS := 6
 RELEASE_TOP_JOBS := 10
-SIGNOFF_STEPS := slice top-flow slice-release top-release scripts-layout handoff scripts-runs
+# From release 1.2 the run also checks that both levels were rebuilt as
+# release 1.1 to the byte, applies the metal-only fix to the top (flow variant
+# eco, flow/pua_top/eco.mk) and signs off the patched top in place of the base
+# one; the own scripts and the hand-off read the patched top:
+#   2. the top's flow beside the slice's release sign-off;
+#   3. the digests of release 1.1, then the fix stage and the patched
+#      synthesis (4 threads);
+#   4. the fix's release sign-off (10) beside the layout-only scripts (4);
+#   5. the hand-off views and the scripts that read the sign-off runs.
+# The base top's release sign-off stays as make release-top.
+SIGNOFF_STEPS := slice top-flow slice-release rebuilt top-fix top-fix-release scripts-layout handoff scripts-runs
 .PHONY: release-slice release-top signoff-scripts-layout signoff-scripts-runs $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 release-slice:
@@ -762,14 +783,18 @@ signoff-scripts-runs:
 signoff-step-slice: SIGNOFF_STEP_TARGET := slice-abstract
 signoff-step-top-flow: SIGNOFF_STEP_TARGET := top-finish
 signoff-step-slice-release: SIGNOFF_STEP_TARGET := release-slice
-signoff-step-top-release: SIGNOFF_STEP_TARGET := release-top
-signoff-step-scripts-layout: SIGNOFF_STEP_TARGET := signoff-scripts-layout
-signoff-step-handoff: SIGNOFF_STEP_TARGET := handoff
-signoff-step-scripts-runs: SIGNOFF_STEP_TARGET := signoff-scripts-runs
+signoff-step-rebuilt: SIGNOFF_STEP_TARGET := check-release-1-1 test-release-digest-fails
+signoff-step-top-fix: SIGNOFF_STEP_TARGET := top-eco top-eco-yosys
+signoff-step-top-fix-release: SIGNOFF_STEP_TARGET := release-top-eco
+signoff-step-scripts-layout: SIGNOFF_STEP_TARGET := signoff-scripts-eco-layout
+signoff-step-handoff: SIGNOFF_STEP_TARGET := handoff-eco
+signoff-step-scripts-runs: SIGNOFF_STEP_TARGET := signoff-scripts-eco-runs
 signoff-step-top-flow signoff-step-slice-release: signoff-step-slice
-signoff-step-top-release: signoff-step-top-flow signoff-step-slice-release
-signoff-step-scripts-layout: signoff-step-top-flow
-signoff-step-handoff: signoff-step-top-release
+signoff-step-rebuilt: signoff-step-top-flow
+signoff-step-top-fix: signoff-step-rebuilt
+signoff-step-top-fix-release: signoff-step-top-fix signoff-step-slice-release
+signoff-step-scripts-layout: signoff-step-top-fix
+signoff-step-handoff: signoff-step-top-fix-release
 signoff-step-scripts-runs: signoff-step-handoff signoff-step-scripts-layout
 
 $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
@@ -782,8 +807,8 @@ $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 4 signoff-step-slice-release signoff-step-top-release signoff-step-scripts-runs || status=1; \
-	for step in $(SIGNOFF_STEPS); do grep -h "SIGNOFF \|signoff-scripts: \|^PASS \|^FAIL " $(SIGNOFF_LOGS)/$$step.log 2>/dev/null || true; done; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-step-slice-release signoff-step-top-fix-release signoff-step-scripts-runs || status=1; \
+	for step in $(SIGNOFF_STEPS); do grep -h "SIGNOFF \|signoff-scripts: \|^PASS \|^FAIL \|release_digest: \|test-release-digest-fails: " $(SIGNOFF_LOGS)/$$step.log 2>/dev/null || true; done; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status
 
@@ -793,7 +818,7 @@ signoff:
 # simulations in the last, so CI takes at most 15 cores.
 CI_LOGS := $(BUILD)/ci
 CI_STEPS := function-top function-slice ci-slice test-check-floorplan early-top fourstate test-fourstate-fails \
-  test-bench-bist-x-fails test-bench-bist-fault-fails
+  test-bench-bist-x-fails test-bench-bist-fault-fails function-top-eco early-top-eco test-eco-bench-fails fourstate-eco
 CI_STEP_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
 
 .PHONY: ci $(CI_STEP_TARGETS)
@@ -818,6 +843,10 @@ ci-step-fourstate: ci-step-early-top
 ci-step-test-fourstate-fails: ci-step-fourstate
 ci-step-test-bench-bist-x-fails: ci-step-function-top
 ci-step-test-bench-bist-fault-fails: ci-step-function-slice
+ci-step-function-top-eco: ci-step-function-top
+ci-step-early-top-eco: ci-step-test-fourstate-fails
+ci-step-test-eco-bench-fails: ci-step-test-bench-bist-x-fails
+ci-step-fourstate-eco: ci-step-early-top-eco
 
 # Run one step into its log and record its result
 # A step never stops the others. It runs with -j1, outside the lanes' job

@@ -445,6 +445,10 @@ Neighbour duties
 * A drain receiver takes a unit as 25 beats ending with ``dr{L}_last``. It
   may hold ``dr{L}_ready`` low at any time. A lane held low for long stops that
   slice's drains and backs its intake up to the pins.
+* From release 1.2 a drain receiver can count on one idle cycle, with
+  ``dr{L}_valid`` low, after every taken beat with ``dr{L}_last``, and it
+  switches its page buffer in that cycle. Release 1.1 gives no such cycle, and
+  its next header can follow the last beat directly.
 * The write-buffer manager counts on a descriptor reaching its slot-map write
   within six cycles of its acceptance when no other lane targets its slice.
   Sectors accepted before a core reset are lost, so it must resend what the

@@ -4,7 +4,8 @@ Sikasso-PUA interface
 This document defines what you see at the ports and registers of ``pua_top``.
 It is complete enough to verify the block from. Signals are active high unless
 their name ends in ``_n``. Every input and output is sampled or launched on the
-rising edge of its clock.
+rising edge of its clock. It covers releases 1.1 and 1.2, which differ only
+where the text names a release.
 
 Ports
 -----
@@ -101,6 +102,17 @@ Units of slice ``s`` leave on drain lane ``s`` in completion order. Each unit
 is 25 beats: the header beat, then slot beats 0 to 23. ``dr{L}_last`` is high
 on slot beat 23 only.
 
+In release 1.1 the next unit's header beat can be offered in the cycle right
+after a beat with ``dr{L}_last`` is taken. From release 1.2, on every lane,
+``dr{L}_valid`` is low in the cycle after a beat with ``dr{L}_last`` is taken,
+and the next header can be offered from the cycle after that. With a header
+waiting, the lane is therefore idle for exactly one cycle between units. When
+``dr{L}_ready`` is held low on the last beat, the idle cycle only moves later,
+to the cycle after the transfer. A core reset clears ``dr{L}_last``, so the
+first header after a reset is not delayed. In the sustained workload the block
+accepts at least 3,990 sectors per 1,000 core cycles in both releases, the
+idle cycle included.
+
 Header beat: bits 31:0 hold the header and bits 127:32 are 0.
 
 =======  ===============================================================
@@ -174,7 +186,7 @@ is up to 16 ring cycles old.
 ====  =================  ===  ======  ==============================================
 Addr  Register           Acc  Reset   Fields
 ====  =================  ===  ======  ==============================================
-0x00  ``ID``             RO   0x5A01  block identifier
+0x00  ``ID``             RO   0x5A02  release 1.2, 0x5A01 in release 1.1
 0x02  ``TIMEOUT_IDLE``   RW   0x00FF  9:0 idle limit in ticks
 0x03  ``TIMEOUT_HARD``   RW   0x03FF  9:0 hard limit in ticks
 0x04  ``ECC_INJECT``     RW   0x0000  0 enable, 1 double, 3:2 slice, 9:4 first bit
@@ -188,9 +200,10 @@ Addr  Register           Acc  Reset   Fields
 0x16  ``ACTIVE_IDLE``    RO   0x0000  9:0 idle limit that the core uses now
 ====  =================  ===  ======  ==============================================
 
-Unimplemented bits read 0. RW registers are reset by ``ring_rst_n``. RO status
-registers are copies of core state, which ``core_rst_n`` clears, and read 0
-after a ring reset until the next snapshot.
+Software tells the releases apart by ``ID``. Unimplemented bits read 0. RW
+registers are reset by ``ring_rst_n``. RO status registers are copies of core
+state, which ``core_rst_n`` clears, and read 0 after a ring reset until the
+next snapshot.
 
 Error injection: while enabled, every slot-map write of the selected slice has
 codeword bit ``b`` flipped, and bit ``(b + 1) mod 64`` as well if double is set.

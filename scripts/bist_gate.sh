@@ -40,6 +40,18 @@ for file in "${kit_files[@]}"; do
   [[ -f $file ]] || fail "missing kit model $file"
 done
 
+# Find the testbench and the top's RTL
+# BIST_GATE_DESIGN and BIST_GATE_ROOT take them from a patched copy instead,
+# such as the fix's in build/eco/src.
+design=${BIST_GATE_DESIGN:-designs/pua_top.json}
+[[ -f $root/$design ]] || fail "no design description $design"
+bench_root=$root
+if [[ -n ${BIST_GATE_ROOT:-} ]]; then
+  bench_root=$(cd "$root" && cd "$BIST_GATE_ROOT" && pwd) || fail "no folder $BIST_GATE_ROOT"
+fi
+bench=$bench_root/tb/gate/bist_gate_tb.v
+[[ -f $bench ]] || fail "no testbench $bench"
+
 # Check the netlists
 netlists=("$slice_netlist")
 [[ $level == top ]] && netlists+=("$top_netlist")
@@ -75,8 +87,8 @@ done
 # Take the top's RTL without the modules that the netlist replaces
 rtl_files=()
 if [[ $level == slice ]]; then
-  mapfile -t design_files < <(sed -n 's/^ *"\(rtl\/[^"]*\.v\)",\{0,1\}$/\1/p' "$root/designs/pua_top.json")
-  (( ${#design_files[@]} > 0 )) || fail "no RTL files in designs/pua_top.json"
+  mapfile -t design_files < <(sed -n 's/^ *"\([^"]*rtl\/[^"]*\.v\)",\{0,1\}$/\1/p' "$root/$design")
+  (( ${#design_files[@]} > 0 )) || fail "no RTL files in $design"
   netlist_modules=$(sed -n 's/^ *module *\\\{0,1\}\([^ (]*\).*/\1/p' "${verilog_files[0]}")
   grep -qx pua_slice <<< "$netlist_modules" || fail "no module pua_slice in ${verilog_files[0]}"
   for file in "${design_files[@]}"; do
@@ -117,7 +129,7 @@ ignored="sorry: ifnone with an edge-sensitive path|Timing checks are not support
 status=0
 iverilog -g2012 -gspecify -DFUNCTIONAL -s bist_gate_tb -s gate_delays -o "$work/bist_gate.vvp" \
   -Pbist_gate_tb.TARGETS=$targets -Pbist_gate_tb.RUN_LIMIT=$run_limit \
-  "$root/tb/gate/bist_gate_tb.v" "$work/gate_delays.v" "$work/gate_stubs.v" \
+  "$bench" "$work/gate_delays.v" "$work/gate_stubs.v" \
   "${rtl_files[@]}" "${verilog_files[@]}" "${kit_files[@]}" \
   > "$compile_log" 2>&1 || status=$?
 grep -Ev "$ignored" "$compile_log" | head -n 40 || true

@@ -29,20 +29,37 @@ for file in "${kit_files[@]}"; do
 done
 
 # Take the RTL list from the design description
-mapfile -t rtl_files < <(sed -n 's/^ *"\(rtl\/[^"]*\.v\)",\{0,1\}$/\1/p' "$root/designs/pua_top.json")
-(( ${#rtl_files[@]} > 0 )) || fail "no RTL files in designs/pua_top.json"
+# FOURSTATE_DESIGN and FOURSTATE_ROOT take the RTL and the testbench from a
+# patched copy instead, such as the fix's in build/eco/src.
+design=${FOURSTATE_DESIGN:-designs/pua_top.json}
+[[ -f $root/$design ]] || fail "no design description $design"
+mapfile -t rtl_files < <(sed -n 's/^ *"\([^"]*rtl\/[^"]*\.v\)",\{0,1\}$/\1/p' "$root/$design")
+(( ${#rtl_files[@]} > 0 )) || fail "no RTL files in $design"
+rtl_parent=${rtl_files[0]%%rtl/*}
+for file in "${rtl_files[@]}"; do
+  [[ $file == "${rtl_parent}rtl/"* ]] || fail "$file is not in the folder ${rtl_parent}rtl of $design"
+done
+rtl_files=("${rtl_files[@]#"$rtl_parent"}")
+bench_root=$root
+if [[ -n ${FOURSTATE_ROOT:-} ]]; then
+  bench_root=$(cd "$root" && cd "$FOURSTATE_ROOT" && pwd) || fail "no folder $FOURSTATE_ROOT"
+fi
+bench=$bench_root/tests/fourstate/fourstate_tb.v
+[[ -f $bench ]] || fail "no testbench $bench"
 
 # Patch a copy of the RTL for a bad case
-work=$root/build/scripts/fourstate
-source_root=$root
+work=${FOURSTATE_WORK:-build/scripts/fourstate}
+[[ $work == /* ]] || work=$root/$work
+source_root=$root${rtl_parent:+/${rtl_parent%/}}
 if [[ -n $patch_file ]]; then
   [[ -f $patch_file ]] || fail "no patch $patch_file"
   case_name=$(basename "$patch_file" .patch)
-  work=$root/build/scripts/fourstate/$case_name
+  rtl_root=$source_root
+  work=$work/$case_name
   source_root=$work/source
   rm -rf "$source_root"
   mkdir -p "$source_root"
-  cp -r "$root/rtl" "$source_root/"
+  cp -r "$rtl_root/rtl" "$source_root/"
   echo "fourstate: applying $patch_file to a copy of the RTL"
   patch --batch --silent -p1 -d "$source_root" < "$patch_file" || fail "$patch_file does not apply"
 fi
@@ -54,7 +71,7 @@ mkdir -p "$work"
 echo "fourstate: compiling ${#rtl_files[@]} RTL files with iverilog -g2012"
 compile_log=$work/compile.log
 if ! iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o "$work/fourstate.vvp" \
-    "${rtl_files[@]/#/$source_root/}" "${kit_files[@]}" "$root/tests/fourstate/fourstate_tb.v" \
+    "${rtl_files[@]/#/$source_root/}" "${kit_files[@]}" "$bench" \
     > "$compile_log" 2>&1; then
   grep -v "sorry: ifnone with an edge-sensitive path" "$compile_log" | head -40
   fail "compile error, see $compile_log"

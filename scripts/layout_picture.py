@@ -57,6 +57,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--mark", help="draw the instances of this name pattern in red, over the rest")
+    parser.add_argument("--cluster-frame", type=float, metavar="UM",
+                        help="frame each cluster of marked instances (their names up to the last underscore), "
+                             "at least this wide")
     args = parser.parse_args()
 
     # Read the instance places and the cell sizes
@@ -65,7 +68,7 @@ def main():
     die, components = read_def(args.def_file)
     print(f"picture: {len(components)} placed instances, {len(sizes)} cell sizes")
 
-    # Draw every instance as a box, macros apart from standard cells
+    # Draw every instance but fillers and decaps as a box, macros apart from standard cells
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("picture")
@@ -73,9 +76,13 @@ def main():
     macros = layout.layer(2, 0)
     outline = layout.layer(3, 0)
     marked = layout.layer(4, 0)
+    frames = layout.layer(5, 0)
     missing = set()
     marks = 0
+    clusters = {}
     for name, master, x, y, orient in components:
+        if master.startswith(("sg13g2_fill", "sg13g2_decap")):
+            continue
         if master not in sizes:
             missing.add(master)
             continue
@@ -90,6 +97,8 @@ def main():
         if args.mark and fnmatch.fnmatchcase(name, args.mark):
             marks += 1
             top.shapes(marked).insert(box.enlarged(max(0.0, 3.0 - box.width() / 2), max(0.0, 3.0 - box.height() / 2)))
+            cluster = name.rsplit("_", 1)[0]
+            clusters[cluster] = clusters.get(cluster, db.DBox()) + box
     if missing:
         print(f"picture: no size for {len(missing)} cells, e.g. {sorted(missing)[:3]}")
     if args.mark:
@@ -97,6 +106,13 @@ def main():
         if not marks:
             print(f"picture: FAIL, no instance matches {args.mark}")
             return 1
+
+    # Frame the clusters, so that they show at full-die scale
+    if args.cluster_frame:
+        half = args.cluster_frame / 2
+        for box in clusters.values():
+            top.shapes(frames).insert(box.enlarged(max(0.0, half - box.width() / 2), max(0.0, half - box.height() / 2)))
+        print(f"picture: {len(clusters)} clusters framed")
     edge = (die[2] - die[0]) * 0.002
     top.shapes(outline).insert(db.DBox(die[0], die[1], die[2], die[1] + edge))
     top.shapes(outline).insert(db.DBox(die[0], die[3] - edge, die[2], die[3]))
@@ -112,12 +128,14 @@ def main():
     for source, fill, frame, dither in (("1/0", 0x6a8caf, 0x6a8caf, 0),
                                         ("2/0", 0xd9b44a, 0x7a5c00, 0),
                                         ("3/0", 0x000000, 0x000000, 0),
-                                        ("4/0", 0xd62728, 0x8b0000, 0)):
+                                        ("4/0", 0xd62728, 0x8b0000, 0),
+                                        ("5/0", 0xd62728, 0xc00000, 1)):
         node = lay.LayerPropertiesNode()
         node.source = source
         node.fill_color = fill
         node.frame_color = frame
         node.dither_pattern = dither
+        node.width = 3 if source == "5/0" else 1
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
 
