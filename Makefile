@@ -686,12 +686,12 @@ test-bist-gate-fails:
 	@echo "test-bist-gate-fails: PASS, the stuck bit was caught"
 
 # Current density of every supply segment, per level and on the merged grid
-# The ECO'd slice's sign-off also reads the base database for its frozen
-# check, so the slice's database is named.
+# The ECO'd slice's sign-off and the top's fix also read their base
+# database for the frozen check, so each level's database is named.
 current-density:
 	@echo "== current density of both levels and the merged grid =="
 	python3 scripts/current_density.py --level pua_slice=$(SIGNOFF_SLICE_OUT) --level pua_top=$(SIGNOFF_TOP_OUT) \
-	  --odb pua_slice=$(SLICE_FINAL_RESULTS)/6_final.odb
+	  --odb pua_slice=$(SLICE_FINAL_RESULTS)/6_final.odb --odb pua_top=$(TOP_RESULTS)/6_final.odb
 
 # The two levels' static drops summed against 1.6%
 ir-sum:

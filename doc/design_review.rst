@@ -370,6 +370,73 @@ review found the three cases below.
      - The top's ECO procedure routes only the changed nets with the trunk
        and lanes held as special nets, and the ECO's sign-off runs
        ``check_trunks`` and ``check_lanes`` again.
-     - the first metal-only fix at the top
-     - open until that fix: the procedure is written in the integration
-       notes (Spare cells), and no metal-only fix has been made yet
+     - the first metal-only fix at the top (run top_fix)
+     - fixed by the fix stage, which holds every unchanged net, trunk and
+       lanes included, and shows each held wire unchanged; ``check_trunks``
+       and ``check_lanes`` pass on the patched top (run top_fix)
+
+Review for release 1.2
+----------------------
+
+The plan's revision for release 1.2 makes the first change of function on
+the top's metal and via layers alone: an idle drain cycle after each taken
+last beat, and ``ID`` 0x5A02, on the release 1.1 spares. Its review found the
+four cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 25 15
+
+   * - Id
+     - Case and cause
+     - Fix
+     - Run
+     - State
+   * - F1
+     - ``ID`` 0x5A01 is also compared in the gate-level BIST bench and in the
+       ring model, so gate-level BIST of the patched netlist fails, and the
+       interface document states neither rule, so the patched bench checks
+       rules that the specification lacks.
+     - The interface document states both rules for both releases, the
+       integration notes add the drain receivers' idle cycle, and ``eco/``
+       patches every file that carries either rule (RTL, the top's bench,
+       the ring model, the gate-level BIST and four-state benches).
+     - ``make function-top-eco``, ``test-eco-bench-fails``, ``fourstate-eco``
+       and ``bist-gate-top-eco`` (run top_fix)
+     - fixed: the patched bench passes on the patched RTL (4,000 sectors a
+       kcycle, 30 of 30 mutants caught) and fails on release 1.1's RTL on
+       both rules; gate-level BIST of the patched top reads ``ID`` 0x5A02
+   * - F2
+     - A fix route that holds only the trunk and the lanes moves neighbouring
+       clock wires, and with no figure on the nets rerouted such a route still
+       meets its targets.
+     - Every net that the fix does not change is held as a special net while
+       it routes, and the goal on nets rerouted is the count of nets whose
+       pins change (33).
+     - sign-off of ``pua_top_eco`` (run top_fix)
+     - fixed for the hold: every one of 27,862 held wires is compared with
+       the start by the stage, and sign-off's frozen check and goals pass
+       (0 cells added, removed, moved or resized; nets rerouted within 33).
+       Open: the first route left three Metal2 spacing markers between
+       changed and held nets (see ``signoff/pending``)
+   * - F3
+     - A diode joined after detailed routing has no wire, and one at the
+       driver end does not protect a long Metal2 piece at the far gate.
+     - Diodes are chosen in the edit, beside the receiving gate of each new
+       connection over about 100 um, before the route, and the stage checks
+       antennas on the changed nets.
+     - the fix stage and the strict antenna deck (run top_fix)
+     - fixed: three cluster diodes joined in the edit (new connections of
+       117, 262 and 112 um), ``check_antennas`` clean on all 33 changed nets,
+       LVS clean, strict antenna deck passes on the patched top
+   * - F4
+     - The fix's CI runs only lock, design and bench, so a landing that
+       weakens the bench patch passes, and the list leaves out the hand-off
+       views' check.
+     - CI runs the fix's function checks with mutants and coverage, its
+       ``--early`` and the patched bench's bad cases; the hand-off views' and
+       floorplan checks run on the patched top.
+     - CI; ``make signoff`` of release 1.2
+     - CI part fixed (steps ``function-top-eco``, ``early-top-eco``,
+       ``test-eco-bench-fails``, ``fourstate-eco``); the release run of 1.2
+       is not made yet

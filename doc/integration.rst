@@ -405,35 +405,61 @@ byte for byte, by ``make spare-table`` and give each cluster's centre.
 
 .. include:: spares_top.rst
 
-A metal-only fix goes as follows. It adds no cell, moves none and changes
-no fill, so sign-off's frozen check can hold the base layers.
+Release 1.2's fix (run top_fix) took 11 spares of the top and 3 of its
+cluster diodes, and no slice spare: the A21OI of clusters 22, 24, 36 and 59,
+the inverters ``spare_23_inv0``, ``spare_24_inv0``, ``spare_36_inv1`` and
+``spare_59_inv1``, ``spare_54_nor0``, ``spare_54_inv0`` and the tie cell
+``spare_54_tie0`` (whose net now also ties ``ID`` bit 0's former decode
+input), and the diodes ``spare_23_dio0``, ``spare_54_dio1`` and
+``spare_59_dio1``. Each drain lane's NOR2 that forms (not ``in_unit``) and
+the header queue's valid now reads ``in_unit`` OR (``dr_valid`` AND
+``dr_last``) on its ``in_unit`` input; ``ID`` bit 1 takes the address-0
+decode through a NOR2 and an inverter. The other 1,720 spare cells of the top
+and all 1,071 of the slice remain, every one of the top's 102 clusters keeps
+its flop, buffer, XOR2, MUX2 and both NAND2, and ``make
+check-spares`` with ``TOP_SPARES_USED`` naming the taken ones passes on the
+patched top (run top_fix).
 
-1. Synthesize the changed RTL and copy the changed registers' fan-in cones
-   onto spares of the clusters nearest the logic they join. No tool
-   computes the patch, but register names match between the netlists.
-2. Open the level's final database in OpenROAD and start an incremental
-   global route (``global_route -start_incremental``). Clear ``dont_touch``
-   on each spare you take, because odb refuses to disconnect a
-   ``dont_touch`` cell, move its inputs from the tie nets to the fix's nets
-   and connect its outputs.
-3. Destroy the wires of every net whose pins changed
-   (``odb::dbWire_destroy``) and of no other, end the incremental route
-   (``global_route -end_incremental``) and run ``detailed_route``.
-   A new wire of about 110 um of Metal2 alone on a flop input breaks the
-   antenna ratio of 200, so give such a net one of the cluster's diodes.
-4. At the top, hold the trunk's 7 nets and the 562 lanes as special nets
-   while you route, as the top's routing stage does
-   (``flow/pua_top/detail_route.tcl``), and release them afterwards
-   (``flow/pua_top/post_route.tcl``). The router otherwise moves them
-   aside, and the frozen check does not look at them.
-5. Write the result as ``6_1_fill.odb`` of a new ``FLOW_VARIANT``, with its
-   ``.sdc``, and run ``make do-6_report do-gds`` for that variant.
-6. Sign the fix off with a ``[frozen]`` table whose ``start`` is the base
-   final database and whose ``keep`` holds ``base_layers``, ``ports``,
-   ``pins`` and ``outline``, with the new synthesized netlist as
-   ``files.synth``. Run ``scripts/check_spares.tcl`` with
-   ``CHECK_SPARES_USED`` naming the spares taken, and at the top run
-   ``make check-trunks check-lanes`` again.
+A metal-only fix goes as follows (``flow/pua_top/eco_fix.py`` is the one of
+release 1.2). It adds no cell, moves none and changes no fill, so sign-off's
+frozen check can hold the base layers, placement and clock tree.
+
+1. Synthesize the changed RTL, then find in the final netlist the gate
+   input through which the changed condition must pass, and check that no
+   other function uses that net. No tool computes the patch. Prefer a
+   formulation that changes few existing nets with many pins: each net whose
+   pins change is routed again as a whole, and its old pins are reached
+   anew.
+2. Take spares of the nearest clusters whose pins no other net's Metal2
+   covers. Clear ``dont_touch`` on each spare, tie net and diode you take,
+   because odb refuses to disconnect a ``dont_touch`` cell, and put it back
+   afterwards.
+3. In the same edit, join a cluster diode beside the receiving gate of every
+   new connection longer than about 100 um; a diode joined after routing
+   has no wire.
+4. Route only the nets whose pins changed, with their wires destroyed (the
+   router routes a net with a wire as it stands and joins no new pin to
+   it). Hold every other net, clocks, trunk and lanes included, as a
+   special net: give it its wire's shapes as special wires, detach its own
+   wire until routing ends, and remove its old global-route guides. Remove
+   the database's pin access points first: the detailed router stops on
+   those of the base route when it writes its own.
+5. After routing, show that every held wire equals the start, that each
+   changed net reaches all its pins, and that ``check_antennas`` passes, and
+   run the router's rule check (``drt::check_drc``) in a session of its own
+   on the written database: with the neighbours held as special nets, the
+   router reads their shapes one by one and can leave Metal2 spacing errors
+   that only this check and sign-off see (three in run top_fix).
+6. Write the result as ``6_1_fill.odb`` of a new ``FLOW_VARIANT``, with the
+   base ``.sdc`` files, and run the flow's ``do-6_final.sdc do-6_report
+   do-gds`` for that variant.
+7. Sign the fix off with a ``[frozen]`` table whose ``start`` is the base
+   final database and whose ``keep`` holds ``base_layers``, ``placement``,
+   ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, with
+   goals of 0 on cells added, removed, moved and resized and the count of
+   changed nets on nets rerouted, and the new synthesized netlist as
+   ``files.synth``. Run the spare check with the taken spares named, and at
+   the top ``make check-trunks check-lanes`` again.
 
 Neighbour duties
 ----------------
@@ -466,9 +492,10 @@ release_1_1). What stays open:
 
 * The top's static drop on VDD is 0.7925% against its share of 0.8% (run
   release_1_1), at a clock buffer in the strip.
-* No metal-only fix has been made at the top yet, so the procedure under
-  Spare cells, which holds the trunk and the lanes while it routes, is
-  untried there (design review E3).
+* Release 1.2's fix of the top fails sign-off on three Metal2 spacing
+  markers between changed and held nets (run top_fix), so release 1.2 is
+  not signed off and its views are not a release. The trunk and lane checks
+  pass on the patched top, which closes design review E3.
 * 315 of the top's 341 inputs (run release_1_1) reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

@@ -704,9 +704,19 @@ def merged_grid(levels, layouts, technology, work, configs, volts):
     config = configs.get(top, Path(f"signoff/{top}.toml"))
     if not config.is_file():
         raise Failure(f"no sign-off configuration {config} for the top's supply sources")
-    with open(config, "rb") as stream:
-        sources = tomllib.load(stream).get("power", {}).get("sources", {})
-    say(f"merged grid: sources from [power] of {config}")
+    # Included files add up, so the sources may stand in one of them
+    def power_sources(path):
+        with open(path, "rb") as stream:
+            data = tomllib.load(stream)
+        found = dict(data.get("power", {}).get("sources", {}))
+        included = data.get("include", [])
+        for name in [included] if isinstance(included, str) else included:
+            if not Path(name).is_file():
+                raise Failure(f"{path} includes {name}, which does not exist")
+            found.update(power_sources(Path(name)))
+        return found
+    sources = power_sources(config)
+    say(f"merged grid: sources from [power] of {config} and the files it includes")
 
     results = []
     for net, (_, terms) in layouts[top].nets.items():

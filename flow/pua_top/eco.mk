@@ -198,7 +198,11 @@ handoff-eco:
 # Each changed gate input and each drain port whose driver's net gained a
 # load, timed in the functional mode at each corner from each level's own
 # sign-off run: setup at the slow corner, hold at the fast one.
-ECO_PATH_PINS := _11395_/A _12642_/A _17569_/A _16626_/A _15945_/B1 _15934_/C1
+# In the fix, bit 0's former decode input is tied, so the decode is timed
+# at the spare NOR2 that takes it.
+ECO_PATH_PINS := _11395_/A _12642_/A _17569_/A _16626_/A _15934_/C1
+ECO_PATH_PINS_base := $(ECO_PATH_PINS) _15945_/B1
+ECO_PATH_PINS_eco := $(ECO_PATH_PINS) spare_54_nor0/B
 ECO_PATH_PORTS := $(foreach lane,0 1 2 3,dr$(lane)_valid dr$(lane)_last)
 ECO_PATH_LIBS_slow = $(CELL_LIB)_slow_1p08V_125C.lib $(TOP_SRAM_LIB)_slow_1p08V_125C.lib $(TOP_SLICE_VIEWS)/pua_slice_slow.lib
 ECO_PATH_LIBS_fast = $(CELL_LIB)_fast_1p32V_m40C.lib $(TOP_SRAM_LIB)_fast_1p32V_m55C.lib $(TOP_SLICE_VIEWS)/pua_slice_fast.lib
@@ -206,9 +210,10 @@ ECO_PATH_LIBS_fast = $(CELL_LIB)_fast_1p32V_m40C.lib $(TOP_SRAM_LIB)_fast_1p32V_
 eco-paths:
 	@mkdir -p $(BUILD)/eco/paths
 	@for run in $(SIGNOFF_TOP_OUT) $(SIGNOFF_TOP_ECO_OUT); do for corner in slow fast; do \
+	  pins="$(ECO_PATH_PINS_base)"; [ $$run = $(SIGNOFF_TOP_ECO_OUT) ] && pins="$(ECO_PATH_PINS_eco)"; \
 	  libs="$(ECO_PATH_LIBS_slow)"; [ $$corner = fast ] && libs="$(ECO_PATH_LIBS_fast)"; \
 	  ECO_PATHS_RUN=$$run ECO_PATHS_CORNER=$$corner ECO_PATHS_LIBS="$$libs" ECO_PATHS_SDC=constraints/pua_top_func.sdc \
-	    ECO_PATHS_PINS="$(ECO_PATH_PINS)" ECO_PATHS_PORTS="$(ECO_PATH_PORTS)" \
+	    ECO_PATHS_PINS="$$pins" ECO_PATHS_PORTS="$(ECO_PATH_PORTS)" \
 	    sta -no_init -exit -threads 4 scripts/eco_paths.tcl > $(BUILD)/eco/paths/$$(basename $$run)_$$corner.log 2>&1 || \
 	    { tail -5 $(BUILD)/eco/paths/$$(basename $$run)_$$corner.log; exit 1; }; \
 	  grep -v "^Warning" $(BUILD)/eco/paths/$$(basename $$run)_$$corner.log | sed -n '/^eco_paths:/,$$p'; \

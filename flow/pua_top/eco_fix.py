@@ -16,6 +16,7 @@
 import hashlib
 import os
 import re
+import subprocess
 import sys
 
 import odb
@@ -83,23 +84,30 @@ def net_pins(net):
         sorted(("PIN", b.getName()) for b in net.getBTerms())
 
 
-def wire_digest(net):
-    wire = net.getWire()
-    if wire is None:
-        return ""
-    shapes = []
+def wire_shapes(wire):
+    """Each shape of a wire, with the point of its via"""
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
     while paths.getNextPath(path):
         shape = odb.dbWirePathShape()
         while paths.getNextShape(shape):
-            s = shape.shape
-            if s.isVia():
-                via = s.getTechVia() or s.getVia()
-                shapes.append("V %s %d %d" % (via.getName(), shape.point.x(), shape.point.y()))
-            else:
-                shapes.append("W %s %d %d %d %d" % (s.getTechLayer().getName(), s.xMin(), s.yMin(), s.xMax(), s.yMax()))
+            yield shape
+            shape = odb.dbWirePathShape()
+
+
+def wire_digest(net):
+    wire = net.getWire()
+    if wire is None:
+        return ""
+    shapes = []
+    for shape in wire_shapes(wire):
+        s = shape.shape
+        if s.isVia():
+            via = s.getTechVia() or s.getVia()
+            shapes.append("V %s %d %d" % (via.getName(), shape.point.x(), shape.point.y()))
+        else:
+            shapes.append("W %s %d %d %d %d" % (s.getTechLayer().getName(), s.xMin(), s.yMin(), s.xMax(), s.yMax()))
     return hashlib.sha1("\n".join(sorted(shapes)).encode()).hexdigest()
 
 
@@ -322,18 +330,13 @@ def route_held(to_route, label):
             continue
         digest = wire_digest(net)
         swire = odb.dbSWire_create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        paths.begin(net.getWire())
-        path = odb.dbWirePath()
-        while paths.getNextPath(path):
-            shape = odb.dbWirePathShape()
-            while paths.getNextShape(shape):
-                s = shape.shape
-                if s.isVia():
-                    via = s.getTechVia() or s.getVia()
-                    odb.dbSBox_create(swire, via, shape.point.x(), shape.point.y(), "NONE")
-                else:
-                    odb.dbSBox_create(swire, s.getTechLayer(), s.xMin(), s.yMin(), s.xMax(), s.yMax(), "NONE")
+        for shape in wire_shapes(net.getWire()):
+            s = shape.shape
+            if s.isVia():
+                via = s.getTechVia() or s.getVia()
+                odb.dbSBox_create(swire, via, shape.point.x(), shape.point.y(), "NONE")
+            else:
+                odb.dbSBox_create(swire, s.getTechLayer(), s.xMin(), s.yMin(), s.xMax(), s.yMax(), "NONE")
         net.setSpecial()
         net.clearGuides()
         saved = net.getWire()
@@ -389,31 +392,38 @@ def route_held(to_route, label):
 # Check the rules around the changed nets with every net as it will stand
 # The detailed router reads the held nets' shapes one by one, and so misses
 # spacings that depend on the merged shape of a neighbour (sign-off's
-# routing check found three Metal2 spacing markers between changed and held
-# nets after a route that the router reported clean, run top_fix). The
-# router's own rule check, on the released database, reads them merged. Only
+# routing check and the kit's deck found three Metal2 spacing markers
+# between changed and held nets after a route that the router reported clean,
+# run top_fix). The router's own rule check, on the released database in a
+# session of its own, reads them merged and finds the same three. Only
 # markers that name a changed net count.
 def check_rules(label):
     xs = []
     ys = []
     for net in changed:
-        paths = odb.dbWirePathItr()
-        paths.begin(net.getWire())
-        path = odb.dbWirePath()
-        while paths.getNextPath(path):
-            shape = odb.dbWirePathShape()
-            while paths.getNextShape(shape):
-                xs.append(shape.point.x())
-                ys.append(shape.point.y())
+        for shape in wire_shapes(net.getWire()):
+            xs.append(shape.point.x())
+            ys.append(shape.point.y())
     margin = 5 * dbu
     x1, y1, x2, y2 = min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin
     report_file = "%s/eco_fix_rules_%s.rpt" % (reports, label.replace(" ", "_"))
     if os.path.exists(report_file):
         os.remove(report_file)
-    tcl("drt::check_drc -box {%d %d %d %d} -output_file %s -marker_name eco_%s"
-        % (x1, y1, x2, y2, report_file, label.replace(" ", "_")))
-    if not os.path.exists(report_file):
-        fail("%s: the rule check wrote no report" % label)
+    # The check runs in a session of its own on the database as written: in
+    # this session it would reuse the router's own view, held nets and all.
+    check_db = "%s/eco_fix_check.odb" % reports
+    check_tcl = "%s/eco_fix_check.tcl" % reports
+    design.writeDb(check_db)
+    with open(check_tcl, "w") as script:
+        script.write("read_db %s\n" % check_db)
+        script.write("drt::check_drc -box {%d %d %d %d} -output_file %s -marker_name eco_check\n"
+                     % (x1, y1, x2, y2, report_file))
+    result = subprocess.run(["openroad", "-no_init", "-exit", "-threads", str(threads), check_tcl],
+                            capture_output=True, text=True)
+    os.remove(check_db)
+    if result.returncode != 0 or not os.path.exists(report_file):
+        print(result.stdout[-3000:] + result.stderr[-3000:])
+        fail("%s: the rule check did not run (status %d)" % (label, result.returncode))
     markers = []
     with open(report_file) as report:
         text = report.read()
@@ -433,30 +443,16 @@ def check_rules(label):
 changed_names = {n.getName() for n in changed}
 route_held(changed, "route")
 
-# Route again each changed net that a marker names, kept out of the
-# marker's place by an obstruction on its layer, which goes afterwards
-obstructions = []
-for round_index in range(1, 4):
-    markers = check_rules("rules %d" % round_index)
-    if not markers:
-        break
-    again = set()
+# The markers are recorded, not repaired: a second route of the nets that
+# they name, kept out of each marker's place by an obstruction, raised them
+# from 3 to 118 in three rounds (a run of this stage outside make, with the
+# same route), so sign-off's routing and deck checks judge them.
+markers = check_rules("rules")
+with open("%s/eco_fix_rules.txt" % reports, "w") as out:
     for kind, nets, layer, box in markers:
-        again.update(name for name in nets if name in changed_names)
-        grow = 0.1
-        obstructions.append(odb.dbObstruction_create(
-            block, block.getTech().findLayer(layer),
-            int((box[0] - grow) * dbu), int((box[1] - grow) * dbu), int((box[2] + grow) * dbu), int((box[3] + grow) * dbu)))
-    route_held([block.findNet(name) for name in sorted(again)], "reroute %d" % round_index)
-else:
-    markers = check_rules("rules 4")
-    if markers:
-        design.writeDb("%s/eco_fix_failed.odb" % reports)
-        fail("%d rule markers on changed nets remain after three reroutes" % len(markers))
-for obstruction in obstructions:
-    odb.dbObstruction_destroy(obstruction)
-if obstructions:
-    say("%d obstructions of the reroutes removed" % len(obstructions))
+        out.write("%s on %s between %s at (%.3f, %.3f) um\n" % (kind, layer, " and ".join(nets), box[0], box[1]))
+if markers:
+    say("OPEN: %d rule markers on changed nets stay in the layout (eco_fix_rules.txt)" % len(markers))
 
 # No net other than the changed ones differs from the start
 moved = [n.getName() for n in block.getNets() if not n.isSpecial() and n.getName() not in changed_names

@@ -56,6 +56,7 @@ figure recorded for them, so rows that name those runs hold for the release.
 | Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `release_1_1` |
 | Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.045 ns (slow, inside the slices), hold +0.050 ns (fast); at the slice boundary hold +0.151 ns out of the slices and +0.186 ns into them, setup over 4.2 ns | `make flat-timing`, `release_1_1` |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (`--release`): slice 31 checks, top 31 checks | `release_1_1`, 4383274 |
+| Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF FAIL on 3 Metal2 spacing markers (routing, drc), 29 checks passed; setup +0.212 ns, hold +0.050 ns, drop 0.7926% (VDD), port skew 0.411 ns (ring_clk), clock slew 100.3 ps | `top_fix` (sign-off of `pua_top_eco`), not a release |
 
 ## Sizing
 
@@ -84,7 +85,9 @@ square.
 
 ## Status
 
-Both levels are signed off. Release 1.1, one `make signoff` from a clean
+Release 1.1 is signed off at both levels; release 1.2's metal-only fix of
+the top is built and fails sign-off on three Metal2 spacing markers (run
+`top_fix`, see Releases). Release 1.1, one `make signoff` from a clean
 checkout of commit 4383274 (run `release_1_1`), gave SIGNOFF PASS with the
 release bars on the slice (`signoff/pua_slice_eco.toml`, 31 checks) and on
 the top (`signoff/pua_top.toml`, 31 checks, the slice's level check reading
@@ -171,6 +174,27 @@ stage's DEF shown byte-identical on release 1.0's inputs (run
 `top_same_shape`).
 
 ## Releases
+
+### Release 1.2 (in progress, not signed off)
+
+Release 1.2 is the first change of function on the top's metal and via
+layers alone, on release 1.1's spares (see the plan's revision for release
+1.2): in the cycle after a drain beat with `dr{L}_last` is taken,
+`dr{L}_valid` is low, and `ID` reads 0x5A02. `doc/interface.rst` states both
+rules for both releases. The release 1.1 sources stay as they are; `eco/`
+patches the RTL and the benches that carry either rule into `build/eco/src`
+(`make eco-sources`), and the patched RTL is synthesized with the base top's
+settings as the fix's `files.synth`. The fix stage (`flow/pua_top/eco_fix.py`,
+`make top-eco`) opens release 1.1's final top, takes 11 spares and 3 cluster
+diodes, and routes only the 33 nets whose pins change with every other net
+held; it is signed off by `signoff/pua_top_eco.toml`, whose `[frozen]` table
+starts at release 1.1's top. Run `top_fix` (`runs/top_fix.rst`) made it:
+frozen figures within their goals and every check but routing and DRC pass,
+which fail on three Metal2 spacing markers between changed and held nets
+(`signoff/pending`, `top_fix_spacing`). Release 1.2 is therefore not signed
+off, and its release run is not made. `make signoff` now runs the 1.2
+release steps; the base top's release sign-off stays as `make release-top`,
+and release 1.1 and 1.0 stay buildable from their commits.
 
 ### Release 1.1
 
@@ -265,6 +289,10 @@ commit's files.
 | `build/handoff/NAME/NAME_slow.spef`, `_typ.spef`, `_fast.spef` | sign-off's extraction of each corner |
 | `build/handoff/NAME/NAME_func.sdc`, `NAME_shift.sdc`, `NAME.sdc` | constraints of each mode and the file that both source |
 
+The views of release 1.1 come from its base top. From release 1.2,
+`make signoff` writes the top's views from the patched top (flow variant
+`eco`, `make handoff-eco`); the slice's views are release 1.1's.
+
 `doc/integration.rst` tells the chip team how to place and connect the
 block, and `doc/pins.rst` gives every pin's layer and position. The items
 still open are listed under Status.
@@ -300,6 +328,9 @@ during closure work.
 | `scripts/bist_gate.sh` | BIST passes on the final netlists at both levels |
 | `scripts/antenna_markers.py` | the top's GDS under the kit's antenna deck made strict, which counts a diode only where the judged layer reaches it (`make strict-antenna`) |
 | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, bank orientation, chains, layers |
+| `scripts/release_digest.py` | release 1.1's databases, netlists, DEF, GDS (without dates) and slice views rebuilt to the byte (`make check-release-1-1`) |
+| `scripts/eco_paths.tcl` | the paths that the release 1.2 fix changes, timed on release 1.1's top and on the fix (`make eco-paths`) |
+| `flow/pua_top/eco_fix.py` | the fix stage's own checks: every held wire unchanged, every changed net reaching each pin, antennas on the changed nets, no cell added, moved, resized or removed |
 
 Each script has a bad case under `tests/cases/` and a make target that shows
 it failing (`test-*-fails`).
