@@ -62,7 +62,9 @@ judged them clean. Routing the three nets again with an obstruction at each
 marker, in a run of the stage outside make with the same first route, raised
 the count to 10, 34 and 118 in three rounds, so that repair was not taken:
 the stage now runs the rule check in a session of its own and records its
-markers (``eco_fix_rules.txt``).
+markers (``eco_fix_rules.txt``). The stage as committed (db60153 and after),
+run again outside make at 4 threads, wrote a ``6_1_fill.odb`` identical to
+the one signed off here and recorded the same three markers.
 
 Sign-off
 --------
