@@ -440,16 +440,20 @@ frozen check can hold the base layers, placement and clock tree.
 4. Route only the nets whose pins changed, with their wires destroyed (the
    router routes a net with a wire as it stands and joins no new pin to
    it). Hold every other net, clocks, trunk and lanes included, as a
-   special net: give it its wire's shapes as special wires, detach its own
-   wire until routing ends, and remove its old global-route guides. Remove
-   the database's pin access points first: the detailed router stops on
-   those of the base route when it writes its own.
-5. After routing, show that every held wire equals the start, that each
-   changed net reaches all its pins, and that ``check_antennas`` passes, and
-   run the router's rule check (``drt::check_drc``) in a session of its own
-   on the written database: with the neighbours held as special nets, the
-   router reads their shapes one by one and can leave Metal2 spacing errors
-   that only this check and sign-off see (three in run top_fix).
+   special net: give it its wire's shapes as special wires, its patches
+   included, detach its own wire until routing ends, and remove its old
+   global-route guides. odb's wire path iterator passes over the patches
+   (the small rectangles that the router adds beside vias for the minimum
+   area), so read them from the wire's encoding: without them the router
+   routed beside patches it did not see and left three Metal2 spacing
+   errors (run top_fix). Remove the database's pin access points first: the
+   detailed router stops on those of the base route when it writes its own.
+5. After routing, show that every held wire equals the start, patches
+   included, that each changed net reaches all its pins, and that
+   ``check_antennas`` passes, and run the router's rule check
+   (``drt::check_drc``) in a session of its own on the written database,
+   where every net is a plain routed net again. A marker on a changed net
+   stops the stage.
 6. Write the result as ``6_1_fill.odb`` of a new ``FLOW_VARIANT``, with the
    base ``.sdc`` files, and run the flow's ``do-6_final.sdc do-6_report
    do-gds`` for that variant.

@@ -48,3 +48,20 @@ pua_top,setup_slack_ns,0.20655
 pua_top,synth_cells,18431
 pua_top,timed_endpoints,42953
 pua_top,wire_length_um,2.91347e+06
+pua_top_eco,bench_intake_sectors_per_kcycle,4000
+pua_top_eco,bench_workload_end_ns,36929
+pua_top_eco,bench_workload_start_ns,3593
+pua_top_eco,cell_area_um2,743068
+pua_top_eco,core_area_um2,8.35325e+06
+pua_top_eco,die_area_um2,8.48557e+06
+pua_top_eco,excepted_endpoints,14198
+pua_top_eco,exceptions,12
+pua_top_eco,hold_slack_ns,0.050451
+pua_top_eco,max_delays_ns,8
+pua_top_eco,multicycles,3
+pua_top_eco,period_ns,8.333
+pua_top_eco,power_mw,286.001
+pua_top_eco,setup_slack_ns,0.211625
+pua_top_eco,synth_cells,18462
+pua_top_eco,timed_endpoints,42953
+pua_top_eco,wire_length_um,2.91498e+06

@@ -96,11 +96,53 @@ def wire_shapes(wire):
             shape = odb.dbWirePathShape()
 
 
+# A wire also holds patches: rectangles that the detailed router adds at a
+# point of a path, mostly to meet a layer's minimum area beside a via.
+# dbWirePathItr passes over them, so they are read from the wire's own
+# encoding: the point is the last x and y set, and the rectangle's four
+# offsets from it are the RECT entry and the three operands after it. The
+# wire decoder, which reaches the same RECT entries in the same order, gives
+# each one's layer.
+WIRE_X, WIRE_Y, WIRE_RECT = 4, 5, 14
+
+
+def wire_patches(wire):
+    """Each patch of a wire as (layer, x1, y1, x2, y2)"""
+    offsets = []
+    x = y = None
+    i = 0
+    while i < wire.length():
+        op = wire.getOpcode(i) & 0x1F
+        if op == WIRE_X:
+            x = wire.getData(i)
+        elif op == WIRE_Y:
+            y = wire.getData(i)
+        elif op == WIRE_RECT:
+            if x is None or y is None or i + 3 >= wire.length():
+                fail("net %s: a patch without a point" % wire.getNet().getName())
+            d = [wire.getData(i + k) for k in range(4)]
+            offsets.append((x + d[0], y + d[1], x + d[2], y + d[3]))
+            i += 3
+        i += 1
+    layers = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op == odb.dbWireDecoder.RECT:
+            layers.append(decoder.getLayer())
+    if len(layers) != len(offsets):
+        fail("net %s: %d patches in the encoding, %d in the decoder" % (wire.getNet().getName(), len(offsets), len(layers)))
+    return [(layer,) + box for layer, box in zip(layers, offsets)]
+
+
 def wire_digest(net):
     wire = net.getWire()
     if wire is None:
         return ""
-    shapes = []
+    shapes = ["R %s %d %d %d %d" % (layer.getName(), x1, y1, x2, y2) for layer, x1, y1, x2, y2 in wire_patches(wire)]
     for shape in wire_shapes(wire):
         s = shape.shape
         if s.isVia():
@@ -150,8 +192,10 @@ lanes = [
 # Lane 3 takes dr_last from its port net, after the output buffer. With its
 # neighbours held, the detailed router finds no legal access to the AND3 pin
 # on the register's own net beside the dr3_ready input's via, although the
-# base route has one there (a run with no edit and only that net free left
-# the same Metal2 spacing marker).
+# base route has one there: a run with no edit and only that net free left a
+# Metal2 spacing marker, and a run of this stage with the held nets' patches
+# in place (below) and dr_last taken from the register stood at one
+# violation through 43 rounds of the detailed router.
 LAST_FROM_PORT = {3: "output1114"}
 taken = []
 new_connections = []  # (net, receiving iterm)
@@ -325,6 +369,7 @@ def route_held(to_route, label):
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
     held = []
+    patches = 0
     for net in block.getNets():
         if net.isSpecial() or net.getName() in names or net.getWire() is None:
             continue
@@ -337,6 +382,9 @@ def route_held(to_route, label):
                 odb.dbSBox_create(swire, via, shape.point.x(), shape.point.y(), "NONE")
             else:
                 odb.dbSBox_create(swire, s.getTechLayer(), s.xMin(), s.yMin(), s.xMax(), s.yMax(), "NONE")
+        for layer, x1, y1, x2, y2 in wire_patches(net.getWire()):
+            odb.dbSBox_create(swire, layer, x1, y1, x2, y2, "NONE")
+            patches += 1
         net.setSpecial()
         net.clearGuides()
         saved = net.getWire()
@@ -345,8 +393,8 @@ def route_held(to_route, label):
     access_points = list(block.getAccessPoints())
     for ap in access_points:
         odb.dbAccessPoint_destroy(ap)
-    say("%s: %d nets to route, %d nets held as special nets, %d pin access points removed"
-        % (label, len(to_route), len(held), len(access_points)))
+    say("%s: %d nets to route, %d nets held as special nets with %d patches, %d pin access points removed"
+        % (label, len(to_route), len(held), patches, len(access_points)))
 
     tcl("set_thread_count %d" % threads)
     tcl("set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5")
@@ -390,13 +438,13 @@ def route_held(to_route, label):
 
 
 # Check the rules around the changed nets with every net as it will stand
-# The detailed router reads the held nets' shapes one by one, and so misses
-# spacings that depend on the merged shape of a neighbour (sign-off's
-# routing check and the kit's deck found three Metal2 spacing markers
-# between changed and held nets after a route that the router reported clean,
-# run top_fix). The router's own rule check, on the released database in a
-# session of its own, reads them merged and finds the same three. Only
-# markers that name a changed net count.
+# The check runs the detailed router's own rule check on the written
+# database, in a session of its own, so that it reads every net as a plain
+# routed net and not the router's held copy. Only markers that name a changed
+# net count. It found the three Metal2 spacing markers of run top_fix, which
+# sign-off's routing check and the kit's deck found too: the held copy then
+# lacked the neighbours' patches (wire_patches), so the router routed beside
+# patches that it did not see.
 def check_rules(label):
     xs = []
     ys = []
@@ -443,16 +491,15 @@ def check_rules(label):
 changed_names = {n.getName() for n in changed}
 route_held(changed, "route")
 
-# The markers are recorded, not repaired: a second route of the nets that
-# they name, kept out of each marker's place by an obstruction, raised them
-# from 3 to 118 in three rounds (a run of this stage outside make, with the
-# same route), so sign-off's routing and deck checks judge them.
+# A marker stops the stage: the layout would fail sign-off's routing and
+# deck checks.
 markers = check_rules("rules")
 with open("%s/eco_fix_rules.txt" % reports, "w") as out:
     for kind, nets, layer, box in markers:
         out.write("%s on %s between %s at (%.3f, %.3f) um\n" % (kind, layer, " and ".join(nets), box[0], box[1]))
 if markers:
-    say("OPEN: %d rule markers on changed nets stay in the layout (eco_fix_rules.txt)" % len(markers))
+    design.writeDb("%s/eco_fix_failed.odb" % reports)
+    fail("%d rule markers on changed nets (eco_fix_rules.txt)" % len(markers))
 
 # No net other than the changed ones differs from the start
 moved = [n.getName() for n in block.getNets() if not n.isSpecial() and n.getName() not in changed_names
