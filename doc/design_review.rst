@@ -413,12 +413,13 @@ four cases below.
      - Every net that the fix does not change is held as a special net while
        it routes, and the goal on nets rerouted is the count of nets whose
        pins change (33).
-     - sign-off of ``pua_top_eco`` (run top_fix)
-     - fixed for the hold: every one of 27,862 held wires is compared with
-       the start by the stage, and sign-off's frozen check and goals pass
-       (0 cells added, removed, moved or resized; nets rerouted within 33).
-       Open: the first route left three Metal2 spacing markers between
-       changed and held nets (see ``signoff/pending``)
+     - sign-off of ``pua_top_eco`` (runs top_fix and top_fix_patches)
+     - fixed: every one of 27,862 held wires, its patches included, is
+       compared with the start by the stage, and sign-off's frozen check and
+       goals pass (0 cells added, removed, moved or resized; nets rerouted
+       within 33). The first route (run top_fix) left three Metal2 spacing
+       markers, since the held copies lacked the neighbours' patches; with
+       them held, run top_fix_patches passes sign-off
    * - F3
      - A diode joined after detailed routing has no wire, and one at the
        driver end does not protect a long Metal2 piece at the far gate.

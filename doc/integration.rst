@@ -496,10 +496,10 @@ release_1_1). What stays open:
 
 * The top's static drop on VDD is 0.7925% against its share of 0.8% (run
   release_1_1), at a clock buffer in the strip.
-* Release 1.2's fix of the top fails sign-off on three Metal2 spacing
-  markers between changed and held nets (run top_fix), so release 1.2 is
-  not signed off and its views are not a release. The trunk and lane checks
-  pass on the patched top, which closes design review E3.
+* Release 1.2's fix of the top passes sign-off (run top_fix_patches), but
+  release 1.2's run from a clean checkout is not made yet, so 1.2 is not
+  signed off and its views are not a release. The trunk and lane checks
+  pass on the patched top (run top_fix), which closes design review E3.
 * 315 of the top's 341 inputs (run release_1_1) reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

@@ -66,6 +66,10 @@ markers (``eco_fix_rules.txt``). The stage as committed (db60153 and after),
 run again outside make at 4 threads, wrote a ``6_1_fill.odb`` identical to
 the one signed off here and recorded the same three markers.
 
+The cause was found later (run top_fix_patches): each marker lay against a
+held net's patch, a rectangle that the router adds beside a via, which the
+held copy lacked, so the obstruction rounds above worked on the wrong cause.
+
 Sign-off
 --------
 

@@ -56,7 +56,7 @@ figure recorded for them, so rows that name those runs hold for the release.
 | Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `release_1_1` |
 | Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.045 ns (slow, inside the slices), hold +0.050 ns (fast); at the slice boundary hold +0.151 ns out of the slices and +0.186 ns into them, setup over 4.2 ns | `make flat-timing`, `release_1_1` |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (`--release`): slice 31 checks, top 31 checks | `release_1_1`, 4383274 |
-| Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF FAIL on 3 Metal2 spacing markers (routing, drc), 29 checks passed; setup +0.212 ns, hold +0.050 ns, drop 0.7926% (VDD), port skew 0.411 ns (ring_clk), clock slew 100.3 ps | `top_fix` (sign-off of `pua_top_eco`), not a release |
+| Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF PASS pua_top_eco, 31 checks; setup +0.212 ns, hold +0.050 ns, drop 0.7927% (VDD), port skew 0.411 ns (ring_clk), clock slew 100.3 ps | `top_fix_patches` (sign-off of `pua_top_eco`), not a release |
 
 ## Sizing
 
@@ -86,8 +86,8 @@ square.
 ## Status
 
 Release 1.1 is signed off at both levels; release 1.2's metal-only fix of
-the top is built and fails sign-off on three Metal2 spacing markers (run
-`top_fix`, see Releases). Release 1.1, one `make signoff` from a clean
+the top passes sign-off (run `top_fix_patches`, see Releases), and release
+1.2's own run from a clean checkout is not made yet. Release 1.1, one `make signoff` from a clean
 checkout of commit 4383274 (run `release_1_1`), gave SIGNOFF PASS with the
 release bars on the slice (`signoff/pua_slice_eco.toml`, 31 checks) and on
 the top (`signoff/pua_top.toml`, 31 checks, the slice's level check reading
@@ -188,11 +188,14 @@ settings as the fix's `files.synth`. The fix stage (`flow/pua_top/eco_fix.py`,
 `make top-eco`) opens release 1.1's final top, takes 11 spares and 3 cluster
 diodes, and routes only the 33 nets whose pins change with every other net
 held; it is signed off by `signoff/pua_top_eco.toml`, whose `[frozen]` table
-starts at release 1.1's top. Run `top_fix` (`runs/top_fix.rst`) made it:
-frozen figures within their goals and every check but routing and DRC pass,
-which fail on three Metal2 spacing markers between changed and held nets
-(`signoff/pending`, `top_fix_spacing`). Release 1.2 is therefore not signed
-off, and its release run is not made. `make signoff` now runs the 1.2
+starts at release 1.1's top. Run `top_fix` (`runs/top_fix.rst`) made it
+first: frozen figures within their goals and every check but routing and
+DRC passed, which failed on three Metal2 spacing markers between changed and
+held nets, since the held copy of each neighbour lacked the small patches
+that the router adds beside vias. With the patches held, run
+`top_fix_patches` (`runs/top_fix_patches.rst`) gives SIGNOFF PASS on
+`pua_top_eco` (31 checks). Release 1.2's run from a clean checkout is not
+made yet (`signoff/pending`, `release_1_2`), so 1.2 is not signed off. `make signoff` now runs the 1.2
 release steps; the base top's release sign-off stays as `make release-top`,
 and release 1.1 and 1.0 stay buildable from their commits.
 
