@@ -31,6 +31,16 @@ held wire is compared with the start. Its rule check (``drt::check_drc`` in
 a session of its own on the written database) now stops the stage on any
 marker of a changed net; on run top_fix's route it found the three.
 
+``make test-eco-rules-fails`` runs a copy of the stage that holds the
+neighbours without their patches, as run top_fix did. It stopped as it
+must::
+
+  eco_fix:   Metal Spacing on Metal2 between net747 and clknet_5_4__leaf_g_drain\[0\].u_lane.g_entry\[0\].entry_clk at (223.100, 69.400)
+  eco_fix:   Metal Spacing on Metal2 between _04561_ and _04749_ at (1721.660, 303.805)
+  eco_fix:   Metal Spacing on Metal2 between _04417_ and spare_54_lo1 at (1740.860, 299.605)
+  eco_fix: FAIL 3 rule markers on changed nets (eco_fix_rules.txt)
+  test-eco-rules-fails: PASS, the stage stopped on the bad route
+
 Lane 3 still takes ``dr_last`` after its port buffer. A run of the stage
 outside make with the patches held and lane 3's ``dr_last`` taken from the
 register's own net stood at one violation through 43 rounds of the detailed

@@ -137,6 +137,32 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	@echo "== pua_top, release 1.2: report and GDS of the fix =="
 	$(TOP_ORFS) NUM_CORES=4 FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_final.sdc do-6_report do-gds
 
+# The stage's rule check must stop it on a bad route
+# A copy of the stage that holds the neighbours without their patches, as
+# run top_fix did, routes beside patches that the router does not see; the
+# rule check on the written database must find the markers and stop the
+# stage. The copy is made in the case's own folder, and the case fails if
+# the edit does not apply.
+ECO_RULES_CASE := $(BUILD)/eco-bench/rules_case
+.PHONY: test-eco-rules-fails
+test-eco-rules-fails: top-sources
+	@echo "== the fix stage without the neighbours' patches, expected to stop on rule markers =="
+	@rm -rf $(ECO_RULES_CASE)
+	@mkdir -p $(ECO_RULES_CASE)
+	@sed 's/^\( *for layer, x1, y1, x2, y2 in \)wire_patches(net.getWire()):$$/\1[]:  # deliberate test bug/' \
+	  $(TOP_WORK)/inputs/flow/pua_top/eco_fix.py > $(ECO_RULES_CASE)/eco_fix.py
+	@grep -q "in \[\]:  # deliberate test bug" $(ECO_RULES_CASE)/eco_fix.py || \
+	  { echo "test-eco-rules-fails: FAIL, the bad copy of the stage could not be made"; exit 1; }
+	@status=0; ECO_START_DB=$(TOP_RESULTS)/6_final.odb ECO_RESULTS=$(ECO_RULES_CASE) ECO_REPORTS=$(ECO_RULES_CASE) \
+	  ECO_RECORD=$(ECO_RULES_CASE)/eco_fix.txt ECO_THREADS=$(TOP_ECO_THREADS) ECO_DIODE_UM=100 \
+	  openroad -python -no_init -exit -threads $(TOP_ECO_THREADS) $(ECO_RULES_CASE)/eco_fix.py \
+	  > $(ECO_RULES_CASE)/eco_fix.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "eco_fix: FAIL [0-9]* rule markers on changed nets" $(ECO_RULES_CASE)/eco_fix.log; then \
+	  tail -5 $(ECO_RULES_CASE)/eco_fix.log; echo "test-eco-rules-fails: FAIL, the stage did not stop on rule markers"; exit 1; fi
+	@grep "eco_fix: FAIL\|^eco_fix:   " $(ECO_RULES_CASE)/eco_fix.log
+	@test ! -f $(ECO_RULES_CASE)/6_1_fill.odb || { echo "test-eco-rules-fails: FAIL, the stage wrote its database"; exit 1; }
+	@echo "test-eco-rules-fails: PASS, the stage stopped on the bad route"
+
 # Early sign-off of the patched synthesized top
 early-top-eco: top-eco-yosys
 	@echo "== pua_top, release 1.2: early sign-off of the patched synthesized netlist =="

@@ -333,7 +333,7 @@ during closure work.
 | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, bank orientation, chains, layers |
 | `scripts/release_digest.py` | release 1.1's databases, netlists, DEF, GDS (without dates) and slice views rebuilt to the byte (`make check-release-1-1`) |
 | `scripts/eco_paths.tcl` | the paths that the release 1.2 fix changes, timed on release 1.1's top and on the fix (`make eco-paths`) |
-| `flow/pua_top/eco_fix.py` | the fix stage's own checks: every held wire unchanged, every changed net reaching each pin, antennas on the changed nets, no cell added, moved, resized or removed |
+| `flow/pua_top/eco_fix.py` | the fix stage's own checks: every held wire unchanged, patches included, every changed net reaching each pin, antennas on the changed nets, the router's rule check on the written database (a marker on a changed net stops the stage; `make test-eco-rules-fails` shows it stopping on a route without the neighbours' patches), no cell added, moved, resized or removed |
 
 Each script has a bad case under `tests/cases/` and a make target that shows
 it failing (`test-*-fails`).
