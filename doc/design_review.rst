@@ -370,10 +370,11 @@ review found the three cases below.
      - The top's ECO procedure routes only the changed nets with the trunk
        and lanes held as special nets, and the ECO's sign-off runs
        ``check_trunks`` and ``check_lanes`` again.
-     - the first metal-only fix at the top (run top_fix)
+     - the first metal-only fix at the top (runs top_fix and release_1_2)
      - fixed by the fix stage, which holds every unchanged net, trunk and
        lanes included, and shows each held wire unchanged; ``check_trunks``
-       and ``check_lanes`` pass on the patched top (run top_fix)
+       and ``check_lanes`` pass on the patched top (runs top_fix and
+       release_1_2)
 
 Review for release 1.2
 ----------------------
@@ -402,7 +403,7 @@ four cases below.
        patches every file that carries either rule (RTL, the top's bench,
        the ring model, the gate-level BIST and four-state benches).
      - ``make function-top-eco``, ``test-eco-bench-fails``, ``fourstate-eco``
-       and ``bist-gate-top-eco`` (run top_fix)
+       and ``bist-gate-top-eco`` (runs top_fix and release_1_2)
      - fixed: the patched bench passes on the patched RTL (4,000 sectors a
        kcycle, 30 of 30 mutants caught) and fails on release 1.1's RTL on
        both rules; gate-level BIST of the patched top reads ``ID`` 0x5A02
@@ -413,20 +414,22 @@ four cases below.
      - Every net that the fix does not change is held as a special net while
        it routes, and the goal on nets rerouted is the count of nets whose
        pins change (33).
-     - sign-off of ``pua_top_eco`` (runs top_fix and top_fix_patches)
+     - sign-off of ``pua_top_eco`` (runs top_fix, top_fix_patches and
+       release_1_2)
      - fixed: every one of 27,862 held wires, its patches included, is
        compared with the start by the stage, and sign-off's frozen check and
        goals pass (0 cells added, removed, moved or resized; nets rerouted
        within 33). The first route (run top_fix) left three Metal2 spacing
        markers, since the held copies lacked the neighbours' patches; with
-       them held, run top_fix_patches passes sign-off
+       them held, runs top_fix_patches and release_1_2 pass sign-off
    * - F3
      - A diode joined after detailed routing has no wire, and one at the
        driver end does not protect a long Metal2 piece at the far gate.
      - Diodes are chosen in the edit, beside the receiving gate of each new
        connection over about 100 um, before the route, and the stage checks
        antennas on the changed nets.
-     - the fix stage and the strict antenna deck (run top_fix)
+     - the fix stage and the strict antenna deck (runs top_fix and
+       release_1_2)
      - fixed: three cluster diodes joined in the edit (new connections of
        117, 262 and 112 um), ``check_antennas`` clean on all 33 changed nets,
        LVS clean, strict antenna deck passes on the patched top
@@ -438,6 +441,7 @@ four cases below.
        ``--early`` and the patched bench's bad cases; the hand-off views' and
        floorplan checks run on the patched top.
      - CI; ``make signoff`` of release 1.2
-     - CI part fixed (steps ``function-top-eco``, ``early-top-eco``,
-       ``test-eco-bench-fails``, ``fourstate-eco``); the release run of 1.2
-       is not made yet
+     - fixed: CI runs steps ``function-top-eco``, ``early-top-eco``,
+       ``test-eco-bench-fails`` and ``fourstate-eco``; release 1.2's ``make
+       signoff`` (run release_1_2) ran the hand-off views' and floorplan
+       checks on the patched top, and both passed

@@ -15,7 +15,14 @@ signoff`` from a clean checkout of commit 4383274, which rebuilt the slice
 of run slice_antenna_macros and the top of run top_antenna_macros byte for
 byte and repeated every figure recorded for them. It adds spare cells to
 both levels' base layers, and its top is signed off on the slice views
-described below. Each table names the run that made it.
+described below. Release 1.2 is run release_1_2, one ``make signoff`` from
+a clean checkout of commit dff0e67: it rebuilt release 1.1 to the byte and
+changed the top on its metal and via layers alone, on the release 1.1
+spares (see Spare cells), with the idle drain cycle and ``ID`` 0x5A02 that
+the interface document states. Its top's views come from the patched top.
+A table below that names release_1_1 gives release 1.1's top; the patched
+top's sign-off figures, own scripts and hand-off checks are in the record of
+run release_1_2. Each table names the run that made it.
 
 Hand-off views
 --------------
@@ -329,6 +336,10 @@ Sum of the levels (``make ir-sum``)    1.237    1.091
 Merged grid, one solution              1.060    1.069
 =====================================  =======  =======
 
+The patched top of release 1.2 (run release_1_2) drops 0.7927% on VDD and
+0.742% on VSS in its own sign-off; the sum of the levels on VDD (1.237%)
+and the merged grid's drops are unchanged.
+
 Every supply stripe, strap and via must carry less than half the DC current
 limit of the technology LEF at 1.25 times the workload's current. The worst
 segment of each grid, run release_1_1 (``make current-density``):
@@ -405,7 +416,7 @@ byte for byte, by ``make spare-table`` and give each cluster's centre.
 
 .. include:: spares_top.rst
 
-Release 1.2's fix (run top_fix) took 11 spares of the top and 3 of its
+Release 1.2's fix (runs top_fix and release_1_2) took 11 spares of the top and 3 of its
 cluster diodes, and no slice spare: the A21OI of clusters 22, 24, 36 and 59,
 the inverters ``spare_23_inv0``, ``spare_24_inv0``, ``spare_36_inv1`` and
 ``spare_59_inv1``, ``spare_54_nor0``, ``spare_54_inv0`` and the tie cell
@@ -418,7 +429,7 @@ decode through a NOR2 and an inverter. The other 1,720 spare cells of the top
 and all 1,071 of the slice remain, every one of the top's 102 clusters keeps
 its flop, buffer, XOR2, MUX2 and both NAND2, and ``make
 check-spares`` with ``TOP_SPARES_USED`` naming the taken ones passes on the
-patched top (run top_fix).
+patched top (runs top_fix and release_1_2).
 
 A metal-only fix goes as follows (``flow/pua_top/eco_fix.py`` is the one of
 release 1.2). It adds no cell, moves none and changes no fill, so sign-off's
@@ -491,15 +502,12 @@ Neighbour duties
 Open items
 ----------
 
-Both levels pass sign-off with the release bars (release 1.1, run
-release_1_1). What stays open:
+Both levels pass sign-off with the release bars (release 1.2, run
+release_1_2, the top with its metal-only fix). The trunk and lane checks
+pass on the patched top, which closes design review E3. What stays open:
 
-* The top's static drop on VDD is 0.7925% against its share of 0.8% (run
-  release_1_1), at a clock buffer in the strip.
-* Release 1.2's fix of the top passes sign-off (run top_fix_patches), but
-  release 1.2's run from a clean checkout is not made yet, so 1.2 is not
-  signed off and its views are not a release. The trunk and lane checks
-  pass on the patched top (run top_fix), which closes design review E3.
+* The top's static drop on VDD is 0.7927% against its share of 0.8% (run
+  release_1_2; 0.7925% in release 1.1), at a clock buffer in the strip.
 * 315 of the top's 341 inputs (run release_1_1) reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

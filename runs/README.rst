@@ -68,6 +68,8 @@ release_1_1, slice             sign-off    +0.045    0.0       +0.047     373   
 release_1_1, top               sign-off    +0.207    0.0       +0.050     0         0    release bars, clean checkout
 top_fix                        sign-off    +0.212    0.0       +0.050     0         3    metal-only fix, 33 nets, FAIL
 top_fix_patches                sign-off    +0.212    0.0       +0.050     0         0    patches held, SIGNOFF PASS
+release_1_2, slice             sign-off    +0.045    0.0       +0.047     373       0    release bars, clean checkout
+release_1_2, patched top       sign-off    +0.212    0.0       +0.050     0         0    release bars, 1.1 rebuilt
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss

@@ -37,26 +37,26 @@ figure recorded for them, so rows that name those runs hold for the release.
 |---|---|---|---|
 | Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, `release_1_1` (RTL dce24c4) |
 | Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, `release_1_1` |
-| Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 24,880 placed besides fill: 1,071 spare cells in 63 clusters and 23,809 others, 381 of them diodes | `release_1_1`, 4383274 |
-| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 29,853 placed besides fill: 1,734 spare cells in 102 clusters and 28,119 others, 1,187 of them diodes | `release_1_1`, 4383274 |
+| Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 24,880 placed besides fill: 1,071 spare cells in 63 clusters and 23,809 others, 381 of them diodes | `release_1_1`, 4383274, rebuilt to the byte in `release_1_2` |
+| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 29,853 placed besides fill: 1,734 spare cells in 102 clusters (14 of them taken by release 1.2's fix) and 28,119 others, 1,187 of them diodes | `release_1_1`, 4383274; unchanged in `release_1_2` |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16, the lowest allowed value | sizing below |
 | Partition utilization | 53% | 53.1% at the floorplan; 61.90% routed with spares and banks, 61.02% without spares (`check_spares`) | `slice_channels_wide` (f489007), `release_1_1` |
 | Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | sign-off goals, `release_1_1` |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Spare cells | clusters at most 150 um apart, every logic cell within 110 um of one | slice 63 clusters, farthest logic cell 101.3 um; top 102 clusters, 102.7 um; every input tied, flops on the tree (`check_spares`) | `release_1_1` |
-| Slice slack | not negative | setup +0.045 ns, hold +0.047 ns (fast corner) | `release_1_1`, SIGNOFF PASS |
+| Spare cells | clusters at most 150 um apart, every logic cell within 110 um of one | slice 63 clusters, farthest logic cell 101.3 um; top 102 clusters, 102.7 um; every input tied, flops on the tree (`check_spares`); 14 of the top's taken by release 1.2's fix and named, the rest untouched | `release_1_2` |
+| Slice slack | not negative | setup +0.045 ns, hold +0.047 ns (fast corner) | `release_1_2`, SIGNOFF PASS |
 | Global-route overflow | none | slice 373 after repair on global routes (detailed routing and the ECO clean), top none | `release_1_1` |
-| Slice DRC, LVS, antennas | clean | clean: DRC (main rules in the release run; main and extra rules, 862 in all, in `slice_antenna_macros`), LVS, antenna, routing | `release_1_1`, SIGNOFF PASS |
-| Slice power, IR drop | 0.8% a level at workload power | 58.61 mW, drop 0.445% (VDD) and 0.349% (VSS) | `release_1_1`, SIGNOFF PASS |
-| Top slack | not negative | setup +0.207 ns, hold +0.050 ns (fast corner), in both modes | `release_1_1`, SIGNOFF PASS |
-| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew 0.161 ns (core_clk), 0.411 ns (ring_clk, at most 0.75), clock slew 100.3 ps | `release_1_1` |
-| Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1; strict antenna deck worst 203.5 (at most 220) | `release_1_1` |
-| Top power, IR drop | 0.8% a level, 1.6% summed | 285.99 mW, drop 0.7925% (VDD) and 0.742% (VSS); summed with the slice 1.237% (VDD) and 1.091% (VSS) (`make ir-sum`) | `release_1_1` |
-| Current density | half the LEF limit at 1.25 times the workload's current | within at both levels and on the merged grid: worst 0.941 (slice), 0.931 (top), 0.906 (merged); merged drop 1.060% (VDD), 1.069% (VSS) | `make current-density`, `release_1_1` |
-| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `release_1_1` |
-| Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.045 ns (slow, inside the slices), hold +0.050 ns (fast); at the slice boundary hold +0.151 ns out of the slices and +0.186 ns into them, setup over 4.2 ns | `make flat-timing`, `release_1_1` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (`--release`): slice 31 checks, top 31 checks | `release_1_1`, 4383274 |
-| Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF PASS pua_top_eco, 31 checks; setup +0.212 ns, hold +0.050 ns, drop 0.7927% (VDD), port skew 0.411 ns (ring_clk), clock slew 100.3 ps | `top_fix_patches` (sign-off of `pua_top_eco`), not a release |
+| Slice DRC, LVS, antennas | clean | clean: DRC (main rules in the release run; main and extra rules, 862 in all, in `slice_antenna_macros`), LVS, antenna, routing | `release_1_2`, SIGNOFF PASS |
+| Slice power, IR drop | 0.8% a level at workload power | 58.61 mW, drop 0.445% (VDD) and 0.349% (VSS) | `release_1_2`, SIGNOFF PASS |
+| Top slack | not negative | patched top: setup +0.212 ns, hold +0.050 ns (fast corner), in both modes (release 1.1: +0.207 and +0.050 ns) | `release_1_2`, SIGNOFF PASS |
+| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew 0.161 ns (core_clk), 0.411 ns (ring_clk, at most 0.75), clock slew 100.3 ps, as in release 1.1 | `release_1_2` |
+| Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1; strict antenna deck worst 203.5 (at most 220) | `release_1_2` |
+| Top power, IR drop | 0.8% a level, 1.6% summed | 286.00 mW, drop 0.7927% (VDD; 0.7925% in release 1.1) and 0.742% (VSS); summed with the slice 1.237% (VDD) (`make ir-sum`) | `release_1_2` |
+| Current density | half the LEF limit at 1.25 times the workload's current | within at both levels and on the merged grid: worst 0.941 (slice), 0.931 (top), 0.906 (merged); merged drop 1.060% (VDD), 1.069% (VSS) | `make current-density`, `release_1_2` |
+| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02 on the patched top) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `release_1_2` |
+| Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.045 ns (slow, inside the slices), hold +0.050 ns (fast); at the slice boundary hold +0.151 ns out of the slices and +0.186 ns into them, setup over 4.2 ns | `make flat-timing`, `release_1_2` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (`--release`): slice 31 checks, patched top 32 checks (release 1.1's top 31) | `release_1_2`, dff0e67 |
+| Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF PASS pua_top_eco with the release bars, 32 checks; 11 spares and 3 diodes taken; lane paths +3.348 to +3.808 ns setup | `release_1_2`, dff0e67 (layout of `top_fix_patches`) |
 
 ## Sizing
 
@@ -85,9 +85,12 @@ square.
 
 ## Status
 
-Release 1.1 is signed off at both levels; release 1.2's metal-only fix of
-the top passes sign-off (run `top_fix_patches`, see Releases), and release
-1.2's own run from a clean checkout is not made yet. Release 1.1, one `make signoff` from a clean
+Release 1.2 is signed off: one `make signoff` from a clean checkout of
+commit dff0e67 (run `release_1_2`, see Releases) rebuilt release 1.1 to the
+byte, applied the metal-only fix of the top, gave SIGNOFF PASS with the
+release bars on the slice (31 checks) and on the patched top
+(`signoff/pua_top_eco.toml`, 32 checks), and every own script passed on the
+patched top. Release 1.1, one `make signoff` from a clean
 checkout of commit 4383274 (run `release_1_1`), gave SIGNOFF PASS with the
 release bars on the slice (`signoff/pua_slice_eco.toml`, 31 checks) and on
 the top (`signoff/pua_top.toml`, 31 checks, the slice's level check reading
@@ -175,29 +178,50 @@ stage's DEF shown byte-identical on release 1.0's inputs (run
 
 ## Releases
 
-### Release 1.2 (in progress, not signed off)
+### Release 1.2
 
-Release 1.2 is the first change of function on the top's metal and via
-layers alone, on release 1.1's spares (see the plan's revision for release
-1.2): in the cycle after a drain beat with `dr{L}_last` is taken,
-`dr{L}_valid` is low, and `ID` reads 0x5A02. `doc/interface.rst` states both
-rules for both releases. The release 1.1 sources stay as they are; `eco/`
-patches the RTL and the benches that carry either rule into `build/eco/src`
-(`make eco-sources`), and the patched RTL is synthesized with the base top's
-settings as the fix's `files.synth`. The fix stage (`flow/pua_top/eco_fix.py`,
-`make top-eco`) opens release 1.1's final top, takes 11 spares and 3 cluster
-diodes, and routes only the 33 nets whose pins change with every other net
-held; it is signed off by `signoff/pua_top_eco.toml`, whose `[frozen]` table
-starts at release 1.1's top. Run `top_fix` (`runs/top_fix.rst`) made it
-first: frozen figures within their goals and every check but routing and
-DRC passed, which failed on three Metal2 spacing markers between changed and
-held nets, since the held copy of each neighbour lacked the small patches
-that the router adds beside vias. With the patches held, run
-`top_fix_patches` (`runs/top_fix_patches.rst`) gives SIGNOFF PASS on
-`pua_top_eco` (31 checks). Release 1.2's run from a clean checkout is not
-made yet (`signoff/pending`, `release_1_2`), so 1.2 is not signed off. `make signoff` now runs the 1.2
-release steps; the base top's release sign-off stays as `make release-top`,
-and release 1.1 and 1.0 stay buildable from their commits.
+Release 1.2 is run `release_1_2` (`runs/release_1_2.rst`): one `make
+signoff` from a clean checkout of commit dff0e67, on an empty `build/`,
+from 13:46 to 16:14 UTC (2 hours 28 minutes). Every step passed.
+
+* What changed from 1.1, and why: the first change of function on the top's
+  metal and via layers alone, on release 1.1's spares (see the plan's
+  revision for release 1.2). In the cycle after a drain beat with
+  `dr{L}_last` is taken, `dr{L}_valid` is low, so that the drain receivers
+  can switch their page buffer; `ID` reads 0x5A02. `doc/interface.rst`
+  states both rules for both releases. No outline, pin, clock, mode,
+  base-layer cell or RTL file of release 1.1 changes, and the slice is
+  release 1.1's.
+* How it is built: the release 1.1 sources stay as they are; `eco/` patches
+  the RTL and the benches that carry either rule into `build/eco/src`
+  (`make eco-sources`), and the patched RTL is synthesized with the base
+  top's settings as the fix's `files.synth`. The fix stage
+  (`flow/pua_top/eco_fix.py`, `make top-eco`) opens release 1.1's final top,
+  takes 11 spares and 3 cluster diodes, and routes only the 33 nets whose
+  pins change, with every other net held, patches included. It is signed off
+  by `signoff/pua_top_eco.toml`, whose `[frozen]` table starts at release
+  1.1's top. `make signoff` runs it all: the slice and the base top from
+  the RTL, the check of release 1.1's digests, the fix, both release
+  sign-offs, the hand-off from the patched top and the own scripts.
+* Sign-off, with the release bars: `SIGNOFF PASS pua_slice_eco: 31 passed`
+  and `SIGNOFF PASS pua_top_eco: 32 passed; not applicable: rebuilt,
+  faults`, each record check holding the figures to `runs/signoff.csv`.
+  Frozen figures: 0 cells added, removed, resized or moved, 33 nets
+  rerouted of 33. Setup +0.212 ns, hold +0.050 ns, VDD drop 0.7927%
+  against 0.8%, ring port skew 0.411 ns, as in 1.1 but for setup (+0.207)
+  and the drop (0.7925%).
+* The slice, the base top and their views equal release 1.1's to the byte
+  (`make check-release-1-1`), and the patched top equals run
+  `top_fix_patches`'s.
+* The runs that led there: `top_fix` (`runs/top_fix.rst`) failed routing
+  and DRC on three Metal2 spacing markers, since the held copy of each
+  neighbour lacked the small patches that the router adds beside vias;
+  `top_fix_patches` (`runs/top_fix_patches.rst`) held them and passed.
+
+To rebuild: clone commit dff0e67 beside the specification's lock, link
+`build/` to an empty folder and run `make signoff`. The base top's release
+sign-off stays as `make release-top`, and release 1.1 and 1.0 stay
+buildable from their commits.
 
 ### Release 1.1
 
@@ -292,9 +316,10 @@ commit's files.
 | `build/handoff/NAME/NAME_slow.spef`, `_typ.spef`, `_fast.spef` | sign-off's extraction of each corner |
 | `build/handoff/NAME/NAME_func.sdc`, `NAME_shift.sdc`, `NAME.sdc` | constraints of each mode and the file that both source |
 
-The views of release 1.1 come from its base top. From release 1.2,
-`make signoff` writes the top's views from the patched top (flow variant
-`eco`, `make handoff-eco`); the slice's views are release 1.1's.
+The top's views of release 1.2 (run `release_1_2`) come from the patched
+top (flow variant `eco`, `make handoff-eco`), signed off as `pua_top_eco`;
+the slice's views are release 1.1's, rebuilt to the byte. The views of
+release 1.1 came from its base top.
 
 `doc/integration.rst` tells the chip team how to place and connect the
 block, and `doc/pins.rst` gives every pin's layer and position. The items
