@@ -146,7 +146,9 @@ Second review
        descriptor, misses the six-cycle limit, and waits without bound if
        slice 0 is stalled.
      - Each lane has a two-entry queue per destination slice, and
-       ``in{L}_ready`` falls before any of them can overflow.
+       ``in{L}_ready`` falls before any of them can overflow. A descriptor
+       for slice 1 can still wait while slice 0 is stalled, but at the pin,
+       before acceptance, from which the six-cycle limit counts.
      - ``latency`` run, head-of-line case, with the RTL's latency assertions
    * - S2
      - high
@@ -206,9 +208,9 @@ Review of the first full pass
 -----------------------------
 
 The first full pass (runs ``slice_layer_rc`` and ``top_layer_rc``) was read
-from its run records, the pending list, the pictures and the scripts. The
-plan's revision after that pass took the findings C1 to C7 in, and its own
-review added V1 and V2. Each row names the fix and the run that shows it;
+from its run records, the pending list, the pictures and the scripts, which
+gave the findings C1 to C7. V1 and V2, on the channel's supply and the
+trunk, were added after it. Each row names the fix and the run that shows it;
 a row without a run is still open, and its miss stands in
 ``signoff/pending``.
 
@@ -317,9 +319,9 @@ a row without a run is still open, and its miss stands in
 Review for release 1.1
 ----------------------
 
-The plan's revision for release 1.1 adds spare cells to both levels' base
-layers and signs the top off on the slice views that the chip team gets. Its
-review found the three cases below.
+Release 1.1 adds spare cells to both levels' base layers (the
+specification's Spare cells section) and signs the top off on the slice
+views that the chip team gets. Its review found the three cases below.
 
 .. list-table::
    :header-rows: 1
@@ -379,10 +381,10 @@ review found the three cases below.
 Review for release 1.2
 ----------------------
 
-The plan's revision for release 1.2 makes the first change of function on
-the top's metal and via layers alone: an idle drain cycle after each taken
-last beat, and ``ID`` 0x5A02, on the release 1.1 spares. Its review found the
-four cases below.
+Release 1.2 makes the first change of function on the top's metal and via
+layers alone, on the release 1.1 spares: an idle drain cycle after each taken
+last beat, and ``ID`` 0x5A02 (the specification's Top-level units, Drain
+lanes). Its review found the four cases below.
 
 .. list-table::
    :header-rows: 1

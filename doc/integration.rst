@@ -289,9 +289,10 @@ header queue. You start a run by writing 1 to a bit of ``BIST_START``
 (register 0x05 of ring node 0x15, bits 3:0 for the slices, bit 4 for the
 header queue) and read the result from ``BIST_STATUS`` (register 0x10, three
 bits per target). A start is refused unless the target is empty, so run BIST
-while no traffic is held in the block. A slice run takes about 2,560 core
-cycles and the header queue about 7,680. The status codes and the rules for a
-start are given in the interface document.
+while no traffic is held in the block. ``BIST_STATUS`` shows the result of a
+slice run between 2,560 and 2,760 core cycles after the write acknowledge of
+its start, and that of the header queue between 7,680 and 7,880. The status
+codes and the rules for a start are given in the interface document.
 
 Supply
 ------

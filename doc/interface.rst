@@ -38,7 +38,8 @@ Port                              Dir       Clock           Meaning
 
 A transfer takes place on a rising edge where valid and ready are both high.
 Valid does not depend on ready. Once an output valid is high, it and its data
-stay unchanged until the transfer.
+stay unchanged until the transfer. The same holds for ``in{L}_valid`` and
+``in{L}_desc``.
 
 Descriptor
 ----------
@@ -92,7 +93,8 @@ When a unit completes, its slice requests a die. Each slice's requests are
 granted in completion order. A grant picks the next die of the slice, in
 round-robin order after the die last granted, that holds a credit, and takes
 one credit. After a core reset the search starts at the slice's lowest die. A
-credit return and a grant on one die in one cycle are both counted. A completed unit drains only once it has its die. A filling unit holds
+credit return and a grant on one die in one cycle are both counted. A credit
+taken on one edge can be granted on the second edge after it. A completed unit drains only once it has its die. A filling unit holds
 no credit.
 
 Drain lanes
@@ -109,9 +111,10 @@ and the next header can be offered from the cycle after that. With a header
 waiting, the lane is therefore idle for exactly one cycle between units. When
 ``dr{L}_ready`` is held low on the last beat, the idle cycle only moves later,
 to the cycle after the transfer. A core reset clears ``dr{L}_last``, so the
-first header after a reset is not delayed. In the sustained workload the block
-accepts at least 3,990 sectors per 1,000 core cycles in both releases, the
-idle cycle included.
+first header after a reset is not delayed. In the sustained workload (lane ``L``
+carrying the eight streams of slice ``L`` in phase, every drain lane ready,
+credits plentiful) the block accepts at least 3,990 sectors per 1,000 core
+cycles in both releases, the idle cycle included.
 
 Header beat: bits 31:0 hold the header and bits 127:32 are 0.
 
@@ -147,16 +150,22 @@ Timeouts
 Ages count ticks. A tick occurs once every 256 core cycles. Each filling unit
 has two ages, both set to 0 when a sector is written to it:
 
-* the idle age advances on each tick unless, in that cycle, some intake lane is
-  valid and not ready;
+* the idle age advances on each tick unless some intake lane is valid and not
+  ready;
 * the hard age advances on every tick.
+
+The phase of the ticks is free. Whether a tick is held depends on the lanes'
+state two core cycles before it.
 
 A unit completes with cause 2 once its idle age reaches ``TIMEOUT_IDLE``, and
 with cause 3 once its hard age reaches ``TIMEOUT_HARD``. A limit of 0 disables
-that timeout. Time from a unit's last sector to its completion lies between
-(limit - 1) x 256 and limit x 256 + 32 cycles for the idle age when no lane is
-held, and for the hard age always. A sector that meets a timeout of its unit in
-the same cycle is written into that unit first. A drain lane held low stops
+that timeout. A unit whose age is at or above a limit completes at its next
+check, also when the limit is lowered below its age. Time from the slot-map
+write of a unit's last sector to its completion lies between (limit - 1) x 256
+and limit x 256 + 32 cycles for the idle age when no lane is held, and for the
+hard age always. If that sector met the unit's timeout, count from the sector
+before it. A sector that meets a timeout of its unit in the same cycle is
+written into that unit first. A drain lane held low stops
 that slice's drains, backs the intake up to the pins, and so holds every idle
 age; the hard age still completes stale units.
 
@@ -179,6 +188,8 @@ acknowledge). The block's node is 0x15. Every flit leaves on ``ring_out`` one
 ring cycle after it arrives. A write or read addressed to node 0x15 is replaced
 in place: a write by a write acknowledge whose data is the value the register
 holds after the write, a read by a read response with the register's value.
+The response's first flit keeps the request's node and address and changes
+only the operation.
 Every other flit passes unchanged. An address with no register reads 0 and
 ignores writes. Reads are answered from ring-domain copies, so a status value
 is up to 16 ring cycles old.
@@ -200,6 +211,14 @@ Addr  Register           Acc  Reset   Fields
 0x16  ``ACTIVE_IDLE``    RO   0x0000  9:0 idle limit that the core uses now
 ====  =================  ===  ======  ==============================================
 
+The core counts a drained unit on the edge after its last beat is taken, a
+lost credit on the edge after its word is taken, and a parity error when the
+descriptor reaches the head of its lane's queue for its slice.
+``ECC_CORRECTED`` and ``ECC_FAILED`` count a record a few cycles after its
+slice sends its beat to the top, at most one of each kind a core cycle for
+each slice. They can therefore run a few records ahead of the drain lane, and
+after a burst trail it by one core cycle for each record still to be counted.
+
 Software tells the releases apart by ``ID``. Unimplemented bits read 0. RW
 registers are reset by ``ring_rst_n``. RO status registers are copies of core
 state, which ``core_rst_n`` clears, and read 0 after a ring reset until the
@@ -208,7 +227,7 @@ next snapshot.
 Error injection: while enabled, every slot-map write of the selected slice has
 codeword bit ``b`` flipped, and bit ``(b + 1) mod 64`` as well if double is set.
 Any single flipped bit is corrected and reported; any two are reported as
-uncorrectable.
+uncorrectable. BIST writes are never flipped.
 
 BIST status codes: 0 never run, 1 running, 2 passed, 3 failed, 4 refused.
 
@@ -224,15 +243,19 @@ slice run is started only if, after crossbar grants to that slice have stopped
 and every descriptor in flight has arrived, the slice holds no open or
 completed unit and its intake and drain are empty. Otherwise it is refused. The
 header-queue run needs all four slices and all queues and drain lanes empty,
-and stops grants to every slice. While a run lasts, descriptors for the slices
-it covers wait in the lane queues, and lanes whose queue for such a slice fills
+and stops grants to every slice. Each target is judged on its own, so
+targets can run at once, and a slice under its own run counts as empty for
+the header queue. While a run lasts, descriptors for the slices it covers
+wait in the lane queues, and lanes whose queue for such a slice fills
 lower ``in{L}_ready``. A refused start leaves traffic as it was. After a run,
 the state is as after a core reset for the SRAMs under test, and traffic
-resumes. A run takes about 10 x 256 cycles for a slice and 15 x 512 for the
-header queue, whose reads are each followed by an idle cycle. ``BIST_STATUS``
-shows 1 from the moment a start is taken, including the wait for transfers in
-flight, so a refused start goes from 1 to 4. ``BIST_START`` reads 0, and its
-write acknowledge carries 0.
+resumes. ``BIST_STATUS`` shows the result of a slice run between 10 x 256
+and 10 x 256 + 200 core cycles after the write acknowledge of its start, and
+that of the header queue, whose reads are each followed by an idle cycle,
+between 15 x 512 and 15 x 512 + 200. ``BIST_STATUS`` shows 1 from the moment
+a start is taken, including the wait for transfers in flight, so a refused
+start goes from 1 to 4. ``BIST_START`` reads 0, and its write acknowledge
+carries 0.
 
 Resets
 ------
@@ -256,29 +279,31 @@ both               As a core reset, with the configuration at reset values.
 
 A domain leaves reset on the second rising edge of its clock after its reset
 pin rises. Ring flits and credit words sampled on those two edges are dropped,
-and the first one taken is on the third edge. The first transfer after a reset
+and the first one taken is on the third edge. After a ring reset, the first
+flit taken is a first flit. The first transfer after a reset
 is legal on any port whose ready is high. No port accepts a transfer while the
 logic behind it is in reset.
 
 Where requests meet
 -------------------
 
-==============================================  =================================================
-Case                                            Outcome
-==============================================  =================================================
-two lanes to one slice in one cycle             round robin among lanes; the loser waits in its
-                                                lane queue
-one stream on two lanes                         order within each lane is kept; the order
-                                                between lanes is the grant order and is free
-                                                at the pins
-a sector and a timeout on one unit              the sector is written first, then the unit
-                                                completes (cause by the lowest number)
-a sector completes one unit and a timeout       the sector's unit is first in completion order
-another in one cycle
-a credit return and a grant on one die          both are counted
-header writes and reads on one queue SRAM       internal arbitration; no effect at the pins
-                                                beyond latency
-a ring write and a status snapshot              independent; both complete
-a BIST start during traffic                     refused, status 4, traffic unaffected
-a BIST start of a target already running        ignored
-==============================================  =================================================
+==============================================================  =================================================
+Case                                                            Outcome
+==============================================================  =================================================
+two lanes to one slice in one cycle                             round robin among lanes; the loser waits in its
+                                                                lane queue
+one stream on two lanes                                         order within each lane is kept; the order between
+                                                                lanes is the grant order and is free at the pins
+a sector and a timeout on one unit                              the sector is written first, then the unit
+                                                                completes (cause by the lowest number)
+a sector completes one unit and a timeout another in one cycle  the sector's unit is first in completion order
+a credit return and a grant on one die                          both are counted
+header writes and reads on one queue SRAM                       internal arbitration; no effect at the pins
+                                                                beyond latency
+a ring write and a status snapshot                              independent; both complete
+a BIST start during traffic                                     refused, status 4, traffic unaffected
+a BIST start and a descriptor for that slice in flight          free: the start is refused, or the run goes ahead
+                                                                and the descriptor waits in its lane queue until
+                                                                it ends
+a BIST start of a target already running                        ignored
+==============================================================  =================================================

@@ -56,8 +56,9 @@ Intake lanes
   descriptor is computed on the pin value and stored with it. ``in{L}_ready``
   is a register. It is high only while every queue of the lane has a free
   entry after the current edge, so a transfer never finds a full queue. A lane
-  stalls only when the queue of the descriptor's own slice is full, and a
-  descriptor for a free slice never waits behind one for a busy slice.
+  stalls while any of its four queues is full, so a descriptor for a free
+  slice can wait at the pin behind two for a stalled slice. Once accepted, it
+  never waits behind them.
 
 Scatter crossbar
   One round-robin arbiter per slice chooses among the heads of the four lanes'
@@ -88,7 +89,10 @@ Header queue
 Drain lanes
   Lane ``L`` reads the next header of its queue, sends it as the header beat,
   then sends the 24 slot beats that slice ``L`` streams into the lane's
-  four-entry beat buffer, with ``dr{L}_last`` on the last beat.
+  four-entry beat buffer, with ``dr{L}_last`` on the last beat. In the cycle
+  after a beat with ``dr{L}_last`` is taken, ``dr{L}_valid`` is low, so that
+  the drain receiver can switch its page buffer, and the next header can be
+  offered from the cycle after that. ``ID`` reads 0x5A02.
 
 Ring node and register file
   The ring node and the registers live in the ``ring_clk`` domain. Every flit
@@ -151,7 +155,8 @@ Drain engine
   leaves free is read ahead, up to three a cycle, into a read-ahead buffer of
   four entries per bank, with one SEC-DED decoder per bank. Slots at or beyond
   the unit's fill count are sent as pads and not read. Writes always win a
-  bank.
+  bank. A header can be sent before the last beat of the unit before it.
+  Headers and groups of 24 beats pair in order.
 
 Timeout engine
   Checks one unit context a cycle, round robin. A filling unit completes when
@@ -185,7 +190,7 @@ Slice port                Dir   Meaning
 ``scan_in[3:0]``          in    scan chain inputs
 ``scan_out[3:0]``         out   scan chain outputs
 ``in_valid``              in    a descriptor from the crossbar output register
-``in_desc[60:0]``         in    close flag, local stream (3 bits), pointer (25), LBA (32)
+``in_desc[60:0]``         in    60 close flag, 59:57 local stream, 56:32 pointer, 31:0 LBA
 ``in_credit``             out   pulse: one intake FIFO entry is free
 ``hold_ages``             in    some intake lane is valid and not ready
 ``cfg_idle_limit[9:0]``   in    idle limit in ticks of 256 cycles, 0 is off
@@ -209,8 +214,11 @@ Slice port                Dir   Meaning
 ``bist_done``             out   pulse: BIST finished
 ``bist_fail``             out   with ``bist_done``: a bank failed
 ``idle``                  out   no unit open or completed, intake and drain empty
-``ecc_corrected``         out   pulse: a drained record was corrected
-``ecc_uncorrectable``     out   pulse: a drained record was uncorrectable
+                                (registered, one cycle behind the state it shows)
+``ecc_corrected``         out   one pulse a cycle for each corrected record, from
+                                the cycle after its beat
+``ecc_uncorrectable``     out   one pulse a cycle for each uncorrectable record,
+                                from the cycle after its beat
 ========================  ====  ====================================================
 
 Pipeline and latency
@@ -256,7 +264,8 @@ hold about 3,700 flops a slice, so the count is neither padded nor cut to
 meet the first estimate of 73,000 cells.
 
 A unit drains in 25 beats. With read-ahead its beats leave within about 35 to
-40 cycles under every write pattern, eight streams in phase included. Eight
+40 cycles (an estimate, because the throughput is what is specified) under
+every write pattern, eight streams in phase included. Eight
 units that complete together therefore drain in about 320 cycles, within the
 384 cycles that the next eight take to fill, so a slice accepts one sector a
 cycle while it drains and the block accepts four.
@@ -323,11 +332,13 @@ listed net against another, so the ungated registers hang in groups of at
 most 128 behind buffers of their own, like the groups behind the clock
 gates, and all of them get trees of one depth. The slices' views give their
 own latency, clock pin to registers, as about 1.58 ns at the slow corner and
-0.85 ns at the fast one. Buffers behind the tap delay the top's tree toward
-that latency, so that the registers of both levels sit near one mean
-arrival. The top's tree has more cells and less wire than a slice's, so it
-speeds up more at the fast corner, and the buffers are chosen to make the
-larger of the two corners' gaps smallest.
+0.85 ns at the fast one. The top's tree is not delayed toward that latency
+and has no delay buffer behind the tap, so the slices' registers see
+``core_clk`` slightly after the top's. Delaying the top's tree by that gap
+would add it to hold into the slices but take it from hold out of them, which
+is the boundary's least margin at the fast corner, so the top's tree is kept
+early. The gap and the boundary margins are given in the integration notes
+(Clocks).
 
 Scan is mux-D with ``sg13g2_sdfrbp`` flops, stitched by location. Chains stay
 within one clock domain, and none ends on a synchronizer's first stage. Each
@@ -379,6 +390,23 @@ current. The slices' TopMetal1 straps carry current between the top's TopMetal2
 straps in parallel with the top's own columns, so current density is computed
 on one merged grid of the top and all four slices, fed at the six taps per rail
 and loaded with the cell and SRAM currents of both levels.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late change of
+function can be made on the metal and via layers alone (Metal1 to
+TopMetal1). A cluster holds two inverters, two NAND2, two NOR2, an AOI21, an
+OAI21, an XOR2, a MUX2, a buffer of drive 4, a flop with asynchronous reset,
+two antenna diodes for a fix's new wires and the tie cells of its inputs.
+Clusters stand at most 150 um apart over the regions that hold each level's
+logic, so that every logic cell lies within 110 um of one. The slice has 63,
+in the bank channels and the band south of the banks, and the top has 102,
+in the strip and the channel rows of the lane repeaters. Every spare input is
+tied and every output left open. The spare flops have their clock pins on
+``core_clk`` before the tree is built, so the tree takes them like any other
+register, and they are on no scan chain. The cells, positions and the
+metal-only fix procedure are in the integration notes (Spare cells).
 
 Verification
 ------------

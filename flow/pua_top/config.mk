@@ -99,7 +99,8 @@ export TOP_SDC = $(SDC_FILE)
 # The tree is built without insertion delay, since otherwise the tree
 # builder delays the whole register tree by a chain of about a hundred
 # buffers to match the macro sinks, for about 19 ns of latency. clock.tcl
-# then delays it behind the tap to the slices' own latency.
+# adds no delay behind the tap either and keeps the tree early, because hold
+# out of the slices has the least boundary margin.
 # No clock net gets a non-default rule, since global routing drops such
 # rules one net at a time when it cannot clear overflow, and runs all its
 # iterations again after each. The trunk is drawn at double width instead.

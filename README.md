@@ -99,8 +99,9 @@ check and the hand-off views' check included. What is open stands in
 `signoff/pending`.
 
 Release 1.1 adds spare cells to both levels' base layers and signs the top
-off on the slice views that the chip team gets (see the plan's revision
-for release 1.1). The top runs that led there each have a record:
+off on the slice views that the chip team gets (see the specification's
+Spare cells section and the integration notes' Hand-off views). The top
+runs that led there each have a record:
 `top_views` failed on clock slew at the channel clusters' spare flops and
 on 0.012 ns of hold; `top_spare_feed` mended both and failed on one
 TopMetal1 spacing at a supply stripe's end; `top_stripe_ends` mended that
@@ -185,8 +186,9 @@ signoff` from a clean checkout of commit dff0e67, on an empty `build/`,
 from 13:46 to 16:14 UTC (2 hours 28 minutes). Every step passed.
 
 * What changed from 1.1, and why: the first change of function on the top's
-  metal and via layers alone, on release 1.1's spares (see the plan's
-  revision for release 1.2). In the cycle after a drain beat with
+  metal and via layers alone, on release 1.1's spares (see the
+  specification's Spare cells section, and Drain lanes under its Top-level
+  units). In the cycle after a drain beat with
   `dr{L}_last` is taken, `dr{L}_valid` is low, so that the drain receivers
   can switch their page buffer; `ID` reads 0x5A02. `doc/interface.rst`
   states both rules for both releases. No outline, pin, clock, mode,
