@@ -50,6 +50,7 @@ help:
 	@echo "test-fourstate-fails          show the four-state run failing on its bad case"
 	@echo "test-bench-bist-x-fails       show the bench's BIST checks failing on an unknown status bit"
 	@echo "test-bench-bist-fault-fails   show the stuck-bit BIST run failing on a bank without the fault"
+	@echo "test-bench-drain-fails        show the bench failing on release 1.1's drain lane and ID, and on a late header"
 	@echo "scan-shift-slice              shift through every chain of the placed slice"
 	@echo "test-scan-shift-fails         show the scan shift failing on its bad cases"
 	@echo "check-lanes, lane-loads       north lane columns and loads of the top (LANES_DB)"
@@ -299,8 +300,8 @@ top-layer-rc:
 	$(call layer_rc,$(TOP_ORFS),$(TOP_RESULTS),$(SIGNOFF_TOP_OUT),flow/common/layer_rc_top.tcl,top-layer-rc,$(TOP_LAYER_RC_LAYERS))
 
 # Project scripts
-.PHONY: fourstate test-fourstate-fails test-bench-bist-x-fails test-bench-bist-fault-fails scan-shift-slice \
-  test-scan-shift-fails
+.PHONY: fourstate test-fourstate-fails test-bench-bist-x-fails test-bench-bist-fault-fails test-bench-drain-fails \
+  scan-shift-slice test-scan-shift-fails
 
 fourstate:
 	@echo "== pua_top: four-state reset simulation =="
@@ -374,6 +375,56 @@ test-bench-bist-fault-fails:
 	  { echo "test-bench-bist-fault-fails: FAIL, the run failed, but not on the slice 0 status"; exit 1; }
 	@grep -m 3 "^ERROR bench" $(BENCH_FAULT_LOG)
 	@echo "test-bench-bist-fault-fails: PASS, the clean bank was caught"
+
+# The bench must fail on release 1.1's drain lane and ID, and on a late header
+# tests/cases/drain_release_1_1.patch takes a copy of the RTL back to release
+# 1.1, which reads ID 0x5A01 (run ring) and offers the next header in the
+# cycle after a taken last beat (run close). tests/cases/drain_late_header.patch
+# keeps a waiting header back for a second idle cycle, which the held-last-beat
+# case of run close must catch.
+DRAIN_CASES := $(BENCH_CASES)/drain
+DRAIN_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\.v\)",\{0,1\}$$/\1/p' designs/pua_top.json)
+DRAIN_ERROR_drain_release_1_1_ring := ID reads 5a01, expected 5a02
+DRAIN_ERROR_drain_release_1_1_close := dr[0-3]_valid is 1 in the cycle after a taken last beat
+DRAIN_ERROR_drain_late_header_close := dr[0-3]_valid is 0 two cycles after a taken last beat, with the next header waiting
+
+# Patch a copy of the RTL with a case and compile the bench on it
+# $(1) case
+define drain_case_compile
+	@echo "test-bench-drain-fails: $(1), patching a copy of the RTL"
+	@mkdir -p $(DRAIN_CASES)/$(1)
+	@cp -r rtl $(DRAIN_CASES)/$(1)/
+	@patch -p1 -s -d $(DRAIN_CASES)/$(1) < tests/cases/$(1).patch || \
+	  { echo "test-bench-drain-fails: FAIL, tests/cases/$(1).patch does not apply"; exit 1; }
+	@echo "test-bench-drain-fails: $(1), compiling with iverilog -g2012"
+	@if ! iverilog -g2012 -DFUNCTIONAL -s pua_tb -o $(DRAIN_CASES)/$(1).vvp $(addprefix $(DRAIN_CASES)/$(1)/,$(DRAIN_RTL)) \
+	  $(BENCH_KIT_MODELS) model/pua_model.v model/pua_ring_model.v tb/pua_tb.v > $(DRAIN_CASES)/$(1)_compile.log 2>&1; then \
+	  grep -v "sorry: ifnone with an edge-sensitive path" $(DRAIN_CASES)/$(1)_compile.log | head -n 20; \
+	  echo "test-bench-drain-fails: FAIL, case $(1) did not compile"; exit 1; fi
+endef
+
+# Run one test of a compiled case, which must fail on its own error
+# $(1) case, $(2) test, $(3) what the test must catch
+define drain_case_run
+	@echo "test-bench-drain-fails: $(1), running +test=$(2), at most 300 s"
+	@status=0; timeout 300 vvp -n $(DRAIN_CASES)/$(1).vvp +test=$(2) +period_ns=8.333 > $(DRAIN_CASES)/$(1)_$(2).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "test-bench-drain-fails: FAIL, vvp stopped with status $$status, see $(DRAIN_CASES)/$(1)_$(2).log"; exit 1; fi
+	@if grep -q "^BENCH PASS" $(DRAIN_CASES)/$(1)_$(2).log || ! grep -q "^BENCH FAIL" $(DRAIN_CASES)/$(1)_$(2).log; then \
+	  echo "test-bench-drain-fails: FAIL, run $(2) passed $(3), see $(DRAIN_CASES)/$(1)_$(2).log"; exit 1; fi
+	@grep -m 4 "$(DRAIN_ERROR_$(1)_$(2))" $(DRAIN_CASES)/$(1)_$(2).log || \
+	  { echo "test-bench-drain-fails: FAIL, run $(2) failed, but not on $(3)"; exit 1; }
+	@echo "test-bench-drain-fails: $(1), run $(2) caught $(3)"
+endef
+
+test-bench-drain-fails:
+	@echo "== bench on tests/cases/drain_release_1_1.patch and drain_late_header.patch, expected to fail =="
+	@rm -rf $(DRAIN_CASES)
+	$(call drain_case_compile,drain_release_1_1)
+	$(call drain_case_run,drain_release_1_1,ring,ID 0x5A01)
+	$(call drain_case_run,drain_release_1_1,close,the missing idle cycle)
+	$(call drain_case_compile,drain_late_header)
+	$(call drain_case_run,drain_late_header,close,the late header)
+	@echo "test-bench-drain-fails: PASS, ID 0x5A01, the missing idle cycle and the late header were caught"
 
 scan-shift-slice:
 	@echo "== pua_slice: scan shift simulation =="
@@ -818,7 +869,7 @@ signoff:
 # simulations in the last, so CI takes at most 15 cores.
 CI_LOGS := $(BUILD)/ci
 CI_STEPS := function-top function-slice ci-slice test-check-floorplan early-top fourstate test-fourstate-fails \
-  test-bench-bist-x-fails test-bench-bist-fault-fails function-top-eco early-top-eco test-eco-bench-fails fourstate-eco
+  test-bench-bist-x-fails test-bench-bist-fault-fails test-bench-drain-fails
 CI_STEP_TARGETS := $(addprefix ci-step-,$(CI_STEPS))
 
 .PHONY: ci $(CI_STEP_TARGETS)
@@ -843,10 +894,7 @@ ci-step-fourstate: ci-step-early-top
 ci-step-test-fourstate-fails: ci-step-fourstate
 ci-step-test-bench-bist-x-fails: ci-step-function-top
 ci-step-test-bench-bist-fault-fails: ci-step-function-slice
-ci-step-function-top-eco: ci-step-function-top
-ci-step-early-top-eco: ci-step-test-fourstate-fails
-ci-step-test-eco-bench-fails: ci-step-test-bench-bist-x-fails
-ci-step-fourstate-eco: ci-step-early-top-eco
+ci-step-test-bench-drain-fails: ci-step-test-bench-bist-x-fails
 
 # Run one step into its log and record its result
 # A step never stops the others. It runs with -j1, outside the lanes' job

@@ -77,7 +77,7 @@ module pua_ring_model (
   task automatic read_value(input logic [7:0] address, output logic [15:0] value, output int kind);
     kind = EXACT;
     case (address)
-      8'h00: value = 16'h5A01;
+      8'h00: value = 16'h5A02;
       8'h02: value = timeout_idle;
       8'h03: value = timeout_hard;
       8'h04: value = ecc_inject;

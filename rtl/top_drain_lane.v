@@ -28,6 +28,7 @@ module top_drain_lane (
   reg  [2:0]   owed;
   reg          in_unit;
   wire         advance;
+  wire         header_offered;
   wire         send_header;
   wire         send_beat;
   wire [128:0] head_beat;
@@ -47,9 +48,13 @@ module top_drain_lane (
   end
 
   // Load the output register whenever it is empty or taken
+  // A header waits while the output register holds a last beat, so the lane
+  // is idle for the cycle after a taken last beat. The condition qualifies
+  // the header queue's valid, not the ready path.
   assign advance = ~dr_valid | dr_ready;
   assign head_beat = buffer[head];
-  assign send_header = advance & ~in_unit & header_valid;
+  assign header_offered = header_valid & ~(dr_valid & dr_last);
+  assign send_header = advance & ~in_unit & header_offered;
   assign send_beat = advance & in_unit & (count != 3'd0);
   assign header_take = send_header;
 

@@ -67,7 +67,7 @@ module top_register_file (
   // Read the addressed register
   always @* begin
     case (address)
-      ADDR_ID:            read_value = 16'h5A01;
+      ADDR_ID:            read_value = 16'h5A02;
       ADDR_TIMEOUT_IDLE:  read_value = {6'd0, timeout_idle};
       ADDR_TIMEOUT_HARD:  read_value = {6'd0, timeout_hard};
       ADDR_ECC_INJECT:    read_value = {6'd0, ecc_inject};

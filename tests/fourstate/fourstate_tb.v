@@ -262,8 +262,8 @@ module fourstate_tb;
   task expect_id;
     begin
       $display("fourstate: ring read of ID gave %h", ring_answer);
-      if (ring_answer !== 16'h5A01) begin
-        $display("fourstate: ERROR ID should read 5a01");
+      if (ring_answer !== 16'h5A02) begin
+        $display("fourstate: ERROR ID should read 5a02");
         errors = errors + 1;
       end
     end
