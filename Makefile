@@ -13,7 +13,6 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 # Top-level targets
 include flow/pua_top/top.mk
-include flow/pua_top/eco.mk
 
 # Slice flow
 SLICE_WORK := $(BUILD)/pua_slice
@@ -37,7 +36,7 @@ help:
 	@echo "check-floorplan-slice         hold the placed slice to its floorplan and scan targets"
 	@echo "test-check-floorplan          show the floorplan check failing on its bad case"
 	@echo "slice-place-report            timing, global route and picture of the placed slice"
-	@echo "pictures                      pictures of the routed slice and top, and of the top's spare fix"
+	@echo "pictures                      pictures of the routed slice and top, and of the top's spares"
 	@echo "slice-eco                     timing ECO on the routed slice, rerouting only the changed nets"
 	@echo "slice-abstract                LEF and Liberty views of the routed slice for the top"
 	@echo "handoff                       hand-off views of both levels into build/handoff, after sign-off"
@@ -55,6 +54,7 @@ help:
 	@echo "test-scan-shift-fails         show the scan shift failing on its bad cases"
 	@echo "check-lanes, lane-loads       north lane columns and loads of the top (LANES_DB)"
 	@echo "check-spares                  spare clusters of the final slice and top"
+	@echo "check-floorplan-top           banks and north lanes of the final top over their slices"
 	@echo "test-check-spares-fails       show the spare check failing on its bad case"
 	@echo "spare-table                   cluster tables of the integration notes from the final databases"
 	@echo "strict-antenna                strict antenna deck on the top's GDS (STRICT_ANTENNA_GDS)"
@@ -194,7 +194,7 @@ slice-place-report: slice-place
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef --mark 'spare_*'
 
-# Routed layout pictures of both levels, and the top's spares and fix
+# Routed layout pictures of both levels, and the top's spares
 .PHONY: pictures
 pictures:
 	@mkdir -p runs/pictures
@@ -205,14 +205,10 @@ pictures:
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_ECO_RESULTS)/6_final.def runs/pictures/top_spares.png \
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP_RESULTS)/6_final.def runs/pictures/top_spares.png \
 	  --lef $(SLICE_FINAL_RESULTS)/pua_slice.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
 	  --mark 'spare_*' --cluster-frame 40 --width 1200
-	$(PYTHON_EXE) scripts/eco_picture.py $(TOP_ECO_RESULTS)/6_final.def $(TOP_ECO_REPORTS)/eco_fix_used.txt \
-	  $(TOP_ECO_REPORTS)/eco_fix_nets.txt runs/pictures/top_eco_strip.png \
-	  --lef $(SLICE_FINAL_RESULTS)/pua_slice.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 # Slice views for the top and the hand-off
 # The LEF and one Liberty view a corner are written from the slice's final
@@ -591,7 +587,7 @@ SIGNOFF_SLICE_OUT := build/signoff/$(basename $(notdir $(SLICE_SIGNOFF_CONFIG)))
 SIGNOFF_TOP_OUT := build/signoff/pua_top
 
 .PHONY: signoff signoff-slice signoff-top signoff-scripts flat-timing test-flat-timing-fails check-trunks test-check-trunks-fails \
-  check-spares test-check-spares-fails check-lanes test-check-lanes-fails lane-loads \
+  check-spares test-check-spares-fails check-lanes test-check-lanes-fails check-floorplan-top lane-loads \
   scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail
 
 signoff-slice: slice-abstract
@@ -642,7 +638,6 @@ test-check-trunks-fails:
 	@echo "test-check-trunks-fails: PASS, both bad trunks were caught"
 
 # Spare clusters of each level
-# The top's count is not known yet, so its check fails until it is set.
 SLICE_SPARE_CLUSTERS := 63
 TOP_SPARE_CLUSTERS := 102
 
@@ -704,6 +699,16 @@ test-check-lanes-fails:
 	@grep "check_lanes: FAIL" $(LANE_CASES)/lane_off_column.log
 	@echo "test-check-lanes-fails: PASS, the moved lane was caught"
 
+# The top's floorplan check: every bank and every north lane over its slice
+# (scripts/floorplan_picture.py fails without them), drawn outside runs/
+check-floorplan-top:
+	@mkdir -p $(BUILD)/scripts
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(TOP_RESULTS)/6_final.def $(SLICE_FINAL_RESULTS)/6_final.def \
+	  $(BUILD)/scripts/top_floorplan.png --lef $(SLICE_FINAL_RESULTS)/pua_slice.lef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
 # Report the loads of the north lanes and their stubs at the slow corner
 lane-loads:
 	@echo "== pua_top: north lane loads =="
@@ -737,8 +742,8 @@ test-bist-gate-fails:
 	@echo "test-bist-gate-fails: PASS, the stuck bit was caught"
 
 # Current density of every supply segment, per level and on the merged grid
-# The ECO'd slice's sign-off and the top's fix also read their base
-# database for the frozen check, so each level's database is named.
+# The ECO'd slice's sign-off also reads its base database for the frozen
+# check, so each level's database is named.
 current-density:
 	@echo "== current density of both levels and the merged grid =="
 	python3 scripts/current_density.py --level pua_slice=$(SIGNOFF_SLICE_OUT) --level pua_top=$(SIGNOFF_TOP_OUT) \
@@ -768,10 +773,10 @@ test-power-scripts-fail:
 	@echo "test-power-scripts-fail: PASS, both bad inputs were caught"
 
 # Run every own script, then fail if any did
-SIGNOFF_SCRIPTS := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails flat-timing test-flat-timing-fails \
-  handoff-views test-handoff-views-fails test-handoff-sources-fails \
+SIGNOFF_SCRIPTS := fourstate test-fourstate-fails test-bench-drain-fails scan-shift-final test-scan-shift-fails \
+  flat-timing test-flat-timing-fails handoff-views test-handoff-views-fails test-handoff-sources-fails \
   check-trunks test-check-trunks-fails check-spares test-check-spares-fails check-lanes test-check-lanes-fails \
-  bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail strict-antenna test-strict-antenna-fails
+  check-floorplan-top bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail strict-antenna test-strict-antenna-fails
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
@@ -795,24 +800,14 @@ signoff-scripts:
 # The release bars fail any open item, and their record check holds each
 # level's figures to its row in runs/signoff.csv, which make signoff-slice
 # and make signoff-top (--record) write.
-SIGNOFF_SCRIPTS_LAYOUT := fourstate test-fourstate-fails scan-shift-final test-scan-shift-fails \
+SIGNOFF_SCRIPTS_LAYOUT := fourstate test-fourstate-fails test-bench-drain-fails scan-shift-final test-scan-shift-fails \
   check-trunks test-check-trunks-fails check-spares test-check-spares-fails check-lanes test-check-lanes-fails \
-  bist-gate-slice bist-gate-top test-bist-gate-fails strict-antenna test-strict-antenna-fails
+  check-floorplan-top bist-gate-slice bist-gate-top test-bist-gate-fails strict-antenna test-strict-antenna-fails
 SIGNOFF_SCRIPTS_RUNS := flat-timing test-flat-timing-fails handoff-views test-handoff-views-fails test-handoff-sources-fails \
   current-density ir-sum test-power-scripts-fail
 RELEASE_SLICE_JOBS := 6
 RELEASE_TOP_JOBS := 10
-# From release 1.2 the run also checks that both levels were rebuilt as
-# release 1.1 to the byte, applies the metal-only fix to the top (flow variant
-# eco, flow/pua_top/eco.mk) and signs off the patched top in place of the base
-# one; the own scripts and the hand-off read the patched top:
-#   2. the top's flow beside the slice's release sign-off;
-#   3. the digests of release 1.1, then the fix stage and the patched
-#      synthesis (4 threads);
-#   4. the fix's release sign-off (10) beside the layout-only scripts (4);
-#   5. the hand-off views and the scripts that read the sign-off runs.
-# The base top's release sign-off stays as make release-top.
-SIGNOFF_STEPS := slice top-flow slice-release rebuilt top-fix top-fix-release scripts-layout handoff scripts-runs
+SIGNOFF_STEPS := slice top-flow slice-release top-release scripts-layout handoff scripts-runs
 .PHONY: release-slice release-top signoff-scripts-layout signoff-scripts-runs $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 
 release-slice:
@@ -834,18 +829,14 @@ signoff-scripts-runs:
 signoff-step-slice: SIGNOFF_STEP_TARGET := slice-abstract
 signoff-step-top-flow: SIGNOFF_STEP_TARGET := top-finish
 signoff-step-slice-release: SIGNOFF_STEP_TARGET := release-slice
-signoff-step-rebuilt: SIGNOFF_STEP_TARGET := check-release-1-1 test-release-digest-fails
-signoff-step-top-fix: SIGNOFF_STEP_TARGET := top-eco top-eco-yosys
-signoff-step-top-fix-release: SIGNOFF_STEP_TARGET := release-top-eco
-signoff-step-scripts-layout: SIGNOFF_STEP_TARGET := signoff-scripts-eco-layout
-signoff-step-handoff: SIGNOFF_STEP_TARGET := handoff-eco
-signoff-step-scripts-runs: SIGNOFF_STEP_TARGET := signoff-scripts-eco-runs
+signoff-step-top-release: SIGNOFF_STEP_TARGET := release-top
+signoff-step-scripts-layout: SIGNOFF_STEP_TARGET := signoff-scripts-layout
+signoff-step-handoff: SIGNOFF_STEP_TARGET := handoff
+signoff-step-scripts-runs: SIGNOFF_STEP_TARGET := signoff-scripts-runs
 signoff-step-top-flow signoff-step-slice-release: signoff-step-slice
-signoff-step-rebuilt: signoff-step-top-flow
-signoff-step-top-fix: signoff-step-rebuilt
-signoff-step-top-fix-release: signoff-step-top-fix signoff-step-slice-release
-signoff-step-scripts-layout: signoff-step-top-fix
-signoff-step-handoff: signoff-step-top-fix-release
+signoff-step-top-release: signoff-step-top-flow signoff-step-slice-release
+signoff-step-scripts-layout: signoff-step-top-flow
+signoff-step-handoff: signoff-step-top-release
 signoff-step-scripts-runs: signoff-step-handoff signoff-step-scripts-layout
 
 $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
@@ -858,8 +849,8 @@ $(addprefix signoff-step-,$(SIGNOFF_STEPS)): signoff-step-%:
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j 4 signoff-step-slice-release signoff-step-top-fix-release signoff-step-scripts-runs || status=1; \
-	for step in $(SIGNOFF_STEPS); do grep -h "SIGNOFF \|signoff-scripts: \|^PASS \|^FAIL \|release_digest: \|test-release-digest-fails: " $(SIGNOFF_LOGS)/$$step.log 2>/dev/null || true; done; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-step-slice-release signoff-step-top-release signoff-step-scripts-runs || status=1; \
+	for step in $(SIGNOFF_STEPS); do grep -h "SIGNOFF \|signoff-scripts: \|^PASS \|^FAIL " $(SIGNOFF_LOGS)/$$step.log 2>/dev/null || true; done; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; else echo "signoff: every step passed"; fi; \
 	exit $$status
 

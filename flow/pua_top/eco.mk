@@ -173,7 +173,7 @@ early-top-eco: top-eco-yosys
 # ([frozen]); --record writes its figures to runs/signoff.csv, and the
 # release bars hold the release run to them.
 SIGNOFF_TOP_ECO_OUT := build/signoff/pua_top_eco
-.PHONY: signoff-top-eco release-top-eco check-floorplan-top signoff-scripts-eco signoff-scripts-eco-layout \
+.PHONY: signoff-top-eco release-top-eco signoff-scripts-eco signoff-scripts-eco-layout \
   signoff-scripts-eco-runs handoff-eco
 
 signoff-top-eco: top-eco top-eco-yosys
@@ -183,16 +183,6 @@ signoff-top-eco: top-eco top-eco-yosys
 release-top-eco: top-eco-yosys
 	@echo "== pua_top, release 1.2: release sign-off of the fix =="
 	signoff run signoff/pua_top_eco.toml -j $(RELEASE_TOP_JOBS) --release --out $(SIGNOFF_TOP_ECO_OUT)
-
-# The top's floorplan check: every bank and every north lane over its slice
-# (scripts/floorplan_picture.py fails without them), drawn outside runs/
-check-floorplan-top:
-	@mkdir -p $(BUILD)/scripts
-	$(PYTHON_EXE) scripts/floorplan_picture.py $(TOP_RESULTS)/6_final.def $(SLICE_FINAL_RESULTS)/6_final.def \
-	  $(BUILD)/scripts/top_floorplan.png --lef $(SLICE_FINAL_RESULTS)/pua_slice.lef \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 # The own scripts on the patched top
 # Every script that reads the top reads the fix's database, netlist and
