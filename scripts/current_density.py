@@ -680,6 +680,46 @@ class Part:
             self.outer = {net: host["supplies"].get(net) for net in layout.nets}
 
 
+def power_setting(path, key):
+    """A key of [power] in a sign-off configuration or the files that it includes, which add up."""
+    if not path.is_file():
+        raise Failure(f"no sign-off configuration {path}")
+    with open(path, "rb") as stream:
+        data = tomllib.load(stream)
+    found = None
+    included = data.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        if not Path(name).is_file():
+            raise Failure(f"{path} includes {name}, which does not exist")
+        value = power_setting(Path(name), key)
+        if isinstance(value, dict):
+            found = (found or {}) | value
+        elif value is not None:
+            found = value
+    value = data.get("power", {}).get(key)
+    if isinstance(value, dict):
+        return (found or {}) | value
+    return found if value is None else value
+
+
+def corner_volts(corner):
+    """The supply of a corner that is named as the kit's Liberty files end, such as fast_1p32V_m40C."""
+    match = re.search(r"_(\d+)p(\d+)V_", corner or "")
+    if not match:
+        raise Failure(f"the power corner '{corner}' gives no supply voltage")
+    return float(f"{match[1]}.{match[2]}")
+
+
+def power_corner(folder, report):
+    """The corner at which a sign-off run took its power, from its power check."""
+    items = ((report.get("checks") or {}).get("power") or {}).get("items") or []
+    for item in items:
+        found = re.search(r"\bcorner (\S+)", item.get("text", "")) if item.get("name") == "total" else None
+        if found:
+            return found[1].rstrip(",")
+    raise Failure(f"{folder}/report.json names no power corner in its power check")
+
+
 def merged_grid(levels, layouts, technology, work, configs, volts):
     """Join the top and every copy of its partitions into one grid per rail, and judge every segment of it."""
     powers = {name: read_power(folder) for name, folder in levels.items()}
@@ -702,20 +742,7 @@ def merged_grid(levels, layouts, technology, work, configs, volts):
 
     # Read the top's sources
     config = configs.get(top, Path(f"signoff/{top}.toml"))
-    if not config.is_file():
-        raise Failure(f"no sign-off configuration {config} for the top's supply sources")
-    # Included files add up, so the sources may stand in one of them
-    def power_sources(path):
-        with open(path, "rb") as stream:
-            data = tomllib.load(stream)
-        found = dict(data.get("power", {}).get("sources", {}))
-        included = data.get("include", [])
-        for name in [included] if isinstance(included, str) else included:
-            if not Path(name).is_file():
-                raise Failure(f"{path} includes {name}, which does not exist")
-            found.update(power_sources(Path(name)))
-        return found
-    sources = power_sources(config)
+    sources = power_setting(config, "sources") or {}
     say(f"merged grid: sources from [power] of {config} and the files it includes")
 
     results = []
@@ -837,7 +864,6 @@ def main():
     parser.add_argument("--config", action="append", default=[], metavar="NAME=PATH",
                         help="the top's sign-off configuration, for its [power] sources (default signoff/NAME.toml)")
     parser.add_argument("--lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
-    parser.add_argument("--supply", type=float, default=1.2, help="supply in volts at the power corner")
     parser.add_argument("--work", default="build/current_density", help="folder for the grid tables")
     parser.add_argument("--levels-only", action="store_true", help="leave out the merged grid and say so")
     arguments = parser.parse_args()
@@ -851,13 +877,20 @@ def main():
             raise Failure("no --level given")
         technology = Technology(Path(arguments.lef))
         say(f"limits: half of DCCURRENTDENSITY AVERAGE in {arguments.lef}, currents at {LOAD_SCALE} times the workload's")
-        layouts = {}
+        layouts, corners = {}, {}
         for name, folder in levels.items():
-            odb = database_of(name, folder, read_report(folder), databases.get(name))
+            report = read_report(folder)
+            corners[name] = power_corner(folder, report)
+            odb = database_of(name, folder, report, databases.get(name))
             layouts[name] = Layout(odb, Path(arguments.work) / name / "grid.tsv", instances=not arguments.levels_only)
             verdicts += check_level(name, folder, layouts[name], technology)
+        if len(set(corners.values())) != 1:
+            raise Failure(f"the levels' sign-off runs took their power at different corners: {corners}")
+        corner = next(iter(corners.values()))
+        volts = corner_volts(corner)
+        say(f"currents of the power corner {corner}, {volts:g} V")
         if not arguments.levels_only:
-            merged = merged_grid(levels, layouts, technology, Path(arguments.work), configs, arguments.supply)
+            merged = merged_grid(levels, layouts, technology, Path(arguments.work), configs, volts)
     except Failure as error:
         say(f"current_density: FAIL ({error})")
         return 1

@@ -17,7 +17,7 @@ proc fail {text} {
 set odb [setting TOP_IR_ODB build/signoff/pua_top/layout/final.odb]
 set power_table [setting TOP_IR_POWER build/signoff/pua_top/power/instances.tsv]
 set slice_report [setting TOP_IR_SLICE_REPORT build/signoff/pua_slice/report.json]
-set config [setting TOP_IR_CONFIG signoff/pua_top.toml]
+set config [setting TOP_IR_CONFIG signoff/pua_top.common.toml]
 set out [setting TOP_IR_OUT build/top_ir]
 set grid_scripts [setting TOP_IR_GRID ""]
 set repeater_rows [setting TOP_IR_REPEATER_ROWS 0]
@@ -30,16 +30,23 @@ foreach path [list $odb $power_table $slice_report $config $technology_lef {*}$g
 file mkdir $out
 
 # Limits
-# The top's share of the drop is 0.8% of 1.2 V. Channel rails carry at most
-# half of the LEF's DC limit at 1.25 times the workload's current.
-set volts 1.2
+# The top's share of the drop is 0.8% of the supply at the power corner.
+# Channel rails carry at most half of the LEF's DC limit at 1.25 times the
+# workload's current.
+set text [read [set stream [open $config]]]
+close $stream
+if {![regexp {(?n)^corner\s*=\s*"([^"]*_(\d+)p(\d+)V_[^"]*)"} $text -> corner whole fraction]} {
+  fail "$config names no power corner with its supply"
+}
+set volts [expr {double("$whole.$fraction")}]
+puts "top_ir: power corner $corner, $volts V"
 set share 0.8
 set load_scale 1.25
 set derate 0.5
 
-# A channel repeater draws 4.4 uW, the 0.47 mA of a north slice's 128 beat
-# repeaters driving 172 fF lanes at the workload's toggle rate.
-set repeater_watts 4.4e-6
+# A channel repeater draws 5.3 uW at 1.32 V, the 0.51 mA of a north slice's
+# 128 beat repeaters driving 172 fF lanes at the workload's toggle rate.
+set repeater_watts 5.3e-6
 
 read_db $odb
 set block [ord::get_db_block]
@@ -220,8 +227,6 @@ if {!$loaded} {
 puts [format "top_ir: %d of %d instances loaded, %.2f mW" $loaded [llength [$block getInsts]] [expr {$watts * 1e3}]]
 
 # Read the taps from the sign-off configuration
-set text [read [set stream [open $config]]]
-close $stream
 set taps {}
 foreach net_name {VDD VSS} {
   set list ""

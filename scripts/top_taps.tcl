@@ -9,10 +9,10 @@ if {[info exists env(TOP_SLICE_VIEWS)]} {
 }
 set slice_mw $env(TOP_SLICE_MW)
 
-# Read the typical corner and the placed top
-read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $srams/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-read_liberty $slice_views/pua_slice_typ.lib
+# Read the power corner and the placed top
+read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty $srams/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+read_liberty $slice_views/pua_slice_fast.lib
 read_db $results/3_place.odb
 read_sdc constraints/pua_top_func.sdc
 source $platform/setRC.tcl
@@ -27,7 +27,7 @@ set block [ord::get_db_block]
 foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
   set_pdnsim_inst_power -inst $name -power [expr {$slice_mw / 1000.0}]
 }
-set_pdnsim_net_voltage -net VDD -voltage 1.2
+set_pdnsim_net_voltage -net VDD -voltage 1.32
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # Find the TopMetal2 strap of a net nearest to a height
@@ -80,7 +80,7 @@ proc worst_drop {net_name columns rows} {
   analyze_power_grid -net $net_name -voltage_file $file -allow_reuse
   odb::dbBTerm_destroy $port
   set worst 0.0
-  set nominal [expr {$net_name eq "VDD" ? 1.2 : 0.0}]
+  set nominal [expr {$net_name eq "VDD" ? 1.32 : 0.0}]
   set stream [open $file]
   gets $stream
   while {[gets $stream line] >= 0} {

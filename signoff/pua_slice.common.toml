@@ -69,3 +69,7 @@ reason = "bits 63 to 60 of each 64-bit drain record are spare and always zero, a
 what = "constant_output"
 names = ["hdr_data[3]", "hdr_data[4]", "hdr_data[8]", "hdr_data[9]"]
 reason = "the top bits of the die and stream fields are the slice index, which the top's header queue writes in their place, so the slice sends them as zero"
+
+# Grid current at the top of the supply range
+[power]
+corner = "fast_1p32V_m40C"

@@ -57,8 +57,9 @@ output_pct = [0.0, 45.0]
 [decks]
 extra_rules = false
 
-# The chip's six taps per rail on the TopMetal2 straps
+# Grid current at the top of the supply range, with the chip's six taps per rail on the TopMetal2 straps
 [power]
+corner = "fast_1p32V_m40C"
 sources.VDD = [["TopMetal2", 349.56, 836.34], ["TopMetal2", 1456.50, 836.34], ["TopMetal2", 2563.44, 836.34],
   ["TopMetal2", 349.56, 2316.34], ["TopMetal2", 1456.50, 2316.34], ["TopMetal2", 2563.44, 2316.34]]
 sources.VSS = [["TopMetal2", 349.56, 816.34], ["TopMetal2", 1456.50, 816.34], ["TopMetal2", 2563.44, 816.34],

@@ -13,26 +13,30 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Place the straps on the slice's supply columns
+# Place the straps on both supply pairs of each repeat
 # A strap is 2.0 um wide, enough for the top's TopVia2 cuts, and the
 # neighbouring columns stay free of signals (columns.tcl). The straps are the
-# slice's supply pins.
+# slice's supply pins. The second pair lies under the top's own supply
+# columns, which join it, and halves the length of cell rail that each strap
+# feeds, which keeps the rails under their current limit at the fast corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_west [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set vdd_x [columns::x [dict get $columns::supply slice_vdd]]
-set vss_x [columns::x [dict get $columns::supply slice_vss]]
 set strap_width $columns::strap_width
-set strap_offset [expr {$vdd_x - $core_west}]
-set strap_spacing [expr {$vss_x - $vdd_x - $strap_width}]
 set strap_pitch [expr {$columns::repeat * $columns::pitch}]
 
 # Cell rails and TopMetal1 straps
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_offset -starts_with POWER
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+foreach {power ground} {slice_vdd slice_vss top_vdd top_vss} {
+  set vdd_x [columns::x [dict get $columns::supply $power]]
+  set vss_x [columns::x [dict get $columns::supply $ground]]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing [expr {$vss_x - $vdd_x - $strap_width}] \
+    -pitch $strap_pitch -offset [expr {$vdd_x - $core_west}] -starts_with POWER
+}
+# Keep each rail's via stack two cuts wide, so that twice the straps block
+# no more of Metal2 to Metal5 than the full-width stacks on one pair did
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # Join the banks to the straps above them
 # A bank's Metal4 supply pins run across it, 2.81 um wide every 5.62 um,

@@ -13,7 +13,8 @@ source [file join [file dirname [info script]] .. common columns.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set column_width [expr {round($columns::strap_width * $dbu)}]
+set column_width [expr {round($columns::column_width * $dbu)}]
+set strap_width [expr {round($columns::strap_width * $dbu)}]
 set metal1 [$tech findLayer Metal1]
 set metal5 [$tech findLayer Metal5]
 set top_metal1 [$tech findLayer TopMetal1]
@@ -47,6 +48,9 @@ proc sized_via {template axis length {least 0}} {
   }
   if {$axis eq "X"} {
     set name [regsub {_\d+_(\d+)_1_\d+_} [$template getName] "_${length}_\\1_1_${count}_"]
+    if {$name eq [$template getName]} {
+      set name "[$template getName]_columns_$count"
+    }
   } else {
     set name "[$template getName]_rows_$count"
   }
@@ -96,7 +100,10 @@ if {[llength [dict keys $stack]] != [llength $cuts] || !$filler_height || $strap
 # Size the rail stack to the column width
 # The core grid's stacks are drawn for its 4.0 um stripes. Each copy keeps at
 # least one cut column.
+# The feet under the slices' own straps keep the straps' width.
 set column_stack [lmap cut $cuts {lindex [sized_via [dict get $stack $cut] X $column_width 1] 0}]
+set foot_stack [lmap cut $cuts {lindex [sized_via [dict get $stack $cut] X $strap_width 1] 0}]
+set foot_strap_via [lindex [sized_via $strap_via X $strap_width 1] 0]
 
 # Collect the supply shapes of both nets
 set shapes {}
@@ -120,9 +127,14 @@ foreach net_name {VDD VSS} {
 # on one rail 2 um apart would merge their cuts. A foot that must reach a
 # strap (need_strap) is drawn only if it crosses one, in full or, at its top,
 # in part.
-proc extend_column {net_name x bottom top {movable 0} {need_strap 0}} {
-  upvar shapes shapes column_width column_width clearance clearance column_stack column_stack \
-    strap_via strap_via filler_height filler_height metal1 metal1 metal5 metal5 top_metal1 top_metal1
+proc extend_column {net_name x bottom top {movable 0} {need_strap 0} {narrow 0}} {
+  upvar shapes shapes clearance clearance filler_height filler_height metal1 metal1 metal5 metal5 \
+    top_metal1 top_metal1
+  if {$narrow} {
+    upvar strap_width column_width foot_stack column_stack foot_strap_via strap_via
+  } else {
+    upvar column_width column_width column_stack column_stack strap_via strap_via
+  }
   set right [expr {$x + $column_width}]
   set covered {}
   set moved 1
@@ -210,6 +222,7 @@ proc covers {spans y} {
 # Cross both channels
 set crossings 0
 set feet 0
+set top_columns {}
 set drops 0
 foreach net_name {VDD VSS} {
   set south_top {}
@@ -233,12 +246,15 @@ foreach net_name {VDD VSS} {
     }
   }
   dict for {x top} $south_top {
+    dict lappend top_columns $net_name [expr {$x + $column_width / 2}]
     if {[dict exists $north_bottom $x]} {
       lassign [extend_column $net_name $x $top [dict get $north_bottom $x]] drawn dropped
       incr crossings $drawn
       incr drops $dropped
     }
-    lassign [extend_column $net_name $x $foot [dict get $south_bottom $x] 1] drawn dropped
+    # Keep the foot at the straps' width, as the feet under the slices' straps
+    set narrow_x [expr {$x + ($column_width - $strap_width) / 2}]
+    lassign [extend_column $net_name $narrow_x $foot [dict get $south_bottom $x] 1 0 1] drawn dropped
     incr feet $drawn
     incr drops $dropped
   }
@@ -248,12 +264,11 @@ foreach net_name {VDD VSS} {
 # where the north lanes turn down to their strip buffers, so the top's feet
 # alone, one a net every 150.88 um, fed those rows' rails. The slices' own
 # supply columns are kept free of lanes too, so a foot under each of them
-# halves that span. It ends a spacing short of the slice and joins the
-# strap that it crosses: a VDD foot the lower part of the strap over the
-# slice's edge, a VSS foot the strap under the top rows, where no VDD
-# stripe of the strip stands in its way.
+# halves that span. It reaches up into the slice onto the strap above it,
+# of its own net, and joins every TopMetal2 strap that it crosses, so that it
+# is fed as firmly as the top's own columns. A weaker foot left the rails
+# beside the columns' feet carrying current between feet.
 set slice_feet 0
-set slice_top [expr {$south_edge - $clearance}]
 foreach slice $slices {
   set box [$slice getBBox]
   if {[$box yMin] != $south_edge} {
@@ -267,17 +282,30 @@ foreach slice $slices {
     }
     foreach mpin [$mterm getMPins] {
       foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] ne $top_metal1 || [$shape getDX] != $column_width} {
+        if {[$shape getTechLayer] ne $top_metal1 || [$shape getDX] != $strap_width} {
           continue
         }
         if {[$slice getOrient] eq "R0"} {
-          set x [expr {[$box xMin] + [$shape xMin]}]
+          set center [expr {[$box xMin] + ([$shape xMin] + [$shape xMax]) / 2}]
         } elseif {[$slice getOrient] eq "MY"} {
-          set x [expr {[$box xMin] + $width - [$shape xMax]}]
+          set center [expr {[$box xMin] + $width - ([$shape xMin] + [$shape xMax]) / 2}]
         } else {
           error "pdn_channel: [$slice getName] stands in [$slice getOrient], neither R0 nor MY"
         }
-        lassign [extend_column $net_name $x $foot $slice_top 1 1] drawn dropped
+        # Skip the straps under the top's own columns, which have feet already
+        set under_column 0
+        foreach column_center [dict get $top_columns $net_name] {
+          if {abs($column_center - $center) < $column_width / 2} {
+            set under_column 1
+          }
+        }
+        if {$under_column} {
+          continue
+        }
+        set x [expr {$center - $strap_width / 2}]
+        # Reach 4 um onto the slice's strap
+        set reach [expr {[$box yMin] + [$shape yMin] + 2 * $strap_width}]
+        lassign [extend_column $net_name $x $foot $reach 1 1 1] drawn dropped
         incr slice_feet $drawn
         incr drops $dropped
       }
