@@ -754,7 +754,7 @@ ir-sum:
 	@echo "== IR drop of both levels summed =="
 	python3 scripts/ir_sum.py --slice $(SIGNOFF_SLICE_OUT) --top $(SIGNOFF_TOP_OUT)
 
-# Both must fail on a hot supply segment and on a raised drop
+# Both must fail on a hot supply segment, runs at different corners and a raised drop
 POWER_CASES := $(BUILD)/scripts/power
 test-power-scripts-fail:
 	@mkdir -p $(POWER_CASES)
@@ -764,13 +764,20 @@ test-power-scripts-fail:
 	  > $(POWER_CASES)/current_density_hot.log 2>&1; then \
 	  echo "test-power-scripts-fail: FAIL, a hot segment passed"; exit 1; fi
 	@grep "current_density: FAIL" $(POWER_CASES)/current_density_hot.log
+	@echo "== current_density on a top run at the typical corner, expected to fail =="
+	python3 tests/cases/current_density_hot.py $(SIGNOFF_TOP_OUT) $(POWER_CASES)/current_density_typical --what corner
+	@if python3 scripts/current_density.py --level pua_slice=$(SIGNOFF_SLICE_OUT) --level pua_top=$(POWER_CASES)/current_density_typical \
+	  --odb pua_slice=$(SLICE_FINAL_RESULTS)/6_final.odb --odb pua_top=$(TOP_RESULTS)/6_final.odb --levels-only \
+	  > $(POWER_CASES)/current_density_typical.log 2>&1; then \
+	  echo "test-power-scripts-fail: FAIL, a run at the typical corner passed"; exit 1; fi
+	@grep "current_density: FAIL (the levels' sign-off runs took their power at different corners" $(POWER_CASES)/current_density_typical.log
 	@echo "== ir_sum on tests/cases/ir_sum_raised.py, expected to fail =="
 	python3 tests/cases/ir_sum_raised.py $(SIGNOFF_TOP_OUT) $(POWER_CASES)/ir_sum_raised
 	@if python3 scripts/ir_sum.py --slice $(SIGNOFF_SLICE_OUT) --top $(POWER_CASES)/ir_sum_raised \
 	  > $(POWER_CASES)/ir_sum_raised.log 2>&1; then \
 	  echo "test-power-scripts-fail: FAIL, a raised drop passed"; exit 1; fi
 	@grep "ir_sum: FAIL" $(POWER_CASES)/ir_sum_raised.log
-	@echo "test-power-scripts-fail: PASS, both bad inputs were caught"
+	@echo "test-power-scripts-fail: PASS, the hot segment, the raised drop and the typical corner were caught"
 
 # Run every own script, then fail if any did
 SIGNOFF_SCRIPTS := fourstate test-fourstate-fails test-bench-drain-fails scan-shift-final test-scan-shift-fails \

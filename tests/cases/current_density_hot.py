@@ -2,14 +2,17 @@
 """Hot supply segment for the current-density check"""
 import argparse
 import csv
+import json
+import re
 import shutil
 from pathlib import Path
 
 parser = argparse.ArgumentParser(description="Copy a sign-off run with one supply segment or one instance made hot")
 parser.add_argument("run", help="a sign-off run folder, e.g. build/signoff/pua_top")
 parser.add_argument("copy", help="folder for the altered copy")
-parser.add_argument("--what", choices=("current", "power"), default="current",
-                    help="scale one strap segment of the first current file, or the largest instance power")
+parser.add_argument("--what", choices=("current", "power", "corner"), default="current",
+                    help="scale one strap segment of the first current file or the largest instance power, "
+                    "or name the typical corner as the run's power corner")
 parser.add_argument("--factor", type=float, default=100.0)
 parser.add_argument("--layer", help="take the segment from this layer instead")
 arguments = parser.parse_args()
@@ -43,6 +46,16 @@ if arguments.what == "current":
         csv.writer(stream, lineterminator="\n").writerows(rows)
     print(f"{path} line {hot + 1}: {rows[hot][0]} ({rows[hot][1]}, {rows[hot][2]}) to ({rows[hot][4]}, {rows[hot][5]}) "
           f"now carries {rows[hot][6]} A, {arguments.factor:g} times its own")
+
+# Or name the typical corner in the power check
+elif arguments.what == "corner":
+    path = copy / "report.json"
+    report = json.loads(path.read_text())
+    for item in report["checks"]["power"]["items"]:
+        if item["name"] == "total":
+            item["text"] = re.sub(r"corner \S+", "corner typ_1p20V_25C", item["text"])
+            print(f"{path}: power check now reads '{item['text']}'")
+    path.write_text(json.dumps(report))
 
 # Or scale the largest power of a standard cell, which a single rail feeds
 else:
