@@ -354,42 +354,53 @@ Power grid
 ----------
 
 Slices carry their grid on Metal5 and TopMetal1, with supply pins on TopMetal1
-straps about 150 um apart per rail pair, leaving the columns that the top's
-supply and lane wires use. Every supply strap and column on TopMetal1 is
-2.0 um wide, since a TopVia2 cut with its enclosure needs 1.9 um, and the
-columns on both sides of it carry no signal. The top joins them with TopMetal2 straps and owns
-TopMetal1 supply columns over every slice. The chip feeds TopMetal2 at six taps
-per rail, three across and two up.
+straps. Each repeat of 46 columns (150.88 um) holds the slice's own pair on
+columns 11 and 13. The four repeats clear of the banks, over the two bank
+channels, hold a second pair on columns 34 and 36, under the top's own
+supply columns, so a cell rail there is tapped every 75.44 um per net. Over
+a bank and in the band below it the second pair is left out, because with it
+detailed routing left shorts over the foot of the back-to-back banks, and the rails
+there keep the 150.88 um span. Every strap is 2.0 um wide, since a TopVia2 cut with its enclosure
+needs 1.9 um, and the columns on both sides of it carry no signal. The top
+joins the straps with TopMetal2 straps and owns TopMetal1 supply columns over
+every slice. The chip feeds TopMetal2 at six taps per rail, three across and
+two up.
 
 The top's TopMetal2 straps are 13 um wide at a pitch of 40 um per rail pair.
 They cover 65% of the layer, under the kit's 70% density limit, and stand
 7 um apart, above the 5 um that the kit recommends beside wide lines. The
-top's two columns in each repeat also cross the channel between the slice
-rows and the channel under the south slices. There they drop to every Metal1
-rail of their net and join every TopMetal2 strap of their net, so the rails
-under the north lanes' repeaters are fed every 150.88 um rather than only
-from the ends of the channel, 1,240 um apart. Under the south slices a
-column's foot is shortened from below until it stands 1.64 um from every
-shape of the other net, corners included, and where it overlaps a strip
-stripe of its own net it drops no via of its own, since two via stacks on
-one rail 2 um apart merge their cuts.
+top's supply columns are 4.0 um wide, because they carry the strip's whole
+current down over the south slices. Where a slice has its second pair, each
+column stands on the slice strap of its net and joins it. The top's two columns in each repeat also cross the
+channel between the slice rows and the channel under the south slices. There
+they drop to every Metal1 rail of their net and join every TopMetal2 strap
+of their net, so the rails under the north lanes' repeaters are fed every
+150.88 um rather than only from the ends of the channel, 1,240 um apart.
+Under the south slices a column's foot is 2.0 um wide and is shortened from
+below until it stands 1.64 um from every shape of the other net, corners
+included. Where it overlaps a strip stripe of its own net it drops no via of
+its own, since two via stacks on one rail 2 um apart merge their cuts.
 
 The south slices' halos keep the strip's stripes out of its top two rows,
 where the north lanes turn down to their strip buffers. Those rows are fed
-by feet alone: the top's columns and, since run top_grid_feet, a foot under
-each of the south slices' own supply columns too, which the lanes also keep
-free. Such a foot ends 1.64 um short of the slice and joins the TopMetal2
-strap that it crosses (a VDD foot the lower part of the strap over the
-slice's edge), so the rails of those rows are fed about every 75 um a net.
+by feet alone: one under each of the top's columns and one under each of
+the south slices' own straps, which the lanes also keep free. A foot under a
+slice strap reaches 4 um up onto that strap and joins every TopMetal2 strap
+that it crosses, so it is fed as firmly as a column's foot, and the rails of
+those rows are fed about every 75 um a net without carrying current from one
+foot to the next.
 
-Static IR drop must stay within 2% per rail at 1.25 times peak power. Drop is
-linear in current, so at the workload's power the limit is 1.6%, shared as
-0.8% in the slice and 0.8% at the top. Every supply strap, stripe and via must
-carry under half of the technology LEF's DC limit at 1.25 times the workload's
-current. The slices' TopMetal1 straps carry current between the top's TopMetal2
-straps in parallel with the top's own columns, so current density is computed
-on one merged grid of the top and all four slices, fed at the six taps per rail
-and loaded with the cell and SRAM currents of both levels.
+Static IR drop must stay within 2% per rail at 1.25 times peak power, and
+peak power is taken as the sustained workload's power at the kit's fast
+corner (1.32 V, -40 C), the top of the supply range, where the cells draw
+about a quarter more power than at the typical corner. Drop is linear in
+current, so at that power the limit is 1.6%, shared as 0.8% in the slice and
+0.8% at the top. Every supply strap, stripe and via must carry under half of
+the technology LEF's DC limit at 1.25 times that current. The slices'
+TopMetal1 straps carry current between the top's TopMetal2 straps in parallel
+with the top's own columns, so current density is computed on one merged grid
+of the top and all four slices, fed at the six taps per rail and loaded with
+the cell and SRAM currents of both levels.
 
 Spare cells
 -----------

@@ -42,8 +42,8 @@ add_pdn_connect -grid header -layers {TopMetal1 TopMetal2}
 # The top owns two TopMetal1 columns in every repeat of the column plan,
 # over every slice, because the top's analysis does not conduct through a
 # slice. A column is 4.0 um wide, since it carries the strip's current down
-# over the south slices, and the lane wires give up its neighbours. Each
-# stands over one of the slice's own supply straps of its net, which it joins.
+# over the south slices, and the lane wires give up its neighbours. Where a
+# slice has a strap of the column's net beneath it, the column joins it.
 # The TopMetal2 straps join the slices' TopMetal1 supply pins in the same grid.
 # The slices' halos cover the channel between the slice rows, so that the
 # core grid's TopMetal1 stripes stay out of it. Those stripes lie off the
