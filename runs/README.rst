@@ -70,6 +70,11 @@ top_fix                        sign-off    +0.212    0.0       +0.050     0     
 top_fix_patches                sign-off    +0.212    0.0       +0.050     0         0    patches held, SIGNOFF PASS
 release_1_2, slice             sign-off    +0.045    0.0       +0.047     373       0    release bars, clean checkout
 release_1_2, patched top       sign-off    +0.212    0.0       +0.050     0         0    release bars, 1.1 rebuilt
+grid_fast_corner, slice        power, IR   --        --        --         --        --   fast corner, rail 1.068
+grid_fast_corner, top          power, IR   --        --        --         --        --   fast corner, VDD 0.806%
+grid_fast_corner, grid model   drop model  --        --        --         --        --   drop 0.685%, rows 0.885
+slice_straps_both_pairs, full  detail rt   --        --        --         502       14   ECO stuck at 9 to 13
+slice_straps_both_pairs, cuts  detail rt   --        --        --         241       430  stopped at iteration 15
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss

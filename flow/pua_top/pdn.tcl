@@ -41,8 +41,9 @@ add_pdn_connect -grid header -layers {TopMetal1 TopMetal2}
 # Supply columns over the slices
 # The top owns two TopMetal1 columns in every repeat of the column plan,
 # over every slice, because the top's analysis does not conduct through a
-# slice. A column is 4.0 um wide, since it carries the strip's current down
-# over the south slices, and the lane wires give up its neighbours. Where a
+# slice. pdngen draws a column 2.0 um wide, since a TopVia2 cut with its
+# enclosure needs 1.9 um of TopMetal1, and pdn_channel.tcl widens it to
+# 4.0 um over the slices. The lane wires give up its neighbours. Where a
 # slice has a strap of the column's net beneath it, the column joins it.
 # The TopMetal2 straps join the slices' TopMetal1 supply pins in the same grid.
 # The slices' halos cover the channel between the slice rows, so that the
@@ -59,7 +60,7 @@ add_pdn_connect -grid header -layers {TopMetal1 TopMetal2}
 # west, and snapping puts every column on its track.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set column_width $columns::column_width
+set column_width $columns::strap_width
 set repeat [expr {$columns::repeat * $columns::pitch}]
 set vdd_x [columns::x [dict get $columns::supply top_vdd]]
 set vss_x [columns::x [dict get $columns::supply top_vss]]

@@ -13,8 +13,7 @@ source [file join [file dirname [info script]] .. common columns.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set column_width [expr {round($columns::column_width * $dbu)}]
-set strap_width [expr {round($columns::strap_width * $dbu)}]
+set column_width [expr {round($columns::strap_width * $dbu)}]
 set metal1 [$tech findLayer Metal1]
 set metal5 [$tech findLayer Metal5]
 set top_metal1 [$tech findLayer TopMetal1]
@@ -48,9 +47,6 @@ proc sized_via {template axis length {least 0}} {
   }
   if {$axis eq "X"} {
     set name [regsub {_\d+_(\d+)_1_\d+_} [$template getName] "_${length}_\\1_1_${count}_"]
-    if {$name eq [$template getName]} {
-      set name "[$template getName]_columns_$count"
-    }
   } else {
     set name "[$template getName]_rows_$count"
   }
@@ -100,10 +96,7 @@ if {[llength [dict keys $stack]] != [llength $cuts] || !$filler_height || $strap
 # Size the rail stack to the column width
 # The core grid's stacks are drawn for its 4.0 um stripes. Each copy keeps at
 # least one cut column.
-# The feet under the slices' own straps keep the straps' width.
 set column_stack [lmap cut $cuts {lindex [sized_via [dict get $stack $cut] X $column_width 1] 0}]
-set foot_stack [lmap cut $cuts {lindex [sized_via [dict get $stack $cut] X $strap_width 1] 0}]
-set foot_strap_via [lindex [sized_via $strap_via X $strap_width 1] 0]
 
 # Collect the supply shapes of both nets
 set shapes {}
@@ -127,14 +120,9 @@ foreach net_name {VDD VSS} {
 # on one rail 2 um apart would merge their cuts. A foot that must reach a
 # strap (need_strap) is drawn only if it crosses one, in full or, at its top,
 # in part.
-proc extend_column {net_name x bottom top {movable 0} {need_strap 0} {narrow 0}} {
-  upvar shapes shapes clearance clearance filler_height filler_height metal1 metal1 metal5 metal5 \
-    top_metal1 top_metal1
-  if {$narrow} {
-    upvar strap_width column_width foot_stack column_stack foot_strap_via strap_via
-  } else {
-    upvar column_width column_width column_stack column_stack strap_via strap_via
-  }
+proc extend_column {net_name x bottom top {movable 0} {need_strap 0}} {
+  upvar shapes shapes column_width column_width clearance clearance column_stack column_stack \
+    strap_via strap_via filler_height filler_height metal1 metal1 metal5 metal5 top_metal1 top_metal1
   set right [expr {$x + $column_width}]
   set covered {}
   set moved 1
@@ -252,9 +240,7 @@ foreach net_name {VDD VSS} {
       incr crossings $drawn
       incr drops $dropped
     }
-    # Keep the foot at the straps' width, as the feet under the slices' straps
-    set narrow_x [expr {$x + ($column_width - $strap_width) / 2}]
-    lassign [extend_column $net_name $narrow_x $foot [dict get $south_bottom $x] 1 0 1] drawn dropped
+    lassign [extend_column $net_name $x $foot [dict get $south_bottom $x] 1] drawn dropped
     incr feet $drawn
     incr drops $dropped
   }
@@ -264,10 +250,10 @@ foreach net_name {VDD VSS} {
 # where the north lanes turn down to their strip buffers, so the top's feet
 # alone, one a net every 150.88 um, fed those rows' rails. The slices' own
 # supply columns are kept free of lanes too, so a foot under each of them
-# halves that span. It reaches up into the slice onto the strap above it,
-# of its own net, and joins every TopMetal2 strap that it crosses, so that it
-# is fed as firmly as the top's own columns. A weaker foot left the rails
-# beside the columns' feet carrying current between feet.
+# halves that span. It reaches up into the slice onto the strap above it
+# and joins every TopMetal2 strap that it crosses, so that it is fed as
+# firmly as a column's foot. A foot fed through part of one strap left the
+# rails of those rows carrying current from the columns' feet to its own.
 set slice_feet 0
 foreach slice $slices {
   set box [$slice getBBox]
@@ -282,30 +268,31 @@ foreach slice $slices {
     }
     foreach mpin [$mterm getMPins] {
       foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] ne $top_metal1 || [$shape getDX] != $strap_width} {
+        if {[$shape getTechLayer] ne $top_metal1 || [$shape getDX] != $column_width} {
           continue
         }
         if {[$slice getOrient] eq "R0"} {
-          set center [expr {[$box xMin] + ([$shape xMin] + [$shape xMax]) / 2}]
+          set x [expr {[$box xMin] + [$shape xMin]}]
         } elseif {[$slice getOrient] eq "MY"} {
-          set center [expr {[$box xMin] + $width - ([$shape xMin] + [$shape xMax]) / 2}]
+          set x [expr {[$box xMin] + $width - [$shape xMax]}]
         } else {
           error "pdn_channel: [$slice getName] stands in [$slice getOrient], neither R0 nor MY"
         }
-        # Skip the straps under the top's own columns, which have feet already
+
+        # Skip the straps under the top's own columns, whose feet stand there
         set under_column 0
-        foreach column_center [dict get $top_columns $net_name] {
-          if {abs($column_center - $center) < $column_width / 2} {
+        foreach center [dict get $top_columns $net_name] {
+          if {abs($center - ($x + $column_width / 2)) < $column_width} {
             set under_column 1
           }
         }
         if {$under_column} {
           continue
         }
-        set x [expr {$center - $strap_width / 2}]
+
         # Reach 4 um onto the slice's strap
-        set reach [expr {[$box yMin] + [$shape yMin] + 2 * $strap_width}]
-        lassign [extend_column $net_name $x $foot $reach 1 1 1] drawn dropped
+        set reach [expr {[$box yMin] + [$shape yMin] + 2 * $column_width}]
+        lassign [extend_column $net_name $x $foot $reach 1 1] drawn dropped
         incr slice_feet $drawn
         incr drops $dropped
       }
@@ -313,8 +300,42 @@ foreach slice $slices {
   }
 }
 
+# Widen the top's columns over the slices
+# They carry the strip's current down over the south slices. pdngen draws
+# them at the straps' width, on the tracks of the column plan, and the
+# crossings and feet keep that width, which leaves the lane repeaters beside
+# them their places.
+set wide [expr {round($columns::column_width * $dbu)}]
+set widened 0
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_metal1 || [$box getDX] != $column_width} {
+        continue
+      }
+      set over 0
+      foreach slice $slices {
+        set bounds [$slice getBBox]
+        if {[$box xMin] >= [$bounds xMin] && [$box xMax] <= [$bounds xMax] && [$box yMax] > [$bounds yMin] \
+            && [$box yMin] < [$bounds yMax] && [$box yMax] - [$box yMin] > 1000 * $dbu} {
+          set over 1
+        }
+      }
+      if {!$over} {
+        continue
+      }
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+      odb::dbSBox_create $wire $top_metal1 [expr {$center - $wide / 2}] [$box yMin] [expr {$center + $wide / 2}] \
+        [$box yMax] STRIPE
+      odb::dbSBox_destroy $box
+      incr widened
+    }
+  }
+}
+
 puts [format "pdn_channel: %d columns cross the channel between the slice rows and %d the one under the south\
-  slices, %d feet stand under the slices' own columns, with %d rail drops" $crossings $feet $slice_feet $drops]
+  slices, %d feet stand under the slices' own columns, with %d rail drops; %d columns widened over the slices" \
+  $crossings $feet $slice_feet $drops $widened]
 if {!$crossings || !$drops} {
   error "pdn_channel: no supply column crosses the channel"
 }
