@@ -354,13 +354,9 @@ Power grid
 ----------
 
 Slices carry their grid on Metal5 and TopMetal1, with supply pins on TopMetal1
-straps. Each repeat of 46 columns (150.88 um) holds the slice's own pair on
-columns 11 and 13. The four repeats clear of the banks, over the two bank
-channels, hold a second pair on columns 34 and 36, under the top's own
-supply columns, so a cell rail there is tapped every 75.44 um per net. Over
-a bank and in the band below it the second pair is left out, because with it
-detailed routing left shorts over the foot of the back-to-back banks, and the rails
-there keep the 150.88 um span. Every strap is 2.0 um wide, since a TopVia2 cut with its enclosure
+straps about 150 um apart per rail pair (columns 11 and 13 of each repeat of
+46 columns), leaving the columns that the top's supply and lane wires use.
+Every supply strap is 2.0 um wide, since a TopVia2 cut with its enclosure
 needs 1.9 um, and the columns on both sides of it carry no signal. The top
 joins the straps with TopMetal2 straps and owns TopMetal1 supply columns over
 every slice. The chip feeds TopMetal2 at six taps per rail, three across and
@@ -369,9 +365,10 @@ two up.
 The top's TopMetal2 straps are 13 um wide at a pitch of 40 um per rail pair.
 They cover 65% of the layer, under the kit's 70% density limit, and stand
 7 um apart, above the 5 um that the kit recommends beside wide lines. The
-top's supply columns are 4.0 um wide, because they carry the strip's whole
-current down over the south slices. Where a slice has its second pair, each
-column stands on the slice strap of its net and joins it. The top's two columns in each repeat also cross the
+top's supply columns are 4.0 um wide over the slices, because they carry the
+strip's whole current down over the south slices, and 2.0 um where they
+cross the channels, which leaves the lane repeaters beside them their
+places. The top's two columns in each repeat also cross the
 channel between the slice rows and the channel under the south slices. There
 they drop to every Metal1 rail of their net and join every TopMetal2 strap
 of their net, so the rails under the north lanes' repeaters are fed every

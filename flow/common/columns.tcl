@@ -7,16 +7,12 @@
 # would stand 1.5 um from it, under the 1.64 um spacing. The columns next to
 # each supply column (10, 12, 14, 33, 35 and 37) are therefore kept free.
 # Slice pins and the top's lane wires use every other column.
-# The top's own supply columns are 4.0 um wide: they carry the strip's whole
-# current down over the south slices, and a lane wire two columns away still
-# stands 3.74 um from them.
 namespace eval columns {
   variable pitch 3.28
   variable offset 1.64
   variable repeat 46
   variable supply {slice_vdd 11 slice_vss 13 top_vdd 34 top_vss 36}
   variable strap_width 2.0
-  variable column_width 4.0
 
   # Centre of a column, counted from the slice's west edge
   proc x {column} {

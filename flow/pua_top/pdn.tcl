@@ -43,8 +43,7 @@ add_pdn_connect -grid header -layers {TopMetal1 TopMetal2}
 # over every slice, because the top's analysis does not conduct through a
 # slice. pdngen draws a column 2.0 um wide, since a TopVia2 cut with its
 # enclosure needs 1.9 um of TopMetal1, and pdn_channel.tcl widens it to
-# 4.0 um over the slices. The lane wires give up its neighbours. Where a
-# slice has a strap of the column's net beneath it, the column joins it.
+# 4.0 um over the slices. The lane wires give up its neighbours.
 # The TopMetal2 straps join the slices' TopMetal1 supply pins in the same grid.
 # The slices' halos cover the channel between the slice rows, so that the
 # core grid's TopMetal1 stripes stay out of it. Those stripes lie off the

@@ -210,7 +210,6 @@ proc covers {spans y} {
 # Cross both channels
 set crossings 0
 set feet 0
-set top_columns {}
 set drops 0
 foreach net_name {VDD VSS} {
   set south_top {}
@@ -234,7 +233,6 @@ foreach net_name {VDD VSS} {
     }
   }
   dict for {x top} $south_top {
-    dict lappend top_columns $net_name [expr {$x + $column_width / 2}]
     if {[dict exists $north_bottom $x]} {
       lassign [extend_column $net_name $x $top [dict get $north_bottom $x]] drawn dropped
       incr crossings $drawn
@@ -279,17 +277,6 @@ foreach slice $slices {
           error "pdn_channel: [$slice getName] stands in [$slice getOrient], neither R0 nor MY"
         }
 
-        # Skip the straps under the top's own columns, whose feet stand there
-        set under_column 0
-        foreach center [dict get $top_columns $net_name] {
-          if {abs($center - ($x + $column_width / 2)) < $column_width} {
-            set under_column 1
-          }
-        }
-        if {$under_column} {
-          continue
-        }
-
         # Reach 4 um onto the slice's strap
         set reach [expr {[$box yMin] + [$shape yMin] + 2 * $column_width}]
         lassign [extend_column $net_name $x $foot $reach 1 1] drawn dropped
@@ -300,12 +287,13 @@ foreach slice $slices {
   }
 }
 
-# Widen the top's columns over the slices
-# They carry the strip's current down over the south slices. pdngen draws
+# Widen the top's columns over the slices to 4.0 um
+# They carry the strip's current down over the south slices, and a lane
+# wire two columns away still stands 3.74 um from them. pdngen draws
 # them at the straps' width, on the tracks of the column plan, and the
 # crossings and feet keep that width, which leaves the lane repeaters beside
 # them their places.
-set wide [expr {round($columns::column_width * $dbu)}]
+set wide [expr {round(4.0 * $dbu)}]
 set widened 0
 foreach net_name {VDD VSS} {
   foreach wire [[$block findNet $net_name] getSWires] {
