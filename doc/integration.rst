@@ -10,19 +10,12 @@ its neighbours: the write-buffer manager on the intake lanes, the flash channel
 sequencer on the credit port, the drain receivers and the register ring. Port
 timing and behaviour are defined in the interface document.
 
-Both levels are signed off. Release 1.1 is run release_1_1, one ``make
-signoff`` from a clean checkout of commit 4383274, which rebuilt the slice
-of run slice_antenna_macros and the top of run top_antenna_macros byte for
-byte and repeated every figure recorded for them. It adds spare cells to
-both levels' base layers, and its top is signed off on the slice views
-described below. Release 1.2 is run release_1_2, one ``make signoff`` from
-a clean checkout of commit dff0e67: it rebuilt release 1.1 to the byte and
-changed the top on its metal and via layers alone, on the release 1.1
-spares (see Spare cells), with the idle drain cycle and ``ID`` 0x5A02 that
-the interface document states. Its top's views come from the patched top.
-A table below that names release_1_1 gives release 1.1's top; the patched
-top's sign-off figures, own scripts and hand-off checks are in the record of
-run release_1_2. Each table names the run that made it.
+Release 1.2 (run release_1_2, commit dff0e67) is the signed-off release,
+judged with the grid's currents at the typical corner. The tree now builds
+the release 1.3 candidate, which carries release 1.2's function in its RTL
+and a mended top grid, and judges the grid at the fast corner, where the
+slice's cell rails still exceed their current limit (see Open items). Each
+table below names the run that made it.
 
 Hand-off views
 --------------
@@ -299,67 +292,65 @@ Supply
 
 The chip feeds the block's TopMetal2 straps at six taps per rail, three across
 and two up. The taps are given to sign-off as the top's power sources. The
-current at each tap is solved on the merged grid of the top and its four slices
-at the workload's power (285.99 mW at 1.2 V, every slice filling and draining,
-238.3 mA a rail), and is given at 1.25 times that as well.
+grid is judged at the kit's fast corner (1.32 V, -40 C), the top of the
+supply range, where the workload draws the most. The current at each tap is
+solved on the merged grid of the top and its four slices at the workload's
+power there (356.16 mW, every slice filling and draining, 269.8 mA a rail),
+and is given at 1.25 times that as well.
 
-Taps and currents, run release_1_1 (``make current-density``):
+Taps and currents, run top_grid_columns (``make current-density``):
 
 ====  ============  ============  ===============  =================
 Rail  x (um)        y (um)        Workload (mA)    1.25 times (mA)
 ====  ============  ============  ===============  =================
-VDD   349.56        836.34        43.98            54.98
-VDD   1456.50       836.34        48.11            60.13
-VDD   2563.44       836.34        43.82            54.78
-VDD   349.56        2316.34       33.14            41.43
-VDD   1456.50       2316.34       36.27            45.34
-VDD   2563.44       2316.34       33.00            41.25
-VSS   349.56        816.34        42.72            53.40
-VSS   1456.50       816.34        50.60            63.26
-VSS   2563.44       816.34        42.63            53.29
-VSS   349.56        2336.34       32.33            40.41
-VSS   1456.50       2336.34       37.84            47.30
-VSS   2563.44       2336.34       32.21            40.26
+VDD   349.56        836.34        48.43            60.53
+VDD   1456.50       836.34        55.42            69.28
+VDD   2563.44       836.34        48.22            60.28
+VDD   349.56        2316.34       37.52            46.90
+VDD   1456.50       2316.34       42.86            53.57
+VDD   2563.44       2316.34       37.37            46.71
+VSS   349.56        816.34        46.89            58.61
+VSS   1456.50       816.34        58.42            73.02
+VSS   2563.44       816.34        46.80            58.50
+VSS   349.56        2336.34       36.54            45.67
+VSS   1456.50       2336.34       44.77            55.96
+VSS   2563.44       2336.34       36.41            45.51
 ====  ============  ============  ===============  =================
 
 Static IR drop must stay within 2% per rail at 1.25 times the workload's
 power. Drop is linear in current, so the limit at the workload's power is 1.6%,
 shared as 0.8% in the slice and 0.8% at the top, because the levels' drops add.
 
-Drops at the workload's power, run release_1_1:
+Drops at the workload's power, fast corner, run top_grid_columns:
 
 =====================================  =======  =======
 Analysis                               VDD (%)  VSS (%)
 =====================================  =======  =======
-Slice, its own sign-off                0.445    0.349
-Top, its own sign-off                  0.7925   0.742
-Sum of the levels (``make ir-sum``)    1.237    1.091
-Merged grid, one solution              1.060    1.069
+Slice, its own sign-off                0.450    0.354
+Top, its own sign-off                  0.714    0.672
+Sum of the levels (``make ir-sum``)    1.164    1.026
+Merged grid, one solution              1.038    1.056
 =====================================  =======  =======
-
-The patched top of release 1.2 (run release_1_2) drops 0.7927% on VDD and
-0.742% on VSS in its own sign-off; the sum of the levels on VDD (1.237%)
-and the merged grid's drops are unchanged.
 
 Every supply stripe, strap and via must carry less than half the DC current
 limit of the technology LEF at 1.25 times the workload's current. The worst
-segment of each grid, run release_1_1 (``make current-density``):
+segment of each grid, run top_grid_columns (``make current-density``):
 
 ==========  ====  ======  ==================  ============  ==========
 Grid        Rail  Layer   Location (um)       Current (mA)  Of limit
 ==========  ====  ======  ==================  ============  ==========
-Slice       VDD   Metal1  942.61, 385.56      0.207         0.941
-Slice       VSS   Metal1  361.93, 472.50      0.174         0.791
-Top         VDD   Metal1  1501.33, 468.72     0.205         0.931
-Top         VSS   Metal1  1457.61, 464.94     0.145         0.660
-Merged      VDD   Metal1  2325.42, 1082.78    0.199         0.906
-Merged      VSS   Metal1  2319.14, 980.72     0.189         0.857
+Slice       VDD   Metal1  942.61, 385.56      0.235         1.068
+Slice       VSS   Metal1  361.93, 472.50      0.194         0.880
+Top         VDD   Metal1  2598.78, 453.60     0.179         0.815
+Top         VSS   Metal1  1457.61, 464.94     0.130         0.590
+Merged      VDD   Metal1  587.22, 1082.78     0.226         1.027
+Merged      VSS   Metal1  2319.14, 2211.36    0.212         0.964
 ==========  ====  ======  ==================  ============  ==========
 
 The limit is 0.5 mA per um of width for these 0.44 um rails. The merged grid
-runs at the top's coordinates. The top's worst segments lie in the strip's
-top rows, which the TopMetal1 feet under the south slices' supply columns
-feed, and the merged grid's inside the south-east slice ``u_slice3``.
+runs at the top's coordinates. The slice's VDD rails beside its straps miss
+the limit, and so do 8 segments of the merged grid at the same places inside
+the slices (see Open items). The top's worst segment lies in the strip.
 
 Spare cells
 -----------
@@ -417,7 +408,8 @@ byte for byte, by ``make spare-table`` and give each cluster's centre.
 
 .. include:: spares_top.rst
 
-Release 1.2's fix (runs top_fix and release_1_2) took 11 spares of the top and 3 of its
+Release 1.2's metal-only fix (runs top_fix and release_1_2, built at commit
+ca2b636) took 11 spares of the top and 3 of its
 cluster diodes, and no slice spare: the A21OI of clusters 22, 24, 36 and 59,
 the inverters ``spare_23_inv0``, ``spare_24_inv0``, ``spare_36_inv1`` and
 ``spare_59_inv1``, ``spare_54_nor0``, ``spare_54_inv0`` and the tie cell
@@ -430,10 +422,11 @@ decode through a NOR2 and an inverter. The other 1,720 spare cells of the top
 and all 1,071 of the slice remain, every one of the top's 102 clusters keeps
 its flop, buffer, XOR2, MUX2 and both NAND2, and ``make
 check-spares`` with ``TOP_SPARES_USED`` naming the taken ones passes on the
-patched top (runs top_fix and release_1_2).
+patched top (runs top_fix and release_1_2). The release 1.3 candidate
+carries that change in its RTL, and every spare of both levels is free.
 
 A metal-only fix goes as follows (``flow/pua_top/eco_fix.py`` is the one of
-release 1.2). It adds no cell, moves none and changes no fill, so sign-off's
+release 1.2, kept in the tree outside the build and run at commit ca2b636). It adds no cell, moves none and changes no fill, so sign-off's
 frozen check can hold the base layers, placement and clock tree.
 
 1. Synthesize the changed RTL, then find in the final netlist the gate
@@ -503,12 +496,16 @@ Neighbour duties
 Open items
 ----------
 
-Both levels pass sign-off with the release bars (release 1.2, run
-release_1_2, the top with its metal-only fix). The trunk and lane checks
-pass on the patched top, which closes design review E3. What stays open:
+Release 1.2 passed sign-off with the release bars at the typical corner. The
+release 1.3 candidate passes sign-off at both levels at the fast corner (run
+top_grid_columns, without the release bars), and every own script but one.
+What stays open:
 
-* The top's static drop on VDD is 0.7927% against its share of 0.8% (run
-  release_1_2; 0.7925% in release 1.1), at a clock buffer in the strip.
+* At the fast corner the slice's Metal1 rails beside its VDD straps carry
+  up to 1.068 of half the DC limit at 1.25 times the workload's current,
+  and 9 segments of the merged grid exceed it, all inside the slices. The
+  slice's grid is release 1.1's. Grids with twice the straps failed
+  detailed routing (run slice_straps_both_pairs).
 * 315 of the top's 341 inputs (run release_1_1) reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

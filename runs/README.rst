@@ -75,6 +75,9 @@ grid_fast_corner, top          power, IR   --        --        --         --    
 grid_fast_corner, grid model   drop model  --        --        --         --        --   drop 0.685%, rows 0.885
 slice_straps_both_pairs, full  detail rt   --        --        --         502       14   ECO stuck at 9 to 13
 slice_straps_both_pairs, cuts  detail rt   --        --        --         241       430  stopped at iteration 15
+slice_straps_both_pairs, clear detail rt   --        --        --         756       77   stopped at iteration 47
+top_grid_columns, slice        sign-off    +0.045    0.0       +0.047     373       0    fast power corner, rail 1.068
+top_grid_columns, top          sign-off    +0.412    0.0       +0.042     0         0    29,622 cells, drop 0.714%
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
@@ -92,14 +95,16 @@ as sign-off's, not from a sign-off run. The top_antenna row gives the flow's
 own slack after repair on global routes, and the DRC count of its detailed
 route; so does the slice_spares base row, whose 7 shorts the ECO cleared. The grid-model row of top_grid_feet is ``make top-ir``: the new grid
 drawn on the signed-off top of release_1_0 and solved at sign-off's powers
-and taps. The top runs before
+and taps, and so is the grid-model row of grid_fast_corner, on release 1.2's
+top at the fast corner. The rows of grid_fast_corner's levels ran only the
+power and IR checks. The top runs before
 ``top_lane_buffers`` use slice views written from
 the placed slice, or from the slice's clock-tree database, and are estimates.
 
 .. image:: pictures/slice_route.png
    :width: 45%
 
-Routed slice of ``slice_antenna_macros``, Metal2 to TopMetal1
+Routed slice of ``slice_antenna_macros`` (and of every release since), Metal2 to TopMetal1
 (``scripts/gds_picture.py``).
 
 You can repeat the placement figures of the last run with
@@ -108,7 +113,7 @@ You can repeat the placement figures of the last run with
 .. image:: pictures/top_floorplan.png
    :width: 45%
 
-Floorplan of the routed top of ``top_antenna_macros``
+Floorplan of the routed top of ``top_grid_columns``
 (``scripts/floorplan_picture.py``, ``make pictures``): the slices (grey),
 their banks and the header SRAMs (gold), the top's own cells (blue) and the
 north lanes on TopMetal1 (red). The lanes are drawn wider than they are so

@@ -1,10 +1,10 @@
 slice_straps_both_pairs
 =======================
 
-Two slice builds with TopMetal1 straps on both supply pairs of every repeat
-(columns 11 and 13, and 34 and 36 under the top's own columns), to halve the
-cell rail that feeds each strap (run grid_fast_corner). Both were stopped
-before their views were written, and neither was signed off.
+Three slice builds with a second pair of TopMetal1 straps (columns 34 and 36,
+under the top's own columns) beside the slice's own (columns 11 and 13), to
+halve the cell rail that feeds each strap (run grid_fast_corner). All three
+were stopped before their views were written, and none was signed off.
 
 First build: full-width rail stacks
 -----------------------------------
@@ -44,12 +44,32 @@ At iteration 10 the report held 316 shorts, 116 metal spacing and 68 cut
 spacing violations, 90% of them on Metal4, Metal5 and Via4 between x 500 and
 700 um and y 400 and 500 um. The build was stopped at iteration 15 (430).
 
+Third build: the second pair clear of the banks
+-----------------------------------------------
+
+With the second pair only in the four repeats over the bank channels
+(``flow/pua_slice/pdn.tcl`` at commit 5f1d989) and full-width stacks, global
+routing left 756 overflows, and detailed routing stood at 77 violations
+after 47 iterations, again mostly Metal4 and Metal5 shorts over the foot of
+banks 1 and 2 and of bank 3::
+
+  Short Metal4 (500, 400) 123   Short Metal5 (600, 400) 111   Short Metal4 (600, 400) 110
+
+The build was stopped there.
+
 Outcome
 -------
 
-The trouble lies where the second pair crosses banks 1 and 2 and the band
-below them, not in the stacks' width. The second pair now stands only in
-the four repeats clear of the banks (``flow/pua_slice/pdn.tcl``), with
-full-width stacks. Under the banks the rails keep the 150.88 um span, whose
-worst segment in release 1.2's layout at the fast corner is 0.936 of the
-limit.
+The shorts stand where nets climb over the foot of the banks, a place that
+release 1.2's slice also left with 7 shorts for its ECO to clear. The third
+grid has no strap there, yet its route failed there too, so the place has
+little routing margin, and stacks in the channels are likely enough to tip
+it. The slice keeps release 1.2's grid, and its
+rail current at the fast corner stays open with its best figure, 1.068 of
+the limit (run grid_fast_corner), in ``signoff/pending``.
+
+The worst segment is 0.2 um of rail between the via stack of the strap at
+x = 943 um and the node where the solver joins the currents of the cells
+around it (0.188 mA of 0.208 mA down the stack); the rail on both sides
+carries under 0.06 mA. A fix therefore needs more or closer stacks on that
+rail, not wider rails.

@@ -8,7 +8,7 @@ lanes. It is built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V,
 125 C): a top level `pua_top` and a hardened partition `pua_slice` placed four
 times, with 18 SRAMs.
 
-![pua_top routed, Metal2 to TopMetal1 (run top_antenna_macros, which release 1.1 repeated byte for byte)](runs/pictures/top_route.png)
+![pua_top routed, Metal2 to TopMetal1 (run top_grid_columns)](runs/pictures/top_route.png)
 
 The four slices stand in two rows above the south strip, split by the
 40 um channels. In the north slices the SRAM banks show as the solid
@@ -26,19 +26,21 @@ The specification is in `doc/plan.rst`, the ports and registers in
 Figures name the run record in `runs/` or the check that made them, and the
 commit of the sources. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 250 ps of setup uncertainty, from `signoff run` on the routed layout
-unless the row says otherwise. Release 1.1 is run `release_1_1`: one
-`make signoff` from a clean checkout of commit 4383274, which rebuilt both
-levels from an empty `build/` and signed them off with the release bars. It
-repeated the slice of run `slice_antenna_macros` and the top of run
-`top_antenna_macros` byte for byte (DEF, netlist and database), and every
-figure recorded for them, so rows that name those runs hold for the release.
+unless the row says otherwise. Power, IR drop and current density are at
+the fast corner (1.32 V, -40 C). Rows that name run `top_grid_columns` are
+the release 1.3 candidate's. Its slice is release 1.1's to the byte, so rows
+that name `release_1_1` or `release_1_2` hold for its slice, apart from
+power. Release 1.1 is run `release_1_1`: one `make signoff` from a clean
+checkout of commit 4383274, which repeated the slice of run
+`slice_antenna_macros` and the top of run `top_antenna_macros` byte for
+byte.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, `release_1_1` (RTL dce24c4) |
 | Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, `release_1_1` |
 | Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 24,880 placed besides fill: 1,071 spare cells in 63 clusters and 23,809 others, 381 of them diodes | `release_1_1`, 4383274, rebuilt to the byte in `release_1_2` |
-| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 29,853 placed besides fill: 1,734 spare cells in 102 clusters (14 of them taken by release 1.2's fix) and 28,119 others, 1,187 of them diodes | `release_1_1`, 4383274; unchanged in `release_1_2` |
+| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 29,622 placed besides fill, 1,734 of them spare cells in 102 clusters, all free (18,462 synthesized from the folded RTL) | `top_grid_columns`, 5ed280f |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16, the lowest allowed value | sizing below |
 | Partition utilization | 53% | 53.1% at the floorplan; 61.90% routed with spares and banks, 61.02% without spares (`check_spares`) | `slice_channels_wide` (f489007), `release_1_1` |
 | Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | sign-off goals, `release_1_1` |
@@ -47,15 +49,15 @@ figure recorded for them, so rows that name those runs hold for the release.
 | Slice slack | not negative | setup +0.045 ns, hold +0.047 ns (fast corner) | `release_1_2`, SIGNOFF PASS |
 | Global-route overflow | none | slice 373 after repair on global routes (detailed routing and the ECO clean), top none | `release_1_1` |
 | Slice DRC, LVS, antennas | clean | clean: DRC (main rules in the release run; main and extra rules, 862 in all, in `slice_antenna_macros`), LVS, antenna, routing | `release_1_2`, SIGNOFF PASS |
-| Slice power, IR drop | 0.8% a level at workload power | 58.61 mW, drop 0.445% (VDD) and 0.349% (VSS) | `release_1_2`, SIGNOFF PASS |
-| Top slack | not negative | patched top: setup +0.212 ns, hold +0.050 ns (fast corner), in both modes (release 1.1: +0.207 and +0.050 ns) | `release_1_2`, SIGNOFF PASS |
-| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew 0.161 ns (core_clk), 0.411 ns (ring_clk, at most 0.75), clock slew 100.3 ps, as in release 1.1 | `release_1_2` |
+| Slice power, IR drop | 0.8% a level at workload power, fast corner | 73.57 mW, drop 0.450% (VDD) and 0.354% (VSS) | `top_grid_columns` (slice of release 1.1 and 1.2), SIGNOFF PASS |
+| Top slack | not negative | setup +0.412 ns, hold +0.042 ns (fast corner), in both modes | `top_grid_columns`, SIGNOFF PASS |
+| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew at most 0.415 ns (ring_clk, at most 0.75), clock slew 92.8 ps | `top_grid_columns` |
 | Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1; strict antenna deck worst 203.5 (at most 220) | `release_1_2` |
-| Top power, IR drop | 0.8% a level, 1.6% summed | 286.00 mW, drop 0.7927% (VDD; 0.7925% in release 1.1) and 0.742% (VSS); summed with the slice 1.237% (VDD) (`make ir-sum`) | `release_1_2` |
-| Current density | half the LEF limit at 1.25 times the workload's current | within at both levels and on the merged grid: worst 0.941 (slice), 0.931 (top), 0.906 (merged); merged drop 1.060% (VDD), 1.069% (VSS) | `make current-density`, `release_1_2` |
-| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02 on the patched top) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `release_1_2` |
+| Top power, IR drop | 0.8% a level, 1.6% summed, fast corner | 356.16 mW, drop 0.714% (VDD) and 0.672% (VSS); summed with the slice 1.164% (VDD) (`make ir-sum`) | `top_grid_columns` |
+| Current density | half the LEF limit at 1.25 times the workload's current, fast corner | **missed**: slice 1.068, merged grid 1.027 (9 segments over, inside the slices); top 0.815; merged drop 1.038% (VDD), 1.056% (VSS) | `make current-density`, `top_grid_columns`; pending |
+| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `top_grid_columns` |
 | Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.045 ns (slow, inside the slices), hold +0.050 ns (fast); at the slice boundary hold +0.151 ns out of the slices and +0.186 ns into them, setup over 4.2 ns | `make flat-timing`, `release_1_2` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars (`--release`): slice 31 checks, patched top 32 checks (release 1.1's top 31) | `release_1_2`, dff0e67 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--record` at the fast power corner: slice 30 checks, top 30 checks; release bars not run | `top_grid_columns`, 5ed280f |
 | Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF PASS pua_top_eco with the release bars, 32 checks; 11 spares and 3 diodes taken; lane paths +3.348 to +3.808 ns setup | `release_1_2`, dff0e67 (layout of `top_fix_patches`) |
 
 ## Sizing
@@ -85,34 +87,32 @@ square.
 
 ## Status
 
-Release 1.2 is signed off: one `make signoff` from a clean checkout of
-commit dff0e67 (run `release_1_2`, see Releases) rebuilt release 1.1 to the
-byte, applied the metal-only fix of the top, gave SIGNOFF PASS with the
-release bars on the slice (31 checks) and on the patched top
-(`signoff/pua_top_eco.toml`, 32 checks), and every own script passed on the
-patched top. Release 1.1, one `make signoff` from a clean
-checkout of commit 4383274 (run `release_1_1`), gave SIGNOFF PASS with the
-release bars on the slice (`signoff/pua_slice_eco.toml`, 31 checks) and on
-the top (`signoff/pua_top.toml`, 31 checks, the slice's level check reading
-the slice's pass), and every own script passed on its layouts, the spare
-check and the hand-off views' check included. What is open stands in
-`signoff/pending`.
+The design is not signed off at the fast corner. Sign-off and the project's
+power scripts now take the grid's currents at the top of the supply range
+(the kit's fast corner, 1.32 V), where the workload draws about a quarter
+more power than at the typical corner. There the slice's cell rails beside
+its straps carry more than half the DC limit (worst 1.068 of it, run
+`grid_fast_corner`), and three slice grids that would halve their span each
+failed detailed routing (run `slice_straps_both_pairs`). This stands in
+`signoff/pending`, with the other open items.
 
-Release 1.1 adds spare cells to both levels' base layers and signs the top
-off on the slice views that the chip team gets (see the specification's
-Spare cells section and the integration notes' Hand-off views). The top
-runs that led there each have a record:
-`top_views` failed on clock slew at the channel clusters' spare flops and
-on 0.012 ns of hold; `top_spare_feed` mended both and failed on one
-TopMetal1 spacing at a supply stripe's end; `top_stripe_ends` mended that
-and passed sign-off, but failed `make current-density` (1.089 on a strip
-rail); `top_clock_rows` mended that and missed setup by 0.012 ns on a
-drain ready input; `top_setup_margin` mended that (the flow repairs setup
-to 0.15 ns) and failed the strict antenna deck on one gate inside a slice
-bank, whose own metal the flow's antenna check does not count. The slice
-ECO now puts a diode on such bank inputs (`slice_antenna_macros`), and the
-top rebuilt on those views (`top_antenna_macros`) passed everything. The
-release run repeated both builds.
+The tree builds the release 1.3 candidate: release 1.2's change of function
+folded into the RTL, the slice of release 1.1 and 1.2 unchanged, and the top
+laid out again with the mended grid (run `top_grid_columns`, see Releases).
+Both levels give SIGNOFF PASS at the fast power corner (`--record` runs,
+not the release bars): the slice with 30 checks (its figures as in release
+1.2 but for power, 73.57 mW) and the top with 30 (setup +0.412 ns, hold
++0.042 ns, drop 0.714% on VDD and 0.672% on VSS against 0.8%). Every own
+script passes but `make current-density`, which fails on the slice's rails
+alone (1.068, and 1.027 on the merged grid); the top's worst rail is 0.815.
+
+Release 1.2 is signed off at the typical corner, where the figures of its
+time were judged: one `make signoff` from a clean checkout of commit dff0e67
+(run `release_1_2`, see Releases) rebuilt release 1.1 to the byte, applied
+the metal-only fix of the top, gave SIGNOFF PASS with the release bars on
+the slice (31 checks) and on the patched top (`signoff/pua_top_eco.toml`,
+32 checks), and every own script passed on the patched top. Release 1.1
+(run `release_1_1`, commit 4383274) was signed off the same way.
 
 Both levels' flows repeat exactly at their pinned thread counts: each
 release run rebuilt its candidate builds byte for byte. The top's DRC runs
@@ -122,8 +122,9 @@ the extra rule decks were still running after four hours on the 2.9 mm die
 in three earlier runs. The slice's DRC runs every rule in its recorded runs
 (`make signoff-slice`), and its main rules under the release bars.
 
-The RTL is frozen at commit `dce24c4` (see the plan's RTL freeze section).
-No report of the closure work called for an RTL change.
+The RTL was frozen at commit `dce24c4` (see the plan's RTL freeze section).
+Its one change since is release 1.2's drain rule and `ID`, folded into it
+at commit a9dc60f.
 
 Closure of the first full pass, class by class (see `doc/design_review.rst`):
 
@@ -140,7 +141,7 @@ Closure of the first full pass, class by class (see `doc/design_review.rst`):
 | V2 | trunk nets routed as leaves | fixed with C3 |
 | E1 | spare flops with tied clock pins | fixed: spare flops on `core_clk` before the tree at both levels, constrained, electrical and clocks checks pass (`release_1_1`); the top's channel clusters' flops hang on a buffered feed of their own (clock slew 100.3 ps) |
 | E2 | no diode for a fix's new wire | two antenna diodes in each cluster, counted by `check_spares` (`release_1_1`) |
-| E3 | a metal-only fix at the top moves the trunk and lanes | open until the first such fix; procedure in the integration notes |
+| E3 | a metal-only fix at the top moves the trunk and lanes | fixed: release 1.2's fix held the trunk and lanes, and `check_trunks` and `check_lanes` passed on the patched top (`release_1_2`); procedure in the integration notes |
 
 Also closed: every testbench run passes on the RTL and on both levels'
 netlists, the slice's coverage is 100% of lines and branches, its mutant
@@ -149,19 +150,19 @@ draw catches 28 of 30 and 19 of 20 with three survivors argued in
 
 Open:
 
-* the top's IR drop on VDD is 0.7925% against 0.8% (`release_1_1`),
-  with the worst points under clock buffers of the strip;
-* design review E3 (the top's metal-only fix with the trunk and lanes held)
-  stays open until the first such fix; the procedure is in
-  `doc/integration.rst` (Spare cells);
+* at the fast corner the slice's Metal1 rails beside its VDD straps carry
+  up to 1.068 of half the DC limit, and the merged grid 1.027 (9 segments over), all
+  inside the slices (`signoff/pending`, runs `grid_fast_corner` and
+  `slice_straps_both_pairs`);
 * the slice's mutant draw leaves three survivors (11, 13 and 94), argued in
   `signoff/pending`. A probe that watched the banks' pins and the slice's
   `idle` port from the bank model caught 13 and 94, but it reached into the
   design, which the sign-off's bench rule keeps out of the bench, so it was
   not taken. Catching 94 needs a bench on the slice's own ports;
 * the slice's global route leaves an overflow after repair on global routes
-  (270 in release 1.0, 373 with the spares), which detailed routing and the
-  ECO clear (DRC clean).
+  (373), which detailed routing and the ECO clear (DRC clean). The foot of
+  banks 1 and 2 is where its last shorts stand, and where the slice builds
+  with more straps failed.
 
 The top's tree against the slices is decided and built in: the top's
 clock script keeps the top's tree early with no delay buffer. On the
@@ -178,6 +179,26 @@ stage's DEF shown byte-identical on release 1.0's inputs (run
 `top_same_shape`).
 
 ## Releases
+
+### Release 1.3 candidate (not released)
+
+The tree builds it; no release run has been made, and it is not signed off
+(see Status).
+
+* Power corner: sign-off's power and IR checks, `make current-density`
+  and `make top-ir` take the workload's power at the kit's fast corner
+  (`[power] corner = "fast_1p32V_m40C"` in both levels' configurations),
+  the top of the supply range; release 1.2's figures were at the typical
+  corner.
+* Function: release 1.2's idle drain cycle after a taken last beat and `ID`
+  0x5A02 are in the RTL and every bench (commit a9dc60f), so the top is
+  built from the RTL with no metal-only fix.
+* Grid: the top's supply columns are 4.0 um wide over the slices, and the
+  feet under the slices' straps reach onto them (run `top_grid_columns`).
+  The slice is release 1.1's to the byte.
+* Figures (run `top_grid_columns`): SIGNOFF PASS at both levels with
+  `--record`, drops of 0.714% (top) and 0.450% (slice) on VDD, 1.164%
+  summed; `make current-density` fails on the slice's rails (1.068).
 
 ### Release 1.2
 
@@ -353,17 +374,22 @@ during closure work.
 | `scripts/check_trunks.tcl` | every clock trunk segment of the routed top at twice minimum width and spacing |
 | `scripts/check_lanes.tcl` | every north lane of the routed top on its own TopMetal1 column |
 | `scripts/check_spares.tcl` | spare clusters of each level: count, kinds, ties, open outputs, flops on the tree, at most 110 um from any logic cell |
-| `scripts/current_density.py` | every supply segment at half the LEF limit, per level and on the merged grid |
+| `scripts/current_density.py` | every supply segment at half the LEF limit at 1.25 times the current of the sign-off runs' power corner, per level and on the merged grid; runs at different corners fail |
 | `scripts/ir_sum.py` | the two levels' static drops summed against 1.6% |
 | `scripts/bist_gate.sh` | BIST passes on the final netlists at both levels |
 | `scripts/antenna_markers.py` | the top's GDS under the kit's antenna deck made strict, which counts a diode only where the judged layer reaches it (`make strict-antenna`) |
 | `scripts/check_floorplan.tcl` | utilization, keep-outs, pin sides, bank orientation, chains, layers |
-| `scripts/release_digest.py` | release 1.1's databases, netlists, DEF, GDS (without dates) and slice views rebuilt to the byte (`make check-release-1-1`) |
-| `scripts/eco_paths.tcl` | the paths that the release 1.2 fix changes, timed on release 1.1's top and on the fix (`make eco-paths`) |
-| `flow/pua_top/eco_fix.py` | the fix stage's own checks: every held wire unchanged, patches included, every changed net reaching each pin, antennas on the changed nets, the router's rule check on the written database (a marker on a changed net stops the stage; `make test-eco-rules-fails` shows it stopping on a route without the neighbours' patches), no cell added, moved, resized or removed |
+| `scripts/top_ir.tcl` | the top's grid drawn again by the flow's scripts on a routed top and solved at sign-off's powers and taps (`make top-ir`), the design loop for grid changes |
 
 Each script has a bad case under `tests/cases/` and a make target that shows
 it failing (`test-*-fails`).
+
+The scripts of release 1.2's metal-only fix stay in the tree outside the
+build and CI, since the base build now carries its change: `eco/`,
+`flow/pua_top/eco.mk` and `eco_fix.py`, `signoff/pua_top_eco.toml`,
+`designs/pua_top_eco.json`, `scripts/release_digest.py`, `eco_paths.tcl`
+and `eco_picture.py`, and `runs/release_1_1.sha256`. They run at commit
+ca2b636, where `make signoff` is release 1.2's run.
 
 ## Test command
 
@@ -384,6 +410,9 @@ It runs:
   must fail (`test-bench-bist-x-fails`);
 * the stuck-bit BIST run on Icarus with the kit's own SRAM model, where no bit
   is stuck, which must fail (`test-bench-bist-fault-fails`).
+* the bench on a copy of the RTL with release 1.1's drain lane and `ID`, and
+  on one that holds a waiting header back a second cycle, which must fail
+  (`test-bench-drain-fails`).
 
 It ends with a line `ci: N passed, M failed`. `make signoff` is the long run
 outside CI.
