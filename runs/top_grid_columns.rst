@@ -47,4 +47,17 @@ unchanged::
 
   current_density: FAIL (9 segments over the limit, worst ratio 1.068 on pua_slice VDD Metal1 at (942.61, 385.56))
 
-The own scripts' results are in the README's targets table.
+Own scripts (``make signoff-scripts-layout``, ``make handoff`` and
+``make signoff-scripts-runs``) all passed with their bad cases, but
+``current-density``::
+
+  signoff-scripts: all passed
+  scan: PASS, 925 925 925 925 925 925 925 925 925 925 925 925 925 925 925 925 1650 1650 1650 1649 206 flops on chains 0 to 20
+  check_spares: PASS (102 clusters, flops 13 to 23 cells under port core_clk, farthest logic cell 100.3 um from a cluster)
+  strict antenna: metal, 14 gates marked, 0 over 220, worst 203.5 (Ant.b_Metal4)
+  flat_timing: setup worst slack 0.045 (slow), hold worst slack 0.047 (fast); boundary hold +0.158 ns out of the slices, +0.171 ns into them
+  ir_sum: PASS (slice 0.450% + top 0.714% = 1.164% against 1.6%) on VDD
+  signoff-scripts: failed: current-density
+
+``test-power-scripts-fail`` now also shows ``current_density.py`` stopping on
+a top run whose power check names the typical corner.

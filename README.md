@@ -45,18 +45,18 @@ byte.
 | Partition utilization | 53% | 53.1% at the floorplan; 61.90% routed with spares and banks, 61.02% without spares (`check_spares`) | `slice_channels_wide` (f489007), `release_1_1` |
 | Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | sign-off goals, `release_1_1` |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Spare cells | clusters at most 150 um apart, every logic cell within 110 um of one | slice 63 clusters, farthest logic cell 101.3 um; top 102 clusters, 102.7 um; every input tied, flops on the tree (`check_spares`); 14 of the top's taken by release 1.2's fix and named, the rest untouched | `release_1_2` |
+| Spare cells | clusters at most 150 um apart, every logic cell within 110 um of one | slice 63 clusters, farthest logic cell 101.3 um; top 102 clusters, 100.3 um, all free; every input tied, flops on the tree (`check_spares`) | `release_1_2` (slice), `top_grid_columns` (top) |
 | Slice slack | not negative | setup +0.045 ns, hold +0.047 ns (fast corner) | `release_1_2`, SIGNOFF PASS |
 | Global-route overflow | none | slice 373 after repair on global routes (detailed routing and the ECO clean), top none | `release_1_1` |
 | Slice DRC, LVS, antennas | clean | clean: DRC (main rules in the release run; main and extra rules, 862 in all, in `slice_antenna_macros`), LVS, antenna, routing | `release_1_2`, SIGNOFF PASS |
 | Slice power, IR drop | 0.8% a level at workload power, fast corner | 73.57 mW, drop 0.450% (VDD) and 0.354% (VSS) | `top_grid_columns` (slice of release 1.1 and 1.2), SIGNOFF PASS |
 | Top slack | not negative | setup +0.412 ns, hold +0.042 ns (fast corner), in both modes | `top_grid_columns`, SIGNOFF PASS |
 | Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew at most 0.415 ns (ring_clk, at most 0.75), clock slew 92.8 ps | `top_grid_columns` |
-| Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1; strict antenna deck worst 203.5 (at most 220) | `release_1_2` |
+| Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1; strict antenna deck worst 203.5, 14 gates marked (at most 220) | `top_grid_columns` |
 | Top power, IR drop | 0.8% a level, 1.6% summed, fast corner | 356.16 mW, drop 0.714% (VDD) and 0.672% (VSS); summed with the slice 1.164% (VDD) (`make ir-sum`) | `top_grid_columns` |
 | Current density | half the LEF limit at 1.25 times the workload's current, fast corner | **missed**: slice 1.068, merged grid 1.027 (9 segments over, inside the slices); top 0.815; merged drop 1.038% (VDD), 1.056% (VSS) | `make current-density`, `top_grid_columns`; pending |
 | Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `top_grid_columns` |
-| Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.045 ns (slow, inside the slices), hold +0.050 ns (fast); at the slice boundary hold +0.151 ns out of the slices and +0.186 ns into them, setup over 4.2 ns | `make flat-timing`, `release_1_2` |
+| Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.045 ns (slow, inside the slices), hold +0.047 ns (fast); at the slice boundary hold +0.158 ns out of the slices and +0.171 ns into them, setup over 4.2 ns | `make flat-timing`, `top_grid_columns` |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--record` at the fast power corner: slice 30 checks, top 30 checks; release bars not run | `top_grid_columns`, 5ed280f |
 | Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF PASS pua_top_eco with the release bars, 32 checks; 11 spares and 3 diodes taken; lane paths +3.348 to +3.808 ns setup | `release_1_2`, dff0e67 (layout of `top_fix_patches`) |
 
@@ -339,10 +339,9 @@ commit's files.
 | `build/handoff/NAME/NAME_slow.spef`, `_typ.spef`, `_fast.spef` | sign-off's extraction of each corner |
 | `build/handoff/NAME/NAME_func.sdc`, `NAME_shift.sdc`, `NAME.sdc` | constraints of each mode and the file that both source |
 
-The top's views of release 1.2 (run `release_1_2`) come from the patched
-top (flow variant `eco`, `make handoff-eco`), signed off as `pua_top_eco`;
-the slice's views are release 1.1's, rebuilt to the byte. The views of
-release 1.1 came from its base top.
+The views come from the base top, which now carries release 1.2's change.
+Release 1.2's views came from its patched top (flow variant `eco`, at commit
+ca2b636), and the slice's views are release 1.1's in every release.
 
 `doc/integration.rst` tells the chip team how to place and connect the
 block, and `doc/pins.rst` gives every pin's layer and position. The items
