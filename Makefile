@@ -59,6 +59,7 @@ help:
 	@echo "spare-table                   cluster tables of the integration notes from the final databases"
 	@echo "strict-antenna                strict antenna deck on the top's GDS (STRICT_ANTENNA_GDS)"
 	@echo "test-strict-antenna-fails     show the strict antenna deck failing on a bare gate"
+	@echo "test-open-nets-fails          show the top's open-net routing step finding a cut net"
 
 # Mirror the sources by content
 # rsync copies a file only when its checksum differs, so ORFS sees a newer
@@ -588,7 +589,8 @@ SIGNOFF_TOP_OUT := build/signoff/pua_top
 
 .PHONY: signoff signoff-slice signoff-top signoff-scripts flat-timing test-flat-timing-fails check-trunks test-check-trunks-fails \
   check-spares test-check-spares-fails check-lanes test-check-lanes-fails check-floorplan-top lane-loads \
-  scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail
+  scan-shift-final bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail \
+  test-open-nets-fails
 
 signoff-slice: slice-abstract
 	@echo "== pua_slice: sign-off of $(SLICE_SIGNOFF_CONFIG) =="
@@ -779,11 +781,16 @@ test-power-scripts-fail:
 	@grep "ir_sum: FAIL" $(POWER_CASES)/ir_sum_raised.log
 	@echo "test-power-scripts-fail: PASS, the hot segment, the raised drop and the typical corner were caught"
 
+# The top's routing must find a net that extraction leaves open
+test-open-nets-fails:
+	@echo "== open nets on tests/cases/open_net.spef, one net expected open =="
+	tclsh tests/cases/open_net_case.tcl
+
 # Run every own script, then fail if any did
 SIGNOFF_SCRIPTS := fourstate test-fourstate-fails test-bench-drain-fails scan-shift-final test-scan-shift-fails \
   flat-timing test-flat-timing-fails handoff-views test-handoff-views-fails test-handoff-sources-fails \
   check-trunks test-check-trunks-fails check-spares test-check-spares-fails check-lanes test-check-lanes-fails \
-  check-floorplan-top bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail strict-antenna test-strict-antenna-fails
+  check-floorplan-top bist-gate-slice bist-gate-top test-bist-gate-fails current-density ir-sum test-power-scripts-fail strict-antenna test-strict-antenna-fails test-open-nets-fails
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=""; \
@@ -809,7 +816,8 @@ signoff-scripts:
 # and make signoff-top (--record) write.
 SIGNOFF_SCRIPTS_LAYOUT := fourstate test-fourstate-fails test-bench-drain-fails scan-shift-final test-scan-shift-fails \
   check-trunks test-check-trunks-fails check-spares test-check-spares-fails check-lanes test-check-lanes-fails \
-  check-floorplan-top bist-gate-slice bist-gate-top test-bist-gate-fails strict-antenna test-strict-antenna-fails
+  check-floorplan-top bist-gate-slice bist-gate-top test-bist-gate-fails strict-antenna test-strict-antenna-fails \
+  test-open-nets-fails
 SIGNOFF_SCRIPTS_RUNS := flat-timing test-flat-timing-fails handoff-views test-handoff-views-fails test-handoff-sources-fails \
   current-density ir-sum test-power-scripts-fail
 RELEASE_SLICE_JOBS := 6

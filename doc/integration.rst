@@ -113,20 +113,22 @@ each slice clock pin (run top_clock_trunks). Each slice's clock pin sees
 only that buffer's straight Metal4 stub. The latencies are measured from
 the clock pin with propagated clocks and no source latency.
 
-Latency in ns, from the sign-off runs of release_1_1:
+Latency in ns, from the sign-off runs of slice_clock_buffers:
 
 =============================================  ======  =======  ======
 Clock and point                                Slow    Typical  Fast
 =============================================  ======  =======  ======
-``core_clk``, mean at the top's registers      2.097   1.345    0.924
-``ring_clk``, mean at the top's registers      1.022   0.651    0.436
-``core_clk``, mean at the slice's registers,   2.176   1.368    0.915
+``core_clk``, mean at the top's registers      2.087   1.337    0.916
+``ring_clk``, mean at the top's registers      1.093   0.692    0.459
+``core_clk``, mean at the slice's registers,   2.451   1.510    0.979
 slice alone
 =============================================  ======  =======  ======
 
-The slice's own sign-off drives its clock pin with an ``sg13g2_buf_2``, as
-it does every input, and that driver alone takes 0.55 ns at the slow corner
-into the pin's 0.22 pF. Inside the top a ``sg13g2_buf_16`` drives the pin,
+The slice's tree is built of ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8``
+levels below an ``sg13g2_buf_16`` root (run slice_clock_buffers). Its own
+sign-off drives its clock pin with an ``sg13g2_buf_2``, as it does every
+input, so the slice-alone figure includes that weak driver's delay into
+the pin's 0.28 pF (slow view). Inside the top a ``sg13g2_buf_16`` drives the pin,
 so the slice's registers there see the clock earlier than the slice's own
 figure suggests.
 
@@ -295,62 +297,65 @@ and two up. The taps are given to sign-off as the top's power sources. The
 grid is judged at the kit's fast corner (1.32 V, -40 C), the top of the
 supply range, where the workload draws the most. The current at each tap is
 solved on the merged grid of the top and its four slices at the workload's
-power there (356.16 mW, every slice filling and draining, 269.8 mA a rail),
+power there (294.44 mW, every slice filling and draining, 223.1 mA a rail),
 and is given at 1.25 times that as well.
 
-Taps and currents, run top_grid_columns (``make current-density``):
+Taps and currents, run slice_clock_buffers (``make current-density``):
 
 ====  ============  ============  ===============  =================
 Rail  x (um)        y (um)        Workload (mA)    1.25 times (mA)
 ====  ============  ============  ===============  =================
-VDD   349.56        836.34        48.43            60.53
-VDD   1456.50       836.34        55.42            69.28
-VDD   2563.44       836.34        48.22            60.28
-VDD   349.56        2316.34       37.52            46.90
-VDD   1456.50       2316.34       42.86            53.57
-VDD   2563.44       2316.34       37.37            46.71
-VSS   349.56        816.34        46.89            58.61
-VSS   1456.50       816.34        58.42            73.02
-VSS   2563.44       816.34        46.80            58.50
-VSS   349.56        2336.34       36.54            45.67
-VSS   1456.50       2336.34       44.77            55.96
-VSS   2563.44       2336.34       36.41            45.51
+VDD   349.56        836.34        40.84            51.05
+VDD   1456.50       836.34        46.32            57.90
+VDD   2563.44       836.34        40.68            50.85
+VDD   349.56        2316.34       30.34            37.93
+VDD   1456.50       2316.34       34.65            43.32
+VDD   2563.44       2316.34       30.22            37.77
+VSS   349.56        816.34        39.50            49.37
+VSS   1456.50       816.34        48.90            61.12
+VSS   2563.44       816.34        39.44            49.30
+VSS   349.56        2336.34       29.56            36.95
+VSS   1456.50       2336.34       36.21            45.26
+VSS   2563.44       2336.34       29.45            36.82
 ====  ============  ============  ===============  =================
 
 Static IR drop must stay within 2% per rail at 1.25 times the workload's
 power. Drop is linear in current, so the limit at the workload's power is 1.6%,
 shared as 0.8% in the slice and 0.8% at the top, because the levels' drops add.
 
-Drops at the workload's power, fast corner, run top_grid_columns:
+Drops at the workload's power, fast corner, run slice_clock_buffers:
 
 =====================================  =======  =======
 Analysis                               VDD (%)  VSS (%)
 =====================================  =======  =======
-Slice, its own sign-off                0.450    0.354
-Top, its own sign-off                  0.714    0.672
-Sum of the levels (``make ir-sum``)    1.164    1.026
-Merged grid, one solution              1.038    1.056
+Slice, its own sign-off                0.253    0.254
+Top, its own sign-off                  0.675    0.617
+Sum of the levels (``make ir-sum``)    0.928    0.871
+Merged grid, one solution              0.781    0.761
 =====================================  =======  =======
 
 Every supply stripe, strap and via must carry less than half the DC current
 limit of the technology LEF at 1.25 times the workload's current. The worst
-segment of each grid, run top_grid_columns (``make current-density``):
+segment of each grid, run slice_clock_buffers (``make current-density``):
 
 ==========  ====  ======  ==================  ============  ==========
 Grid        Rail  Layer   Location (um)       Current (mA)  Of limit
 ==========  ====  ======  ==================  ============  ==========
-Slice       VDD   Metal1  942.61, 385.56      0.235         1.068
-Slice       VSS   Metal1  361.93, 472.50      0.194         0.880
-Top         VDD   Metal1  2598.78, 453.60     0.179         0.815
-Top         VSS   Metal1  1457.61, 464.94     0.130         0.590
-Merged      VDD   Metal1  587.22, 1082.78     0.226         1.027
-Merged      VSS   Metal1  2319.14, 2211.36    0.212         0.964
+Slice       VDD   Metal1  943.27, 582.12      0.156         0.708
+Slice       VSS   Metal1  948.01, 404.46      0.149         0.676
+Top         VDD   Metal1  1272.09, 446.04     0.201         0.915
+Top         VSS   Metal1  612.09, 238.14      0.144         0.656
+Merged      VDD   Metal1  1414.82, 468.72     0.158         0.716
+Merged      VSS   Metal1  2319.98, 2181.12    0.139         0.632
 ==========  ====  ======  ==================  ============  ==========
 
 The limit is 0.5 mA per um of width for these 0.44 um rails. The merged grid
-runs at the top's coordinates. The slice's VDD rails beside its straps miss
-the limit, and so do 8 segments of the merged grid at the same places inside
-the slices (see Open items). The top's worst segment lies in the strip.
+runs at the top's coordinates. Every segment is within the limit. The
+top's worst segment lies in the strip; on the merged grid, which feeds it
+from the slices' straps as well, that rail reads 0.716. Until run
+slice_clock_buffers the slice's tree was built of ``sg13g2_buf_16`` alone,
+and its rails beside its straps carried up to 1.068 of the limit (run
+grid_fast_corner).
 
 Spare cells
 -----------
@@ -497,15 +502,11 @@ Open items
 ----------
 
 Release 1.2 passed sign-off with the release bars at the typical corner. The
-release 1.3 candidate passes sign-off at both levels at the fast corner (run
-top_grid_columns, without the release bars), and every own script but one.
+release 1.3 candidate passes sign-off with the release bars at both levels
+at the fast corner, and every own script (run slice_clock_buffers, built in
+the working tree; no clean-checkout release run has been made of it).
 What stays open:
 
-* At the fast corner the slice's Metal1 rails beside its VDD straps carry
-  up to 1.068 of half the DC limit at 1.25 times the workload's current,
-  and 9 segments of the merged grid exceed it, all inside the slices. The
-  slice's grid is release 1.1's. Grids with twice the straps failed
-  detailed routing (run slice_straps_both_pairs).
 * 315 of the top's 341 inputs (run release_1_1) reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

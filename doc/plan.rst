@@ -319,20 +319,28 @@ margin to the root buffer, which stands in the strip under the vertical
 channel. The root's output climbs the channel on Metal4 to a Metal5 bar in
 the channel between the slice rows, and a second Metal5 bar runs through the
 root's row. Each bar feeds a ``sg13g2_buf_16`` right under a slice clock pin,
-which drives a straight Metal4 stub into the pin. The slice pin is 166 fF, so
-a smaller buffer would give it too much slew. Every trunk wire is 0.4 um wide,
+which drives a straight Metal4 stub into the pin. The slice pin is 0.25 pF
+in its typical view (run slice_clock_buffers), so a smaller buffer would give
+it too much slew. Every trunk wire is 0.4 um wide,
 twice the minimum, and keeps at least 0.42 um from other metal. The trunk is
 drawn as fixed wires before global routing, because the global router takes
 any net that reaches a slice clock pin as a leaf and routes it on the signal
 layers, and it is released as ordinary wires after detailed routing.
+
+Inside the slice the tree builder makes the tree below the clock pin from
+``sg13g2_buf_4`` leaves, each for at most eight flops within 50 um, and
+``sg13g2_buf_8`` levels at most 100 um apart, below an ``sg13g2_buf_16``
+root. Buffers of drive 16 throughout drew twice the clock power (29.65 mW
+against 14.38 mW at the fast corner), and the rails under them carried the
+most current to the straps (run slice_clock_buffers).
 
 A tap beside the root feeds the top's own tree, which is built for the top's
 registers, clock gates and header SRAMs only. The tree builder balances no
 listed net against another, so the ungated registers hang in groups of at
 most 128 behind buffers of their own, like the groups behind the clock
 gates, and all of them get trees of one depth. The slices' views give their
-own latency, clock pin to registers, as about 1.58 ns at the slow corner and
-0.85 ns at the fast one. The top's tree is not delayed toward that latency
+own latency, clock pin to registers, as 1.41 to 1.85 ns at the slow corner
+and 0.63 to 0.84 ns at the fast one (run slice_clock_buffers). The top's tree is not delayed toward that latency
 and has no delay buffer behind the tap, so the slices' registers see
 ``core_clk`` slightly after the top's. Delaying the top's tree by that gap
 would add it to hold into the slices but take it from hold out of them, which

@@ -78,6 +78,8 @@ slice_straps_both_pairs, cuts  detail rt   --        --        --         241   
 slice_straps_both_pairs, clear detail rt   --        --        --         756       77   stopped at iteration 47
 top_grid_columns, slice        sign-off    +0.045    0.0       +0.047     373       0    fast power corner, rail 1.068
 top_grid_columns, top          sign-off    +0.412    0.0       +0.042     0         0    29,622 cells, drop 0.714%
+slice_clock_buffers, slice     sign-off    +0.191    0.0       +0.047     187       0    58.03 mW, rail 0.708
+slice_clock_buffers, top       sign-off    +0.243    0.0       +0.045     0         0    29,635 cells, drop 0.675%
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss

@@ -18,36 +18,36 @@ pua_slice,wire_length_um,2.16121e+06
 pua_slice_eco,bench_intake_sectors_per_kcycle,4000
 pua_slice_eco,bench_workload_end_ns,36929
 pua_slice_eco,bench_workload_start_ns,3593
-pua_slice_eco,cell_area_um2,473393
+pua_slice_eco,cell_area_um2,446524
 pua_slice_eco,core_area_um2,1.36686e+06
 pua_slice_eco,die_area_um2,1.41762e+06
-pua_slice_eco,excepted_endpoints,7418
+pua_slice_eco,excepted_endpoints,7420
 pua_slice_eco,exceptions,6
-pua_slice_eco,hold_slack_ns,0.046539
+pua_slice_eco,hold_slack_ns,0.046554
 pua_slice_eco,max_delays_ns,8
 pua_slice_eco,period_ns,8.333
-pua_slice_eco,power_mw,73.568
-pua_slice_eco,setup_slack_ns,0.044919
+pua_slice_eco,power_mw,58.0325
+pua_slice_eco,setup_slack_ns,0.191043
 pua_slice_eco,synth_cells,17554
-pua_slice_eco,timed_endpoints,23765
-pua_slice_eco,wire_length_um,2.2292e+06
+pua_slice_eco,timed_endpoints,23766
+pua_slice_eco,wire_length_um,2.09534e+06
 pua_top,bench_intake_sectors_per_kcycle,4000
 pua_top,bench_workload_end_ns,36929
 pua_top,bench_workload_start_ns,3593
-pua_top,cell_area_um2,733615
+pua_top,cell_area_um2,733896
 pua_top,core_area_um2,8.35325e+06
 pua_top,die_area_um2,8.48557e+06
-pua_top,excepted_endpoints,14196
+pua_top,excepted_endpoints,14202
 pua_top,exceptions,12
-pua_top,hold_slack_ns,0.042391
+pua_top,hold_slack_ns,0.044875
 pua_top,max_delays_ns,8
 pua_top,multicycles,3
 pua_top,period_ns,8.333
-pua_top,power_mw,356.164
-pua_top,setup_slack_ns,0.412006
+pua_top,power_mw,294.437
+pua_top,setup_slack_ns,0.242823
 pua_top,synth_cells,18462
-pua_top,timed_endpoints,42952
-pua_top,wire_length_um,2.86993e+06
+pua_top,timed_endpoints,42955
+pua_top,wire_length_um,2.85952e+06
 pua_top_eco,bench_intake_sectors_per_kcycle,4000
 pua_top_eco,bench_workload_end_ns,36929
 pua_top_eco,bench_workload_start_ns,3593

@@ -79,7 +79,15 @@ export POST_CTS_TCL = $(SLICE_FLOW)/clock.tcl
 # The tree gets no non-default rule. Global routing drops such rules one net
 # at a time when it cannot clear the overflow round the bank stack, and runs
 # all its congestion iterations again after each.
+# The buffers are sized to their loads. Left to choose, the tree builder took
+# sg13g2_buf_16 for every buffer and dummy load, and those 1,091 cells drew
+# 28.7 mW of the slice's 73.6 mW at the fast corner, most of it their own
+# internal power, which grows with the drive; their rows' rails carried the
+# most current to the straps (run slice_clock_buffers). A leaf drives at most
+# eight flops within 50 um, which sg13g2_buf_4 serves, and the tree's levels
+# stand at most 100 um apart, which sg13g2_buf_8 serves.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100 \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_buffer sg13g2_buf_4 \
   -repair_clock_nets -apply_ndr none
 export HOLD_SLACK_MARGIN = 0.03
 BLOCK_STAGE_EXTRA_cts = SLICE_SDC LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN

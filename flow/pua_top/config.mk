@@ -139,7 +139,8 @@ export TOP_ROUTE_SOURCES = $(TOP_SOURCE)/flow/common/incremental_route.tcl
 export TOP_DIODE_SOURCES = $(TOP_FLOW)/diodes.tcl
 BLOCK_STAGE_EXTRA_grt = TOP_TRUNK_SOURCES TOP_ROUTE_SOURCES TOP_LANE_SOURCES TOP_DIODE_SOURCES LAYER_PARASITICS_FILE SLEW_MARGIN CAP_MARGIN \
   SKIP_BUFFER_REMOVAL
-BLOCK_STAGE_EXTRA_route = TOP_TRUNK_SOURCES TOP_LANE_SOURCES
+export TOP_OPEN_NET_SOURCES = $(TOP_SOURCE)/flow/common/open_nets.tcl
+BLOCK_STAGE_EXTRA_route = TOP_TRUNK_SOURCES TOP_LANE_SOURCES TOP_OPEN_NET_SOURCES
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -allow_congestion -verbose
 # Repair design and timing again on global-route parasitics
 # Global routing leaves no overflow since the lane buffers (run

@@ -1,5 +1,9 @@
 # Top detailed routing follow-up
 
+# Store again any net that extraction leaves open (open_nets.tcl)
+source [file join [file dirname [info script]] .. common open_nets.tcl]
+open_nets::repair [file join $::env(RESULTS_DIR) open_nets] [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+
 # Take off the obstructions at the supply stripes' ends (detail_route.tcl)
 set removed 0
 foreach obstruction [[ord::get_db_block] getObstructions] {

@@ -27,10 +27,10 @@ Figures name the run record in `runs/` or the check that made them, and the
 commit of the sources. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 250 ps of setup uncertainty, from `signoff run` on the routed layout
 unless the row says otherwise. Power, IR drop and current density are at
-the fast corner (1.32 V, -40 C). Rows that name run `top_grid_columns` are
-the release 1.3 candidate's. Its slice is release 1.1's to the byte, so rows
-that name `release_1_1` or `release_1_2` hold for its slice, apart from
-power. Release 1.1 is run `release_1_1`: one `make signoff` from a clean
+the fast corner (1.32 V, -40 C). Rows that name run `slice_clock_buffers`
+are the release 1.3 candidate's, built in the working tree and signed off
+there with the release bars; rows that name an earlier run hold for it
+unchanged. Release 1.1 is run `release_1_1`: one `make signoff` from a clean
 checkout of commit 4383274, which repeated the slice of run
 `slice_antenna_macros` and the top of run `top_antenna_macros` byte for
 byte.
@@ -39,25 +39,25 @@ byte.
 |---|---|---|---|
 | Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, `release_1_1` (RTL dce24c4) |
 | Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, `release_1_1` |
-| Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 24,880 placed besides fill: 1,071 spare cells in 63 clusters and 23,809 others, 381 of them diodes | `release_1_1`, 4383274, rebuilt to the byte in `release_1_2` |
-| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 29,622 placed besides fill, 1,734 of them spare cells in 102 clusters, all free (18,462 synthesized from the folded RTL) | `top_grid_columns`, 5ed280f |
+| Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 24,882 placed besides fill: 1,071 spare cells in 63 clusters and 23,811 others, 385 of them diodes | `slice_clock_buffers` |
+| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 29,635 placed besides fill, 1,734 of them spare cells in 102 clusters, all free (18,462 synthesized from the folded RTL) | `slice_clock_buffers` |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16, the lowest allowed value | sizing below |
-| Partition utilization | 53% | 53.1% at the floorplan; 61.90% routed with spares and banks, 61.02% without spares (`check_spares`) | `slice_channels_wide` (f489007), `release_1_1` |
+| Partition utilization | 53% | 53.1% at the floorplan; 59.94% routed with spares and banks, 59.06% without spares (`check_spares`) | `slice_channels_wide` (f489007), `slice_clock_buffers` |
 | Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | sign-off goals, `release_1_1` |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Spare cells | clusters at most 150 um apart, every logic cell within 110 um of one | slice 63 clusters, farthest logic cell 101.3 um; top 102 clusters, 100.3 um, all free; every input tied, flops on the tree (`check_spares`) | `release_1_2` (slice), `top_grid_columns` (top) |
-| Slice slack | not negative | setup +0.045 ns, hold +0.047 ns (fast corner) | `release_1_2`, SIGNOFF PASS |
-| Global-route overflow | none | slice 373 after repair on global routes (detailed routing and the ECO clean), top none | `release_1_1` |
-| Slice DRC, LVS, antennas | clean | clean: DRC (main rules in the release run; main and extra rules, 862 in all, in `slice_antenna_macros`), LVS, antenna, routing | `release_1_2`, SIGNOFF PASS |
-| Slice power, IR drop | 0.8% a level at workload power, fast corner | 73.57 mW, drop 0.450% (VDD) and 0.354% (VSS) | `top_grid_columns` (slice of release 1.1 and 1.2), SIGNOFF PASS |
-| Top slack | not negative | setup +0.412 ns, hold +0.042 ns (fast corner), in both modes | `top_grid_columns`, SIGNOFF PASS |
-| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew at most 0.415 ns (ring_clk, at most 0.75), clock slew 92.8 ps | `top_grid_columns` |
-| Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1; strict antenna deck worst 203.5, 14 gates marked (at most 220) | `top_grid_columns` |
-| Top power, IR drop | 0.8% a level, 1.6% summed, fast corner | 356.16 mW, drop 0.714% (VDD) and 0.672% (VSS); summed with the slice 1.164% (VDD) (`make ir-sum`) | `top_grid_columns` |
-| Current density | half the LEF limit at 1.25 times the workload's current, fast corner | **missed**: slice 1.068, merged grid 1.027 (9 segments over, inside the slices); top 0.815; merged drop 1.038% (VDD), 1.056% (VSS) | `make current-density`, `top_grid_columns`; pending |
-| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `top_grid_columns` |
+| Spare cells | clusters at most 150 um apart, every logic cell within 110 um of one | slice 63 clusters, farthest logic cell 97.8 um; top 102 clusters, 100.1 um, all free; every input tied, flops on the tree (`check_spares`) | `slice_clock_buffers` |
+| Slice slack | not negative | setup +0.191 ns, hold +0.047 ns (fast corner) | `slice_clock_buffers`, SIGNOFF PASS with the release bars |
+| Global-route overflow | none | slice 187 after repair on global routes (detailed routing clean), top none | `slice_clock_buffers` |
+| Slice DRC, LVS, antennas | clean | clean: DRC (main rules under the release bars; main and extra rules, 862 in all, in `slice_antenna_macros`), LVS, antenna, routing | `slice_clock_buffers`, SIGNOFF PASS |
+| Slice power, IR drop | 0.8% a level at workload power, fast corner | 58.03 mW, drop 0.253% (VDD) and 0.254% (VSS) | `slice_clock_buffers`, SIGNOFF PASS |
+| Top slack | not negative | setup +0.243 ns, hold +0.045 ns (fast corner), in both modes | `slice_clock_buffers`, SIGNOFF PASS with the release bars |
+| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew at most 0.417 ns (ring_clk, at most 0.75), clock slew 106.1 ps | `slice_clock_buffers` |
+| Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1; strict antenna deck **missed**: worst 232.8 on one input of a header SRAM, 10 gates marked (at most 220) | `slice_clock_buffers`; pending |
+| Top power, IR drop | 0.8% a level, 1.6% summed, fast corner | 294.44 mW, drop 0.675% (VDD) and 0.617% (VSS); summed with the slice IRSUM (`make ir-sum`) | `slice_clock_buffers` |
+| Current density | half the LEF limit at 1.25 times the workload's current, fast corner | met: slice 0.708, top 0.915, merged grid 0.716; merged drop 0.781% (VDD), 0.761% (VSS) | `make current-density`, `slice_clock_buffers` |
+| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `slice_clock_buffers` |
 | Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.045 ns (slow, inside the slices), hold +0.047 ns (fast); at the slice boundary hold +0.158 ns out of the slices and +0.171 ns into them, setup over 4.2 ns | `make flat-timing`, `top_grid_columns` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with `--record` at the fast power corner: slice 30 checks, top 30 checks; release bars not run | `top_grid_columns`, 5ed280f |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars at the fast power corner: slice 31 checks, top 31 checks (working tree; no clean-checkout release run) | `slice_clock_buffers` |
 | Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF PASS pua_top_eco with the release bars, 32 checks; 11 spares and 3 diodes taken; lane paths +3.348 to +3.808 ns setup | `release_1_2`, dff0e67 (layout of `top_fix_patches`) |
 
 ## Sizing
@@ -87,24 +87,25 @@ square.
 
 ## Status
 
-The design is not signed off at the fast corner. Sign-off and the project's
-power scripts now take the grid's currents at the top of the supply range
-(the kit's fast corner, 1.32 V), where the workload draws about a quarter
-more power than at the typical corner. There the slice's cell rails beside
-its straps carry more than half the DC limit (worst 1.068 of it, run
-`grid_fast_corner`), and three slice grids that would halve their span each
-failed detailed routing (run `slice_straps_both_pairs`). This stands in
-`signoff/pending`, with the other open items.
+The design is not signed off: one own script misses on the release 1.3
+candidate. Sign-off and the project's power scripts take the grid's
+currents at the top of the supply range (the kit's fast corner, 1.32 V),
+where the workload draws about a quarter more power than at the typical
+corner.
 
-The tree builds the release 1.3 candidate: release 1.2's change of function
-folded into the RTL, the slice of release 1.1 and 1.2 unchanged, and the top
-laid out again with the mended grid (run `top_grid_columns`, see Releases).
-Both levels give SIGNOFF PASS at the fast power corner (`--record` runs,
-not the release bars): the slice with 30 checks (its figures as in release
-1.2 but for power, 73.57 mW) and the top with 30 (setup +0.412 ns, hold
-+0.042 ns, drop 0.714% on VDD and 0.672% on VSS against 0.8%). Every own
-script passes but `make current-density`, which fails on the slice's rails
-alone (1.068, and 1.027 on the merged grid); the top's worst rail is 0.815.
+The tree builds the release 1.3 candidate (run `slice_clock_buffers`, see
+Releases): release 1.2's change of function folded into the RTL, the top's
+grid mended (run `top_grid_columns`), and the slice's clock tree built of
+buffers sized to their loads, which took the slice from 73.57 to 58.03 mW
+and its worst rail from 1.068 to 0.708 of half the DC limit. Both levels
+give SIGNOFF PASS with the release bars at the fast power corner, built and
+signed off in the working tree (no clean-checkout release run): the slice
+with 31 checks (setup +0.191 ns, hold +0.047 ns, drop 0.253%) and the top
+with 31 (setup +0.243 ns, hold +0.045 ns, drop 0.675% on VDD and 0.617% on
+VSS against 0.8%). `make current-density` passes on both levels and the
+merged grid. Every own script passes but `make strict-antenna`, which marks
+one input of the top's header SRAM at 232.8 against the 220 allowed
+(`signoff/pending`).
 
 Release 1.2 is signed off at the typical corner, where the figures of its
 time were judged: one `make signoff` from a clean checkout of commit dff0e67
@@ -150,19 +151,21 @@ draw catches 28 of 30 and 19 of 20 with three survivors argued in
 
 Open:
 
-* at the fast corner the slice's Metal1 rails beside its VDD straps carry
-  up to 1.068 of half the DC limit, and the merged grid 1.027 (9 segments over), all
-  inside the slices (`signoff/pending`, runs `grid_fast_corner` and
-  `slice_straps_both_pairs`);
+* the strict antenna deck marks one input of the top's header SRAM
+  `u_header_queue0` at 232.8 against the 220 allowed: the top's diodes guard
+  only the slices' pins, and the SRAM's LEF states no gate area, so the
+  flow's repair passes the net. A diode at each header SRAM input is the
+  mend, and it needs the top laid out again (`signoff/pending`, run
+  `slice_clock_buffers`);
 * the slice's mutant draw leaves three survivors (11, 13 and 94), argued in
   `signoff/pending`. A probe that watched the banks' pins and the slice's
   `idle` port from the bank model caught 13 and 94, but it reached into the
   design, which the sign-off's bench rule keeps out of the bench, so it was
   not taken. Catching 94 needs a bench on the slice's own ports;
 * the slice's global route leaves an overflow after repair on global routes
-  (373), which detailed routing and the ECO clear (DRC clean). The foot of
-  banks 1 and 2 is where its last shorts stand, and where the slice builds
-  with more straps failed.
+  (187 in run `slice_clock_buffers`, 373 before), which detailed routing
+  clears (DRC clean). The foot of banks 1 and 2 is where release 1.1's last
+  shorts stood, and where the slice builds with more straps failed.
 
 The top's tree against the slices is decided and built in: the top's
 clock script keeps the top's tree early with no delay buffer. On the
@@ -182,8 +185,8 @@ stage's DEF shown byte-identical on release 1.0's inputs (run
 
 ### Release 1.3 candidate (not released)
 
-The tree builds it; no release run has been made, and it is not signed off
-(see Status).
+The tree builds it; no clean-checkout release run has been made, and it is
+not signed off (see Status).
 
 * Power corner: sign-off's power and IR checks, `make current-density`
   and `make top-ir` take the workload's power at the kit's fast corner
@@ -195,10 +198,19 @@ The tree builds it; no release run has been made, and it is not signed off
   built from the RTL with no metal-only fix.
 * Grid: the top's supply columns are 4.0 um wide over the slices, and the
   feet under the slices' straps reach onto them (run `top_grid_columns`).
-  The slice is release 1.1's to the byte.
-* Figures (run `top_grid_columns`): SIGNOFF PASS at both levels with
-  `--record`, drops of 0.714% (top) and 0.450% (slice) on VDD, 1.164%
-  summed; `make current-density` fails on the slice's rails (1.068).
+  The slice's grid is release 1.1's.
+* Clock tree: the slice's tree is built of `sg13g2_buf_4` leaves and
+  `sg13g2_buf_8` levels below an `sg13g2_buf_16` root, in place of
+  `sg13g2_buf_16` throughout; its clock power fell from 29.65 to 14.38 mW
+  (run `slice_clock_buffers`). Three grids with more slice straps had
+  failed routing before (run `slice_straps_both_pairs`).
+* Extraction: the top's routing stage stores again, shapes unchanged, any
+  wire that extraction leaves open (`flow/common/open_nets.tcl`); one spare
+  tie net needed it (run `slice_clock_buffers`).
+* Figures (run `slice_clock_buffers`): SIGNOFF PASS at both levels with the
+  release bars (31 checks each), drops of 0.675% (top) and 0.253% (slice)
+  on VDD, current density 0.915 at worst (the top's own rails); the strict
+  antenna deck misses on one header SRAM input (232.8).
 
 ### Release 1.2
 
