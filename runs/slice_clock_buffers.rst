@@ -141,5 +141,32 @@ limit. The top's own worst segment (0.915, in the strip) is read from
 sign-off's solution of the top alone; on the merged grid the same rail reads
 0.716.
 
-The release bars and the own scripts on this layout are in the README's
-targets table (run slice_clock_buffers).
+Release bars and own scripts
+----------------------------
+
+On the same builds (``make release-slice``, ``make release-top``, then
+``make handoff``, ``make signoff-scripts-layout`` and
+``make signoff-scripts-runs``)::
+
+  SIGNOFF PASS pua_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS pua_top: 31 passed; not applicable: frozen, rebuilt, faults
+  ir_sum: PASS (slice 0.253% + top 0.675% = 0.928% against 1.6%) on VDD
+  flat_timing class out_of_slices hold worst 0.169 total 0.000 failing 0    (fast, func)
+  flat_timing class into_slices hold worst 0.167 total 0.000 failing 0      (fast, func)
+  flat_timing: PASS
+  handoff_views: PASS
+  check_spares: PASS (63 clusters, flops 11 to 12 cells under port core_clk, farthest logic cell 97.8 um from a cluster)
+  check_spares: PASS (102 clusters, flops 13 to 24 cells under port core_clk, farthest logic cell 100.1 um from a cluster)
+  strict antenna: metal, 10 gates marked, 2 over 220, worst 232.8 (Ant.b_Metal4)
+  strict antenna: FAIL, 2 gates or markers over the allowance
+
+Every own script passed, with its bad case, but ``make strict-antenna``.
+Flat timing met setup (+0.054 ns, slow corner) and hold (+0.045 ns, fast
+corner) in both modes. The strict deck's two markers are the two pieces of
+one gate at (413.28, 290.26) um, an input of the header SRAM
+``u_header_queue0.u_sram.u_macro`` in the strip, ratio 232.8 (168.0 on
+Metal3, 63.2 on Metal2), with no diode on its net; the next worst gate is
+at 202.6. Run top_grid_columns' worst was 203.5. The top's diodes guard the
+slices' pins alone, and the SRAM's LEF states no gate area, so the flow's
+antenna repair passes the net. The miss stands in ``signoff/pending``; the
+mend, a diode at each header SRAM input, needs the top laid out again.

@@ -53,10 +53,10 @@ byte.
 | Top slack | not negative | setup +0.243 ns, hold +0.045 ns (fast corner), in both modes | `slice_clock_buffers`, SIGNOFF PASS with the release bars |
 | Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew at most 0.417 ns (ring_clk, at most 0.75), clock slew 106.1 ps | `slice_clock_buffers` |
 | Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1; strict antenna deck **missed**: worst 232.8 on one input of a header SRAM, 10 gates marked (at most 220) | `slice_clock_buffers`; pending |
-| Top power, IR drop | 0.8% a level, 1.6% summed, fast corner | 294.44 mW, drop 0.675% (VDD) and 0.617% (VSS); summed with the slice IRSUM (`make ir-sum`) | `slice_clock_buffers` |
+| Top power, IR drop | 0.8% a level, 1.6% summed, fast corner | 294.44 mW, drop 0.675% (VDD) and 0.617% (VSS); summed with the slice 0.928% (VDD) (`make ir-sum`) | `slice_clock_buffers` |
 | Current density | half the LEF limit at 1.25 times the workload's current, fast corner | met: slice 0.708, top 0.915, merged grid 0.716; merged drop 0.781% (VDD), 0.761% (VSS) | `make current-density`, `slice_clock_buffers` |
 | Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `slice_clock_buffers` |
-| Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.045 ns (slow, inside the slices), hold +0.047 ns (fast); at the slice boundary hold +0.158 ns out of the slices and +0.171 ns into them, setup over 4.2 ns | `make flat-timing`, `top_grid_columns` |
+| Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.054 ns (slow), hold +0.045 ns (fast); at the slice boundary hold +0.169 ns out of the slices and +0.167 ns into them, setup over 4.2 ns | `make flat-timing`, `slice_clock_buffers` |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars at the fast power corner: slice 31 checks, top 31 checks (working tree; no clean-checkout release run) | `slice_clock_buffers` |
 | Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF PASS pua_top_eco with the release bars, 32 checks; 11 spares and 3 diodes taken; lane paths +3.348 to +3.808 ns setup | `release_1_2`, dff0e67 (layout of `top_fix_patches`) |
 
