@@ -1,4 +1,4 @@
-# Diodes at the slice pins
+# Diodes at the slice pins and the header SRAM inputs
 
 set block [ord::get_db_block]
 set diode_width [[[ord::get_db] findMaster sg13g2_antennanp] getWidth]
@@ -111,8 +111,68 @@ foreach slice_name {u_slice0 u_slice1 u_slice2 u_slice3} {
   }
 }
 
+# Put a diode under every input pin of each header SRAM
+# The flow's antenna check leaves out the metal that the SRAM itself hangs
+# on each input gate (10.6 um2 of Metal2 and 3.8 of Metal3 on an address
+# pin, by its LEF), and divides by the LEF's gate area of 0.20 um2, where
+# the kit's deck finds about 0.17 in the layout. The repair after global
+# routing therefore passed an address net at 112.5 that the strict deck
+# read as 232.8, 63.2 of it on the SRAM's own Metal2 (run
+# slice_clock_buffers). As at the slices' inputs, each driven pin gets a
+# diode in the row under it, before routing. Clock pins are left out, being
+# driven by the tree's buffers beside them, and so are pins tied by a tie
+# cell, whose nets are short and end on a supply.
+set sram_pins 0
+set sram_skipped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "pua_slice"} {
+    continue
+  }
+  set inst_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[string match *CLK $pin]} {
+      continue
+    }
+    set tied 0
+    foreach other [$net getITerms] {
+      if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied} {
+      continue
+    }
+    if {[dict exists $protected [$net getName]]} {
+      incr sram_skipped
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    if {[$pin_box yMax] > ([$inst_box yMin] + [$inst_box yMax]) / 2} {
+      error "diodes: [$inst getName]/$pin is not on the SRAM's south edge"
+    }
+    set x [expr {([$pin_box xMin] + [$pin_box xMax] - $diode_width) / 2}]
+    set row [diode_row $x [$inst_box yMin] [$inst_box yMin]]
+    if {$row eq ""} {
+      error "diodes: no row under [$inst getName]/$pin"
+    }
+    set pin_name [regsub -all {[^A-Za-z0-9]} $pin _]
+    set inst_name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+    add_diode $net "diode_${inst_name}_$pin_name" $x $row
+    incr sram_pins
+  }
+}
+if {$sram_pins == 0} {
+  error "diodes: no header SRAM input found"
+}
+
 # Join the diodes' supplies and legalize them
 global_connect
 detailed_placement
 check_placement -verbose
-puts "diodes: [expr {$inputs + $gates}] diodes, $inputs under slice inputs and $gates beside gates that slice outputs drive, $skipped pins already protected"
+puts "diodes: [expr {$inputs + $gates + $sram_pins}] diodes, $inputs under slice inputs, $gates beside gates that slice outputs drive and $sram_pins under header SRAM inputs, [expr {$skipped + $sram_skipped}] pins already protected"
