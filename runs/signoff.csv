@@ -34,20 +34,20 @@ pua_slice_eco,wire_length_um,2.09534e+06
 pua_top,bench_intake_sectors_per_kcycle,4000
 pua_top,bench_workload_end_ns,36929
 pua_top,bench_workload_start_ns,3593
-pua_top,cell_area_um2,733896
+pua_top,cell_area_um2,735841
 pua_top,core_area_um2,8.35325e+06
 pua_top,die_area_um2,8.48557e+06
 pua_top,excepted_endpoints,14202
 pua_top,exceptions,12
-pua_top,hold_slack_ns,0.044875
+pua_top,hold_slack_ns,0.050304
 pua_top,max_delays_ns,8
 pua_top,multicycles,3
 pua_top,period_ns,8.333
-pua_top,power_mw,294.437
-pua_top,setup_slack_ns,0.242823
+pua_top,power_mw,294.474
+pua_top,setup_slack_ns,0.245577
 pua_top,synth_cells,18462
 pua_top,timed_endpoints,42955
-pua_top,wire_length_um,2.85952e+06
+pua_top,wire_length_um,2.86838e+06
 pua_top_eco,bench_intake_sectors_per_kcycle,4000
 pua_top_eco,bench_workload_end_ns,36929
 pua_top_eco,bench_workload_start_ns,3593

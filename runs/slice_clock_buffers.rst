@@ -167,6 +167,10 @@ one gate at (413.28, 290.26) um, an input of the header SRAM
 ``u_header_queue0.u_sram.u_macro`` in the strip, ratio 232.8 (168.0 on
 Metal3, 63.2 on Metal2), with no diode on its net; the next worst gate is
 at 202.6. Run top_grid_columns' worst was 203.5. The top's diodes guard the
-slices' pins alone, and the SRAM's LEF states no gate area, so the flow's
-antenna repair passes the net. The miss stands in ``signoff/pending``; the
+slices' pins alone. The gate is ``A_ADDR[6]``'s (net ``net5125``), which
+the flow's check reads at 112.5 on Metal3: it leaves out the 10.6 um2 of
+Metal2 and 3.8 of Metal3 that the SRAM's LEF gives the pin inside the
+macro, and divides by the LEF's gate area of 0.20 um2, where the deck's
+63.2 on 10.6 um2 of Metal2 gives about 0.17, so the flow's antenna repair
+passes the net. The miss stands in ``signoff/pending``; the
 mend, a diode at each header SRAM input, needs the top laid out again.
