@@ -245,6 +245,15 @@ SLICE_ABSTRACT_PARASITICS_final = ABSTRACT_OCV=1 ABSTRACT_SPEF=$(CURDIR)/$(SLICE
 
 slice-abstract: slice-abstract-lef $(addprefix slice-abstract-,$(SLICE_CORNERS))
 
+# Each view is written beside its place and replaces it only when its content
+# differs, so that a view written again the same keeps its date and the top's
+# stages, which ORFS redoes on newer inputs, stand
+# $(call keep_view,NEW,VIEW)
+define keep_view
+if cmp -s $(1) $(2); then rm -f $(1); echo "abstract: $(notdir $(2)) unchanged, kept"; \
+else mv -f $(1) $(2); echo "abstract: $(notdir $(2)) written"; fi
+endef
+
 slice-abstract-db:
 	@if [ "$(SLICE_ABSTRACT_STAGE)" = final ]; then $(MAKE) --no-print-directory slice-final; \
 	elif [ "$(SLICE_ABSTRACT_STAGE)" = cts ]; then $(MAKE) --no-print-directory slice-cts; \
@@ -260,15 +269,17 @@ $(SLICE_VIEWS_SPEF) &: $(SLICE_ABSTRACT_DB_final)
 
 slice-abstract-lef: slice-abstract-db
 	@echo "== pua_slice: abstract LEF from $(SLICE_ABSTRACT_STAGE) =="
-	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
-	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.lef openroad -python -no_init -exit \
+	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.new.lef $(OPENROAD) flow/pua_slice/abstract_lef.tcl
+	@$(SLICE_ABSTRACT_ENV) ABSTRACT_LEF=$(TOP_SLICE_VIEWS)/pua_slice.new.lef openroad -python -no_init -exit \
 	  -threads $(NUM_CORES) flow/common/abstract_antenna.py
+	@$(call keep_view,$(TOP_SLICE_VIEWS)/pua_slice.new.lef,$(TOP_SLICE_VIEWS)/pua_slice.lef)
 
 $(addprefix slice-abstract-,$(SLICE_CORNERS)): slice-abstract-%: slice-abstract-parasitics
 	@echo "== pua_slice: abstract timing from $(SLICE_ABSTRACT_STAGE), $* corner =="
 	@$(SLICE_ABSTRACT_ENV) $(SLICE_ABSTRACT_PARASITICS_$(SLICE_ABSTRACT_STAGE)) ABSTRACT_CORNER=$* \
-	  ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" ABSTRACT_LIB=$(TOP_SLICE_VIEWS)/pua_slice_$*.lib \
+	  ABSTRACT_LIBS="$(SLICE_CORNER_LIBS_$*)" ABSTRACT_LIB=$(TOP_SLICE_VIEWS)/pua_slice_$*.new.lib \
 	  $(OPENROAD) flow/common/abstract_timing.tcl
+	@$(call keep_view,$(TOP_SLICE_VIEWS)/pua_slice_$*.new.lib,$(TOP_SLICE_VIEWS)/pua_slice_$*.lib)
 
 # Layer parasitics for the flows' estimates
 # ORFS's write_net_rc tables each routed net's extracted resistance and
