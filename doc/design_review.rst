@@ -270,7 +270,11 @@ a row without a run is still open, and its miss stands in
        ``release_1_1``). Run
        ``top_setup_margin`` had one gate at 255.1 inside a slice bank,
        whose own metal the flow's check leaves out; the slice ECO now puts a
-       diode on such bank inputs (``slice_antenna_macros``)
+       diode on such bank inputs (``slice_antenna_macros``). Run
+       ``slice_clock_buffers`` had one header SRAM input at 232.8 for the
+       same cause; the top now puts a diode under every driven header SRAM
+       input, and the strict deck marks 8 gates, worst 202.6
+       (``top_sram_diodes``)
    * - C5
      - Three lanes run on TopMetal2, because detailed routing takes the
        global router's signal range.

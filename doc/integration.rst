@@ -113,13 +113,16 @@ each slice clock pin (run top_clock_trunks). Each slice's clock pin sees
 only that buffer's straight Metal4 stub. The latencies are measured from
 the clock pin with propagated clocks and no source latency.
 
-Latency in ns, from the sign-off runs of slice_clock_buffers:
+Latency in ns, from the sign-off runs of top_sram_diodes (the top's port
+registers, sign-off's clocks check) and slice_clock_buffers (the slice):
 
 =============================================  ======  =======  ======
 Clock and point                                Slow    Typical  Fast
 =============================================  ======  =======  ======
-``core_clk``, mean at the top's registers      2.087   1.337    0.916
-``ring_clk``, mean at the top's registers      1.093   0.692    0.459
+``core_clk``, mean at the top's port           2.083   1.336    0.917
+registers
+``ring_clk``, mean at the top's port           1.049   0.666    0.443
+registers
 ``core_clk``, mean at the slice's registers,   2.451   1.510    0.979
 slice alone
 =============================================  ======  =======  ======
@@ -134,48 +137,50 @@ figure suggests.
 
 The trunk delivers ``core_clk`` to the slices' clock pins at the times
 below, late and early with the 5% derates, as timed on the hand-off views
-(``make handoff-views`` in run release_1_1):
+(``make handoff-views`` in run top_sram_diodes):
 
 =========  ==================  ==================
 Slice      Slow, late/early    Fast, late/early
 =========  ==================  ==================
-u_slice0   0.633 / 0.572       0.269 / 0.243
-u_slice1   0.700 / 0.634       0.330 / 0.299
-u_slice2   0.701 / 0.634       0.330 / 0.299
-u_slice3   0.633 / 0.573       0.269 / 0.244
+u_slice0   0.650 / 0.589       0.275 / 0.249
+u_slice1   0.718 / 0.650       0.337 / 0.305
+u_slice2   0.719 / 0.650       0.337 / 0.305
+u_slice3   0.651 / 0.589       0.276 / 0.249
 =========  ==================  ==================
 
 The top's port registers lie within sign-off's 0.5 ns window of their mean
-arrival at every corner (0.161 ns at the slow corner), and flat timing of
-both levels meets setup (+0.045 ns, inside the slices) and hold
-(+0.050 ns) at both corners and in both modes (run release_1_1).
+arrival at every corner (0.182 ns at the slow corner), and flat timing of
+both levels meets setup (+0.051 ns, slow corner) and hold (+0.050 ns, fast
+corner) at both corners and in both modes (run top_sram_diodes).
 
 The top's clock script keeps the top's tree early and adds no delay buffer
 (``flow/pua_top/clock.tcl``). It reports the slices' mean register arrival
 against the top's: on the slice views written from sign-off's extraction
-(runs top_stripe_ends to release_1_1), the slices' registers see ``core_clk`` 0.073 ns
-(slow) and 0.129 ns (fast) after the top's. The decision comes from flat timing of
+(the views of run slice_clock_buffers, in the top's clock-tree stage of run
+top_sram_diodes), the slices' registers see ``core_clk`` 0.247 ns (slow)
+and 0.164 ns (fast) after the top's; on release 1.1's slice it was 0.073 ns
+and 0.129 ns. The decision comes from flat timing of
 release 1.0's boundary classes: at the fast corner hold into the slices was
 +0.159 ns and out of them +0.219 ns, setup more than 4 ns either way, so
 delaying the top's tree by about 0.2 ns at the fast corner would leave about
 0.02 ns out of the slices, and staying early keeps the larger worst margin.
-Flat timing of release 1.1 (``make flat-timing`` on the release run's
-sign-off runs of both levels) gives the boundary classes below, worst slack in ns:
+Flat timing of run top_sram_diodes (``make flat-timing`` on the sign-off
+runs of both levels) gives the boundary classes below, worst slack in ns:
 
 =======  =====  ===============  ==============  =============  ============
 Corner   Mode   Into, setup      Into, hold      Out, setup     Out, hold
 =======  =====  ===============  ==============  =============  ============
-slow     func   +4.240           +0.736          +4.682         +0.375
-slow     shift  +35.906          +0.736          +36.350        +0.375
-fast     func   +6.736           +0.186          +6.724         +0.151
-fast     shift  +38.403          +0.186          +38.391        +0.151
+slow     func   +4.316           +0.656          +4.498         +0.607
+slow     shift  +35.983          +0.656          +36.165        +0.608
+fast     func   +6.738           +0.161          +6.669         +0.179
+fast     shift  +38.405          +0.161          +38.336        +0.179
 =======  =====  ===============  ==============  =============  ============
 
-The worst boundary margin is hold out of the slices at the fast corner,
-+0.151 ns, where the slices' registers lag the top's by 0.129 ns. Delaying
+The worst boundary margin is hold into the slices at the fast corner,
++0.161 ns, where the slices' registers lag the top's by 0.164 ns. Delaying
 the top's tree by that lag would raise hold into the slices to about
-+0.31 ns and take hold out of them to about +0.02 ns, so the top stays
-early. The earlier builds gave the same decision: run top_setup_margin
++0.33 ns and take hold out of them (+0.179 ns) to about +0.02 ns, so the
+top stays early. The earlier builds gave the same decision: run top_setup_margin
 +0.155 ns out of the slices and +0.186 ns into them, run top_stripe_ends
 +0.163 ns out of the slices and +0.175 ns into them, and run top_views
 (with the flow's hold margin at 0.03 ns) +0.066 ns and +0.149 ns.
@@ -232,13 +237,14 @@ slice's drivers are sized for it, so they keep margin for the stub.
 Each slice pin's antenna areas are stated in the slice's LEF: the gate area
 that its net reaches inside the slice (``ANTENNAGATEAREA``) and the
 diffusion of its drivers and diodes (``ANTENNADIFFAREA``), read from the
-slice's routed database. The slice contains 507 ``sg13g2_antennanp`` diodes:
-380 from its own repair, two in each of its 63 spare clusters, and one on
-the bank input whose net reaches the antenna limit once the bank's own
-metal, which its LEF states, is counted. At the top, each slice input has a diode in the row
-under its pin, and each top gate that a slice output drives has one beside
-it (1,100 in all), and antenna repair runs on the top's own nets after
-global and after detailed routing (run release_1_1). If you place the slice
+slice's routed database. The slice contains 511 ``sg13g2_antennanp`` diodes
+(run slice_clock_buffers): 378 from its own repair, two in each of its 63
+spare clusters, and 7 on the bank inputs whose antenna ratio reaches 200
+once the bank's own metal, which its LEF states, is counted. At the top, each slice input has a diode in the row
+under its pin, each top gate that a slice output drives has one beside
+it, and each driven input of the header SRAMs has one in the row under it
+(1,276 in all), and antenna repair runs on the top's own nets after
+global and after detailed routing (run top_sram_diodes). If you place the slice
 elsewhere, protect its pins in the same way, because most slice inputs have
 no diode inside.
 
@@ -272,7 +278,7 @@ Chains    Scan ports           Clock         Flops per chain
 ========  ===================  ============  ==============================
 
 Chain ``n`` leaves on ``scan_out[n]``. The chain lengths were traced on the
-final netlists of run ``release_1_1`` by
+final netlists of run ``top_sram_diodes`` by
 ``scripts/scan_shift.tcl``, which shifted a pattern through every chain
 (3,348 shifts at 40 ns).
 
@@ -297,23 +303,23 @@ and two up. The taps are given to sign-off as the top's power sources. The
 grid is judged at the kit's fast corner (1.32 V, -40 C), the top of the
 supply range, where the workload draws the most. The current at each tap is
 solved on the merged grid of the top and its four slices at the workload's
-power there (294.44 mW, every slice filling and draining, 223.1 mA a rail),
+power there (294.47 mW, every slice filling and draining, 223.1 mA a rail),
 and is given at 1.25 times that as well.
 
-Taps and currents, run slice_clock_buffers (``make current-density``):
+Taps and currents, run top_sram_diodes (``make current-density``):
 
 ====  ============  ============  ===============  =================
 Rail  x (um)        y (um)        Workload (mA)    1.25 times (mA)
 ====  ============  ============  ===============  =================
-VDD   349.56        836.34        40.84            51.05
-VDD   1456.50       836.34        46.32            57.90
-VDD   2563.44       836.34        40.68            50.85
+VDD   349.56        836.34        40.85            51.06
+VDD   1456.50       836.34        46.33            57.91
+VDD   2563.44       836.34        40.69            50.86
 VDD   349.56        2316.34       30.34            37.93
 VDD   1456.50       2316.34       34.65            43.32
 VDD   2563.44       2316.34       30.22            37.77
-VSS   349.56        816.34        39.50            49.37
-VSS   1456.50       816.34        48.90            61.12
-VSS   2563.44       816.34        39.44            49.30
+VSS   349.56        816.34        39.51            49.38
+VSS   1456.50       816.34        48.91            61.13
+VSS   2563.44       816.34        39.45            49.31
 VSS   349.56        2336.34       29.56            36.95
 VSS   1456.50       2336.34       36.21            45.26
 VSS   2563.44       2336.34       29.45            36.82
@@ -323,30 +329,31 @@ Static IR drop must stay within 2% per rail at 1.25 times the workload's
 power. Drop is linear in current, so the limit at the workload's power is 1.6%,
 shared as 0.8% in the slice and 0.8% at the top, because the levels' drops add.
 
-Drops at the workload's power, fast corner, run slice_clock_buffers:
+Drops at the workload's power, fast corner, runs slice_clock_buffers (slice)
+and top_sram_diodes:
 
 =====================================  =======  =======
 Analysis                               VDD (%)  VSS (%)
 =====================================  =======  =======
 Slice, its own sign-off                0.253    0.254
-Top, its own sign-off                  0.675    0.617
-Sum of the levels (``make ir-sum``)    0.928    0.871
-Merged grid, one solution              0.781    0.761
+Top, its own sign-off                  0.676    0.614
+Sum of the levels (``make ir-sum``)    0.928    0.868
+Merged grid, one solution              0.782    0.761
 =====================================  =======  =======
 
 Every supply stripe, strap and via must carry less than half the DC current
 limit of the technology LEF at 1.25 times the workload's current. The worst
-segment of each grid, run slice_clock_buffers (``make current-density``):
+segment of each grid, run top_sram_diodes (``make current-density``):
 
 ==========  ====  ======  ==================  ============  ==========
 Grid        Rail  Layer   Location (um)       Current (mA)  Of limit
 ==========  ====  ======  ==================  ============  ==========
 Slice       VDD   Metal1  943.27, 582.12      0.156         0.708
 Slice       VSS   Metal1  948.01, 404.46      0.149         0.676
-Top         VDD   Metal1  1272.09, 446.04     0.201         0.915
-Top         VSS   Metal1  612.09, 238.14      0.144         0.656
-Merged      VDD   Metal1  1414.82, 468.72     0.158         0.716
-Merged      VSS   Metal1  2319.98, 2181.12    0.139         0.632
+Top         VDD   Metal1  1272.09, 446.04     0.201         0.914
+Top         VSS   Metal1  612.09, 238.14      0.147         0.670
+Merged      VDD   Metal1  1414.82, 468.72     0.157         0.716
+Merged      VSS   Metal1  592.66, 2181.12     0.139         0.632
 ==========  ====  ======  ==================  ============  ==========
 
 The limit is 0.5 mA per um of width for these 0.44 um rails. The merged grid
@@ -397,15 +404,15 @@ bank channels and the band south of the banks; at the top, the strip and the
 channel rows that hold the lane repeaters. None stands in a side margin, a
 macro halo, on the trunk's path or on a lane repeater's stub.
 On the final databases (``make check-spares``), no logic cell stands farther
-than 101.3 um from a cluster in the slice and 102.7 um at the top (run
-release_1_1), and the spare flops hang 11 to 12 cells
+than 97.8 um from a cluster in the slice and 100.1 um at the top (run
+top_sram_diodes), and the spare flops hang 11 to 12 cells
 (slice) and 13 to 24 cells (top) under ``core_clk``. At the top, the 18
 flops of the channel clusters hang on a feed of their own: a chain of 11
 buffers up the west side margin and along the channel between the slice
 rows, with the channel's own tree under its last buffer, since no cell can
 stand on a slice (``flow/pua_top/clock_sinks.tcl``). Sign-off's clock slew, the worst
-clock pin of the whole tree, is 100.3 ps in run release_1_1 (at most
-150 ps). The tables below are generated from the final databases of runs
+clock pin of the whole tree, is 114.7 ps in run top_sram_diodes (at most
+150 ps), at a drain lane's beat register. The tables below are generated from the final databases of runs
 slice_antenna_macros and top_antenna_macros, which release 1.1 repeated
 byte for byte, by ``make spare-table`` and give each cluster's centre.
 
@@ -503,10 +510,11 @@ Open items
 
 Release 1.2 passed sign-off with the release bars at the typical corner. The
 release 1.3 candidate passes sign-off with the release bars at both levels
-at the fast corner, and every own script (run slice_clock_buffers, built in
-the working tree; no clean-checkout release run has been made of it).
+at the fast corner, and every own script (runs slice_clock_buffers and
+top_sram_diodes, built in the working tree; no clean-checkout release run
+has been made of it).
 What stays open:
 
-* 315 of the top's 341 inputs (run release_1_1) reach no diffusion inside the block (its LEF
+* 314 of the top's 341 inputs (run top_sram_diodes) reach no diffusion inside the block (its LEF
   states each pin's gate and diffusion areas): protect them at the chip's
   level, as the chip's own antenna check will ask.

@@ -80,6 +80,7 @@ top_grid_columns, slice        sign-off    +0.045    0.0       +0.047     373   
 top_grid_columns, top          sign-off    +0.412    0.0       +0.042     0         0    29,622 cells, drop 0.714%
 slice_clock_buffers, slice     sign-off    +0.191    0.0       +0.047     187       0    58.03 mW, rail 0.708
 slice_clock_buffers, top       sign-off    +0.243    0.0       +0.045     0         0    29,635 cells, drop 0.675%
+top_sram_diodes, top           sign-off    +0.246    0.0       +0.050     0         0    29,872 cells, antenna 202.6
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
@@ -115,7 +116,7 @@ You can repeat the placement figures of the last run with
 .. image:: pictures/top_floorplan.png
    :width: 45%
 
-Floorplan of the routed top of ``top_grid_columns``
+Floorplan of the routed top of ``top_sram_diodes``
 (``scripts/floorplan_picture.py``, ``make pictures``): the slices (grey),
 their banks and the header SRAMs (gold), the top's own cells (blue) and the
 north lanes on TopMetal1 (red). The lanes are drawn wider than they are so

@@ -151,7 +151,8 @@ Pictures
 --------
 
 ``runs/pictures/top_spares.png`` (``scripts/layout_picture.py``) marks every
-one of the 102 spare clusters on the patched top;
+one of the 102 spare clusters; ``make pictures`` now draws it from the top of
+the latest run (top_sram_diodes), not from the patched top;
 ``runs/pictures/top_eco_strip.png`` (``scripts/eco_picture.py``) draws the
 south strip with the 14 taken spares and diodes and the 33 rerouted nets.
 Both come from ``make pictures``.

@@ -8,7 +8,7 @@ lanes. It is built in IHP SG13G2 for 120 MHz at the slow corner (1.08 V,
 125 C): a top level `pua_top` and a hardened partition `pua_slice` placed four
 times, with 18 SRAMs.
 
-![pua_top routed, Metal2 to TopMetal1 (run top_grid_columns)](runs/pictures/top_route.png)
+![pua_top routed, Metal2 to TopMetal1 (run top_sram_diodes)](runs/pictures/top_route.png)
 
 The four slices stand in two rows above the south strip, split by the
 40 um channels. In the north slices the SRAM banks show as the solid
@@ -27,9 +27,10 @@ Figures name the run record in `runs/` or the check that made them, and the
 commit of the sources. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV
 and 250 ps of setup uncertainty, from `signoff run` on the routed layout
 unless the row says otherwise. Power, IR drop and current density are at
-the fast corner (1.32 V, -40 C). Rows that name run `slice_clock_buffers`
-are the release 1.3 candidate's, built in the working tree and signed off
-there with the release bars; rows that name an earlier run hold for it
+the fast corner (1.32 V, -40 C). Rows that name run `top_sram_diodes` (the
+top, and the checks across both levels) and `slice_clock_buffers` (the
+slice) are the release 1.3 candidate's, built in the working tree and signed
+off there with the release bars; rows that name an earlier run hold for it
 unchanged. Release 1.1 is run `release_1_1`: one `make signoff` from a clean
 checkout of commit 4383274, which repeated the slice of run
 `slice_antenna_macros` and the top of run `top_antenna_macros` byte for
@@ -40,24 +41,24 @@ byte.
 | Throughput | at least 3,990 sectors a kcycle | 4,000 | bench `workload`, `release_1_1` (RTL dce24c4) |
 | Pin to slot-map write | within 6 cycles, uncontended slice | held by the RTL's latency assertions in every run | bench `latency`, `release_1_1` |
 | Slice cells | 17,554 synthesized, about 23,500 routed (the measured size, see sizing) | 24,882 placed besides fill: 1,071 spare cells in 63 clusters and 23,811 others, 385 of them diodes | `slice_clock_buffers` |
-| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 29,635 placed besides fill, 1,734 of them spare cells in 102 clusters, all free (18,462 synthesized from the folded RTL) | `slice_clock_buffers` |
+| Top's own cells | 18,431 synthesized, about 27,400 routed (the measured size, see sizing) | 29,872 placed besides fill, 1,734 of them spare cells in 102 clusters, all free, and 1,566 diodes (18,462 synthesized from the folded RTL) | `top_sram_diodes` |
 | `OPEN_UNITS` | 16 to 20, nearest the cell estimate | 16, the lowest allowed value | sizing below |
 | Partition utilization | 53% | 53.1% at the floorplan; 59.94% routed with spares and banks, 59.06% without spares (`check_spares`) | `slice_channels_wide` (f489007), `slice_clock_buffers` |
 | Outlines | slice at most 1,418,000 um2, top at most 8,486,000 um2 | 1,417,620 um2 and 8,485,570 um2 | sign-off goals, `release_1_1` |
 | Channels | at most 40 um | 40 um horizontal, 39.36 um vertical | `top_place`, 02dc18d |
-| Spare cells | clusters at most 150 um apart, every logic cell within 110 um of one | slice 63 clusters, farthest logic cell 97.8 um; top 102 clusters, 100.1 um, all free; every input tied, flops on the tree (`check_spares`) | `slice_clock_buffers` |
+| Spare cells | clusters at most 150 um apart, every logic cell within 110 um of one | slice 63 clusters, farthest logic cell 97.8 um; top 102 clusters, 100.1 um, all free; every input tied, flops on the tree (`check_spares`) | `slice_clock_buffers`, `top_sram_diodes` |
 | Slice slack | not negative | setup +0.191 ns, hold +0.047 ns (fast corner) | `slice_clock_buffers`, SIGNOFF PASS with the release bars |
-| Global-route overflow | none | slice 187 after repair on global routes (detailed routing clean), top none | `slice_clock_buffers` |
+| Global-route overflow | none | slice 187 after repair on global routes (detailed routing clean), top none | `slice_clock_buffers`, `top_sram_diodes` |
 | Slice DRC, LVS, antennas | clean | clean: DRC (main rules under the release bars; main and extra rules, 862 in all, in `slice_antenna_macros`), LVS, antenna, routing | `slice_clock_buffers`, SIGNOFF PASS |
 | Slice power, IR drop | 0.8% a level at workload power, fast corner | 58.03 mW, drop 0.253% (VDD) and 0.254% (VSS) | `slice_clock_buffers`, SIGNOFF PASS |
-| Top slack | not negative | setup +0.243 ns, hold +0.045 ns (fast corner), in both modes | `slice_clock_buffers`, SIGNOFF PASS with the release bars |
-| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew at most 0.417 ns (ring_clk, at most 0.75), clock slew 106.1 ps | `slice_clock_buffers` |
-| Top DRC, LVS, antennas, routing | clean | DRC (main rules) clean, LVS clean, no antenna net, nothing above TopMetal1; strict antenna deck **missed**: worst 232.8 on one input of a header SRAM, 10 gates marked (at most 220) | `slice_clock_buffers`; pending |
-| Top power, IR drop | 0.8% a level, 1.6% summed, fast corner | 294.44 mW, drop 0.675% (VDD) and 0.617% (VSS); summed with the slice 0.928% (VDD) (`make ir-sum`) | `slice_clock_buffers` |
-| Current density | half the LEF limit at 1.25 times the workload's current, fast corner | met: slice 0.708, top 0.915, merged grid 0.716; merged drop 0.781% (VDD), 0.761% (VSS) | `make current-density`, `slice_clock_buffers` |
-| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `slice_clock_buffers` |
-| Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.054 ns (slow), hold +0.045 ns (fast); at the slice boundary hold +0.169 ns out of the slices and +0.167 ns into them, setup over 4.2 ns | `make flat-timing`, `slice_clock_buffers` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars at the fast power corner: slice 31 checks, top 31 checks (working tree; no clean-checkout release run) | `slice_clock_buffers` |
+| Top slack | not negative | setup +0.246 ns, hold +0.050 ns (fast corner), in both modes | `top_sram_diodes`, SIGNOFF PASS with the release bars |
+| Top electrical and clocks | no slew, load or fanout miss; port skew at most 0.5 ns | no slew, load or fanout miss; port skew at most 0.412 ns (ring_clk, at most 0.75), clock slew 114.7 ps | `top_sram_diodes` |
+| Top DRC, LVS, antennas, routing | clean | clean: DRC (main rules), LVS, no antenna net, nothing above TopMetal1; strict antenna deck 8 gates marked, worst 202.6 (at most 220) | `top_sram_diodes`, SIGNOFF PASS |
+| Top power, IR drop | 0.8% a level, 1.6% summed, fast corner | 294.47 mW, drop 0.676% (VDD) and 0.614% (VSS); summed with the slice 0.928% (VDD) and 0.868% (VSS) (`make ir-sum`) | `top_sram_diodes` |
+| Current density | half the LEF limit at 1.25 times the workload's current, fast corner | met: slice 0.708, top 0.914, merged grid 0.716; merged drop 0.782% (VDD), 0.761% (VSS) | `make current-density`, `top_sram_diodes` |
+| Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `top_sram_diodes` |
+| Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.051 ns (slow), hold +0.050 ns (fast); at the slice boundary hold +0.161 ns into the slices and +0.179 ns out of them, setup over 4.3 ns | `make flat-timing`, `top_sram_diodes` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars at the fast power corner: slice 31 checks, top 31 checks; every own script passes (working tree; no clean-checkout release run) | `slice_clock_buffers`, `top_sram_diodes` |
 | Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF PASS pua_top_eco with the release bars, 32 checks; 11 spares and 3 diodes taken; lane paths +3.348 to +3.808 ns setup | `release_1_2`, dff0e67 (layout of `top_fix_patches`) |
 
 ## Sizing
@@ -87,25 +88,25 @@ square.
 
 ## Status
 
-The design is not signed off: one own script misses on the release 1.3
-candidate. Sign-off and the project's power scripts take the grid's
-currents at the top of the supply range (the kit's fast corner, 1.32 V),
-where the workload draws about a quarter more power than at the typical
-corner.
+The release 1.3 candidate is signed off in the working tree: both levels
+give SIGNOFF PASS with the release bars at the fast power corner, and every
+own script passes, each with its bad case (runs `slice_clock_buffers` for
+the slice and `top_sram_diodes` for the top). No clean-checkout release run
+has been made of it. Sign-off and the project's power scripts take the
+grid's currents at the top of the supply range (the kit's fast corner,
+1.32 V), where the workload draws about a quarter more power than at the
+typical corner.
 
-The tree builds the release 1.3 candidate (run `slice_clock_buffers`, see
-Releases): release 1.2's change of function folded into the RTL, the top's
-grid mended (run `top_grid_columns`), and the slice's clock tree built of
-buffers sized to their loads, which took the slice from 73.57 to 58.03 mW
-and its worst rail from 1.068 to 0.708 of half the DC limit. Both levels
-give SIGNOFF PASS with the release bars at the fast power corner, built and
-signed off in the working tree (no clean-checkout release run): the slice
-with 31 checks (setup +0.191 ns, hold +0.047 ns, drop 0.253%) and the top
-with 31 (setup +0.243 ns, hold +0.045 ns, drop 0.675% on VDD and 0.617% on
-VSS against 0.8%). `make current-density` passes on both levels and the
-merged grid. Every own script passes but `make strict-antenna`, which marks
-one input of the top's header SRAM at 232.8 against the 220 allowed
-(`signoff/pending`).
+The tree builds the release 1.3 candidate (see Releases): release 1.2's
+change of function folded into the RTL, the top's grid mended (run
+`top_grid_columns`), the slice's clock tree built of buffers sized to their
+loads, which took the slice from 73.57 to 58.03 mW and its worst rail from
+1.068 to 0.708 of half the DC limit (run `slice_clock_buffers`), and a diode
+under each header SRAM input (run `top_sram_diodes`). The slice passes with
+31 checks (setup +0.191 ns, hold +0.047 ns, drop 0.253%) and the top with 31
+(setup +0.246 ns, hold +0.050 ns, drop 0.676% on VDD and 0.614% on VSS
+against 0.8%). `make current-density` passes on both levels and the merged
+grid, and the strict antenna deck marks no gate over 220 (worst 202.6).
 
 Release 1.2 is signed off at the typical corner, where the figures of its
 time were judged: one `make signoff` from a clean checkout of commit dff0e67
@@ -134,7 +135,7 @@ Closure of the first full pass, class by class (see `doc/design_review.rst`):
 | C1 | north lanes off their columns, 65 slew misses | fixed: every lane on its own TopMetal1 column (`check_lanes`), no slew miss at sign-off |
 | C2 | slice ECO rerouted the whole slice | fixed: the ECO reroutes 81 changed nets, slice SIGNOFF PASS |
 | C3 | the top's clock a stock tree | fixed: drawn trunk passes `check_trunks`, the clocks check passes, flat timing meets setup and hold at both corners and in both modes (+0.062/+0.014 ns in release 1.0, +0.045/+0.050 ns in release 1.1) |
-| C4 | no antenna repair at the top | fixed: sign-off's antenna check finds no net, and the strict deck passes (24 gates marked, none over 220, worst 217.4, in release 1.0; 22 marked, worst 203.5, in release 1.1, after a diode on one slice bank input over 220 in `top_setup_margin`) |
+| C4 | no antenna repair at the top | fixed: sign-off's antenna check finds no net, and the strict deck passes (24 gates marked, none over 220, worst 217.4, in release 1.0; 22 marked, worst 203.5, in release 1.1, after a diode on one slice bank input over 220 in `top_setup_margin`; 8 marked, worst 202.6, in `top_sram_diodes`, after a diode under each header SRAM input, one of which reached 232.8 in `slice_clock_buffers`) |
 | C5 | lanes on TopMetal2 | fixed: nothing above TopMetal1 |
 | C6 | the top's drop over its share | fixed in `top_grid_feet`: 0.762% (VDD) and 0.697% (VSS), after a foot under each south slice's own supply columns fed the strip's top rows (0.839% and 0.898% before); 0.7925% and 0.742% in release 1.1, at 285.99 mW against 271.86 mW |
 | C7 | input setup and output hold at the top | fixed: the slack check passes in both modes at every corner |
@@ -151,12 +152,6 @@ draw catches 28 of 30 and 19 of 20 with three survivors argued in
 
 Open:
 
-* the strict antenna deck marks one input of the top's header SRAM
-  `u_header_queue0` at 232.8 against the 220 allowed: the top's diodes guard
-  only the slices' pins, and the SRAM's LEF states no gate area, so the
-  flow's repair passes the net. A diode at each header SRAM input is the
-  mend, and it needs the top laid out again (`signoff/pending`, run
-  `slice_clock_buffers`);
 * the slice's mutant draw leaves three survivors (11, 13 and 94), argued in
   `signoff/pending`. A probe that watched the banks' pins and the slice's
   `idle` port from the bank model caught 13 and 94, but it reached into the
@@ -169,11 +164,12 @@ Open:
 
 The top's tree against the slices is decided and built in: the top's
 clock script keeps the top's tree early with no delay buffer. On the
-extracted views the slices' registers lag the top's by 0.073 ns (slow)
-and 0.129 ns (fast), and flat timing of run `release_1_1` gives
-the worst boundary margin as hold out of the slices at the fast corner,
-+0.151 ns (into the slices +0.186 ns; setup over 4.2 ns each way), which
-balancing would take to about +0.02 ns (`doc/integration.rst`, Clocks).
+extracted views the slices' registers lag the top's by 0.247 ns (slow)
+and 0.164 ns (fast), and flat timing of run `top_sram_diodes` gives
+the worst boundary margin as hold into the slices at the fast corner,
++0.161 ns (out of the slices +0.179 ns, which balancing would take to
+about +0.02 ns; setup over 4.3 ns each way) (`doc/integration.rst`,
+Clocks).
 
 The same-shape stage scripts that `duplicates` listed (the trunk and lane
 stages' wire and cell scripts, the top's two clock scripts, the two
@@ -185,8 +181,9 @@ stage's DEF shown byte-identical on release 1.0's inputs (run
 
 ### Release 1.3 candidate (not released)
 
-The tree builds it; no clean-checkout release run has been made, and it is
-not signed off (see Status).
+The tree builds it, and it is signed off in the working tree with the
+release bars, every own script passing; no clean-checkout release run has
+been made (see Status).
 
 * Power corner: sign-off's power and IR checks, `make current-density`
   and `make top-ir` take the workload's power at the kit's fast corner
@@ -207,10 +204,16 @@ not signed off (see Status).
 * Extraction: the top's routing stage stores again, shapes unchanged, any
   wire that extraction leaves open (`flow/common/open_nets.tcl`); one spare
   tie net needed it (run `slice_clock_buffers`).
-* Figures (run `slice_clock_buffers`): SIGNOFF PASS at both levels with the
-  release bars (31 checks each), drops of 0.675% (top) and 0.253% (slice)
-  on VDD, current density 0.915 at worst (the top's own rails); the strict
-  antenna deck misses on one header SRAM input (232.8).
+* Antennas: the top puts a diode under every driven input of each header
+  SRAM before global routing (`flow/pua_top/diodes.tcl`, 176 diodes), since
+  the flow's check leaves out the SRAM's own metal (run `top_sram_diodes`).
+* Build: the slice's views replace their files only when their content
+  differs, so that the top's stages stand when the views are written again
+  the same.
+* Figures (runs `slice_clock_buffers` and `top_sram_diodes`): SIGNOFF PASS
+  at both levels with the release bars (31 checks each), drops of 0.676%
+  (top) and 0.253% (slice) on VDD, current density 0.914 at worst (the top's own rails), strict
+  antenna deck worst 202.6.
 
 ### Release 1.2
 
