@@ -11,11 +11,14 @@ sequencer on the credit port, the drain receivers and the register ring. Port
 timing and behaviour are defined in the interface document.
 
 Release 1.2 (run release_1_2, commit dff0e67) is the signed-off release,
-judged with the grid's currents at the typical corner. The tree now builds
-the release 1.3 candidate, which carries release 1.2's function in its RTL
-and a mended top grid, and judges the grid at the fast corner, where the
-slice's cell rails still exceed their current limit (see Open items). Each
-table below names the run that made it.
+judged with the grid's currents at the typical corner. The tree builds the
+release 1.3 candidate, which carries release 1.2's function in its RTL and a
+mended top grid, and judges the grid at the fast corner, where every rail of
+both levels and of the merged grid is within its current limit (worst 0.914
+of half the DC limit, on the top's own rails; the slice's worst is 0.708).
+Release 1.3 is signed off only once one ``make signoff`` from a clean
+checkout passes (see Open items). Each table below names the run that made
+it.
 
 Hand-off views
 --------------
@@ -359,10 +362,7 @@ Merged      VSS   Metal1  592.66, 2181.12     0.139         0.632
 The limit is 0.5 mA per um of width for these 0.44 um rails. The merged grid
 runs at the top's coordinates. Every segment is within the limit. The
 top's worst segment lies in the strip; on the merged grid, which feeds it
-from the slices' straps as well, that rail reads 0.716. Until run
-slice_clock_buffers the slice's tree was built of ``sg13g2_buf_16`` alone,
-and its rails beside its straps carried up to 1.068 of the limit (run
-grid_fast_corner).
+from the slices' straps as well, that rail reads 0.716.
 
 Spare cells
 -----------
@@ -509,10 +509,10 @@ Open items
 ----------
 
 Release 1.2 passed sign-off with the release bars at the typical corner. The
-release 1.3 candidate passes sign-off with the release bars at both levels
-at the fast corner, and every own script (runs slice_clock_buffers and
-top_sram_diodes, built in the working tree; no clean-checkout release run
-has been made of it).
+release 1.3 candidate's builds (runs slice_clock_buffers and top_sram_diodes)
+pass sign-off with the release bars at both levels at the fast corner, and
+every own script passes on them, but release 1.3 is not signed off: no
+``make signoff`` from a clean checkout of it has passed yet.
 What stays open:
 
 * 314 of the top's 341 inputs (run top_sram_diodes) reach no diffusion inside the block (its LEF

@@ -29,9 +29,8 @@ and 250 ps of setup uncertainty, from `signoff run` on the routed layout
 unless the row says otherwise. Power, IR drop and current density are at
 the fast corner (1.32 V, -40 C). Rows that name run `top_sram_diodes` (the
 top, and the checks across both levels) and `slice_clock_buffers` (the
-slice) are the release 1.3 candidate's, built in the working tree and signed
-off there with the release bars; rows that name an earlier run hold for it
-unchanged. Release 1.1 is run `release_1_1`: one `make signoff` from a clean
+slice) are the release 1.3 candidate's builds; rows that name an earlier run
+hold for it unchanged. Release 1.1 is run `release_1_1`: one `make signoff` from a clean
 checkout of commit 4383274, which repeated the slice of run
 `slice_antenna_macros` and the top of run `top_antenna_macros` byte for
 byte.
@@ -58,7 +57,7 @@ byte.
 | Current density | half the LEF limit at 1.25 times the workload's current, fast corner | met: slice 0.708, top 0.914, merged grid 0.716; merged drop 0.782% (VDD), 0.761% (VSS) | `make current-density`, `top_sram_diodes` |
 | Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `top_sram_diodes` |
 | Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.051 ns (slow), hold +0.050 ns (fast); at the slice boundary hold +0.161 ns into the slices and +0.179 ns out of them, setup over 4.3 ns | `make flat-timing`, `top_sram_diodes` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars at the fast power corner: slice 31 checks, top 31 checks; every own script passes (working tree; no clean-checkout release run) | `slice_clock_buffers`, `top_sram_diodes` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars at the fast power corner: slice 31 checks, top 31 checks; every own script passes; release 1.3 not signed off until a clean-checkout release run passes | `slice_clock_buffers`, `top_sram_diodes` |
 | Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF PASS pua_top_eco with the release bars, 32 checks; 11 spares and 3 diodes taken; lane paths +3.348 to +3.808 ns setup | `release_1_2`, dff0e67 (layout of `top_fix_patches`) |
 
 ## Sizing
@@ -88,25 +87,14 @@ square.
 
 ## Status
 
-The release 1.3 candidate is signed off in the working tree: both levels
-give SIGNOFF PASS with the release bars at the fast power corner, and every
-own script passes, each with its bad case (runs `slice_clock_buffers` for
-the slice and `top_sram_diodes` for the top). No clean-checkout release run
-has been made of it. Sign-off and the project's power scripts take the
-grid's currents at the top of the supply range (the kit's fast corner,
-1.32 V), where the workload draws about a quarter more power than at the
-typical corner.
-
-The tree builds the release 1.3 candidate (see Releases): release 1.2's
-change of function folded into the RTL, the top's grid mended (run
-`top_grid_columns`), the slice's clock tree built of buffers sized to their
-loads, which took the slice from 73.57 to 58.03 mW and its worst rail from
-1.068 to 0.708 of half the DC limit (run `slice_clock_buffers`), and a diode
-under each header SRAM input (run `top_sram_diodes`). The slice passes with
-31 checks (setup +0.191 ns, hold +0.047 ns, drop 0.253%) and the top with 31
-(setup +0.246 ns, hold +0.050 ns, drop 0.676% on VDD and 0.614% on VSS
-against 0.8%). `make current-density` passes on both levels and the merged
-grid, and the strict antenna deck marks no gate over 220 (worst 202.6).
+The release 1.3 candidate (see Releases) is not signed off: no `make
+signoff` from a clean checkout of it has passed yet. Its builds, run
+`slice_clock_buffers` for the slice and `top_sram_diodes` for the top, give
+SIGNOFF PASS with the release bars at the fast power corner (31 checks at
+each level), and every own script passes on them, each with its bad case.
+Sign-off and the project's power scripts take the grid's currents at the
+top of the supply range (the kit's fast corner, 1.32 V), where the workload
+draws about a quarter more power than at the typical corner.
 
 Release 1.2 is signed off at the typical corner, where the figures of its
 time were judged: one `make signoff` from a clean checkout of commit dff0e67
@@ -181,9 +169,8 @@ stage's DEF shown byte-identical on release 1.0's inputs (run
 
 ### Release 1.3 candidate (not released)
 
-The tree builds it, and it is signed off in the working tree with the
-release bars, every own script passing; no clean-checkout release run has
-been made (see Status).
+The tree builds it. It is not signed off until one `make signoff` from a
+clean checkout passes (see Status).
 
 * Power corner: sign-off's power and IR checks, `make current-density`
   and `make top-ir` take the workload's power at the kit's fast corner
@@ -198,9 +185,7 @@ been made (see Status).
   The slice's grid is release 1.1's.
 * Clock tree: the slice's tree is built of `sg13g2_buf_4` leaves and
   `sg13g2_buf_8` levels below an `sg13g2_buf_16` root, in place of
-  `sg13g2_buf_16` throughout; its clock power fell from 29.65 to 14.38 mW
-  (run `slice_clock_buffers`). Three grids with more slice straps had
-  failed routing before (run `slice_straps_both_pairs`).
+  release 1.2's `sg13g2_buf_16` throughout (run `slice_clock_buffers`).
 * Extraction: the top's routing stage stores again, shapes unchanged, any
   wire that extraction leaves open (`flow/common/open_nets.tcl`); one spare
   tie net needed it (run `slice_clock_buffers`).
