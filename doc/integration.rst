@@ -10,15 +10,14 @@ its neighbours: the write-buffer manager on the intake lanes, the flash channel
 sequencer on the credit port, the drain receivers and the register ring. Port
 timing and behaviour are defined in the interface document.
 
-Release 1.2 (run release_1_2, commit dff0e67) is the signed-off release,
-judged with the grid's currents at the typical corner. The tree builds the
-release 1.3 candidate, which carries release 1.2's function in its RTL and a
-mended top grid, and judges the grid at the fast corner, where every rail of
-both levels and of the merged grid is within its current limit (worst 0.914
-of half the DC limit, on the top's own rails; the slice's worst is 0.708).
-Release 1.3 is signed off only once one ``make signoff`` from a clean
-checkout passes (see Open items). Each table below names the run that made
-it.
+Release 1.3 (run release_1_3, commit 986a346) is the signed-off release.
+It carries release 1.2's function in its RTL and a mended top grid, and is
+judged with the grid's currents at the fast corner, where every rail of both
+levels and of the merged grid is within its current limit (worst 0.914 of
+half the DC limit, on the top's own rails; the slice's worst is 0.708).
+Release 1.2 (run release_1_2, commit dff0e67) was signed off with the
+grid's currents at the typical corner. Each table below names the run that
+made it.
 
 Hand-off views
 --------------
@@ -434,8 +433,8 @@ decode through a NOR2 and an inverter. The other 1,720 spare cells of the top
 and all 1,071 of the slice remain, every one of the top's 102 clusters keeps
 its flop, buffer, XOR2, MUX2 and both NAND2, and ``make
 check-spares`` with ``TOP_SPARES_USED`` naming the taken ones passes on the
-patched top (runs top_fix and release_1_2). The release 1.3 candidate
-carries that change in its RTL, and every spare of both levels is free.
+patched top (runs top_fix and release_1_2). Release 1.3 carries that
+change in its RTL, and every spare of both levels is free.
 
 A metal-only fix goes as follows (``flow/pua_top/eco_fix.py`` is the one of
 release 1.2, kept in the tree outside the build and run at commit ca2b636). It adds no cell, moves none and changes no fill, so sign-off's
@@ -508,11 +507,10 @@ Neighbour duties
 Open items
 ----------
 
-Release 1.2 passed sign-off with the release bars at the typical corner. The
-release 1.3 candidate's builds (runs slice_clock_buffers and top_sram_diodes)
-pass sign-off with the release bars at both levels at the fast corner, and
-every own script passes on them, but release 1.3 is not signed off: no
-``make signoff`` from a clean checkout of it has passed yet.
+Release 1.3 is signed off: one ``make signoff`` from a clean checkout of
+commit 986a346 (run release_1_3) gave SIGNOFF PASS with the release bars at
+both levels at the fast corner, and every own script passed. Release 1.2
+passed sign-off with the release bars at the typical corner.
 What stays open:
 
 * 314 of the top's 341 inputs (run top_sram_diodes) reach no diffusion inside the block (its LEF

@@ -81,6 +81,8 @@ top_grid_columns, top          sign-off    +0.412    0.0       +0.042     0     
 slice_clock_buffers, slice     sign-off    +0.191    0.0       +0.047     187       0    58.03 mW, rail 0.708
 slice_clock_buffers, top       sign-off    +0.243    0.0       +0.045     0         0    29,635 cells, drop 0.675%
 top_sram_diodes, top           sign-off    +0.246    0.0       +0.050     0         0    29,872 cells, antenna 202.6
+release_1_3, slice             sign-off    +0.191    0.0       +0.047     187       0    release bars, clean checkout
+release_1_3, top               sign-off    +0.246    0.0       +0.050     0         0    release bars, clean checkout
 =============================  ==========  ========  ========  =========  ========  ===  =========================
 
 (a) Hold inside the top is met at the fast corner; two output ports miss
@@ -107,7 +109,7 @@ the placed slice, or from the slice's clock-tree database, and are estimates.
 .. image:: pictures/slice_route.png
    :width: 45%
 
-Routed slice of ``slice_antenna_macros`` (and of every release since), Metal2 to TopMetal1
+Routed slice of ``slice_clock_buffers`` (release 1.3), Metal2 to TopMetal1
 (``scripts/gds_picture.py``).
 
 You can repeat the placement figures of the last run with

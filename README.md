@@ -29,8 +29,10 @@ and 250 ps of setup uncertainty, from `signoff run` on the routed layout
 unless the row says otherwise. Power, IR drop and current density are at
 the fast corner (1.32 V, -40 C). Rows that name run `top_sram_diodes` (the
 top, and the checks across both levels) and `slice_clock_buffers` (the
-slice) are the release 1.3 candidate's builds; rows that name an earlier run
-hold for it unchanged. Release 1.1 is run `release_1_1`: one `make signoff` from a clean
+slice) are release 1.3's builds, which run `release_1_3` (one `make
+signoff` from a clean checkout of commit 986a346) built again byte for byte
+and signed off with the release bars; rows that name an earlier run hold for
+it unchanged. Release 1.1 is run `release_1_1`: one `make signoff` from a clean
 checkout of commit 4383274, which repeated the slice of run
 `slice_antenna_macros` and the top of run `top_antenna_macros` byte for
 byte.
@@ -57,7 +59,7 @@ byte.
 | Current density | half the LEF limit at 1.25 times the workload's current, fast corner | met: slice 0.708, top 0.914, merged grid 0.716; merged drop 0.782% (VDD), 0.761% (VSS) | `make current-density`, `top_sram_diodes` |
 | Scan shift, gate-level BIST | pass on the final netlists | pass: scan shift through all 25 chains (4 slice chains of 925 flops, 21 top chains), BIST at both levels (`ID` 0x5A02) | `scripts/scan_shift.tcl`, `scripts/bist_gate.sh`, `top_sram_diodes` |
 | Flat timing | both levels' netlists and SPEFs meet both corners and modes | met: setup +0.051 ns (slow), hold +0.050 ns (fast); at the slice boundary hold +0.161 ns into the slices and +0.179 ns out of them, setup over 4.3 ns | `make flat-timing`, `top_sram_diodes` |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars at the fast power corner: slice 31 checks, top 31 checks; every own script passes; release 1.3 not signed off until a clean-checkout release run passes | `slice_clock_buffers`, `top_sram_diodes` |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels with the release bars at the fast power corner: slice 31 checks, top 31 checks; every own script passes | `release_1_3`, 986a346 (builds of `slice_clock_buffers`, `top_sram_diodes`) |
 | Release 1.2 fix (metal only) | no cell added, removed, moved or resized; nets rerouted at most those whose pins change; SIGNOFF PASS | 0, 0, 0, 0; 33 nets rerouted of 33; SIGNOFF PASS pua_top_eco with the release bars, 32 checks; 11 spares and 3 diodes taken; lane paths +3.348 to +3.808 ns setup | `release_1_2`, dff0e67 (layout of `top_fix_patches`) |
 
 ## Sizing
@@ -87,11 +89,12 @@ square.
 
 ## Status
 
-The release 1.3 candidate (see Releases) is not signed off: no `make
-signoff` from a clean checkout of it has passed yet. Its builds, run
-`slice_clock_buffers` for the slice and `top_sram_diodes` for the top, give
-SIGNOFF PASS with the release bars at the fast power corner (31 checks at
-each level), and every own script passes on them, each with its bad case.
+Release 1.3 is signed off: one `make signoff` from a clean checkout of
+commit 986a346 (run `release_1_3`, see Releases) built both levels from the
+RTL, gave SIGNOFF PASS with the release bars at the fast power corner (31
+checks at each level), and every own script passed, each with its bad case.
+Its builds equal those of runs `slice_clock_buffers` (the slice) and
+`top_sram_diodes` (the top) byte for byte.
 Sign-off and the project's power scripts take the grid's currents at the
 top of the supply range (the kit's fast corner, 1.32 V), where the workload
 draws about a quarter more power than at the typical corner.
@@ -167,10 +170,13 @@ stage's DEF shown byte-identical on release 1.0's inputs (run
 
 ## Releases
 
-### Release 1.3 candidate (not released)
+### Release 1.3
 
-The tree builds it. It is not signed off until one `make signoff` from a
-clean checkout passes (see Status).
+Release 1.3 is run `release_1_3` (`runs/release_1_3.rst`): one `make
+signoff` from a clean checkout of commit 986a346, on an empty `build/`,
+from 18:59 to 00:31 UTC (5 hours 31 minutes). Every step passed, and its builds equal
+those of runs `slice_clock_buffers` and `top_sram_diodes` byte for byte.
+What changed from release 1.2:
 
 * Power corner: sign-off's power and IR checks, `make current-density`
   and `make top-ir` take the workload's power at the kit's fast corner
@@ -195,10 +201,14 @@ clean checkout passes (see Status).
 * Build: the slice's views replace their files only when their content
   differs, so that the top's stages stand when the views are written again
   the same.
-* Figures (runs `slice_clock_buffers` and `top_sram_diodes`): SIGNOFF PASS
+* Figures (run `release_1_3`, as in runs `slice_clock_buffers` and
+  `top_sram_diodes`): SIGNOFF PASS
   at both levels with the release bars (31 checks each), drops of 0.676%
   (top) and 0.253% (slice) on VDD, current density 0.914 at worst (the top's own rails), strict
   antenna deck worst 202.6.
+
+To rebuild: clone commit 986a346 beside the specification's lock, link
+`build/` to an empty folder and run `make signoff`.
 
 ### Release 1.2
 
